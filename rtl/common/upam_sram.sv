@@ -1,0 +1,137 @@
+// 256x64 single-port SRAM with its pin registers and BIST port.
+// Every macro input comes from a register here and A_DOUT is captured
+// unconditionally, because the macro holds its output between reads. A request
+// presented before clock edge k reaches the macro at edge k+1, and its read
+// data is on dout after edge k+2.
+module upam_sram (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        men,
+    input  wire        wen,
+    input  wire        ren,
+    input  wire [7:0]  addr,
+    input  wire [63:0] din,
+    input  wire [63:0] bm,
+    output wire [63:0] dout,
+
+    input  wire        bist_en,
+    input  wire        bist_men,
+    input  wire        bist_wen,
+    input  wire        bist_ren,
+    input  wire [7:0]  bist_addr,
+    input  wire [63:0] bist_din,
+    input  wire [63:0] bist_bm
+);
+
+    reg        pin_men;
+    reg        pin_wen;
+    reg        pin_ren;
+    reg [7:0]  pin_addr;
+    reg [63:0] pin_din;
+    reg [63:0] pin_bm;
+    reg        pin_bist_en;
+    reg        pin_bist_men;
+    reg        pin_bist_wen;
+    reg        pin_bist_ren;
+    reg [7:0]  pin_bist_addr;
+    reg [63:0] pin_bist_din;
+    reg [63:0] pin_bist_bm;
+    reg [63:0] dout_reg;
+    reg        reset_seen;
+
+    wire [63:0] macro_dout;
+
+    // Enables
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pin_men      <= 1'b0;
+            pin_wen      <= 1'b0;
+            pin_ren      <= 1'b0;
+            pin_bist_men <= 1'b0;
+            pin_bist_wen <= 1'b0;
+            pin_bist_ren <= 1'b0;
+        end else begin
+            pin_men      <= men;
+            pin_wen      <= wen;
+            pin_ren      <= ren;
+            pin_bist_men <= bist_men;
+            pin_bist_wen <= bist_wen;
+            pin_bist_ren <= bist_ren;
+        end
+    end
+
+    // A reset drops the enables first and A_BIST_EN one cycle later, so that
+    // A_BIST_EN never changes next to an active enable.
+    always @(posedge clk) begin
+        reset_seen <= !rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen && !rst_n)
+            pin_bist_en <= 1'b0;
+        else if (rst_n)
+            pin_bist_en <= bist_en;
+    end
+
+    // Address and data
+    always @(posedge clk) begin
+        pin_addr      <= addr;
+        pin_din       <= din;
+        pin_bm        <= bm;
+        pin_bist_addr <= bist_addr;
+        pin_bist_din  <= bist_din;
+        pin_bist_bm   <= bist_bm;
+    end
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK      (clk),
+        .A_MEN      (pin_men),
+        .A_WEN      (pin_wen),
+        .A_REN      (pin_ren),
+        .A_ADDR     (pin_addr),
+        .A_DIN      (pin_din),
+        .A_DLY      (1'b1),
+        .A_DOUT     (macro_dout),
+        .A_BM       (pin_bm),
+        .A_BIST_CLK (clk),
+        .A_BIST_EN  (pin_bist_en),
+        .A_BIST_MEN (pin_bist_men),
+        .A_BIST_WEN (pin_bist_wen),
+        .A_BIST_REN (pin_bist_ren),
+        .A_BIST_ADDR(pin_bist_addr),
+        .A_BIST_DIN (pin_bist_din),
+        .A_BIST_BM  (pin_bist_bm)
+    );
+
+    // Read data
+    always @(posedge clk) begin
+        dout_reg <= macro_dout;
+    end
+
+    assign dout = dout_reg;
+
+    // A_BIST_EN rule of the datasheet. The check starts two cycles after
+    // reset, once its history is known; the reset itself is sequenced above.
+    reg bist_en_before;
+    reg enable_before;
+    reg changed_before;
+
+    always @(posedge clk) begin
+        bist_en_before <= pin_bist_en;
+        enable_before  <= pin_men | pin_bist_men;
+        changed_before <= (pin_bist_en != bist_en_before);
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && !reset_seen) begin
+            if (pin_bist_en != bist_en_before)
+                assert (!enable_before && !pin_men && !pin_bist_men)
+                    else $error("A_BIST_EN changed next to an active memory enable");
+            if (changed_before)
+                assert (!pin_men && !pin_bist_men)
+                    else $error("memory enabled in the cycle after A_BIST_EN changed");
+        end
+    end
+
+endmodule

@@ -1,0 +1,23 @@
+# Unity-PAM partition (placed four times): targets from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 54000                  # twice the planned 27,000
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 6.666              # 150 MHz at slow_1p08V_125C
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0               # scan shift, 25 MHz
+uncertainty_ns = [0.05, 0.2]
+
+[limits]
+ir_drop_pct = 1.3              # the partition's share of 2% (24 mV), fed at its tap
+
+[routing]
+top_layer = "Metal5"           # partitions route Metal1 to Metal5
+top_supply_layer = "TopMetal1" # grid on Metal5 and TopMetal1
