@@ -188,6 +188,8 @@ Registers
 ---------
 
 Unlisted addresses read 0, and writes to them are acknowledged and ignored.
+Range rules apply to the field's value: the bits outside a register's fields
+are ignored on writes and read 0.
 Writes to configuration registers (``COMB_PERIOD`` to ``MAP_PIXELS``,
 ``ELEMENT_POSITION`` and ``APODIZATION``) while a map is running are refused:
 the register keeps its value and ``STATUS.config_refused`` is set.
@@ -255,7 +257,8 @@ the register keeps its value and ``STATUS.config_refused`` is set.
      - ``RANGE_COUNT``
      - R
      - 0
-     - 15:0 element delays out of range since the last clear, saturating
+     - 15:0 element delays out of range (whatever their weight) since reset
+       or the last write of 1 to ``STATUS`` bit 16, saturating at 65,535
    * - 0x0C
      - ``BIST_RESULT``
      - R
@@ -385,7 +388,8 @@ Map
 
 A map computes ``MAP_PIXELS`` pixels, p = 0, 1, and so on, and adds each
 pixel's three energies into word ``p / 2`` of the three map banks (even p in
-bits 31:0, odd p in bits 63:32). Pixel p lies at column ``c = p mod
+bits 31:0, odd p in bits 63:32). With an odd ``MAP_PIXELS`` the upper half
+of the last word is left unchanged. Pixel p lies at column ``c = p mod
 GRID_COLUMNS`` and row ``r = p div GRID_COLUMNS``.
 
 Delays. For pixel p and element e:
