@@ -1,12 +1,11 @@
 // Packer: collects four samples of each element and writes them as one word.
 //
-// The AFE inputs are registered first. After an arm, the first strobe with
-// the frame flag is sample 0, and samples 0 to 511 fill words 0 to 127 of
-// each element. On every fourth strobe the first elements of all four banks
-// are written at once, straight from the incoming sample, and the second
-// elements one cycle later. Only the fourth sample of the second elements
-// needs a spare register, because a strobe in that cycle replaces the first
-// sample slot just after it is read.
+// After an arm, the first strobe with the frame flag is sample 0, and samples
+// 0 to 511 fill words 0 to 127 of each element. On every fourth strobe the
+// first elements of all four banks are written at once, straight from the
+// incoming sample, and the second elements one cycle later. Only the fourth
+// sample of the second elements needs a spare register, because a strobe in
+// that cycle replaces the first sample just after it is read.
 module upam_packer (
     input  wire           clk,
     input  wire           rst_n,

@@ -441,9 +441,9 @@ module upam_part #(
     );
 
     // Partial-sum tree
-    upam_sum_tree #(
+    upam_partial_sum_tree #(
         .LANES(LANES)
-    ) u_sum_tree (
+    ) u_partial_sum_tree (
         .clk          (clk),
         .rst_n        (reset_n),
         .load         (sum_load),

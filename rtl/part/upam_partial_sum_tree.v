@@ -1,6 +1,6 @@
 // Partial-sum tree: the four banks' pair sums per lane, registered at the
 // inner-edge output
-module upam_sum_tree #(
+module upam_partial_sum_tree #(
     parameter LANES = 4
 ) (
     input  wire                clk,
