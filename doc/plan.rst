@@ -1,0 +1,992 @@
+Unity-PAM plan
+==============
+
+Unity-PAM is a passive cavitation mapping engine for 32 receive elements,
+built in IHP SG13G2 for a 150 MHz core clock. It sits in the receive ASIC of
+a focused-ultrasound therapy guidance system, with the AFE digital block on
+its north edge and the system interconnect on its south edge. After each
+therapy burst it captures the last 512 samples of every element (14 bits at
+20 MS/s). Before the next burst it forms a beam series for every pixel of a
+grid of up to 512 pixels, filters that series with three combs tuned to the
+therapy period, and adds the three energies into three maps (harmonic,
+ultraharmonic and broadband) that accumulate over many bursts. The host
+reads the maps as a 64-bit stream and controls everything through a small
+register port.
+
+What is seen at the ports and registers, the commands and the exact
+arithmetic of a map word are specified in ``interface.rst``, and this page
+does not repeat them.
+
+The design
+----------
+
+For each pixel we delay every element's window by its time of flight from
+the pixel, interpolate it to 1/16 of a sample, weight it by the element's
+apodization and add the 32 results into one beam series ``x(t)`` of 512
+samples. Three combs on that series, with D the therapy period in samples
+(8 to 64, for therapy at 2.5 MHz down to 312.5 kHz), split it into bands.
+The harmonic comb passes the multiples of the therapy frequency, the
+ultraharmonic comb the odd multiples of half of it, and the broadband comb
+rejects both and keeps what lies between. Each comb output is squared and summed over the
+window, and the three energies are shifted, saturated and added into the
+pixel's map words.
+
+The work is split over two levels:
+
+* The partition ``upam_part`` holds eight elements. It captures their
+  windows into four RF banks and produces their share of the beam series,
+  delayed, interpolated and weighted. It is hardened once and placed four
+  times (``u_part0`` to ``u_part3``).
+* The block ``upam_top`` holds the four partitions and everything that needs
+  all 32 elements: the delay generator, the reducer that adds the four
+  partial sums, the combs, squarers and integrators, the three map banks,
+  the register port, the map readout and the BIST sequencer.
+
+Each RF bank is one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (256 words of 64
+bits) and holds the windows of two elements, four samples a word. The bank
+sets the pace. It gives one word a cycle, so its two elements take turns and
+each gets four samples every two cycles. The datapath behind a bank is
+therefore ``LANES`` samples wide and runs in groups of two cycles, one cycle
+for each element. ``LANES`` is 4 as planned, and 2 is the accepted fallback
+that removes about a third of the cells.
+
+Throughput
+~~~~~~~~~~
+
+A pixel produces 512 samples, ``LANES`` per two-cycle group, so it takes
+1,024/``LANES`` cycles. The last group of every pixel reads nothing from the
+banks (see the priming read below), so the next pixel starts without a gap.
+A map of 512 pixels takes 512 x 256 = 131,072 cycles at 4 lanes, plus 59
+cycles before the first pixel (the delay generator's fill) and 34 after the
+last one (the tail of the pipeline and the last map write), 93 in all.
+
+=============================== ============= =============
+                                4 lanes       2 lanes
+=============================== ============= =============
+cycles a pixel                  256           512
+cycles a 512-pixel map          131,165       262,237
+map time at 6.666 ns            874 us        1,748 us
+capture, 512 samples at 20 MS/s 25.6 us       25.6 us
+capture and map                 900 us        1,774 us
+burst period                    1,250 us      2,000 us
+                                (800 Hz)      (500 Hz)
+margin                          350 us        226 us
+=============================== ============= =============
+
+A clear (256 cycles) or a readout (768 beats, 5.1 us when the receiver never
+stalls) is done between bursts when the host wants it, and fits the margin.
+
+Following one sample
+~~~~~~~~~~~~~~~~~~~~
+
+Take element 13 and a pixel for which the delay generator computes a delay
+of 1,234 sixteenths of a sample, so d = 1,234 >> 4 = 77 samples and
+f = 1,234 & 15 = 2.
+
+Element 13 is element k = 5 of slice 1, so it arrives on bits 195:182 of
+``afe_data`` and is channel 5 of ``u_part1``. Channel 5 is the second
+channel of bank 2, which keeps it in words 128 to 255. Its sample j sits in
+word 128 + j/4, at bits 14(j mod 4) + 13 to 14(j mod 4).
+
+Sample t = 0 of the beam series needs ``S(77)`` and ``S(78)``, and the group
+t = 0 to 3 needs the five samples ``S(77)`` to ``S(81)``. They lie in words
+19 (samples 76 to 79) and 20 (80 to 83). Word 19 is the priming read, made
+in the last slot of the previous pixel. Group g then reads word 20 + g and
+the gather takes five samples starting at offset (77 + 4g) mod 4 = 1 of the
+previous and the current word. Group 107 reads word 127, the last one. From
+group 108 on the read slot stays idle and the missing samples count as zero,
+since sample indices of 512 and above are outside the window.
+
+If ``S(77)`` = 1,000 and ``S(78)`` = 1,100, the interpolator gives 1,000 +
+((100 x 2) >> 4) = 1,012, and with an apodization weight of 100 the product
+is 101,200. With the samples the other way round it gives 1,100 + ((-100 x
+2) >> 4) = 1,100 - 13 = 1,087, since the shift rounds down. The pair
+accumulator adds it to channel 4's product for the same t, the tree adds the
+other three banks, and ``u_part1`` sends the sum in lane 0 of group 0, 17
+cycles after the top issued the pixel. The reducer holds it for the two
+cycles that the outer partitions' sums spend in the relay, adds the four
+partitions, and ``x(0)`` enters the combs in cycle 22.
+
+Partition
+---------
+
+Units
+~~~~~
+
+The partition's units, in data-flow order:
+
+Packer
+  Registers ``afe_data`` and the strobes at the pins, collects four samples
+  of each channel in clock-gated slot registers, and writes one 56-bit word
+  per channel (bits 63:56 masked off by ``A_BM``). On every fourth strobe it
+  writes the first channel of all four banks at once, straight from the
+  incoming sample, and the second channels one cycle later, so even a strobe
+  in every cycle needs only two writes in four cycles per bank.
+
+RF bank wrapper
+  ``upam_sram`` around the macro. Every macro input comes from a register in
+  the wrapper, ``A_DLY`` is tied high and ``A_DOUT`` is captured in every
+  cycle by flops placed at the macro pins. A request given in cycle k is in
+  the pin registers in cycle k+1, the macro reads at the end of that cycle,
+  and the data is on the wrapper output in cycle k+3.
+
+Bank control
+  One per bank, beside it. Holds the shadow delay and weight of the bank's
+  two channels, the active offset, fraction and weight of the current
+  pixel, and each channel's word pointer. It shares the bank port between
+  capture writes and map reads, which never overlap, and sends each read a
+  tag (emit, present, prime, channel) that reaches the gather with the data.
+
+Gather
+  Keeps a two-word window per channel and selects the ``LANES`` + 1 samples
+  that start at offset (d + ``LANES`` x g) mod 4, for group g. The window
+  shifts by one word when that offset wraps: in every group at 4 lanes, in
+  every second group at 2 lanes. A word that was not read shifts in as zero.
+
+Fine-delay interpolator
+  One per lane, shared in time by the bank's two channels. It computes
+  ``(x0 * (16 - f) + x1 * f) >> 4``, which is the same integer as
+  ``x0 + (((x1 - x0) * f) >> 4)`` and needs no subtractor in front of the
+  multipliers.
+
+Apodization
+  One signed 14 x 8-bit multiplier per lane, shared in the same way.
+
+Pair accumulator
+  Adds the bank's second channel to its first in the next cycle, a
+  one-cycle loop per lane.
+
+Partial-sum tree
+  Adds the four banks' pair sums per lane and registers the result at the
+  inner edge as ``sum_out_data``.
+
+Relay
+  Registers the command stream at the inner edge (this is also the decode
+  point of the outer partitions) and again at the outer edge. The outer
+  neighbour's ``sum_out`` and ``status_out`` are registered at the outer
+  edge and again at the inner edge. Every signal therefore crosses the
+  partition between two edge registers. The outer partitions have their
+  relay inputs tied.
+
+Control
+  Decodes the command stream, times the pixel (slot counter and read
+  sequence), tracks each group down the datapath to the tree, and runs the
+  partition's BIST engine (one ``upam_bist_ctrl``, and one
+  ``upam_bist_bank`` beside each bank).
+
+The partition's ``rst_n`` passes one more register inside the partition
+before it resets anything, so a partition is in reset four cycles after the
+top's reset synchronizer (see Resets).
+
+Reading the banks
+~~~~~~~~~~~~~~~~~
+
+A pixel is 512/``LANES`` slots of two cycles. In each slot a bank reads its
+first channel in the first cycle and its second channel in the other. Slot
+0 is the priming slot and slots 1 onward emit groups 0 onward, so the last
+group of a pixel is emitted in the next pixel's slot 0.
+
+A channel with integer delay d needs words d/4 to 127 (rounded down) of its
+window. The first of these is the priming read and the rest come one per
+emitting slot at 4 lanes, or one every second slot at 2 lanes. A word
+pointer beyond 127 reads nothing. Because d is at least 0, the last group of
+a pixel always needs a word beyond 127, so its read slot is free, and that
+is where the next pixel's priming read goes, with the next pixel's delay
+taken from the shadow register. The pixel period is then exactly
+1,024/``LANES`` cycles with no gap between pixels.
+
+Only the address side changes to the new pixel at the priming read. The
+offset d mod 4, the fraction and the weight of the new pixel enter the
+gather with the priming word, after the last group of the previous pixel
+has left the old window in the same cycle. From there they travel down the
+pipeline with the samples, so the last groups of one pixel and the first
+groups of the next never share a setting. This matters when the delays
+change every pixel, as in the power virus.
+
+Pipeline
+~~~~~~~~
+
+The table follows group 0 of one pixel at 4 lanes. Cycle 0 is the cycle in
+which the ``PIXEL`` entry is in the top's stream register. Every partition
+reaches each step in the same cycle. The first channel of a bank runs one
+cycle ahead of the second, and the second is shown only where they join.
+
+===== ============================ ==========================================
+cycle unit                         held during the cycle
+===== ============================ ==========================================
+0     top, command stream          ``PIXEL`` entry on both streams
+1     inner partitions, relay      entry in the command input register
+2     inner partitions, relay      entry in the command output register
+3     all partitions               entry in the command input register
+                                   (outer) or the hold register (inner),
+                                   and all four act on it
+4     control                      decoded pixel start
+5     control                      slot counter at 0, load strobe
+6     bank control                 active settings and word pointers
+                                   loaded, priming read request of the
+                                   first channel (slot 0)
+7     bank control                 priming read request, second channel
+8, 9  bank control                 group 0 read requests (slot 1)
+9     RF bank wrapper              request in the pin registers, macro reads
+11    RF bank wrapper              word in the ``A_DOUT`` register, tag with it
+12    gather                       ``LANES`` + 1 samples, fraction, weight
+13    interpolator                 ``LANES`` interpolated samples
+14    apodization                  ``LANES`` products
+15    pair accumulator             first channel's products
+16    pair accumulator             pair sums (second channel added)
+17    partial-sum tree             ``sum_out``, group 0, ``sum_out_first``
+===== ============================ ==========================================
+
+Group g leaves on ``sum_out`` in cycle 17 + 2g, so group 127 in cycle 271,
+and group 0 of the next pixel, issued in cycle 256, follows in cycle 273.
+The control counts the 8 cycles from the first channel's emitting request
+to the tree (cycles 8 to 16) and raises ``sum_out_valid`` and
+``sum_out_first`` with the data. At 2 lanes the pixel is 512 cycles and
+group g still leaves in cycle 17 + 2g, up to group 255 in cycle 527.
+
+Commands
+~~~~~~~~
+
+The top sends one command stream west (to ``u_part1``, relayed to
+``u_part0``) and one east (to ``u_part2``, relayed to ``u_part3``). Each
+entry crosses the channel into a register at the receiving partition's inner
+edge. The relay adds exactly two cycles on the way to the outer partition.
+The inner partitions take every entry from a register after their relay
+output register, so they act two cycles after their own input register and
+in the same cycle as the outer partitions (cycle 3 above). The decoded
+command is registered once more (cycle 4), and an arm or a BIST start
+begins there in all four partitions at once.
+
+A register write reaches the partitions in a fixed number of cycles. The
+register file registers the accepted command (1 cycle after the access),
+the command stream registers the entry (2), and the partitions act in cycle
+5 and decode in cycle 6. Their status returns through their status register
+and, for the outer pair, the two relay registers, to the top's status
+register, 10 cycles after the register file took the command. The top
+counts capture and BIST as busy for 16 cycles after either command, longer
+than that round trip, so ``STATUS`` never shows a started command as idle.
+
+Top
+---
+
+Units
+~~~~~
+
+Register port
+  Four-phase request and acknowledge on ``reg_clk``. The request crosses
+  into ``clk`` through a two-flop synchronizer. The address and write data
+  are held stable by the protocol, so they are captured in ``clk`` as
+  qualified data once the synchronized request is seen, and the access is
+  held pending until the core is out of reset. The acknowledge returns
+  through a two-flop synchronizer in ``reg_clk``, and ``reg_rdata`` is
+  loaded from a read-data register that stays stable while the acknowledge
+  is high. The register file itself is in the ``clk`` domain, with one
+  clock gate per element-position and apodization word.
+
+Delay generator
+  Computes one delay a cycle, in a 25-stage pipeline: element position,
+  17-bit differences, magnitudes, partial products, squares, their sum, 17
+  restoring square-root steps, reference offset and range check, and the
+  command entry. A pixel needs 32 delays, so the generator is busy 32 cycles
+  in every 1,024/``LANES``. It starts the next pixel's delays in the cycle
+  of the current pixel's ``PIXEL`` entry, and its ``SET`` entries reach the
+  streams in cycles 26 to 57 of the current pixel.
+
+Command streams
+  Send each delay and weight as a ``SET`` entry to the right partition and
+  channel (see the channel mapping below), then a ``PIXEL`` entry on both
+  streams exactly every 1,024/``LANES`` cycles. A map start first computes
+  pixel 0's delays, and its ``PIXEL`` follows the last of them, 59 cycles
+  after the map start. A ``PIXEL`` and a ``SET`` never fall in the same
+  cycle.
+
+Reducer
+  Registers the four partial-sum buses at the west and east edges of the
+  top region, delays the inner partitions' sums by exactly the two cycles of
+  the return relay, adds each side's pair (26 bits), then the two sides
+  (27 bits).
+
+Combs
+  Two delay lines of D samples give ``x(t-D)`` and ``x(t-2D)``. Each line
+  first rotates the group by D mod ``LANES`` across the current and the
+  previous group, then delays whole groups by D div ``LANES`` in a chain of
+  group registers that shifts only on valid groups, behind one clock gate.
+  The three outputs are registered per lane at 28 bits.
+
+Squarers and integrators
+  The beam series arrives at ``LANES`` samples every two cycles, so each
+  band has ``LANES``/2 squarers, which take the low half of the lanes in
+  the first cycle of a group and the high half in the second. A squarer
+  has three stages (magnitude, two half sums of rows, square). The squares
+  of a cycle are added and integrated into a 64-bit energy per band, which
+  is valid for one cycle after the pixel's last group.
+
+Map banks
+  Three ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in ``upam_sram`` wrappers, one
+  per band, two 32-bit pixels a word. Each pixel updates its half of a word
+  by read-modify-write (see Map accumulation). A clear writes zeros to all
+  three banks at once in 256 cycles.
+
+Readout
+  Reads one bank at a time, 768 reads in beat order, into a four-entry
+  buffer and an output register. A read is issued only while the buffer has
+  room for every read in flight, so ``map_ready`` can stall the stream in
+  any cycle without losing a beat.
+
+BIST sequencer
+  Sends the ``BIST`` entry to the partitions, starts the top's own engine
+  for the map banks, waits until every engine is idle again, and latches the
+  19 fail flags into ``BIST_RESULT``.
+
+Probe
+  Captures ``x(t)`` of the pixel and sample that ``PROBE_SELECT`` names.
+
+Pipeline
+~~~~~~~~
+
+Continuing the table above, for group 0 of the same pixel:
+
+======== ============================= =========================================
+cycle    unit                          held during the cycle
+======== ============================= =========================================
+18       relay of the inner partition  outer partition's sums, first register
+18       top region, edge              inner partition's sums
+19       relay of the inner partition  outer partition's sums, second register
+19       reducer                       inner sums, first delay register
+20       top region, edge              outer partition's sums
+20       reducer                       inner sums, second delay register
+21       reducer                       west and east pair sums
+22       reducer                       beam group ``x(0)`` to ``x(3)``
+23       combs                         ``h``, ``u``, ``b`` for the group
+23, 24   squarers                      low lanes, then high lanes, enter
+26, 27   squarers                      squares of the low and high lanes
+27, 28   squarers                      sum of each cycle's squares
+28, 29   integrators                   running energy
+======== ============================= =========================================
+
+The last group of the pixel reaches the reducer output in cycle 276, and
+the three energies are complete in cycle 283, that is 256 + 27. The map
+update then takes cycles 284 (read request) to 288 (write request), and the
+macro writes at the end of cycle 289. The next pixel's energies come 256
+cycles after this pixel's, so the updates of the two pixels that share a
+word never overlap.
+
+Widths
+------
+
+Every width follows from the 14-bit samples and the 8-bit weights, and no
+stage rounds or saturates before the map. The extremes come from full-scale
+samples of -8,192 and weights of -128.
+
+===================== ======= ==========================================
+quantity              bits    reason
+===================== ======= ==========================================
+sample                14      AFE format, -8,192 to 8,191
+interpolated sample   14      lies between its two samples, since f < 16
+product               22      -8,192 x -128 = 2^20, and +2^20 needs 21
+                              bits plus sign
+pair sum              23      two products, magnitude up to 2^21
+partition sum         25      eight products, up to 2^23
+reducer pair          26      two partition sums, up to 2^24
+beam ``x(t)``         27      32 products, up to 2^25
+comb output           28      two beam samples, magnitude at most 2^26
+square                53      at most 2^52, unsigned
+sum of a cycle        55      two squares at 4 lanes
+energy                64      512 squares, at most 2^61, below the 2^62
+                              of the interface
+map half-word         32      saturates at 2^32 - 1
+===================== ======= ==========================================
+
+The interpolated sample stays within 14 bits because, with s1 > s0, the
+result lies in [s0, s1), and with s1 < s0 the floor of
+(s1 - s0) x f / 16 is at least s1 - s0, so the result lies in [s1, s0].
+
+The delay path has widths of its own. Coordinates are signed 16-bit, the
+differences 17 bits, each square at most 2^32 and their sum at most 2^33
+(34 bits), so the distance needs 17 bits (at most 92,680). After the 17-bit
+reference offset is subtracted, the delay is a signed 18-bit value, and a
+value in range (0 to 8,191) splits into a 9-bit d and a 4-bit f.
+
+Channel mapping
+---------------
+
+The two east partitions are placed mirrored about the vertical axis (MY), so
+that every partition has its outer edge away from the top region. Their
+north pins then run in reverse channel order. The AFE delivers slice s over
+partition s in ascending element order from west to east, so to keep the 448
+sample wires straight the top wires element 8s + k to channel k of
+``u_part0`` and ``u_part1`` and to channel 7 - k of ``u_part2`` and
+``u_part3``. The command streams address their ``SET`` entries with the
+same mapping (the east stream inverts the three low bits of the element).
+Inside every partition, bank b holds channel 2b in words 0 to 127 and
+channel 2b + 1 in words 128 to 255.
+
+========= ============ ================ ==============================
+elements  partition    channel c        bank, words
+========= ============ ================ ==============================
+0 to 7    ``u_part0``  e                c/2, 128 x (c mod 2) onward
+8 to 15   ``u_part1``  e - 8            c/2, 128 x (c mod 2) onward
+16 to 23  ``u_part2``  7 - (e - 16)     c/2, 128 x (c mod 2) onward
+24 to 31  ``u_part3``  7 - (e - 24)     c/2, 128 x (c mod 2) onward
+========= ============ ================ ==============================
+
+For example, element 18 is channel 5 of ``u_part2`` (bank 2, words 128 to
+255) and element 31 is channel 0 of ``u_part3`` (bank 0, words 0 to 127).
+``BIST_RESULT`` bits name physical banks, so bit 4s + b is bank b of
+``u_part<s>`` whatever elements it holds.
+
+Special cases
+-------------
+
+Out of window
+~~~~~~~~~~~~~
+
+Samples with an index of 512 or more are zero. A channel's word pointer
+stops after word 127, a group whose new word would be 128 or more takes
+zeros for it, and its read slot stays idle. With delays up to 8,191
+sixteenths the interpolator may reach sample 511 + 511 + 1 = 1,023, which is
+then zero.
+
+Out of range
+~~~~~~~~~~~~
+
+A delay below 0 or above 8,191 sixteenths is never clamped. The delay
+generator sends that element a ``SET`` entry with delay 0 and weight 0, so
+the channel reads its window as usual and contributes nothing, and
+``RANGE_COUNT`` counts the element.
+
+Combs at pixel start
+~~~~~~~~~~~~~~~~~~~~
+
+``x(t)`` counts as zero for t below 0, so the comb outputs of one pixel
+never contain the previous pixel's samples. The history is not cleared
+between pixels. Instead each lane's delayed term is forced to zero while
+its sample index within the pixel, counted from ``sum_out_first``, is below
+D (for ``x(t-D)``) or 2D (for ``x(t-2D)``). For t below D,
+``h(t) = u(t) = x(t)``, and for t below 2D, ``b(t) = x(t)``.
+
+Map accumulation
+~~~~~~~~~~~~~~~~
+
+Pixel p updates word p/2 of each map bank, the low half for even p and the
+high half for odd p. When its energies are valid, the map logic reads the
+word in the three banks. Meanwhile one shared shifter takes the three
+energies in turn, shifts each right by ``OUTPUT_SHIFT`` and saturates it to
+32 bits. Each is then added to its half with saturation at 2^32 - 1 and
+written back with ``A_BM`` limiting the write to that half. A half that has
+saturated stays at 2^32 - 1 until the maps are cleared. Maps are cleared
+only by the clear command. A reset never touches them.
+
+Resets
+------
+
+``interface.rst`` gives what each reset clears and keeps. Here we explain
+how, and why the minimum lengths are enough.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` passes a two-flop synchronizer with no asynchronous clear, and
+every core flop is reset synchronously from its output. A reset that falls
+while a map bank is being written therefore changes the bank's pins only at
+a clock edge, never inside the macro's setup and hold window, and the maps
+survive as the interface promises. The wrappers drop the memory enables in
+the first reset cycle and ``A_BIST_EN`` in the second, so ``A_BIST_EN``
+never changes next to an active enable, also when a reset ends a BIST run.
+
+The reset reaches the top's flops two cycles after the pin (the
+synchronizer) and the partitions four cycles later (a three-register
+pipeline in the top, the same length to all four, and the partition's own
+input register), so all four partitions enter and leave reset in the same
+cycle. The last effect of a reset, ``A_BIST_EN`` falling in the partitions'
+wrappers, comes 2 + 4 + 2 = 8 cycles after the pin falls.
+
+A pulse of three cycles would already give every flop two reset edges,
+which is all that the synchronous resets and the wrappers' two-step
+sequence need. The minimum of 32 cycles is four times the 8-cycle spread,
+so every flop of the block is in reset at the same time for at least 24
+cycles, and it leaves room for a board reset generator.
+
+The register port's handshake is outside the core reset. A request that is
+pending when ``rst_n`` falls, or that arrives during the reset, is held and
+performed in the first cycle after the top leaves reset. An arm or a BIST
+start written then is loaded into the inner partitions' command input
+registers on the third clock edge after the top leaves reset (register
+file, command stream, partition input), and it is lost if the partitions
+are still in reset at that edge. The partitions must therefore leave reset
+no more than two cycles after the top. The simplest arrangement releases
+the top's own logic from the end of the same pipeline, so that the whole
+block leaves reset in one cycle.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` is asserted asynchronously in both clock domains. It clears
+``reg_ack``, ``reg_rdata`` and the acknowledge synchronizer in the
+``reg_clk`` domain, and the pending access in the ``clk`` domain. Its
+release passes a two-flop synchronizer in each domain. The acknowledge
+register in the ``clk`` domain has no reset: it falls only with the request,
+so an access that the core already performed shows ``reg_ack`` again after
+the reset and is not repeated.
+
+Everything that this reset clears is cleared asynchronously, so its length
+needs to cover only the reset pins' minimum pulse width (well under 1 ns)
+and let both synchronizers see a clean release. The minimum of 4
+``reg_clk`` cycles (80 ns, 12 core cycles) covers both with a wide margin.
+
+Test and clocking
+-----------------
+
+Clocks
+~~~~~~
+
+=========== ======== =========================================================
+clock       period   reaches
+=========== ======== =========================================================
+``clk``     6.666 ns all core logic, the 19 banks and their BIST ports
+``reg_clk`` 20 ns    the register port's side of the handshake (top, south
+                     edge), 37 flops
+=========== ======== =========================================================
+
+The two clocks are asynchronous. The only crossings are the register port's
+request, acknowledge, access fields and read data, and the release of the
+register port reset. The request and acknowledge pass two-flop
+synchronizers (``upam_sync2``). The access fields and the read data are held
+stable by the four-phase protocol and are timed with a maximum delay of one
+core period, without clock latencies and with no hold check. Both resets
+are bounded the same way.
+
+Each partition builds its own clock tree from its ``clk`` pin on the south
+edge. The top's tree drives the four partitions' ``clk`` pins through a
+trunk in the south strip and is balanced against the partitions' insertion
+delay, which their timing views report. Skew targets are 0.6 ns inside a
+partition and 0.8 ns across the block. Inside a partition each bank's clock
+pin is scheduled to lead the flops around it (see Bank inputs).
+
+Clock gating uses ``sg13g2_slgcp_1`` behind ``upam_clock_gate``, with its
+test enable driven by ``scan_en`` so that every gated flop shifts. The gates
+sit on wide registers that load only under an enable: the packer's four
+sample slots, the gathers' windows and pixel settings, the shadow and active
+settings in bank control, the comb history, and the element-position and
+apodization words.
+
+Scan
+~~~~
+
+Scan is full. Flops are swapped for their scan twins after the floorplan
+and the chains are stitched by location after a first global placement. A
+chain holds at most 1,500 flops, carries one clock domain only, and never
+ends on the first stage of a synchronizer. The block has 24 chains: chains
+4s to 4s + 3 belong to ``u_part<s>`` and enter and leave under that
+partition, chains 16 to 22 are the top's ``clk`` logic, and chain 23 is its
+``reg_clk`` logic. Shift runs at 25 MHz (the ``shift`` mode times both
+clocks at 40 ns), so a chain of 1,500 flops loads in 60 us. At the first
+synthesis a partition has 4,704 flops, about 1,180 a chain. The top has
+11,635, and seven chains of 1,500 hold only 10,500, so the top's flop count
+must come down with its cell count.
+
+In ``test_mode`` the internal resets follow ``rst_n`` and ``reg_rst_n``
+directly, bypassing the synchronizers and the partition reset pipeline, so
+the tester controls them.
+
+Memory BIST
+~~~~~~~~~~~
+
+A BIST start runs March C- on all 19 banks through their BIST ports, at the
+core clock. Each partition's engine tests its four RF banks and the top's
+engine its three map banks. Each bank has its own pattern generator and
+comparator beside it (``upam_bist_bank``), so only the engine's broadcast
+(15 bits) and one fail flag per bank travel through a partition's inner
+column. The March has 10 operations per word, 2,560 accesses, plus 12 guard
+and drain cycles, about 17 us.
+
+The BIST ports run on ``clk`` and are timed at speed, in the ``func`` mode
+and in the ``bist`` mode. No case analysis holds ``A_BIST_EN``, because it
+switches at 150 MHz and a constant would leave that switch untimed.
+
+The macro's datasheet (RM_IHPSG13_1P_256x64_c2_bm_bist datasheet, Operation
+Tables) allows no read or write in the cycle before and the cycle after a
+change of ``A_BIST_EN``. The engine raises ``A_BIST_EN`` three cycles before
+its first access and drops it five cycles after its last (the read latency
+of three plus two), and the functional side stays idle for three more
+cycles after that. A reset is sequenced in the wrappers, as above. An
+assertion in every ``upam_sram`` checks the rule in every testbench run.
+
+Floorplan
+---------
+
+The block
+~~~~~~~~~
+
+The outline is 3.5:1, with its long edges north (AFE) and south
+(interconnect). From west to east it holds ``u_part0``, ``u_part1``, the top
+region, ``u_part2`` and ``u_part3``, with the east pair mirrored.
+
+================================== =============================================
+dimension                          value
+================================== =============================================
+partition                          922 x 1,302 um (1.20 mm2)
+top region                         845 x 1,302 um (1.10 mm2)
+channels                           4 x 40 um
+end strips (west, east)            2 x 20 um
+edge strips (north, south)         2 x 25 um
+die width                          4 x 922 + 845 + 4 x 40 + 2 x 20 = 4,733 um
+die height                         1,302 + 2 x 25 = 1,352 um
+aspect ratio                       4,733 / 1,352 = 3.50
+die area                           6.40 mm2, within the 6.5 mm2 slot
+================================== =============================================
+
+The partitions start at x = 20, 982, 2,829 and 3,791 um and the top region
+spans 1,944 to 2,789 um. Each partition sits on the 0.48 um grid of the
+vertical tracks and the 0.42 um grid of the horizontal ones, so that its
+pins land on the top's tracks, and the channels come to 39.7 to 39.9 um.
+
+Utilization
+~~~~~~~~~~~
+
+We measure utilization as standard-cell area (scan flops, clock tree and
+repair buffers included, fill and tap cells not) over the core area that the
+macros leave free. The project's utilization script measures it on every
+placed layout, for each partition, the top region and the block. Counting
+the macros as used area would ask for a far larger die: 27,000 cells and
+four banks at 62% of the whole core need about 1.41 mm2 per partition, and
+the die about 7.4 mm2.
+
+============ ============ ================ ============ ==================
+region       core, um2    macros, um2      free, um2    cells at 62%, um2
+============ ============ ================ ============ ==================
+partition    1,200,444    4 x 93,181       827,720      513,000
+top region   1,100,190    3 x 93,181       820,650      509,000
+============ ============ ================ ============ ==================
+
+The planning estimates were about 505,000 um2 of cells for a partition
+(61%) and 558,000 um2 for the top region (68%). The top region may widen to
+about 900 um, which leaves 1,171,800 - 279,542 = 892,258 um2 free (62.5%)
+and makes the die 4,788 x 1,352 um (6.47 mm2). At RTL freeze the die is
+recomputed from the measured cell area at 62% and must stay within 6.5 mm2.
+
+First figures, at 4 lanes:
+
+============ ========= ======== ================ ===========================
+level        cells     flops    synthesis, um2   utilization
+============ ========= ======== ================ ===========================
+partition    25,391    4,704    427,703          63.8% placed (523,732 um2)
+top, own     49,088    11,635   921,632          112% of 820,650 um2 at
+                                                 synthesis, before scan
+============ ========= ======== ================ ===========================
+
+The partition is on plan. The top's own logic is nearly twice its plan, and
+its squarers (19,199 cells) and comb history (3,964 flops) are most of the
+excess. With the 22% that the partition grew from synthesis to placement,
+it would need a top region of about 1,600 um at 62% and a die of about
+7.4 mm2, so the top's logic has to come down, or ``LANES`` go to 2,
+before the die can be frozen.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+The frame here is the partition drawn unmirrored, with x from its outer
+edge and y from its south edge. The core keeps 344 rows of 3.78 um,
+centred in the height, and stops 1.36 um short of the inner edge.
+
+The four banks are 784.48 x 118.78 um each and lie flush with the outer
+edge, leaving a column of 922 - 784 = 138 um at the inner edge. The bands
+and strips run the full width. From the north:
+
+====================================== ============= ====================
+row                                    height, um    y, um
+====================================== ============= ====================
+packer band, under the ``afe_`` pins   90.72         1,211.28 to 1,302
+bank 0 (R0, pins south)                118.78        1,092.50 to 1,211.28
+logic strip A, banks 0 and 1           335.95        756.55 to 1,092.50
+bank 1 (MX, pins north)                118.78        637.77 to 756.55
+bank 2 (R0, pins south)                118.78        518.99 to 637.77
+logic strip B, banks 2 and 3           335.95        183.04 to 518.99
+bank 3 (MX, pins north)                118.78        64.26 to 183.04
+south band: control, BIST, scan and    64.26         0 to 64.26
+reset pins
+====================================== ============= ====================
+
+The packer band is 24 rows and the south band 17 rows. The strips share
+what the bands and banks leave:
+(1,302 - 4 x 118.78 - 90.72 - 64.26) / 2 = 335.95 um each. Each logic strip
+sees the pins of the two banks that it serves, and banks 1 and 2 sit back to
+back with no logic between them. The ``A_DOUT`` registers sit at the pins.
+
+Metal1 to Metal4 are blocked over the banks and Metal5 runs east to west, so
+no wire crosses a bank north to south. Every north-south net passes through
+the inner column. Its vertical layers are Metal2 and Metal4 at a 0.48 um
+pitch, 138 / 0.48 = 287 tracks a layer and 575 in all. In a column full of
+cells, pin access and the rails' vias leave about 40% of Metal2 for routing
+(115 tracks) and the power grid's via stacks and the clock take about a fifth
+of Metal4 (230 left), about 340 usable tracks in all. We keep every
+horizontal cut through the column under about 200 nets:
+
+================================= =================================================
+cut                               nets that cross it (4 lanes)
+================================= =================================================
+through bank 0                    samples of all eight channels as 14-bit lanes
+                                  (112), packer control and slot clocks (about 15)
+through banks 1 and 2             samples of strip B's four channels (56), packer
+                                  control (about 12), the bank-control and BIST
+                                  broadcast to strip A (about 50), strip A's
+                                  pair sums once added in strip A (4 x 24 = 96)
+through bank 3                    the bank-control and BIST broadcast (about 50)
+================================= =================================================
+
+The cut between the strips is the tight one. It stays near 210 only if
+banks 0 and 1 are added in strip A before the sum travels south. Sent
+separately, the two pair sums are 2 x 4 x 23 = 184 nets and the cut comes
+to about 300. The rest of the plan helps as well: each bank generates and
+compares its own BIST patterns, the shadow registers sit in each bank's
+control beside its gather, and samples travel to the strips as 14-bit lanes
+rather than as packed words (the packer's slot registers are placed in the
+strips, next to the banks that they fill). The global-route congestion map of the
+partition checks this.
+
+Pins
+~~~~
+
+Pins on the long edges are on Metal2 and pins on the inner and outer edges
+on Metal3.
+
+======= =============================================== ====== ==================
+edge    pins                                            count  place, um
+======= =============================================== ====== ==================
+north   ``afe_data`` in channel order from the outer    114    x 24 to 898
+        edge, ``afe_valid``, ``afe_frame``
+inner   ``sum_out_*``                                   102    y 185 to 350
+inner   ``relay_out_*``, ``relay_out_status``           110    y 352 to 517
+inner   ``cmd_in_*``, ``status_out``                    38     y 3 to 62
+outer   ``relay_in_*``                                  102    y 185 to 350
+outer   ``cmd_out_*``, ``status_in``                    38     y 3 to 62
+south   ``clk``, ``rst_n``, ``part_id``, ``test_mode``, 14     by their loads,
+        ``scan_en``, ``scan_in``, ``scan_out``                 scan pairs under
+                                                               each chain
+======= =============================================== ====== ==================
+
+Counts are at 4 lanes, where a sum bus is 2 + 4 x 25 = 102 bits. Each
+outer-edge pin sits at the height of its inner-edge twin, so the wires
+between neighbours run straight across the channel from an edge register to
+an edge register. The sums and the relay use strip B's height, whose rows run
+the full width, and the commands and status the south band.
+
+The top region
+~~~~~~~~~~~~~~
+
+The three map banks sit in the north half of the top region, 30 um from its
+west edge, pins south: harmonic at the top, then ultraharmonic and
+broadband, each with 98.28 um of map logic under it. The partial-sum inputs
+are registered at the region's west and east edges, at the height of the
+partitions' sum pins, and the reducer, combs, squarers and integrators lie
+between them. The register port, readout, synchronizers and BIST sequencer
+sit along the south edge next to their pins. The north and south edge strips
+carry the top-level Metal5 power straps and, in the south, the clock trunk
+to the partitions.
+
+Timing budget
+-------------
+
+Bank read
+~~~~~~~~~
+
+The read from a bank into its ``A_DOUT`` register is the tightest path.
+
+================================================= =============
+item                                              ns
+================================================= =============
+period                                            6.666
+setup uncertainty                                 -0.20
+capture flop setup (scan flop, slow corner)       -0.30
+macro clock to ``A_DOUT``, slow corner            5.15 to 5.40
+the same with the 5% late derate                  5.41 to 5.67
+slack with a balanced clock                       0.76 to 0.50
+================================================= =============
+
+Half a nanosecond at worst leaves no room for logic or wire, so the capture
+flops take no logic and sit within a few microns of the pins.
+
+Bank inputs
+~~~~~~~~~~~
+
+The macro's inputs have the opposite problem. At the slow corner their hold
+time is about 1.05 ns on data and mask and 0.85 ns on the address, against a
+flop clock-to-output of about 0.3 ns. With a balanced clock every input pin
+(139 functional and 140 BIST inputs a bank) misses hold by about 0.75 ns,
+0.8 ns with the hold uncertainty. The bank's clock pin is therefore scheduled to lead
+the flops that drive it, by as much as the 0.6 ns skew target allows, and
+delay cells cover the remaining 0.2 ns or so. The lead costs the input paths
+nothing that matters, since their setup is negative on the address and data
+and at most about 1.0 ns on the enables, against 6.4 ns. It adds directly to
+the read path's slack. At the fast corner the hold time drops to about 0.35
+to 0.41 ns and the lead shrinks with the tree's delay, so hold is checked at
+both corners in the first routed run.
+
+Crossing the block
+~~~~~~~~~~~~~~~~~~
+
+Delays, commands and partial sums cross a partition in one cycle between
+registers at its two edges, so the partition's timing views have only
+register-to-pin paths at their edges and the channels hold nothing but
+wire. A partition's output register reaches the reducer in at most 4 cycles
+(outer partitions) and 2 cycles (inner). For ``u_part0``:
+
+===== ===================================================== ===============
+cycle register                                              distance
+===== ===================================================== ===============
+0     ``sum_out`` register, inner edge of ``u_part0``
+1     relay input register, outer edge of ``u_part1``       40 um
+2     relay output register, inner edge of ``u_part1``      about 920 um
+3     west edge register of the top region                  40 um
+4     reducer pair sum                                      about 420 um
+===== ===================================================== ===============
+
+For ``u_part1`` the edge register is one cycle away and its two delay
+registers lie beside the reducer. The longest hop, across a partition, is
+under a millimetre of buffered wire, roughly 0.5 ns at the slow corner, so
+each hop has several nanoseconds of slack. The pair accumulator and every
+multiplier close in one cycle each, with registers before and after.
+
+Ports
+~~~~~
+
+Budgets count from the mean clock arrival at the port registers, and the
+registers on port paths must sit close to that mean (within 300 ps for
+flops).
+
+============================= ======== =========== ===========================
+ports                         clock    outside     inside, after 0.2 ns
+                                                   uncertainty
+============================= ======== =========== ===========================
+``afe_*`` (block)             ``clk``  3.0 ns in   3.47 ns to the packer's
+                                                   input registers
+``afe_*`` (partition)         ``clk``  3.3 ns in   3.17 ns, after the top's
+                                                   0.3 ns of strip and buffer
+``map_*``                     ``clk``  2.7 ns      3.77 ns from the readout's
+                                       each way    output register or to the
+                                                   ``map_ready`` register
+``reg_*``                     reg_clk  9.0 ns      10.8 ns from or to the
+                                       each way    register port's flops
+partition inner, outer and    ``clk``  3.33 ns     3.13 ns, half the period
+south edges                            each way    on each side of the channel
+============================= ======== =========== ===========================
+
+Each group's registers sit next to their pins: the ``afe_`` registers in
+the packer band, the map and register port registers along the south edge
+of the top region, and every partition edge port at its edge register. The
+hold side of each budget (0 ns outside) is met by the same placement and by
+the skew limit at the port registers.
+
+Power grid
+----------
+
+The chip's TopMetal2 runs along the block's centerline and feeds each rail
+through six taps, 0.7 mm apart, at x = 617, 1,317, 2,017, 2,717, 3,417 and
+4,117 um. They are centred on the die (617 + 4,117 = 2 x 2,367) and fall:
+
+========== =============== ===================================
+tap x, um  region          position
+========== =============== ===================================
+617        ``u_part0``     597 um from its outer (west) edge
+1,317      ``u_part1``     335 um from its outer (west) edge
+2,017      top region      73 um from its west edge
+2,717      top region      72 um from its east edge
+3,417      ``u_part2``     334 um from its outer (east) edge
+4,117      ``u_part3``     596 um from its outer (east) edge
+========== =============== ===================================
+
+The partition is one hardened layout, so it builds TopMetal1 landing straps
+at both positions (centred 334.5 and 596.5 um from its outer edge), a VDD
+strap west of the tap and a VSS strap east of it, and each copy uses the
+pair under its tap. The block uses no TopMetal2.
+
+Inside a partition the grid is Metal1 rails, horizontal Metal5 straps in the
+logic rows, Metal5 pairs every 20 um over the banks (which cross the banks'
+Metal4 supply pins), and vertical TopMetal1 straps. The top builds the same
+pattern in its region and channels, and Metal5 straps in the north and south
+edge strips join every landing strap to the top region, so each rail is one
+piece at the top level.
+
+IR budget
+~~~~~~~~~
+
+The static drop limit is 2% of 1.2 V, 24 mV, at 1.15 times the power-virus
+power. Drops at the two levels add, because a partition's cells see their
+own grid's drop on top of whatever the top-level grid has at the tap. We
+share the limit as 1.3% (15.6 mV) inside a partition, fed at its tap, and
+0.7% (8.4 mV) at the top, fed at the six taps.
+
+A first estimate of the virus load is 0.35 to 0.42 W at the typical corner.
+The RF banks' reads alone are 16 x 49.6 pJ x 150 MHz = 119 mW (the typical
+read energy in the macro's Liberty). At 1.15 times 0.42 W and 1.2 V the
+block draws 0.40 A, of which about 75 mA reaches each partition's tap and
+about 100 mA the top region's two taps.
+
+For a first estimate we model each grid as a sheet with the straps'
+effective resistance in each direction, a uniform load, and a tap as wide
+as its landing strap, and solve it on a 5 um mesh. Sheet resistances are
+0.103 ohm/sq for Metal5, 0.135 for Metal1 and 0.021 for TopMetal1. The
+horizontal resistance blends the logic rows (Metal5 straps and Metal1 rails
+in parallel) with the bank rows (Metal5 pairs only) by their share of the
+height. As a check by hand, a strip fed along one edge with a uniform
+current density j drops ``R x j x b^2 / 2`` over a width b. With 0.82
+ohm/sq, j = 75 mA / 1.2 mm2 and b = 590 um that is 8.9 mV, and the spread
+from the tap along the landing strap adds the rest.
+
+============================= ================ ================ ==============
+grid                          first settings   planned,         planned, top
+                                               partition        region
+============================= ================ ================ ==============
+Metal5 in logic rows, per net 2.4 um / 50 um   4.8 um / 50.4 um 7.2 um / 53 um
+Metal5 over banks, per net    2.0 um / 20 um   2.0 um / 20 um   2.0 um / 20 um
+TopMetal1 straps, per net     2.2 um / 76 um   6 um / 75.6 um   6 um / 87 um
+landing strap, per net        10 um            40 um            40 um
+horizontal, effective         1.09 ohm/sq      0.82 ohm/sq      0.64 ohm/sq
+vertical, effective           0.72 ohm/sq      0.26 ohm/sq      0.31 ohm/sq
+worst drop, partition         22.5 mV          11.6 mV
+worst drop, top region        15 mV                             5.6 mV
+budget                        15.6 / 8.4 mV    15.6 mV          8.4 mV
+============================= ================ ================ ==============
+
+The first settings of the grid scripts (the left column) miss both shares,
+mostly on the narrow landing straps, which carry most of the tap current
+north and south, and on the thin Metal5 straps, which carry it east and west
+to an edge about 590 um away. The planned grid meets them with about a
+quarter of the partition's budget and a third of the top's to spare. Its
+Metal5 straps take 19% of the Metal5 tracks in the logic rows of a
+partition and 27% in the top region, which the bank buses and the top's
+logic must live with. These are estimates at uniform load. The sign-off IR
+analysis on the virus activity measures the real drop.
+
+Power virus
+-----------
+
+The power virus is the heaviest load the design can see, and its activity
+is what the IR analysis uses. It is a 64-pixel testbench run (the ``virus``
+case) with:
+
+* full-scale uniform noise on all 32 elements, so that every sample bit
+  toggles at random,
+* weights of +127 and -128 in turn, so that products change sign from
+  channel to channel and the adders carry across their full width,
+* element positions on a circle of 20,000 sixteenths around an 8 x 8 grid of
+  pixels, so that the delays change from one pixel to the next and every
+  fraction and offset switches at each pixel boundary.
+
+Its delays stay within 0 to 63 sixteenths (d from 0 to 3) while offsets and
+fractions change every pixel. With d below 4 every channel needs all 128
+words of its window, so every RF bank reads in every cycle of every pixel.
+Random delays over the full range would not do that: a channel reads
+128 - d/4 words, so with d spread evenly over 0 to 511 it reads 64 of 128 on
+average, and about half the bank reads and the datapath work behind them
+would be idle. The recorded activity would then underestimate both the
+current and the drop. The case generator fails if any delay leaves 0 to 63
+sixteenths, or if fewer than 90% of the delays change from one pixel to the
+next.
+
+It is the heaviest load because the RF bank reads are the largest single
+current (119 mW typical with every bank reading every cycle), and the virus
+keeps all of them busy together with every multiplier, adder, comb and
+integrator on random data. A real echo does less: its amplitude is lower,
+neighbouring elements are correlated, and its delays spread over a wider
+range, which idles part of the bank reads.
