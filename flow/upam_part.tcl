@@ -1,0 +1,114 @@
+# Partition settings, in the partition's own frame: outer edge west, inner edge east
+
+# Floorplan
+# 922 x 1302 um from the block floorplan. The core keeps the full width but
+# 1.36 um at the inner edge (1,918 sites of 0.48 um). Rows start on a
+# multiple of their 3.78 um height, so 343 of them leave 3.78 um at the south
+# edge and 1.68 um at the north edge.
+set die_area {0 0 922 1302}
+set core_area {0 3.78 920.64 1300.32}
+set signal_layers Metal2-Metal5
+
+# Banks from the north: bank 0 under the packer band, logic strip A, banks 1
+# and 2 back to back, logic strip B, bank 3 over the south band. Each bank
+# turns its pins (all on one long edge, south in R0) to its strip. The
+# packer band takes 17 rows for the packer's 39,000 um2 with scan, the south
+# band 16 rows for control, and the strips, each with two banks' gathers,
+# interpolators, multipliers and pin registers (about 225,000 um2), share the
+# rest: (1302 - 4 * 118.78 - 64.26 - 60.48) / 2 = 351.07 um each.
+set bank_height 118.78
+set south_band_top 60.48
+set strip_height 351.07
+set bank3_y $south_band_top
+set strip_b_y [expr {$bank3_y + $bank_height}]
+set bank2_y [expr {$strip_b_y + $strip_height}]
+set bank1_y [expr {$bank2_y + $bank_height}]
+set strip_a_y [expr {$bank1_y + $bank_height}]
+set bank0_y [expr {$strip_a_y + $strip_height}]
+set packer_band_y [expr {$bank0_y + $bank_height}]
+
+# Macros by cell, one place a copy in instance-name order: x, y, orientation
+set macro_places [list $sram_cell [list \
+    [list 0 $bank0_y R0] \
+    [list 0 $bank1_y MX] \
+    [list 0 $bank2_y R0] \
+    [list 0 $bank3_y MX]]]
+
+# Rows stop 2 um short of a bank, which leaves the macro pins room for their vias
+set bank_halo 2.0
+
+# Metal1 to Metal4 are closed over the banks, so only Metal5 crosses them
+set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Inner and outer edges. Each outer pin sits at the height of its inner twin,
+# so the wires to the neighbour run straight across the channel. The partial
+# sums and their relay use strip B, whose rows run the full width; commands
+# and status use the south band.
+set twin_edges {right left}
+set twin_groups [list \
+    [list sum_out_ relay_in_ [expr {$strip_b_y + 2}] [expr {$strip_b_y + 167}]] \
+    [list cmd_in_ cmd_out_ 2.0 40.0] \
+    [list status_out status_in 42.0 [expr {$south_band_top - 2}]]]
+
+# Pins spread evenly over a stretch of an edge: afe_data in channel order
+# from the outer edge, then the strobes; the relayed sums beside strip B; a
+# scan pair under each chain's quarter of the width.
+set spread_pins [list \
+    [list top 24 898 afe_data afe_valid afe_frame] \
+    [list right [expr {$strip_b_y + 169}] [expr {$bank2_y - 2}] relay_out_]]
+foreach chain {0 1 2 3} {
+    set centre [expr {[lindex $die_area 2] * ($chain + 0.5) / 4}]
+    lappend spread_pins [list bottom [expr {$centre - 4}] [expr {$centre + 4}] "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+
+# Pins that the pin placer puts by their loads
+set free_pins {bottom:* clk rst_n part_id test_mode scan_en}
+set aligned_pins {}
+
+# Power grid
+# Each copy of the partition is fed at one chip tap: 334 to 335 um from the
+# outer edge in the inner pair, 596 to 597 um in the outer pair. Both places
+# get a pair of 10 um landing straps, centred on the tap, as supply pins.
+set landing_strap_centres {334.5 596.5}
+set landing_strap_width 10.0
+set landing_strap_spacing 3.0
+set rail_width 0.44
+# Metal5 straps run midway between two rails, clear of the rails' via
+# stacks: a pair every 14 rows, the first 3.5 rows up.
+set metal5_strap_width 2.4
+set metal5_strap_pitch 52.92
+set metal5_strap_offset 12.03
+# TopMetal1 straps alternate VDD and VSS every 43.66 um, so that each
+# landing pair sits midway between two of them: the taps lie 262 um apart,
+# six half-pitches, and the nearest straps run 21.8 um either side of a tap.
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 87.32
+set topmetal1_strap_offset 50.71
+# A Metal5 pair every 20 um over a bank crosses its VDD! pins (the 38.8 um at
+# the pin edge) and its VDDARRAY! pins (the rest) in either orientation.
+set bank_strap_width 2.0
+set bank_strap_pitch 20.0
+set bank_strap_offset 4.0
+# The block draws the edge straps
+set edge_straps {}
+
+# Scan
+set scan_chains {{clk 0 1 2 3}}
+set scan_max_chain_length 1500
+# Chains run along bands of this height, alternating direction
+set scan_band_height 15.12
+set synchronizer_first_stage {*stage1*}
+set scan_enable_fanout_max 8
+
+# Placement
+set placement_density 0.75
+set write_views 1
+
+# Utilization, as the architecture defines it, over the core and the regions listed
+set utilization_target 62.0
+set utilization_max 70.0
+set utilization_regions {}

@@ -1,0 +1,122 @@
+# Block settings: four hardened partitions and the top region between the inner pair
+
+# The hardened partition, as the partition's own run wrote it
+set partition_cell upam_part
+set partition_build [file join [file dirname $build] upam_part]
+lappend lef_files [file join $partition_build upam_part.lef]
+if {[file exists [file join $partition_build upam_part_slow.lib]]} {
+    lappend slow_libraries [file join $partition_build upam_part_slow.lib]
+}
+
+# Floorplan
+# 4,733 x 1,352 um: from the west 20 um, u_part0, 40 um, u_part1, 40 um, the
+# top region of 845 um, 40 um, u_part2, 40 um, u_part3, 20 um, with 25 um
+# strips north and south. Each partition sits on the 0.48 um grid of the
+# vertical tracks (for the mirrored pair, its far edge does, since 922 um is
+# no whole number of sites) and on the 0.42 um grid of the horizontal ones,
+# so its pins land on the top's tracks; the channels come to 39.7 to 39.9 um.
+# Rows run everywhere outside the partitions: 356 of 3.78 um from 3.78 um up,
+# 9,860 sites wide.
+set die_area {0 0 4733 1352}
+set core_area {0 3.78 4732.8 1349.46}
+set signal_layers Metal2-TopMetal1
+set partition_y 25.2
+set partition_height 1302
+set top_region [list 1944.0 $partition_y 2789.0 [expr {$partition_y + $partition_height}]]
+
+# Map banks in the north half of the top region, pins south into the map
+# logic under each: harmonic, ultraharmonic, broadband from the north, each
+# with (651.2 - 3 * 118.78) / 3 = 98.28 um of logic below it, centred in
+# the region's width on the 0.48 um grid.
+set bank_height 118.78
+set bank_x 1974.24
+set map_strip_height 98.28
+set map_bank_y0 [expr {$partition_y + $partition_height - $bank_height}]
+set map_bank_y1 [expr {$map_bank_y0 - $map_strip_height - $bank_height}]
+set map_bank_y2 [expr {$map_bank_y1 - $map_strip_height - $bank_height}]
+
+# Macros by cell, one place a copy in instance-name order: x, y, orientation
+set macro_places [list \
+    $partition_cell [list \
+        [list 20.16 $partition_y R0] \
+        [list 982.08 $partition_y R0] \
+        [list 2828.72 $partition_y MY] \
+        [list 3790.64 $partition_y MY]] \
+    $sram_cell [list \
+        [list $bank_x $map_bank_y0 R0] \
+        [list $bank_x $map_bank_y1 R0] \
+        [list $bank_x $map_bank_y2 R0]]]
+
+# Rows stop 2 um short of a bank or a partition
+set bank_halo 2.0
+set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Ports wired straight to a partition sit in line with its pin: the sample
+# slices above their partitions, each partition's scan chains below it
+set aligned_pins {
+    {top afe_data afe_valid afe_frame}
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend aligned_pins [list bottom "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+
+# The top's own chains, 16 to 23, in pairs along the top region's south edge
+set spread_pins {}
+for {set chain 16} {$chain < 24} {incr chain} {
+    set centre [expr {[lindex $top_region 0] + 60 + ($chain - 16) * 100}]
+    lappend spread_pins [list bottom [expr {$centre - 4}] [expr {$centre + 4}] "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+
+# Map readout, register port, clocks, resets and test pins under the top region
+set free_pins [list bottom:[lindex $top_region 0]-[lindex $top_region 2] \
+    map_ reg_ clk rst_n test_mode scan_en]
+set twin_edges {}
+set twin_groups {}
+
+# Power grid
+# The top region takes the chip taps at x = 2,017 and 2,717 um on landing
+# straps of its own. The partitions' landing straps reach the edge strips,
+# where Metal5 straps join them all to the top's grid.
+set landing_strap_centres {2017 2717}
+set landing_strap_width 10.0
+set landing_strap_spacing 3.0
+set rail_width 0.44
+set metal5_strap_width 2.4
+set metal5_strap_pitch 52.92
+set metal5_strap_offset 12.03
+# The partition's TopMetal1 pattern, shifted so that straps run 21.8 um either
+# side of the tap at 2,017 um and 20 to 23 um either side of the one at
+# 2,717 um; each channel gets one strap of it.
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 87.32
+set topmetal1_strap_offset 30.47
+set bank_strap_width 2.0
+set bank_strap_pitch 20.0
+set bank_strap_offset 4.0
+# Edge strips: beside the full-width VDD strap of the Metal5 pattern in each
+# strip, three more straps, midway between rails like the pattern's own
+set edge_strap_width 2.4
+set edge_straps {
+    {VDD 5.67} {VSS 9.45} {VSS 13.23}
+    {VSS 1336.23} {VSS 1343.79} {VDD 1347.57}
+}
+
+# Scan: seven chains on clk and one on reg_clk
+set scan_chains {{clk 16 17 18 19 20 21 22} {reg_clk 23}}
+set scan_max_chain_length 1500
+set scan_band_height 15.12
+set synchronizer_first_stage {*stage1*}
+set scan_enable_fanout_max 8
+
+# Placement
+set placement_density 0.8
+set write_views 0
+
+# Utilization, as the architecture defines it, over the block and the top region
+set utilization_target 62.0
+set utilization_max 70.0
+set utilization_regions [list [concat top_region $top_region]]
