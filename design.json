@@ -1,0 +1,110 @@
+{
+  "top": "upam_top",
+  "files": [
+    "rtl/common/upam_sync2.v",
+    "rtl/common/upam_clock_gate.v",
+    "rtl/common/upam_sram.sv",
+    "rtl/common/upam_bist_ctrl.v",
+    "rtl/common/upam_bist_bank.v",
+    "rtl/part/upam_apodization.v",
+    "rtl/part/upam_bank_control.v",
+    "rtl/part/upam_control.v",
+    "rtl/part/upam_gather.v",
+    "rtl/part/upam_interpolator.v",
+    "rtl/part/upam_packer.v",
+    "rtl/part/upam_pair_accumulator.v",
+    "rtl/part/upam_part.v",
+    "rtl/part/upam_partial_sum_tree.v",
+    "rtl/part/upam_relay.v",
+    "rtl/top/upam_bist_seq.v",
+    "rtl/top/upam_cmd_stream.v",
+    "rtl/top/upam_comb.v",
+    "rtl/top/upam_delay_gen.v",
+    "rtl/top/upam_energy.v",
+    "rtl/top/upam_map_banks.v",
+    "rtl/top/upam_part_status.v",
+    "rtl/top/upam_probe.v",
+    "rtl/top/upam_readout.v",
+    "rtl/top/upam_reducer.v",
+    "rtl/top/upam_reg_file.v",
+    "rtl/top/upam_reg_port.v",
+    "rtl/top/upam_reset_ctrl.v",
+    "rtl/top/upam_root_step.v",
+    "rtl/top/upam_squarer.v",
+    "rtl/top/upam_top.v"
+  ],
+  "inc": [
+    "rtl/common"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "upam_tb",
+    "files": [
+      "tb/upam_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=collisions",
+      "+test=align",
+      "+test=range",
+      "+test=accumulate"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/upam_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "upam_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/upam_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixel_cycles",
+    "claimed": 256
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

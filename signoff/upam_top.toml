@@ -1,0 +1,41 @@
+# Block sign-off, with the four partitions as hardened macros
+include = "signoff/upam_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/upam_top/synth.v"
+def = "build/upam_top/final.def"
+gds = "build/upam_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "upam_part"
+lef = "build/upam_part/upam_part.lef"
+gds = "build/upam_part/final.gds"
+lib = { slow = "build/upam_part/upam_part_slow.lib", typical = "build/upam_part/upam_part_typ.lib", fast = "build/upam_part/upam_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upam_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upam_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/upam_top.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+modes = ["func", "bist"]
+reason = "four-phase request from the register port, synchronized into clk"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan"
