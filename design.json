@@ -65,9 +65,7 @@
     "files": [
       "tb/upam_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -75,14 +73,14 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=bist",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both",
-      "+test=collisions",
+      "+test=bist +seed=3",
+      "+test=reset_core +seed=2",
+      "+test=reset_reg +seed=5",
+      "+test=reset_both +seed=4",
+      "+test=collisions +seed=3",
       "+test=align",
-      "+test=range",
-      "+test=accumulate"
+      "+test=range +seed=2",
+      "+test=accumulate +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,9 +58,7 @@
       "rtl/top/upam_top.v",
       "tb/upam_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],

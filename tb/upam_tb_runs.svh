@@ -1,0 +1,848 @@
+// Runs of upam_tb, one per +test name
+
+logic [31:0] id_value = '0;
+bit          train_on = 1'b0;
+
+function automatic longint unsigned pixel_period();
+    return 1024 / lanes;
+endfunction
+
+// Every register at its reset value
+task automatic check_reset_values(input string when);
+    reg_expect(REG_ID, id_value, when);
+    reg_expect(REG_COMMAND, 32'h0, when);
+    reg_expect(REG_STATUS, 32'h0, when);
+    reg_expect(REG_COMB_PERIOD, 32'd16, when);
+    reg_expect(REG_OUTPUT_SHIFT, 32'h0, when);
+    reg_expect(REG_REFERENCE_OFFSET, 32'h0, when);
+    reg_expect(REG_GRID_ORIGIN, 32'h0, when);
+    reg_expect(REG_GRID_STEP, 32'h0, when);
+    reg_expect(REG_GRID_COLUMNS, 32'd32, when);
+    reg_expect(REG_MAP_PIXELS, 32'd512, when);
+    reg_expect(REG_RANGE_COUNT, 32'h0, when);
+    reg_expect(REG_BIST_RESULT, 32'h0, when);
+    reg_expect(REG_BIST_INJECT, 32'd31, when);
+    reg_expect(REG_PROBE_SELECT, 32'h0, when);
+    reg_expect(REG_PROBE_DATA, 32'h0, when);
+    for (int e = 0; e < 32; e++)
+        reg_expect(REG_ELEMENT_POSITION + 8'(e), 32'h0, when);
+    for (int i = 0; i < 8; i++)
+        reg_expect(REG_APODIZATION + 8'(i), 32'h0, when);
+endtask
+
+// workload: sustained 512-pixel map under back-pressure on the readout
+task automatic run_workload();
+    longint unsigned elapsed;
+    longint unsigned pixel_cycles;
+
+    set_budget(60000 + 512 * pixel_period() * 2);
+    run_case("workload", 1'b0, READY_RANDOM, 1'b1, elapsed);
+
+    pixel_cycles = elapsed / case_pixels;
+    note($sformatf("map of %0d pixels: %0d cycles from command to map_busy low", case_pixels, elapsed));
+    $display("FIGURE pixel_cycles %0d", pixel_cycles);
+    if (pixel_cycles > pixel_period())
+        report_error($sformatf("%0d cycles a pixel at %0d lanes, expected %0d", pixel_cycles, lanes, pixel_period()));
+endtask
+
+// virus: the power-virus load, kept free of idle time
+task automatic run_virus();
+    longint unsigned elapsed;
+    set_budget(40000 + 64 * pixel_period() * 2);
+    run_case("virus", 1'b0, READY_ALWAYS, 1'b1, elapsed);
+endtask
+
+// bist
+task automatic bist_run(input int inject, input logic [31:0] expected);
+    logic [31:0] status;
+    longint unsigned start;
+
+    reg_write(REG_BIST_INJECT, inject);
+    reg_expect(REG_BIST_INJECT, inject, "BIST_INJECT");
+    reg_write(REG_COMMAND, CMD_BIST);
+    start = host_ack_edge;
+    reg_read(REG_STATUS, status);
+    if (!(status & ST_BIST_BUSY) || (status & ST_BIST_REFUSED))
+        report_error($sformatf("BIST not running after its command, STATUS %08h", status));
+    status_wait(ST_BIST_BUSY, 32'h0, 40000, "BIST", status);
+    if ((status & (ST_BIST_DONE | ST_STICKY)) !== ST_BIST_DONE)
+        report_error($sformatf("STATUS after BIST is %08h", status));
+    reg_expect(REG_BIST_RESULT, expected, $sformatf("BIST_RESULT with bank %0d corrupted", inject));
+    note($sformatf("BIST with BIST_INJECT %0d: %0d cycles", inject, host_ack_edge - start));
+endtask
+
+task automatic run_bist();
+    int rf_bank;
+    int map_bank;
+    int points [0:2];
+
+    set_budget(120000);
+    rf_bank = random_below(16);
+    map_bank = 16 + random_below(3);
+
+    bist_run(31, BIST_DONE_FLAG);
+    bist_run(rf_bank, BIST_DONE_FLAG | (32'h1 << rf_bank));
+    bist_run(map_bank, BIST_DONE_FLAG | (32'h1 << map_bank));
+
+    // Core reset in a BIST run. March C- takes at least 10 x 256 cycles, so
+    // every point lies inside the run.
+    points[0] = 40 + random_below(200);
+    points[1] = 1000 + random_below(300);
+    points[2] = 2200 + random_below(300);
+    for (int k = 0; k < 3; k++) begin
+        reg_write(REG_COMMAND, CMD_BIST);
+        clocks(points[k] - int'(cycle - host_ack_edge));
+        core_reset();
+        reg_expect(REG_STATUS, 32'h0, "STATUS after a core reset in BIST");
+        reg_expect(REG_BIST_RESULT, 32'h0, "BIST_RESULT after a core reset in BIST");
+        reg_expect(REG_BIST_INJECT, 32'd31, "BIST_INJECT after a core reset in BIST");
+        bist_run(31, BIST_DONE_FLAG);
+    end
+endtask
+
+// Transfers of a sweep that took effect before and after the reset
+int          sweep_before = 0;
+int          sweep_after = 0;
+
+// reset_core: one register transfer with rst_n asserted 3 ns after clk edge
+// R + offset, where R is the first edge that sees the request. The host
+// starts from a reg_clk edge, so R is known before the request rises and
+// negative offsets place the reset ahead of it.
+task automatic core_reset_trial(input bit write, input int offset);
+    logic [31:0]     data;
+    logic [31:0]     readback;
+    bit              acknowledged_before;
+    realtime         ack_time;
+    realtime         raise_time;
+    longint unsigned request_edge;
+    longint          reset_edge;
+    longint unsigned seen_edge;
+    int              host_delay;
+    bit              transfer_done;
+
+    reg_write(REG_COMB_PERIOD, 32'd40);
+    data = '0;
+    readback = '0;
+    ack_time = 0.0;
+    seen_edge = 0;
+    transfer_done = 1'b0;
+    host_delay = offset < -2 ? (-offset) / 3 + 1 : 0;
+    @(posedge reg_clk);
+    raise_time = $realtime + real'(host_delay + 1) * REG_PERIOD_NS + REG_DELAY_NS;
+    request_edge = 0;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+                repeat (host_delay) @(posedge reg_clk);
+                reg_transfer(write, REG_COMB_PERIOD, 32'd24, data);
+                ack_time = host_ack_time;
+                seen_edge = host_req_edge;
+                transfer_done = 1'b1;
+                first_done = 1'b1;
+            end
+        join_none
+        @(posedge clk);
+        request_edge = cycle + longint'($ceil((raise_time - $realtime) / period_ns));
+        reset_edge = longint'(request_edge) + longint'(offset);
+        if (longint'(cycle) + 1 > reset_edge)
+            abort_run($sformatf("testbench late for rst_n at %0d", offset));
+        while (longint'(cycle) + 1 < reset_edge)
+            @(posedge clk);
+        core_reset();
+        wait (transfer_done);
+        reg_read(REG_COMB_PERIOD, readback);
+        wait (first_done);
+    end
+
+    if (seen_edge != request_edge)
+        abort_run($sformatf("testbench expected the request at edge %0d, it came at %0d", request_edge, seen_edge));
+    acknowledged_before = ack_time < core_reset_time;
+    if (write ? readback === 32'd16 : data === 32'd40)
+        sweep_before = sweep_before + 1;
+    else
+        sweep_after = sweep_after + 1;
+    if (!write) begin
+        if (data !== 32'd40 && data !== 32'd16)
+            report_error($sformatf("read with rst_n at %0d returned %08h", offset, data));
+        if (acknowledged_before && data !== 32'd40)
+            report_error($sformatf("read acknowledged before rst_n at %0d returned %08h", offset, data));
+        if (offset < -2 && data !== 32'd16)
+            report_error($sformatf("read arriving in the reset (%0d) returned %08h", offset, data));
+        if (readback !== 32'd16)
+            report_error($sformatf("COMB_PERIOD after rst_n at %0d reads %08h", offset, readback));
+    end else begin
+        if (readback !== 32'd24 && readback !== 32'd16)
+            report_error($sformatf("write with rst_n at %0d left %08h", offset, readback));
+        if (acknowledged_before && readback !== 32'd16)
+            report_error($sformatf("write acknowledged before rst_n at %0d left %08h", offset, readback));
+        if (offset < -2 && readback !== 32'd24)
+            report_error($sformatf("write arriving in the reset (%0d) left %08h", offset, readback));
+    end
+endtask
+
+task automatic core_reset_sweep(input bit write);
+    logic [31:0] data;
+    int length;
+    reg_write(REG_COMB_PERIOD, 32'd40);
+    reg_transfer(write, REG_COMB_PERIOD, 32'd40, data);
+    length = int'(host_done_edge - host_req_edge);
+    sweep_before = 0;
+    sweep_after = 0;
+    for (int offset = -12; offset <= length + 2; offset++)
+        core_reset_trial(write, offset);
+    note($sformatf("rst_n over a register %s of %0d clk cycles: %0d taken before the reset, %0d after",
+                   write ? "write" : "read", length, sweep_before, sweep_after));
+endtask
+
+task automatic run_reset_core();
+    longint unsigned elapsed;
+
+    set_budget(100000 + 16 * pixel_period() * 4);
+    run_case("range", 1'b0, READY_RANDOM, 1'b0, elapsed);
+
+    // A second map cut by rst_n. The register file returns to its reset
+    // state, and the map banks keep every word written before the reset.
+    reg_write(REG_COMMAND, CMD_MAP);
+    clocks(case_pixels * pixel_period() / 3 + random_below(int'(pixel_period())));
+    core_reset();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after rst_n in a map");
+    reg_expect(REG_COMB_PERIOD, 32'd16, "COMB_PERIOD after rst_n in a map");
+    reg_expect(REG_MAP_PIXELS, 32'd512, "MAP_PIXELS after rst_n in a map");
+    reg_expect(REG_RANGE_COUNT, 32'h0, "RANGE_COUNT after rst_n in a map");
+    readout(READY_RANDOM);
+    compare_cut_map("maps after rst_n in a map");
+
+    // In a readout; the map banks keep their words
+    open_readout(READY_RANDOM);
+    reg_write(REG_COMMAND, CMD_READOUT);
+    while (beat_count < 300)
+        @(posedge clk);
+    core_reset();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after rst_n in a readout");
+    readout(READY_ALWAYS);
+    compare_cut_map("maps after rst_n in a readout");
+
+    // In each cycle of a register read and of a write
+    core_reset_sweep(1'b0);
+    core_reset_sweep(1'b1);
+
+    // The RF banks keep the capture, so a map after the resets needs no new burst
+    setup_case();
+    select_probe(0);
+    map_run(case_pixels, elapsed);
+    check_probe(0, "map after rst_n");
+    readout(READY_RANDOM);
+    compare_maps("map after rst_n");
+    check_range_count();
+endtask
+
+// reset_reg: one register transfer with reg_rst_n asserted at the host's
+// drive point, offset reg_clk edges after the one that raises the request
+// (negative: before it)
+task automatic reg_reset_trial(input bit write, input int offset, input logic [31:0] value);
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [7:0]  address;
+    int          host_delay;
+    bit          transfer_done;
+
+    address = write ? REG_BIST_INJECT : REG_ID;
+    data = '0;
+    readback = '0;
+    transfer_done = 1'b0;
+    host_delay = offset < 0 ? -offset : 0;
+    @(posedge reg_clk);
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+                repeat (host_delay) @(posedge reg_clk);
+                reg_transfer(write, address, value, data);
+                transfer_done = 1'b1;
+                first_done = 1'b1;
+            end
+        join_none
+        repeat (host_delay + offset) @(posedge reg_clk);
+        reg_reset();
+        wait (transfer_done);
+        reg_read(address, readback);
+        wait (first_done);
+    end
+
+    if (!write && data !== id_value)
+        report_error($sformatf("ID read with reg_rst_n at %0d returned %08h", offset, data));
+    if (write && readback !== value)
+        report_error($sformatf("BIST_INJECT write of %0d with reg_rst_n at %0d reads %0d", value, offset, readback));
+    if (!write && readback !== id_value)
+        report_error($sformatf("ID after reg_rst_n at %0d reads %08h", offset, readback));
+endtask
+
+task automatic reg_reset_clear_trial(input int offset);
+    logic [31:0] status;
+    int          count;
+
+    count = host_request_count;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+            reg_write(REG_COMMAND, CMD_CLEAR);
+                first_done = 1'b1;
+            end
+        join_none
+        wait (host_request_count != count);
+        repeat (offset) @(posedge reg_clk);
+        reg_reset();
+        wait (first_done);
+    end
+    status_wait(ST_CLEAR_BUSY, 32'h0, 2000, "clear", status);
+    if (status & ST_CLEAR_REFUSED) begin
+        report_error($sformatf("clear repeated after reg_rst_n at %0d", offset));
+        reg_write(REG_STATUS, ST_CLEAR_REFUSED);
+    end
+endtask
+
+task automatic run_reset_reg();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint unsigned map_start;
+    int length;
+
+    set_budget(100000 + 64 * pixel_period() * 2);
+    load_case("virus");
+    setup_case();
+    capture(0, 1'b0);
+
+    // Transfers cut by reg_rst_n while a map runs
+    reg_write(REG_COMMAND, CMD_MAP);
+    map_start = host_ack_edge;
+    reg_read(REG_ID, data);
+    length = int'(host_done_reg_cycle - host_req_reg_cycle);
+    note($sformatf("reg_rst_n over a register transfer of %0d reg_clk cycles", length));
+    for (int offset = -3; offset <= length + 1; offset++)
+        reg_reset_trial(1'b0, offset, 32'h0);
+    for (int offset = -3; offset <= length + 1; offset++)
+        reg_reset_trial(1'b1, offset, 32'(offset + 5));
+
+    // The core kept running
+    reg_read(REG_STATUS, status);
+    if (!(status & ST_MAP_BUSY) && host_ack_edge - map_start < case_pixels * pixel_period())
+        report_error($sformatf("map stopped after %0d cycles of register port resets", host_ack_edge - map_start));
+    if (!(status & ST_MAP_BUSY))
+        note("the map ended before the register port resets did");
+    status_wait(ST_MAP_BUSY, 32'h0, case_pixels * pixel_period() * 2, "map", status);
+    reg_write(REG_BIST_INJECT, 32'd31);
+
+    // In a readout, with a read in flight
+    open_readout(READY_RANDOM);
+    reg_write(REG_COMMAND, CMD_READOUT);
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+                reg_read(REG_ID, data);
+                if (data !== id_value)
+                    report_error($sformatf("ID read in a readout with reg_rst_n returned %08h", data));
+                first_done = 1'b1;
+            end
+        join_none
+        repeat (2) @(posedge reg_clk);
+        reg_reset();
+        wait (first_done);
+    end
+    wait_readout();
+    compare_maps("readout with reg_rst_n");
+    check_range_count();
+
+    // A clear acknowledged once is taken once
+    for (int offset = 0; offset <= length + 1; offset++)
+        reg_reset_clear_trial(offset);
+    readout(READY_ALWAYS);
+    compare_zero_maps("maps after the clears");
+endtask
+
+// reset_both: both resets at minimum length from the state that a run left
+task automatic both_resets_with_read(input string when);
+    logic [31:0] data;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+                reg_read(REG_ID, data);
+                if (data !== id_value)
+                    report_error($sformatf("ID read across both resets %s returned %08h", when, data));
+                first_done = 1'b1;
+            end
+        join_none
+        repeat (2) @(posedge reg_clk);
+        both_resets();
+        wait (first_done);
+    end
+    check_reset_values($sformatf("after both resets %s", when));
+endtask
+
+task automatic run_reset_both();
+    longint unsigned elapsed;
+
+    set_budget(120000 + 8 * pixel_period() * 8);
+    check_reset_values("after power-up");
+
+    // In a capture
+    load_case("align");
+    setup_case();
+    load_burst(0);
+    reg_write(REG_COMMAND, CMD_ARM);
+    for (int s = 0; s < 4; s++)
+        slice_start[s] = cycle + 3;
+    valid_gaps = 1'b0;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+            drive_burst();
+                first_done = 1'b1;
+            end
+        join_none
+        clocks(200);
+        both_resets_with_read("in a capture");
+        wait (first_done);
+    end
+    run_case("align", 1'b0, READY_RANDOM, 1'b0, elapsed);
+
+    // In a map
+    reg_write(REG_COMMAND, CMD_MAP);
+    clocks(case_pixels * pixel_period() / 2);
+    both_resets_with_read("in a map");
+    run_case("align", 1'b1, READY_ALWAYS, 1'b0, elapsed);
+
+    // In a stalled readout
+    open_readout(READY_STALL);
+    reg_write(REG_COMMAND, CMD_READOUT);
+    while (!valid_seen)
+        @(posedge clk);
+    clocks(10);
+    both_resets_with_read("in a readout");
+    run_case("align", 1'b0, READY_RANDOM, 1'b0, elapsed);
+endtask
+
+// collisions: every row of the table of commands that meet
+task automatic value_refused(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] previous;
+    reg_read(address, previous);
+    reg_write(address, value);
+    reg_expect(address, previous, $sformatf("after a refused value %0d", value));
+    status_expect(ST_STICKY, ST_VALUE_REFUSED, $sformatf("value %0d at %02h", value, address));
+    reg_write(REG_STATUS, ST_VALUE_REFUSED);
+endtask
+
+task automatic value_accepted(input logic [7:0] address, input logic [31:0] value);
+    reg_write(address, value);
+    reg_expect(address, value, $sformatf("after a value of %0d", value));
+    status_expect(ST_STICKY, 32'h0, $sformatf("value %0d at %02h", value, address));
+endtask
+
+task automatic commands(input logic [31:0] first, input logic [31:0] second, input logic [31:0] third,
+                        input logic [31:0] fourth, input logic [31:0] fifth);
+    reg_write(REG_COMMAND, first);
+    if (second != 0)
+        reg_write(REG_COMMAND, second);
+    if (third != 0)
+        reg_write(REG_COMMAND, third);
+    if (fourth != 0)
+        reg_write(REG_COMMAND, fourth);
+    if (fifth != 0)
+        reg_write(REG_COMMAND, fifth);
+endtask
+
+task automatic run_collisions();
+    logic [31:0] status;
+    logic [31:0] remaining;
+    logic [7:0]  unlisted [0:6];
+    logic [7:0]  config_address [0:8];
+    logic [31:0] config_value [0:8];
+    longint unsigned start;
+    longint unsigned elapsed;
+    longint unsigned map_cycles;
+
+    set_budget(150000 + 16 * pixel_period() * 8);
+    load_case("range");
+    map_cycles = case_pixels * pixel_period();
+    write_case_registers();
+
+    // Values out of range
+    value_refused(REG_COMB_PERIOD, 32'd7);
+    value_refused(REG_COMB_PERIOD, 32'd65);
+    value_refused(REG_COMB_PERIOD, 32'd0);
+    value_refused(REG_COMB_PERIOD, 32'd127);
+    value_refused(REG_GRID_COLUMNS, 32'd0);
+    value_refused(REG_GRID_COLUMNS, 32'd513);
+    value_refused(REG_GRID_COLUMNS, 32'd1023);
+    value_refused(REG_MAP_PIXELS, 32'd0);
+    value_refused(REG_MAP_PIXELS, 32'd513);
+    value_refused(REG_MAP_PIXELS, 32'd1023);
+    value_accepted(REG_COMB_PERIOD, 32'd8);
+    value_accepted(REG_COMB_PERIOD, 32'd64);
+    value_accepted(REG_GRID_COLUMNS, 32'd1);
+    value_accepted(REG_GRID_COLUMNS, 32'd512);
+    value_accepted(REG_MAP_PIXELS, 32'd1);
+    value_accepted(REG_MAP_PIXELS, 32'd512);
+    write_case_registers();
+
+    // Unlisted addresses read 0 and ignore writes
+    unlisted = '{8'h03, 8'h10, 8'h1F, 8'h48, 8'h60, 8'h80, 8'hFF};
+    for (int i = 0; i < 7; i++) begin
+        reg_write(unlisted[i], 32'hFFFF_FFFF);
+        reg_expect(unlisted[i], 32'h0, "unlisted address");
+    end
+    reg_write(REG_COMMAND, 32'h0);
+    reg_expect(REG_COMMAND, 32'h0, "COMMAND");
+    for (int i = 0; i < case_write_count; i++)
+        reg_expect(case_writes[i][39:32], case_writes[i][31:0], "register after writes to unlisted addresses");
+    status_expect(32'hFFFF_FFFF, 32'h0, "STATUS after writes to unlisted addresses");
+
+    // Frames while not armed
+    drive_unarmed_frames(40);
+    status_expect(ST_CAPTURE_BUSY | ST_CAPTURE_DONE, 32'h0, "frames while not armed");
+
+    // A clear refuses map, clear, readout and BIST. It takes 256 cycles,
+    // and these writes come well inside them.
+    reg_write(REG_COMMAND, CMD_CLEAR);
+    start = host_ack_edge;
+    commands(CMD_MAP, CMD_CLEAR, CMD_READOUT, CMD_BIST, 0);
+    if (host_ack_edge - start > 200)
+        report_error($sformatf("four register writes took %0d cycles", host_ack_edge - start));
+    status_expect(ST_STICKY | ST_MAP_BUSY | ST_READOUT_BUSY | ST_BIST_BUSY | ST_BIST_DONE,
+                  ST_MAP_REFUSED | ST_CLEAR_REFUSED | ST_READOUT_REFUSED | ST_BIST_REFUSED,
+                  "commands during a clear");
+    status_wait(ST_CLEAR_BUSY, 32'h0, 2000, "clear", status);
+
+    // Sticky bits clear one at a time
+    remaining = ST_MAP_REFUSED | ST_CLEAR_REFUSED | ST_READOUT_REFUSED | ST_BIST_REFUSED;
+    reg_write(REG_STATUS, 32'h0);
+    status_expect(ST_STICKY, remaining, "STATUS after writing 0");
+    reg_write(REG_STATUS, 32'h7F);
+    status_expect(ST_STICKY | ST_BUSY | ST_CAPTURE_DONE | ST_BIST_DONE, remaining, "STATUS after writing its low bits");
+    for (int b = 9; b <= 12; b++) begin
+        reg_write(REG_STATUS, 32'h1 << b);
+        remaining = remaining & ~(32'h1 << b);
+        status_expect(ST_STICKY, remaining, $sformatf("STATUS after clearing bit %0d", b));
+    end
+
+    // Arm and map in one write: the arm starts a capture, then the map is refused
+    reg_write(REG_COMMAND, CMD_ARM | CMD_MAP);
+    status_expect(ST_CAPTURE_BUSY | ST_MAP_BUSY | ST_STICKY, ST_CAPTURE_BUSY | ST_MAP_REFUSED, "arm and map in one write");
+    reg_write(REG_STATUS, ST_MAP_REFUSED);
+
+    // While armed, map and BIST are refused, readout and clear are taken
+    commands(CMD_MAP, CMD_BIST, 0, 0, 0);
+    status_expect(ST_STICKY | ST_MAP_BUSY | ST_BIST_BUSY, ST_MAP_REFUSED | ST_BIST_REFUSED, "map and BIST while armed");
+    reg_write(REG_STATUS, ST_STICKY);
+    readout(READY_RANDOM);
+    compare_zero_maps("readout while armed");
+    clear_maps();
+    status_expect(ST_CAPTURE_BUSY | ST_CAPTURE_DONE | ST_STICKY, ST_CAPTURE_BUSY, "clear while armed");
+
+    // An arm restarts the capture while armed and while capturing
+    reg_write(REG_COMMAND, CMD_ARM);
+    for (int j = 0; j < 512; j++)
+        for (int s = 0; s < 4; s++)
+            burst[j][112*s +: 112] = random_data();
+    for (int s = 0; s < 4; s++)
+        slice_start[s] = cycle + 3 + random_below(4);
+    valid_gaps = 1'b1;
+    extra_frame_sample = -1;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+            drive_burst();
+                first_done = 1'b1;
+            end
+        join_none
+        clocks(150);
+        reg_write(REG_COMMAND, CMD_ARM);
+        wait (first_done);
+    end
+    status_expect(ST_CAPTURE_BUSY | ST_CAPTURE_DONE | ST_STICKY, ST_CAPTURE_BUSY, "arm while capturing");
+
+    // The real burst, with a frame on sample 100 that is ignored
+    load_burst(0);
+    for (int s = 0; s < 4; s++)
+        slice_start[s] = cycle + 3 + random_below(6);
+    extra_frame_sample = 100;
+    drive_burst();
+    extra_frame_sample = -1;
+    wait_capture_done();
+    drive_unarmed_frames(40);
+    status_expect(ST_CAPTURE_BUSY | ST_CAPTURE_DONE | ST_STICKY, ST_CAPTURE_DONE, "frames after the capture");
+
+    // A map refuses every command and every configuration write
+    config_address = '{REG_COMB_PERIOD, REG_OUTPUT_SHIFT, REG_REFERENCE_OFFSET, REG_GRID_ORIGIN, REG_GRID_STEP,
+                       REG_GRID_COLUMNS, REG_MAP_PIXELS, REG_ELEMENT_POSITION + 8'd5, REG_APODIZATION + 8'd3};
+    for (int i = 0; i < 9; i++)
+        reg_read(config_address[i], config_value[i]);
+    select_probe(0);
+    reg_write(REG_COMMAND, CMD_MAP);
+    start = host_ack_edge;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+            drive_unarmed_frames(100);
+                first_done = 1'b1;
+            end
+        join_none
+        commands(CMD_ARM, CMD_MAP, CMD_CLEAR, CMD_READOUT, CMD_BIST);
+        wait (first_done);
+    end
+    for (int i = 0; i < 9; i++)
+        reg_write(config_address[i], config_value[i] ^ 32'h1);
+    reg_write(REG_BIST_INJECT, 32'd7);
+    reg_expect(REG_BIST_INJECT, 32'd7, "BIST_INJECT written in a map");
+    reg_write(REG_BIST_INJECT, 32'd31);
+    for (int i = 0; i < 9; i++)
+        reg_expect(config_address[i], config_value[i], "configuration register written in a map");
+    if (host_ack_edge - start + 100 > map_cycles)
+        abort_run($sformatf("map checks took %0d of the map's %0d cycles", host_ack_edge - start, map_cycles));
+    status_expect(ST_STICKY | ST_MAP_BUSY | ST_CAPTURE_BUSY | ST_CAPTURE_DONE,
+                  ST_MAP_BUSY | ST_CAPTURE_DONE | ST_ARM_REFUSED | ST_MAP_REFUSED | ST_CLEAR_REFUSED |
+                  ST_READOUT_REFUSED | ST_BIST_REFUSED | ST_CONFIG_REFUSED, "commands and writes during a map");
+    reg_write(REG_STATUS, ST_STICKY);
+    status_expect(ST_STICKY, 32'h0, "STATUS after clearing every sticky bit");
+    status_wait(ST_MAP_BUSY, 32'h0, map_cycles * 2, "map", status);
+    check_probe(0, "map with refused commands");
+
+    // A stalled readout refuses map, clear, readout and BIST, then completes unmixed
+    open_readout(READY_STALL);
+    reg_write(REG_COMMAND, CMD_READOUT);
+    start = cycle;
+    while (!valid_seen) begin
+        @(posedge clk);
+        if (cycle - start > 2000)
+            abort_run("no beat after the readout command");
+    end
+    commands(CMD_MAP, CMD_CLEAR, CMD_READOUT, CMD_BIST, 0);
+    status_expect(ST_STICKY | ST_READOUT_BUSY | ST_MAP_BUSY | ST_CLEAR_BUSY | ST_BIST_BUSY,
+                  ST_READOUT_BUSY | ST_MAP_REFUSED | ST_CLEAR_REFUSED | ST_READOUT_REFUSED | ST_BIST_REFUSED,
+                  "commands during a stalled readout");
+    if (beat_count != 0)
+        report_error($sformatf("%0d beats taken with map_ready low", beat_count));
+    ready_mode = READY_RANDOM;
+    wait_readout();
+    compare_maps("readout after refused commands");
+    reg_write(REG_STATUS, ST_STICKY);
+
+    // Clear and readout in one write: the readout is refused
+    reg_write(REG_COMMAND, CMD_CLEAR | CMD_READOUT);
+    status_expect(ST_STICKY | ST_READOUT_BUSY, ST_READOUT_REFUSED, "clear and readout in one write");
+    status_wait(ST_CLEAR_BUSY, 32'h0, 2000, "clear", status);
+    reg_write(REG_STATUS, ST_STICKY);
+    readout(READY_ALWAYS);
+    compare_zero_maps("readout after clear and readout in one write");
+
+    // Map and clear in one write: the clear is refused
+    reg_write(REG_COMMAND, CMD_MAP | CMD_CLEAR);
+    status_expect(ST_STICKY | ST_MAP_BUSY | ST_CLEAR_BUSY, ST_MAP_BUSY | ST_CLEAR_REFUSED, "map and clear in one write");
+    status_wait(ST_MAP_BUSY, 32'h0, map_cycles * 2, "map", status);
+    reg_write(REG_STATUS, ST_STICKY);
+    readout(READY_RANDOM);
+    compare_maps("map after map and clear in one write");
+
+    // BIST refuses every command
+    reg_write(REG_COMMAND, CMD_BIST);
+    commands(CMD_ARM, CMD_MAP, CMD_CLEAR, CMD_READOUT, CMD_BIST);
+    status_expect(ST_STICKY | ST_BIST_BUSY | ST_CAPTURE_BUSY | ST_MAP_BUSY | ST_CLEAR_BUSY | ST_READOUT_BUSY,
+                  ST_BIST_BUSY | ST_ARM_REFUSED | ST_MAP_REFUSED | ST_CLEAR_REFUSED | ST_READOUT_REFUSED |
+                  ST_BIST_REFUSED, "commands during BIST");
+    status_wait(ST_BIST_BUSY, 32'h0, 40000, "BIST", status);
+    reg_expect(REG_BIST_RESULT, BIST_DONE_FLAG, "BIST_RESULT");
+    reg_write(REG_STATUS, ST_STICKY);
+    status_expect(ST_STICKY | ST_BUSY, 32'h0, "STATUS at the end");
+endtask
+
+// align: partitions take the first frame in the same cycle
+
+// Frame on every slice in every cycle. Element 0 carries the edge number
+// modulo 128, elements 8, 16 and 24 modulo 8, in separate bit fields of the
+// beam sample x(0) at zero delay.
+task automatic drive_frame_train();
+    longint unsigned edge_next;
+    while (train_on) begin
+        @(posedge clk);
+        #(AFE_DELAY_NS);
+        edge_next = cycle + 1;
+        afe_valid = 4'hF;
+        afe_frame = 4'hF;
+        afe_data = '0;
+        afe_data[0 +: 14] = 14'(edge_next % 128);
+        afe_data[112 +: 14] = 14'((edge_next % 8) << 7);
+        afe_data[224 +: 14] = 14'((edge_next % 8) << 10);
+        afe_data[336 +: 14] = 14'((edge_next % 8) << 10);
+    end
+    @(posedge clk);
+    #(AFE_DELAY_NS);
+    afe_valid = '0;
+    afe_frame = '0;
+endtask
+
+// Edges from the first that sees the arm's request to the first frame taken
+task automatic calibrate_arm(output longint unsigned latency);
+    logic [31:0] data;
+    longint unsigned elapsed;
+    longint unsigned arm_edge;
+    int first_field;
+    int field1;
+    int field2;
+    int field3;
+
+    reg_write(REG_APODIZATION + 8'd0, 32'd1);
+    reg_write(REG_APODIZATION + 8'd2, 32'd1);
+    reg_write(REG_APODIZATION + 8'd4, 32'd1);
+    reg_write(REG_APODIZATION + 8'd6, 32'd8);
+    reg_write(REG_MAP_PIXELS, 32'd1);
+    reg_write(REG_PROBE_SELECT, 32'd0);
+
+    train_on = 1'b1;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+            drive_frame_train();
+                first_done = 1'b1;
+            end
+        join_none
+        clocks(4);
+        reg_write(REG_COMMAND, CMD_ARM);
+        arm_edge = host_req_edge;
+        while (cycle < arm_edge + 128 + 600)
+            @(posedge clk);
+        train_on = 1'b0;
+        wait (first_done);
+    end
+    wait_capture_done();
+    map_run(1, elapsed);
+    reg_read(REG_PROBE_DATA, data);
+
+    first_field = data[6:0];
+    field1 = data[9:7];
+    field2 = data[12:10];
+    field3 = data[15:13];
+    if (data[31:16] != 0 || field1 != first_field % 8 || field2 != first_field % 8 || field3 != first_field % 8)
+        report_error($sformatf("partitions took their first frames at different edges: x(0) = %08h", data));
+    latency = (longint'(first_field) - longint'(arm_edge % 128) + 128) % 128;
+    note($sformatf("first frame taken %0d edges after the edge that sees the arm's request", latency));
+    if (latency < 3)
+        abort_run("arm latency too short for the timed frames");
+
+    for (int i = 0; i < 8; i++)
+        reg_write(REG_APODIZATION + 8'(i), 32'h0);
+endtask
+
+// Arm, then sample 0 of slice s offset[s] edges after the arm takes effect.
+// With early set, a frame one edge before it is taken is ignored.
+task automatic timed_capture(input longint unsigned latency, input int offset0, input int offset1,
+                             input int offset2, input int offset3, input bit early);
+    longint unsigned first;
+    int count;
+
+    load_burst(0);
+    valid_gaps = 1'b0;
+    extra_frame_sample = -1;
+    count = host_request_count;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+            reg_write(REG_COMMAND, CMD_ARM);
+                first_done = 1'b1;
+            end
+        join_none
+        wait (host_request_count != count && host_req_seen);
+        first = host_req_edge + latency;
+        slice_start[0] = first + offset0;
+        slice_start[1] = first + offset1;
+        slice_start[2] = first + offset2;
+        slice_start[3] = first + offset3;
+        early_frame_edge = early ? first - 1 : 0;
+        drive_burst();
+        early_frame_edge = 0;
+        wait (first_done);
+    end
+    wait_capture_done();
+endtask
+
+task automatic run_align();
+    longint unsigned latency;
+    longint unsigned elapsed;
+    int offsets [0:3][0:3];
+
+    set_budget(150000 + 8 * pixel_period() * 8 + 40 * pixel_period() * 2);
+    calibrate_arm(latency);
+
+    load_case("align");
+    write_case_registers();
+    offsets = '{'{1, 1, 1, 1}, '{2, 2, 2, 2}, '{2, 1, 1, 2}, '{1, 2, 2, 1}};
+    for (int v = 0; v < 4; v++) begin
+        clear_maps();
+        reg_write(REG_STATUS, ST_RANGE_CLEAR);
+        timed_capture(latency, offsets[v][0], offsets[v][1], offsets[v][2], offsets[v][3], v == 0);
+        if (v == 0)
+            select_probe(0);
+        map_run(case_pixels, elapsed);
+        if (v == 0)
+            check_probe(0, "full map");
+        readout(v % 2 ? READY_RANDOM : READY_ALWAYS);
+        compare_maps($sformatf("align, frames %0d %0d %0d %0d edges after the arm", offsets[v][0], offsets[v][1],
+                               offsets[v][2], offsets[v][3]));
+        check_range_count();
+    end
+    check_probes_by_pixel(1);
+endtask
+
+// range: out-of-range delays, with every written register read back
+task automatic run_range();
+    longint unsigned elapsed;
+
+    set_budget(60000 + 16 * pixel_period() * 2 + 4 * pixel_period() * 2);
+    load_case("range");
+    setup_case();
+    for (int i = 0; i < case_write_count; i++)
+        reg_expect(case_writes[i][39:32], case_writes[i][31:0], "register read back");
+    capture(0, 1'b1);
+    select_probe(0);
+    map_run(case_pixels, elapsed);
+    check_probe(0, "full map");
+    readout(READY_RANDOM);
+    compare_maps("range");
+    check_range_count();
+    check_probes_by_pixel(1);
+endtask
+
+// accumulate: three bursts into one map with saturation, then D = 64
+task automatic run_accumulate();
+    longint unsigned elapsed;
+    set_budget(120000 + 16 * pixel_period() * 8 + 8 * pixel_period() * 2);
+    run_case("accumulate", 1'b1, READY_RANDOM, 1'b1, elapsed);
+    run_case("comb64", 1'b1, READY_ALWAYS, 1'b1, elapsed);
+endtask
