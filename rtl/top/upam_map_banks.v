@@ -1,0 +1,194 @@
+// The three map banks and their functional access.
+// Each pixel's energies are added to its half of word p/2 by read-modify-write:
+// while the word is read, one shared shifter scales the three energies in turn
+// and saturates them to 32 bits, and each is then added to its half with
+// saturation and written back under a half-word mask.
+// A clear writes zeros to all words of the three banks, and the readout reads
+// one bank at a time. The BIST pattern units sit beside their banks.
+module upam_map_banks (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         map_start,
+    input  wire [9:0]   map_pixels,
+    input  wire [5:0]   output_shift,
+    input  wire         energy_valid,
+    input  wire [63:0]  energy_harmonic,
+    input  wire [63:0]  energy_ultraharmonic,
+    input  wire [63:0]  energy_broadband,
+    output reg          map_written,
+
+    input  wire         clear_start,
+    output reg          clear_busy,
+
+    input  wire         read_valid,
+    input  wire [1:0]   read_bank,
+    input  wire [7:0]   read_address,
+    output wire [191:0] bank_dout,
+
+    input  wire         bist_clear,
+    input  wire         bist_en,
+    input  wire         bist_access,
+    input  wire         bist_write,
+    input  wire [7:0]   bist_addr,
+    input  wire         bist_data,
+    input  wire         bist_check,
+    input  wire         bist_expect,
+    input  wire [2:0]   bist_inject,
+    output wire [2:0]   bist_fail
+);
+
+    // Pixel count of the running map
+    reg [8:0] pixel_count;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            pixel_count <= 9'd0;
+        else if (map_start)
+            pixel_count <= 9'd0;
+        else if (energy_valid)
+            pixel_count <= pixel_count + 9'd1;
+    end
+
+    // Read-modify-write sequence
+    reg  [5:0]   rmw_stage;
+    reg  [8:0]   rmw_pixel;
+    reg  [191:0] rmw_energy;
+    reg  [95:0]  rmw_add;
+    reg  [95:0]  rmw_half;
+    reg  [95:0]  rmw_result;
+
+    wire rmw_read  = rmw_stage[0];
+    wire rmw_write = rmw_stage[5];
+    wire rmw_last  = ({1'b0, rmw_pixel} == map_pixels - 10'd1);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rmw_stage   <= 6'd0;
+            map_written <= 1'b0;
+        end else begin
+            rmw_stage   <= {rmw_stage[4:0], energy_valid};
+            map_written <= rmw_write & rmw_last;
+        end
+    end
+
+    wire scale_step = rmw_stage[0] | rmw_stage[1] | rmw_stage[2];
+
+    always @(posedge clk) begin
+        if (energy_valid) begin
+            rmw_pixel  <= pixel_count;
+            rmw_energy <= {energy_broadband, energy_ultraharmonic, energy_harmonic};
+        end else if (scale_step) begin
+            rmw_energy <= {64'd0, rmw_energy[191:64]};
+        end
+    end
+
+    // Shared shifter, one band a cycle
+    wire [63:0] shifted = rmw_energy[63:0] >> output_shift;
+    wire [31:0] scaled  = (shifted[63:32] != 32'd0) ? 32'hFFFF_FFFF : shifted[31:0];
+
+    always @(posedge clk) begin
+        if (scale_step)
+            rmw_add <= {scaled, rmw_add[95:32]};
+    end
+
+    // Pixel's half of the word read, then the saturated sum
+    genvar i;
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : g_update
+            wire [32:0] total = {1'b0, rmw_half[32*i +: 32]} + {1'b0, rmw_add[32*i +: 32]};
+
+            always @(posedge clk) begin
+                rmw_half[32*i +: 32]   <= rmw_pixel[0] ? bank_dout[64*i + 32 +: 32] : bank_dout[64*i +: 32];
+                rmw_result[32*i +: 32] <= total[32] ? 32'hFFFF_FFFF : total[31:0];
+            end
+        end
+    endgenerate
+
+    // Clear
+    reg [7:0] clear_address;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            clear_busy    <= 1'b0;
+            clear_address <= 8'd0;
+        end else if (clear_start) begin
+            clear_busy    <= 1'b1;
+            clear_address <= 8'd0;
+        end else if (clear_busy) begin
+            clear_address <= clear_address + 8'd1;
+            if (clear_address == 8'd255)
+                clear_busy <= 1'b0;
+        end
+    end
+
+    // Banks
+    wire [63:0] half_mask = rmw_pixel[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+    wire [7:0] address = clear_busy ? clear_address :
+                         read_valid ? read_address :
+                                      rmw_pixel[8:1];
+
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : g_bank
+            wire        read_here = read_valid & (read_bank == i);
+            wire        men       = rmw_read | rmw_write | clear_busy | read_here;
+            wire        wen       = rmw_write | clear_busy;
+            wire        ren       = rmw_read | read_here;
+            wire [31:0] result    = rmw_result[32*i +: 32];
+            wire [63:0] din       = clear_busy ? 64'd0 : {result, result};
+            wire [63:0] bm        = clear_busy ? {64{1'b1}} : half_mask;
+
+            wire        mem_bist_en;
+            wire        mem_bist_men;
+            wire        mem_bist_wen;
+            wire        mem_bist_ren;
+            wire [7:0]  mem_bist_addr;
+            wire [63:0] mem_bist_din;
+            wire [63:0] mem_bist_bm;
+
+            upam_sram u_sram (
+                .clk      (clk),
+                .rst_n    (rst_n),
+                .men      (men),
+                .wen      (wen),
+                .ren      (ren),
+                .addr     (address),
+                .din      (din),
+                .bm       (bm),
+                .dout     (bank_dout[64*i +: 64]),
+                .bist_en  (mem_bist_en),
+                .bist_men (mem_bist_men),
+                .bist_wen (mem_bist_wen),
+                .bist_ren (mem_bist_ren),
+                .bist_addr(mem_bist_addr),
+                .bist_din (mem_bist_din),
+                .bist_bm  (mem_bist_bm)
+            );
+
+            upam_bist_bank u_bist (
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .inject       (bist_inject[i]),
+                .fail         (bist_fail[i]),
+                .bist_clear   (bist_clear),
+                .bist_en      (bist_en),
+                .bist_access  (bist_access),
+                .bist_write   (bist_write),
+                .bist_addr    (bist_addr),
+                .bist_data    (bist_data),
+                .bist_check   (bist_check),
+                .bist_expect  (bist_expect),
+                .mem_bist_en  (mem_bist_en),
+                .mem_bist_men (mem_bist_men),
+                .mem_bist_wen (mem_bist_wen),
+                .mem_bist_ren (mem_bist_ren),
+                .mem_bist_addr(mem_bist_addr),
+                .mem_bist_din (mem_bist_din),
+                .mem_bist_bm  (mem_bist_bm),
+                .mem_dout     (bank_dout[64*i +: 64])
+            );
+        end
+    endgenerate
+
+endmodule
