@@ -23,8 +23,8 @@ module upam_bist_bank #(
     output wire                  mem_bist_wen,
     output wire                  mem_bist_ren,
     output wire [ADDR_WIDTH-1:0] mem_bist_addr,
-    output wire [DATA_WIDTH-1:0] mem_bist_din,
-    output wire [DATA_WIDTH-1:0] mem_bist_bm,
+    output wire                  mem_bist_data,
+    output wire                  mem_bist_flip,
     input  wire [DATA_WIDTH-1:0] mem_dout
 );
 
@@ -39,8 +39,8 @@ module upam_bist_bank #(
     assign mem_bist_wen  = write_now;
     assign mem_bist_ren  = bist_access & ~bist_write;
     assign mem_bist_addr = bist_addr;
-    assign mem_bist_din  = {{(DATA_WIDTH-1){bist_data}}, bist_data ^ flip};
-    assign mem_bist_bm   = {DATA_WIDTH{1'b1}};
+    assign mem_bist_data = bist_data;
+    assign mem_bist_flip = flip;
 
     // Fault injection on the first write of a run
     always @(posedge clk) begin

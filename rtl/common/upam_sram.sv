@@ -2,8 +2,12 @@
 // Every macro input comes from a register here and A_DOUT is captured
 // unconditionally, because the macro holds its output between reads. A request
 // presented before clock edge k reaches the macro at edge k+1, and its read
-// data is on dout after edge k+2.
-module upam_sram (
+// data is on dout after edge k+2. Write masks come in 32-bit halves, and the
+// BIST port writes one polarity in every bit with bit 0 optionally inverted,
+// so only those few bits need pin registers.
+module upam_sram #(
+    parameter DATA_BITS = 64
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -11,8 +15,8 @@ module upam_sram (
     input  wire        wen,
     input  wire        ren,
     input  wire [7:0]  addr,
-    input  wire [63:0] din,
-    input  wire [63:0] bm,
+    input  wire [DATA_BITS-1:0] din,
+    input  wire [1:0]  write_halves,
     output wire [63:0] dout,
 
     input  wire        bist_en,
@@ -20,23 +24,23 @@ module upam_sram (
     input  wire        bist_wen,
     input  wire        bist_ren,
     input  wire [7:0]  bist_addr,
-    input  wire [63:0] bist_din,
-    input  wire [63:0] bist_bm
+    input  wire        bist_data,
+    input  wire        bist_flip
 );
 
     reg        pin_men;
     reg        pin_wen;
     reg        pin_ren;
     reg [7:0]  pin_addr;
-    reg [63:0] pin_din;
-    reg [63:0] pin_bm;
+    reg [DATA_BITS-1:0] pin_din;
+    reg [1:0]  pin_write_halves;
     reg        pin_bist_en;
     reg        pin_bist_men;
     reg        pin_bist_wen;
     reg        pin_bist_ren;
     reg [7:0]  pin_bist_addr;
-    reg [63:0] pin_bist_din;
-    reg [63:0] pin_bist_bm;
+    reg        pin_bist_data;
+    reg        pin_bist_data0;
     reg [63:0] dout_reg;
     reg        reset_seen;
 
@@ -77,12 +81,25 @@ module upam_sram (
     // Address and data
     always @(posedge clk) begin
         pin_addr      <= addr;
-        pin_din       <= din;
-        pin_bm        <= bm;
-        pin_bist_addr <= bist_addr;
-        pin_bist_din  <= bist_din;
-        pin_bist_bm   <= bist_bm;
+        pin_din          <= din;
+        pin_write_halves <= write_halves;
+        pin_bist_addr    <= bist_addr;
+        pin_bist_data    <= bist_data;
+        pin_bist_data0   <= bist_data ^ bist_flip;
     end
+
+    // Pin values
+    wire [63:0] macro_din;
+    wire [63:0] macro_bm       = {{32{pin_write_halves[1]}}, {32{pin_write_halves[0]}}};
+    wire [63:0] macro_bist_din = {{63{pin_bist_data}}, pin_bist_data0};
+
+    generate
+        if (DATA_BITS < 64) begin : g_pad
+            assign macro_din = {{(64 - DATA_BITS){1'b0}}, pin_din};
+        end else begin : g_full
+            assign macro_din = pin_din;
+        end
+    endgenerate
 
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK      (clk),
@@ -90,18 +107,18 @@ module upam_sram (
         .A_WEN      (pin_wen),
         .A_REN      (pin_ren),
         .A_ADDR     (pin_addr),
-        .A_DIN      (pin_din),
+        .A_DIN      (macro_din),
         .A_DLY      (1'b1),
         .A_DOUT     (macro_dout),
-        .A_BM       (pin_bm),
+        .A_BM       (macro_bm),
         .A_BIST_CLK (clk),
         .A_BIST_EN  (pin_bist_en),
         .A_BIST_MEN (pin_bist_men),
         .A_BIST_WEN (pin_bist_wen),
         .A_BIST_REN (pin_bist_ren),
         .A_BIST_ADDR(pin_bist_addr),
-        .A_BIST_DIN (pin_bist_din),
-        .A_BIST_BM  (pin_bist_bm)
+        .A_BIST_DIN (macro_bist_din),
+        .A_BIST_BM  ({64{1'b1}})
     );
 
     // Read data

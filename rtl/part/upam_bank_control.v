@@ -31,8 +31,7 @@ module upam_bank_control #(
     output wire        mem_wen,
     output wire        mem_ren,
     output wire [7:0]  mem_addr,
-    output wire [63:0] mem_din,
-    output wire [63:0] mem_bm,
+    output wire [55:0] mem_din,
 
     output reg         tag_emit,
     output reg         tag_present,
@@ -139,8 +138,7 @@ module upam_bank_control #(
     assign mem_wen  = functional && write_valid;
     assign mem_ren  = functional && !write_valid && read;
     assign mem_addr = write_valid ? write_addr : {seq_element, pointer_now[6:0]};
-    assign mem_din  = {8'd0, write_data};
-    assign mem_bm   = {8'd0, {56{1'b1}}};
+    assign mem_din  = write_data;
 
     // Read tags, aligned with the read data
     reg [3:0] tag_delay [0:1];

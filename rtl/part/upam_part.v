@@ -198,16 +198,15 @@ module upam_part #(
     wire [3:0]          mem_wen;
     wire [3:0]          mem_ren;
     wire [4*8-1:0]      mem_addr;
-    wire [4*64-1:0]     mem_din;
-    wire [4*64-1:0]     mem_bm;
+    wire [4*56-1:0]     mem_din;
     wire [4*64-1:0]     mem_dout;
     wire [3:0]          mem_bist_en;
     wire [3:0]          mem_bist_men;
     wire [3:0]          mem_bist_wen;
     wire [3:0]          mem_bist_ren;
     wire [4*8-1:0]      mem_bist_addr;
-    wire [4*64-1:0]     mem_bist_din;
-    wire [4*64-1:0]     mem_bist_bm;
+    wire [3:0]          mem_bist_data;
+    wire [3:0]          mem_bist_flip;
     wire [4*23*LANES-1:0] pair_sums;
 
     genvar bank;
@@ -253,8 +252,7 @@ module upam_part #(
                 .mem_wen       (mem_wen[bank]),
                 .mem_ren       (mem_ren[bank]),
                 .mem_addr      (mem_addr[8*bank +: 8]),
-                .mem_din       (mem_din[64*bank +: 64]),
-                .mem_bm        (mem_bm[64*bank +: 64]),
+                .mem_din       (mem_din[56*bank +: 56]),
                 .tag_emit      (tag_emit),
                 .tag_present   (tag_present),
                 .tag_prime     (tag_prime),
@@ -286,8 +284,8 @@ module upam_part #(
                 .mem_bist_wen (mem_bist_wen[bank]),
                 .mem_bist_ren (mem_bist_ren[bank]),
                 .mem_bist_addr(mem_bist_addr[8*bank +: 8]),
-                .mem_bist_din (mem_bist_din[64*bank +: 64]),
-                .mem_bist_bm  (mem_bist_bm[64*bank +: 64]),
+                .mem_bist_data(mem_bist_data[bank]),
+                .mem_bist_flip(mem_bist_flip[bank]),
                 .mem_dout     (mem_dout[64*bank +: 64])
             );
 
@@ -364,80 +362,88 @@ module upam_part #(
     endgenerate
 
     // RF banks
-    upam_sram u_bank0 (
+    upam_sram #(
+        .DATA_BITS(56)
+    ) u_bank0 (
         .clk      (clk),
         .rst_n    (reset_n),
         .men      (mem_men[0]),
         .wen      (mem_wen[0]),
         .ren      (mem_ren[0]),
         .addr     (mem_addr[0 +: 8]),
-        .din      (mem_din[0 +: 64]),
-        .bm       (mem_bm[0 +: 64]),
+        .din         (mem_din[0 +: 56]),
+        .write_halves(2'b11),
         .dout     (mem_dout[0 +: 64]),
         .bist_en  (mem_bist_en[0]),
         .bist_men (mem_bist_men[0]),
         .bist_wen (mem_bist_wen[0]),
         .bist_ren (mem_bist_ren[0]),
         .bist_addr(mem_bist_addr[0 +: 8]),
-        .bist_din (mem_bist_din[0 +: 64]),
-        .bist_bm  (mem_bist_bm[0 +: 64])
+        .bist_data(mem_bist_data[0]),
+        .bist_flip(mem_bist_flip[0])
     );
 
-    upam_sram u_bank1 (
+    upam_sram #(
+        .DATA_BITS(56)
+    ) u_bank1 (
         .clk      (clk),
         .rst_n    (reset_n),
         .men      (mem_men[1]),
         .wen      (mem_wen[1]),
         .ren      (mem_ren[1]),
         .addr     (mem_addr[8 +: 8]),
-        .din      (mem_din[64 +: 64]),
-        .bm       (mem_bm[64 +: 64]),
+        .din         (mem_din[56 +: 56]),
+        .write_halves(2'b11),
         .dout     (mem_dout[64 +: 64]),
         .bist_en  (mem_bist_en[1]),
         .bist_men (mem_bist_men[1]),
         .bist_wen (mem_bist_wen[1]),
         .bist_ren (mem_bist_ren[1]),
         .bist_addr(mem_bist_addr[8 +: 8]),
-        .bist_din (mem_bist_din[64 +: 64]),
-        .bist_bm  (mem_bist_bm[64 +: 64])
+        .bist_data(mem_bist_data[1]),
+        .bist_flip(mem_bist_flip[1])
     );
 
-    upam_sram u_bank2 (
+    upam_sram #(
+        .DATA_BITS(56)
+    ) u_bank2 (
         .clk      (clk),
         .rst_n    (reset_n),
         .men      (mem_men[2]),
         .wen      (mem_wen[2]),
         .ren      (mem_ren[2]),
         .addr     (mem_addr[16 +: 8]),
-        .din      (mem_din[128 +: 64]),
-        .bm       (mem_bm[128 +: 64]),
+        .din         (mem_din[112 +: 56]),
+        .write_halves(2'b11),
         .dout     (mem_dout[128 +: 64]),
         .bist_en  (mem_bist_en[2]),
         .bist_men (mem_bist_men[2]),
         .bist_wen (mem_bist_wen[2]),
         .bist_ren (mem_bist_ren[2]),
         .bist_addr(mem_bist_addr[16 +: 8]),
-        .bist_din (mem_bist_din[128 +: 64]),
-        .bist_bm  (mem_bist_bm[128 +: 64])
+        .bist_data(mem_bist_data[2]),
+        .bist_flip(mem_bist_flip[2])
     );
 
-    upam_sram u_bank3 (
+    upam_sram #(
+        .DATA_BITS(56)
+    ) u_bank3 (
         .clk      (clk),
         .rst_n    (reset_n),
         .men      (mem_men[3]),
         .wen      (mem_wen[3]),
         .ren      (mem_ren[3]),
         .addr     (mem_addr[24 +: 8]),
-        .din      (mem_din[192 +: 64]),
-        .bm       (mem_bm[192 +: 64]),
+        .din         (mem_din[168 +: 56]),
+        .write_halves(2'b11),
         .dout     (mem_dout[192 +: 64]),
         .bist_en  (mem_bist_en[3]),
         .bist_men (mem_bist_men[3]),
         .bist_wen (mem_bist_wen[3]),
         .bist_ren (mem_bist_ren[3]),
         .bist_addr(mem_bist_addr[24 +: 8]),
-        .bist_din (mem_bist_din[192 +: 64]),
-        .bist_bm  (mem_bist_bm[192 +: 64])
+        .bist_data(mem_bist_data[3]),
+        .bist_flip(mem_bist_flip[3])
     );
 
     // Partial-sum tree

@@ -123,7 +123,7 @@ module upam_map_banks (
     end
 
     // Banks
-    wire [63:0] half_mask = rmw_pixel[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    wire [1:0] half_select = rmw_pixel[0] ? 2'b10 : 2'b01;
 
     wire [7:0] address = clear_busy ? clear_address :
                          read_valid ? read_address :
@@ -137,15 +137,15 @@ module upam_map_banks (
             wire        ren       = rmw_read | read_here;
             wire [31:0] result    = rmw_result[32*i +: 32];
             wire [63:0] din       = clear_busy ? 64'd0 : {result, result};
-            wire [63:0] bm        = clear_busy ? {64{1'b1}} : half_mask;
+            wire [1:0]  halves    = clear_busy ? 2'b11 : half_select;
 
             wire        mem_bist_en;
             wire        mem_bist_men;
             wire        mem_bist_wen;
             wire        mem_bist_ren;
             wire [7:0]  mem_bist_addr;
-            wire [63:0] mem_bist_din;
-            wire [63:0] mem_bist_bm;
+            wire        mem_bist_data;
+            wire        mem_bist_flip;
 
             upam_sram u_sram (
                 .clk      (clk),
@@ -154,16 +154,16 @@ module upam_map_banks (
                 .wen      (wen),
                 .ren      (ren),
                 .addr     (address),
-                .din      (din),
-                .bm       (bm),
+                .din         (din),
+                .write_halves(halves),
                 .dout     (bank_dout[64*i +: 64]),
                 .bist_en  (mem_bist_en),
                 .bist_men (mem_bist_men),
                 .bist_wen (mem_bist_wen),
                 .bist_ren (mem_bist_ren),
                 .bist_addr(mem_bist_addr),
-                .bist_din (mem_bist_din),
-                .bist_bm  (mem_bist_bm)
+                .bist_data(mem_bist_data),
+                .bist_flip(mem_bist_flip)
             );
 
             upam_bist_bank u_bist (
@@ -184,8 +184,8 @@ module upam_map_banks (
                 .mem_bist_wen (mem_bist_wen),
                 .mem_bist_ren (mem_bist_ren),
                 .mem_bist_addr(mem_bist_addr),
-                .mem_bist_din (mem_bist_din),
-                .mem_bist_bm  (mem_bist_bm),
+                .mem_bist_data(mem_bist_data),
+                .mem_bist_flip(mem_bist_flip),
                 .mem_dout     (bank_dout[64*i +: 64])
             );
         end
