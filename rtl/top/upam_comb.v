@@ -60,8 +60,9 @@ module upam_comb #(
             group_count <= group_index + 1'b1;
     end
 
-    // Taps before sample 0, computed a group ahead. Group 0 is always
-    // masked because D is at least 8.
+    // Taps before sample 0, computed a group ahead. The group after a pixel's
+    // last one wraps to sample 0, and group 0 is always masked because D is
+    // at least 8.
     wire [8:0] next_sample = {group_index + 1'b1, {LOG_LANES{1'b0}}};
 
     reg [LANES-1:0] early_one;
@@ -81,8 +82,8 @@ module upam_comb #(
         end
     end
 
-    wire [LANES-1:0] mask_one = early_one | {LANES{beam_first}};
-    wire [LANES-1:0] mask_two = early_two | {LANES{beam_first}};
+    wire [LANES-1:0] mask_one = early_one;
+    wire [LANES-1:0] mask_two = early_two;
 
     // History registers clock only on valid groups
     wire history_clk;

@@ -40,29 +40,38 @@ module upam_delay_gen (
     wire [15:0] step_x   = grid_step[15:0];
     wire [15:0] step_z   = grid_step[31:16];
 
-    wire [9:0]  base_column = first ? 10'd0 : next_column;
-    wire [15:0] base_x      = first ? origin_x : next_x;
-    wire [15:0] base_z      = first ? origin_z : next_z;
-    wire        row_end     = (base_column == grid_columns - 10'd1);
+    reg [9:0] pixel_column;
+    reg       advance;
 
+    wire row_end = (pixel_column == grid_columns - 10'd1);
+
+    // The next position is prepared in the cycle after a start
     always @(posedge clk) begin
         if (!rst_n) begin
-            next_column <= 10'd0;
-            next_x      <= 16'd0;
-            next_z      <= 16'd0;
-            pixel_x     <= 16'd0;
-            pixel_z     <= 16'd0;
-        end else if (start) begin
-            pixel_x <= base_x;
-            pixel_z <= base_z;
-            if (row_end) begin
-                next_column <= 10'd0;
-                next_x      <= origin_x;
-                next_z      <= base_z + step_z;
-            end else begin
-                next_column <= base_column + 10'd1;
-                next_x      <= base_x + step_x;
-                next_z      <= base_z;
+            advance      <= 1'b0;
+            pixel_column <= 10'd0;
+            pixel_x      <= 16'd0;
+            pixel_z      <= 16'd0;
+            next_column  <= 10'd0;
+            next_x       <= 16'd0;
+            next_z       <= 16'd0;
+        end else begin
+            advance <= start;
+            if (start) begin
+                pixel_column <= first ? 10'd0 : next_column;
+                pixel_x      <= first ? origin_x : next_x;
+                pixel_z      <= first ? origin_z : next_z;
+            end
+            if (advance) begin
+                if (row_end) begin
+                    next_column <= 10'd0;
+                    next_x      <= origin_x;
+                    next_z      <= pixel_z + step_z;
+                end else begin
+                    next_column <= pixel_column + 10'd1;
+                    next_x      <= pixel_x + step_x;
+                    next_z      <= pixel_z;
+                end
             end
         end
     end

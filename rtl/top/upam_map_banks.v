@@ -1,7 +1,7 @@
 // The three map banks and their functional access.
 // Each pixel's energies are added to its half of word p/2 by read-modify-write:
 // while the word is read, one shared shifter scales the three energies in turn
-// and saturates them to 32 bits, and each is then added to its half with
+// and they are saturated to 32 bits, and each is then added to its half with
 // saturation and written back under a half-word mask.
 // A clear writes zeros to all words of the three banks, and the readout reads
 // one bank at a time. The BIST pattern units sit beside their banks.
@@ -83,12 +83,25 @@ module upam_map_banks (
         end
     end
 
-    // Shared shifter, one band a cycle
-    wire [63:0] shifted = rmw_energy[63:0] >> output_shift;
-    wire [31:0] scaled  = (shifted[63:32] != 32'd0) ? 32'hFFFF_FFFF : shifted[31:0];
+    // Shared shifter, one band a cycle, then the saturation
+    reg [63:0] shifted;
+    reg        saturate_step;
 
     always @(posedge clk) begin
-        if (scale_step)
+        shifted <= rmw_energy[63:0] >> output_shift;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            saturate_step <= 1'b0;
+        else
+            saturate_step <= scale_step;
+    end
+
+    wire [31:0] scaled = (shifted[63:32] != 32'd0) ? 32'hFFFF_FFFF : shifted[31:0];
+
+    always @(posedge clk) begin
+        if (saturate_step)
             rmw_add <= {scaled, rmw_add[95:32]};
     end
 

@@ -1,8 +1,9 @@
 // Map readout of 768 beats with valid/ready flow control.
-// Reads are issued only while the four-entry buffer has room for every read
-// in flight, counting the beat that leaves in the same cycle, so a stalled
-// receiver never loses a beat. The output register holds its beat until
-// map_ready takes it.
+// Reads are issued only while the five-entry buffer has room for every read
+// in flight, so a stalled receiver never loses a beat, and map_ready does not
+// reach the bank requests. Five entries cover the three cycles of the read
+// for one beat a cycle. The output register holds its beat until map_ready
+// takes it.
 module upam_readout (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,7 +22,8 @@ module upam_readout (
     input  wire         map_ready
 );
 
-    localparam [2:0] DEPTH = 3'd4;
+    localparam [2:0] DEPTH = 3'd5;
+    localparam [2:0] LAST  = 3'd4;
 
     // Read issue
     reg [9:0] issue_count;
@@ -31,16 +33,16 @@ module upam_readout (
     reg [1:0] flight_bank [0:2];
     reg [2:0] flight_last;
 
-    reg [64:0] buffer [0:3];
-    reg [1:0]  write_pointer;
-    reg [1:0]  read_pointer;
+    reg [64:0] buffer [0:4];
+    reg [2:0]  write_pointer;
+    reg [2:0]  read_pointer;
     reg [2:0]  buffer_count;
 
     wire [1:0] in_flight = flight_valid[0] + flight_valid[1] + flight_valid[2];
     wire       buffer_pop = (buffer_count != 3'd0) & (~map_valid | map_ready);
     wire [3:0] committed  = {1'b0, buffer_count} + {2'd0, in_flight};
 
-    assign read_valid   = issuing & ((committed < {1'b0, DEPTH}) | ((committed == {1'b0, DEPTH}) & buffer_pop));
+    assign read_valid   = issuing & (committed < {1'b0, DEPTH});
     assign read_bank    = issue_count[9:8];
     assign read_address = issue_count[7:0];
 
@@ -88,16 +90,29 @@ module upam_readout (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 2'd0;
-            read_pointer  <= 2'd0;
+            write_pointer <= 3'd0;
+            read_pointer  <= 3'd0;
             buffer_count  <= 3'd0;
         end else begin
             if (buffer_push)
-                write_pointer <= write_pointer + 2'd1;
+                write_pointer <= (write_pointer == LAST) ? 3'd0 : write_pointer + 3'd1;
             if (buffer_pop)
-                read_pointer <= read_pointer + 2'd1;
+                read_pointer <= (read_pointer == LAST) ? 3'd0 : read_pointer + 3'd1;
             buffer_count <= buffer_count + {2'd0, buffer_push} - {2'd0, buffer_pop};
         end
+    end
+
+    // Head of the buffer, the read pointer never passing entry 4
+    reg [64:0] head;
+
+    always @(*) begin
+        case (read_pointer)
+            3'd0:    head = buffer[0];
+            3'd1:    head = buffer[1];
+            3'd2:    head = buffer[2];
+            3'd3:    head = buffer[3];
+            default: head = buffer[4];
+        endcase
     end
 
     // Output register
@@ -108,8 +123,8 @@ module upam_readout (
             map_data  <= 64'd0;
         end else if (buffer_pop) begin
             map_valid <= 1'b1;
-            map_last  <= buffer[read_pointer][64];
-            map_data  <= buffer[read_pointer][63:0];
+            map_last  <= head[64];
+            map_data  <= head[63:0];
         end else if (map_ready) begin
             map_valid <= 1'b0;
         end
