@@ -6,6 +6,7 @@
     "rtl/common/upam_sram.sv",
     "rtl/common/upam_bist_ctrl.v",
     "rtl/common/upam_bist_bank.v",
+    "rtl/part/upam_afe_input.v",
     "rtl/part/upam_apodization.v",
     "rtl/part/upam_bank_control.v",
     "rtl/part/upam_control.v",
@@ -16,6 +17,7 @@
     "rtl/part/upam_part.v",
     "rtl/part/upam_partial_sum_tree.v",
     "rtl/part/upam_relay.v",
+    "rtl/part/upam_strip.v",
     "rtl/top/upam_bist_seq.v",
     "rtl/top/upam_cmd_stream.v",
     "rtl/top/upam_comb.v",

@@ -6,6 +6,7 @@
     "rtl/common/upam_sram.sv",
     "rtl/common/upam_bist_ctrl.v",
     "rtl/common/upam_bist_bank.v",
+    "rtl/part/upam_afe_input.v",
     "rtl/part/upam_apodization.v",
     "rtl/part/upam_bank_control.v",
     "rtl/part/upam_control.v",
@@ -15,7 +16,8 @@
     "rtl/part/upam_pair_accumulator.v",
     "rtl/part/upam_part.v",
     "rtl/part/upam_partial_sum_tree.v",
-    "rtl/part/upam_relay.v"
+    "rtl/part/upam_relay.v",
+    "rtl/part/upam_strip.v"
   ],
   "inc": [
     "rtl/common"

@@ -6,15 +6,12 @@ module upam_apodization #(
 
     input  wire [14*LANES-1:0] interpolated,
     input  wire [7:0]          weight,
-    input  wire                element,
 
-    output wire [22*LANES-1:0] products,
-    output reg                 element_out
+    output reg  [22*LANES-1:0] products
 );
 
-    wire signed [7:0]  factor = weight;
+    wire signed [7:0]   factor = weight;
     wire [22*LANES-1:0] results;
-    reg  [22*LANES-1:0] product_reg;
 
     genvar lane;
     generate
@@ -27,10 +24,7 @@ module upam_apodization #(
     endgenerate
 
     always @(posedge clk) begin
-        product_reg <= results;
-        element_out <= element;
+        products <= results;
     end
-
-    assign products = product_reg;
 
 endmodule

@@ -94,13 +94,9 @@ module upam_bank_control #(
     // Word pointers. Bit 7 set means the element has passed word 127 and
     // reads nothing more in this pixel.
     reg [7:0] pointer [0:1];
-    reg [1:0] offset  [0:1];
-    reg [1:0] advance_next;
 
     wire [7:0] pointer_now = pointer[seq_element];
-    wire [1:0] offset_now  = offset[seq_element];
-    wire       advance_now = (LANES == 4) ? 1'b1 : advance_next[seq_element];
-    wire [2:0] offset_sum  = {1'b0, offset_now} + LANES[2:0];
+    wire       advance_now;
 
     wire emit_read = seq_emit && !seq_prime && advance_now && !pointer_now[7];
     wire read      = seq_prime || emit_read;
@@ -109,26 +105,45 @@ module upam_bank_control #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (index = 0; index < 2; index = index + 1) begin
+            for (index = 0; index < 2; index = index + 1)
                 pointer[index] <= 8'd0;
-                offset[index]  <= 2'd0;
-            end
-            advance_next <= 2'b00;
         end else if (seq_load) begin
-            for (index = 0; index < 2; index = index + 1) begin
+            for (index = 0; index < 2; index = index + 1)
                 pointer[index] <= {1'b0, shadow[index][20:14]};
-                offset[index]  <= shadow[index][13:12];
-            end
-            advance_next <= 2'b11;
-        end else if (seq_prime) begin
+        end else if (seq_prime || emit_read) begin
             pointer[seq_element] <= pointer_now + 1'b1;
-        end else if (seq_emit) begin
-            if (emit_read)
-                pointer[seq_element] <= pointer_now + 1'b1;
-            offset[seq_element]       <= offset_sum[1:0];
-            advance_next[seq_element] <= offset_sum[2];
         end
     end
+
+    // Word advance. At 4 lanes every emitting slot reads a word. At 2 lanes
+    // an element reads when its group offset wraps, every second slot.
+    generate
+        if (LANES < 4) begin : g_advance
+            reg [1:0] offset [0:1];
+            reg [1:0] advance_next;
+
+            wire [2:0] offset_sum = {1'b0, offset[seq_element]} + LANES[2:0];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    for (index = 0; index < 2; index = index + 1)
+                        offset[index] <= 2'd0;
+                    advance_next <= 2'b00;
+                end else if (seq_load) begin
+                    for (index = 0; index < 2; index = index + 1)
+                        offset[index] <= shadow[index][13:12];
+                    advance_next <= 2'b11;
+                end else if (seq_emit && !seq_prime) begin
+                    offset[seq_element]       <= offset_sum[1:0];
+                    advance_next[seq_element] <= offset_sum[2];
+                end
+            end
+
+            assign advance_now = advance_next[seq_element];
+        end else begin : g_every_slot
+            assign advance_now = 1'b1;
+        end
+    endgenerate
 
     // Bank port. Capture and map never overlap, and BIST keeps the
     // functional side idle.

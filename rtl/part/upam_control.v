@@ -1,5 +1,5 @@
 // Partition control: decodes the command stream, sequences the bank reads of
-// each pixel and runs the BIST engine of the four RF banks.
+// each pixel and runs the BIST engine of the four RF banks, for both strips.
 //
 // A pixel occupies 1,024/LANES cycles, that is 512/LANES slots of two cycles,
 // where each bank reads its first element in the first cycle and its second
@@ -26,8 +26,8 @@ module upam_control #(
     input  wire [2:0]  relay_chan,
     input  wire [20:0] relay_data,
 
-    output reg         set_valid,
-    output reg  [2:0]  set_chan,
+    output reg  [1:0]  set_valid,
+    output reg  [1:0]  set_chan,
     output reg  [20:0] set_data,
     output reg         arm,
 
@@ -50,7 +50,7 @@ module upam_control #(
     output wire        bist_expect,
 
     input  wire        capture_busy,
-    input  wire        capture_done,
+    input  wire        capture_last,
     input  wire [3:0]  bist_fail,
     output reg  [7:0]  status_out
 );
@@ -102,26 +102,29 @@ module upam_control #(
     wire [2:0]  act_chan  = inner ? delayed_chan  : cmd_chan;
     wire [20:0] act_data  = inner ? delayed_data  : cmd_data;
 
-    // Decode
+    // Decode. Channels 0 to 3 belong to strip A, 4 to 7 to strip B.
+    wire act_set = act_valid && (act_op == OP_SET) && (act_part == part_id);
+
     reg pixel;
     reg bist_start;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            set_valid  <= 1'b0;
-            pixel      <= 1'b0;
-            arm        <= 1'b0;
-            bist_start <= 1'b0;
+            set_valid    <= 2'b00;
+            pixel        <= 1'b0;
+            arm          <= 1'b0;
+            bist_start   <= 1'b0;
         end else begin
-            set_valid  <= act_valid && (act_op == OP_SET) && (act_part == part_id);
-            pixel      <= act_valid && (act_op == OP_PIXEL);
-            arm        <= act_valid && (act_op == OP_ARM);
-            bist_start <= act_valid && (act_op == OP_BIST);
+            set_valid[0] <= act_set && !act_chan[2];
+            set_valid[1] <= act_set && act_chan[2];
+            pixel        <= act_valid && (act_op == OP_PIXEL);
+            arm          <= act_valid && (act_op == OP_ARM);
+            bist_start   <= act_valid && (act_op == OP_BIST);
         end
     end
 
     always @(posedge clk) begin
-        set_chan <= act_chan;
+        set_chan <= act_chan[1:0];
         set_data <= act_data;
     end
 
@@ -222,6 +225,19 @@ module upam_control #(
         .bist_check (bist_check),
         .bist_expect(bist_expect)
     );
+
+    // Capture done. Both strips capture in lockstep, so strip B's packer
+    // stands for the partition.
+    reg capture_done;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            capture_done <= 1'b0;
+        else if (arm)
+            capture_done <= 1'b0;
+        else if (capture_last)
+            capture_done <= 1'b1;
+    end
 
     // Status
     always @(posedge clk) begin

@@ -1,5 +1,5 @@
-// Gather: keeps a two-word window per element and picks the LANES+1 samples
-// that a group needs, starting at offset (d + LANES*g) mod 4.
+// Gather: keeps a window per element and picks the LANES+1 samples that a
+// group needs, starting at offset (d + LANES*g) mod 4.
 //
 // The window shifts by one word whenever the offset wraps, which is every
 // slot at 4 lanes and every second slot at 2. A word that was not read (past
@@ -24,18 +24,23 @@ module upam_gather #(
 
     output reg  [14*(LANES+1)-1:0] samples,
     output reg  [3:0]              fraction,
-    output reg  [7:0]              weight,
-    output reg                     element_out
+    output reg  [7:0]              weight
 );
+
+    // A group that does not shift starts at LANES or above, so it reaches
+    // only the top 4-LANES samples of the older word. At 4 lanes every group
+    // shifts and the older word is never kept.
+    localparam integer LOW_BITS  = 14 * LANES;
+    localparam integer HIGH_BITS = 56 - LOW_BITS;
 
     wire [55:0] incoming = tag_present ? read_data : 56'd0;
 
-    wire [55:0] current  [0:1];
-    wire [55:0] previous [0:1];
-    wire [1:0]  offset   [0:1];
-    wire [1:0]  advance;
-    wire [3:0]  element_fraction [0:1];
-    wire [7:0]  element_weight   [0:1];
+    wire [55:0]      current  [0:1];
+    wire [55:0]      low_word [0:1];
+    wire [1:0]       offset   [0:1];
+    wire [1:0]       advance;
+    wire [3:0]       element_fraction [0:1];
+    wire [7:0]       element_weight   [0:1];
 
     genvar element;
     generate
@@ -43,27 +48,21 @@ module upam_gather #(
             wire selected = (tag_element == element);
 
             // Start offset of the next group
-            reg [1:0]  offset_reg;
-            reg        advance_reg;
+            reg  [1:0] offset_reg;
             wire [2:0] offset_sum = {1'b0, offset_reg} + LANES[2:0];
-            wire       shift      = (LANES == 4) || advance_reg;
+            wire       shift;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    offset_reg  <= 2'd0;
-                    advance_reg <= 1'b0;
-                end else if (selected && tag_prime) begin
-                    offset_reg  <= prime_offset;
-                    advance_reg <= 1'b1;
-                end else if (selected && tag_emit) begin
-                    offset_reg  <= offset_sum[1:0];
-                    advance_reg <= offset_sum[2];
-                end
+                if (!rst_n)
+                    offset_reg <= 2'd0;
+                else if (selected && tag_prime)
+                    offset_reg <= prime_offset;
+                else if (selected && tag_emit)
+                    offset_reg <= offset_sum[1:0];
             end
 
             // Window
             reg [55:0] current_reg;
-            reg [55:0] previous_reg;
             wire       window_clk;
 
             upam_clock_gate u_window_gate (
@@ -74,8 +73,34 @@ module upam_gather #(
             );
 
             always @(posedge window_clk) begin
-                previous_reg <= current_reg;
-                current_reg  <= tag_prime ? read_data : incoming;
+                current_reg <= tag_prime ? read_data : incoming;
+            end
+
+            if (LANES < 4) begin : g_previous
+                reg advance_reg;
+                reg [HIGH_BITS-1:0] previous_reg;
+
+                always @(posedge clk) begin
+                    if (!rst_n)
+                        advance_reg <= 1'b0;
+                    else if (selected && tag_prime)
+                        advance_reg <= 1'b1;
+                    else if (selected && tag_emit)
+                        advance_reg <= offset_sum[2];
+                end
+
+                always @(posedge window_clk) begin
+                    previous_reg <= current_reg[55 -: HIGH_BITS];
+                end
+
+                assign shift = advance_reg;
+                assign low_word[element] = {shift ? current_reg[55 -: HIGH_BITS] : previous_reg,
+                                            current_reg[LOW_BITS-1:0]};
+            end else begin : g_shift
+                wire unused_carry = offset_sum[2];
+
+                assign shift = 1'b1;
+                assign low_word[element] = current_reg;
             end
 
             // Pixel settings
@@ -96,7 +121,6 @@ module upam_gather #(
             end
 
             assign current[element]          = current_reg;
-            assign previous[element]         = previous_reg;
             assign offset[element]           = offset_reg;
             assign advance[element]          = shift;
             assign element_fraction[element] = fraction_reg;
@@ -107,9 +131,8 @@ module upam_gather #(
     // The older word and as many samples of the newer one as a group can
     // reach, LANES+4 in all
     wire                  shift_now = advance[tag_element];
-    wire [55:0]           low_word  = shift_now ? current[tag_element] : previous[tag_element];
-    wire [14*LANES-1:0]   high_part = shift_now ? incoming[14*LANES-1:0] : current[tag_element][14*LANES-1:0];
-    wire [14*LANES+55:0]  window    = {high_part, low_word};
+    wire [LOW_BITS-1:0]   high_part = shift_now ? incoming[LOW_BITS-1:0] : current[tag_element][LOW_BITS-1:0];
+    wire [LOW_BITS+55:0]  window    = {high_part, low_word[tag_element]};
     wire [1:0]            start     = offset[tag_element];
 
     // Select
@@ -134,10 +157,9 @@ module upam_gather #(
     endgenerate
 
     always @(posedge clk) begin
-        samples     <= selected_samples;
-        fraction    <= element_fraction[tag_element];
-        weight      <= element_weight[tag_element];
-        element_out <= tag_element;
+        samples  <= selected_samples;
+        fraction <= element_fraction[tag_element];
+        weight   <= element_weight[tag_element];
     end
 
 endmodule

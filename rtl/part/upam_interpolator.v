@@ -7,11 +7,9 @@ module upam_interpolator #(
     input  wire [14*(LANES+1)-1:0] samples,
     input  wire [3:0]              fraction,
     input  wire [7:0]              weight,
-    input  wire                    element,
 
     output reg  [14*LANES-1:0]     interpolated,
-    output reg  [7:0]              weight_out,
-    output reg                     element_out
+    output reg  [7:0]              weight_out
 );
 
     // x0 + (((x1 - x0) * f) >> 4) is computed as (x0 * (16 - f) + x1 * f) >> 4,
@@ -37,7 +35,6 @@ module upam_interpolator #(
     always @(posedge clk) begin
         interpolated <= result;
         weight_out   <= weight;
-        element_out  <= element;
     end
 
 endmodule

@@ -1,35 +1,36 @@
-// Pair accumulator of one bank: the second element's product is added to the
-// first one's in the following cycle, a one-cycle loop per lane. The element
-// bit travels with the products.
+// Pair accumulator of one strip: the products of both banks' first elements,
+// then those of their second elements added in the following cycle, a
+// one-cycle loop per lane. The strip's sum is valid in the cycle after the
+// second elements' products.
 module upam_pair_accumulator #(
     parameter LANES = 4
 ) (
     input  wire                clk,
 
     input  wire                element,
-    input  wire [22*LANES-1:0] products,
+    input  wire [22*LANES-1:0] even_products,
+    input  wire [22*LANES-1:0] odd_products,
 
-    output wire [23*LANES-1:0] pair_sums
+    output reg  [24*LANES-1:0] sums
 );
 
-    wire [23*LANES-1:0] next_sums;
-    reg  [23*LANES-1:0] sum_reg;
+    wire [24*LANES-1:0] next_sums;
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire signed [21:0] product = products[22*lane +: 22];
-            wire signed [22:0] sum     = sum_reg[23*lane +: 23];
-            wire signed [22:0] start   = {product[21], product};
+            wire signed [21:0] even_product = even_products[22*lane +: 22];
+            wire signed [21:0] odd_product  = odd_products[22*lane +: 22];
+            wire signed [23:0] sum          = sums[24*lane +: 24];
+            wire signed [23:0] both         = {{2{even_product[21]}}, even_product}
+                                            + {{2{odd_product[21]}}, odd_product};
 
-            assign next_sums[23*lane +: 23] = element ? sum + start : start;
+            assign next_sums[24*lane +: 24] = element ? sum + both : both;
         end
     endgenerate
 
     always @(posedge clk) begin
-        sum_reg <= next_sums;
+        sums <= next_sums;
     end
-
-    assign pair_sums = sum_reg;
 
 endmodule

@@ -1,5 +1,5 @@
-// Partial-sum tree: the four banks' pair sums per lane, registered at the
-// inner-edge output
+// Partial-sum tree root: the two strips' sums per lane, registered at the
+// inner-edge output. Each strip adds its own two banks.
 module upam_partial_sum_tree #(
     parameter LANES = 4
 ) (
@@ -8,10 +8,8 @@ module upam_partial_sum_tree #(
 
     input  wire                load,
     input  wire                first,
-    input  wire [23*LANES-1:0] bank0_sums,
-    input  wire [23*LANES-1:0] bank1_sums,
-    input  wire [23*LANES-1:0] bank2_sums,
-    input  wire [23*LANES-1:0] bank3_sums,
+    input  wire [24*LANES-1:0] strip_a_sums,
+    input  wire [24*LANES-1:0] strip_b_sums,
 
     output reg                 sum_out_valid,
     output reg                 sum_out_first,
@@ -23,16 +21,9 @@ module upam_partial_sum_tree #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire [22:0] pair0 = bank0_sums[23*lane +: 23];
-            wire [22:0] pair1 = bank1_sums[23*lane +: 23];
-            wire [22:0] pair2 = bank2_sums[23*lane +: 23];
-            wire [22:0] pair3 = bank3_sums[23*lane +: 23];
-
-            wire signed [24:0] sum0  = {{2{pair0[22]}}, pair0};
-            wire signed [24:0] sum1  = {{2{pair1[22]}}, pair1};
-            wire signed [24:0] sum2  = {{2{pair2[22]}}, pair2};
-            wire signed [24:0] sum3  = {{2{pair3[22]}}, pair3};
-            wire signed [24:0] total = sum0 + sum1 + sum2 + sum3;
+            wire signed [23:0] sum_a = strip_a_sums[24*lane +: 24];
+            wire signed [23:0] sum_b = strip_b_sums[24*lane +: 24];
+            wire signed [24:0] total = {sum_a[23], sum_a} + {sum_b[23], sum_b};
 
             assign totals[25*lane +: 25] = total;
         end
