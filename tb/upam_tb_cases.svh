@@ -108,8 +108,12 @@ endtask
 
 // Arm, then one burst with every slice's frame a few cycles apart
 task automatic capture(input int index, input bit gaps);
-    logic [31:0] status;
     load_burst(index);
+    capture_burst(gaps);
+endtask
+
+task automatic capture_burst(input bit gaps);
+    logic [31:0] status;
     reg_write(REG_COMMAND, CMD_ARM);
     status_wait(ST_CAPTURE_BUSY, ST_CAPTURE_BUSY, 2000, "arm", status);
     for (int s = 0; s < 4; s++)

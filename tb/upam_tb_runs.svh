@@ -71,21 +71,45 @@ task automatic bist_run(input int inject, input logic [31:0] expected);
     note($sformatf("BIST with BIST_INJECT %0d: %0d cycles", inject, host_ack_edge - start));
 endtask
 
+// Harmonic energy of a one-pixel map at zero delay with weight 1 on each
+// element of one partition, every other map half 0. A word of ones in any of
+// its RF banks makes that energy nonzero, since all its samples are -1.
+task automatic rf_energy(input int part, output logic [31:0] energy);
+    longint unsigned elapsed;
+    int others;
+
+    reg_write(REG_APODIZATION + 8'(2 * part), 32'h0101_0101);
+    reg_write(REG_APODIZATION + 8'(2 * part + 1), 32'h0101_0101);
+    clear_maps();
+    map_run(1, elapsed);
+    readout(READY_ALWAYS);
+    reg_write(REG_APODIZATION + 8'(2 * part), 32'h0);
+    reg_write(REG_APODIZATION + 8'(2 * part + 1), 32'h0);
+
+    energy = beats[0][31:0];
+    others = 0;
+    for (int i = 0; i < BEATS; i++)
+        if (beats[i][63:32] !== 32'h0 || (i % 256 != 0 && beats[i][31:0] !== 32'h0))
+            others = others + 1;
+    if (others != 0)
+        report_error($sformatf("one-pixel map of partition %0d: %0d words beyond pixel 0 are not 0", part, others));
+endtask
+
 task automatic run_bist();
-    int rf_bank;
-    int map_bank;
     int points [0:2];
+    logic [31:0] energy;
 
-    set_budget(120000);
-    rf_bank = random_below(16);
-    map_bank = 16 + random_below(3);
-
+    set_budget(160000);
     bist_run(31, BIST_DONE_FLAG);
-    bist_run(rf_bank, BIST_DONE_FLAG | (32'h1 << rf_bank));
-    bist_run(map_bank, BIST_DONE_FLAG | (32'h1 << map_bank));
+
+    // Each of the 19 banks corrupted in turn, with every fail bit checked
+    for (int bank = 0; bank < 19; bank++)
+        bist_run(bank, BIST_DONE_FLAG | (32'h1 << bank));
 
     // Core reset in a BIST run. March C- takes at least 10 x 256 cycles, so
-    // every point lies inside the run.
+    // every point lies inside the run. The second point lies between the
+    // first and the last write of ones, where the reset leaves words of ones
+    // in every RF bank.
     points[0] = 40 + random_below(200);
     points[1] = 1000 + random_below(300);
     points[2] = 2200 + random_below(300);
@@ -96,6 +120,18 @@ task automatic run_bist();
         reg_expect(REG_STATUS, 32'h0, "STATUS after a core reset in BIST");
         reg_expect(REG_BIST_RESULT, 32'h0, "BIST_RESULT after a core reset in BIST");
         reg_expect(REG_BIST_INJECT, 32'd31, "BIST_INJECT after a core reset in BIST");
+        if (k == 1) begin
+            reg_write(REG_MAP_PIXELS, 32'd1);
+            for (int part = 0; part < 4; part++) begin
+                rf_energy(part, energy);
+                if (energy === 32'h0)
+                    report_error($sformatf("RF banks of partition %0d hold no word of ones after a reset in BIST",
+                                           part));
+                else
+                    note($sformatf("partition %0d after a reset in BIST: harmonic energy %0d", part, energy));
+            end
+            reg_write(REG_MAP_PIXELS, 32'd512);
+        end
         bist_run(31, BIST_DONE_FLAG);
     end
 endtask
@@ -368,6 +404,61 @@ task automatic run_reset_reg();
         reg_reset_clear_trial(offset);
     readout(READY_ALWAYS);
     compare_zero_maps("maps after the clears");
+
+    test_mode_resets(length);
+endtask
+
+// In test_mode the internal resets follow rst_n and reg_rst_n directly
+task automatic test_mode_resets(input int length);
+    bit valid_after;
+
+    @(posedge clk);
+    #(AFE_DELAY_NS);
+    test_mode = 1'b1;
+    reg_expect(REG_ID, id_value, "ID in test_mode");
+    reg_write(REG_BIST_INJECT, 32'd9);
+    reg_expect(REG_BIST_INJECT, 32'd9, "BIST_INJECT written in test_mode");
+
+    // reg_rst_n over a read and a write
+    for (int offset = -3; offset <= length + 1; offset++)
+        reg_reset_trial(1'b0, offset, 32'h0);
+    for (int offset = -3; offset <= length + 1; offset++)
+        reg_reset_trial(1'b1, offset, 32'(offset + 17));
+
+    // rst_n in a stalled readout. The core flops take it at the first clk
+    // edge, where the synchronizer would take two more.
+    open_readout(READY_STALL);
+    reg_write(REG_COMMAND, CMD_READOUT);
+    while (!valid_seen)
+        @(posedge clk);
+    clocks(4);
+    valid_after = 1'b1;
+    begin
+        bit first_done;
+
+        first_done = 1'b0;
+        fork
+            begin
+                wait (rst_n === 1'b0);
+                @(posedge clk);
+                #(READY_DELAY_NS);
+                valid_after = map_valid;
+                first_done = 1'b1;
+            end
+        join_none
+        core_reset();
+        wait (first_done);
+    end
+    if (valid_after !== 1'b0)
+        report_error("map_valid is still high at the first clk edge after rst_n fell in test_mode");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after rst_n in test_mode");
+    reg_expect(REG_BIST_INJECT, 32'd31, "BIST_INJECT after rst_n in test_mode");
+
+    // Back to functional mode once the synchronizers hold the released resets
+    clocks(8);
+    #(AFE_DELAY_NS);
+    test_mode = 1'b0;
+    reg_expect(REG_ID, id_value, "ID after test_mode");
 endtask
 
 // reset_both: both resets at minimum length from the state that a run left
@@ -836,13 +927,86 @@ task automatic run_range();
     readout(READY_RANDOM);
     compare_maps("range");
     check_range_count();
+
+    // Only bit 16 of a STATUS write clears RANGE_COUNT
+    reg_write(REG_STATUS, ~ST_RANGE_CLEAR);
+    check_range_count();
+    reg_write(REG_STATUS, ST_RANGE_CLEAR);
+    reg_expect(REG_RANGE_COUNT, 32'h0, "RANGE_COUNT after its clear");
+
     check_probes_by_pixel(1);
 endtask
 
 // accumulate: three bursts into one map with saturation, then D = 64
+// Combs at periods of every residue modulo the lane count. Elements 0 and 29
+// sit at the pixel, so their delay is 0 and x(t) = -3 S_0(t) + 2 S_29(t),
+// and the bench computes the three energies itself.
+task automatic comb_period_sweep();
+    int          periods [0:5];
+    longint      x [0:511];
+    longint      h;
+    longint      u;
+    longint      b;
+    logic [63:0] energy [0:2];
+    logic [31:0] expected;
+    longint unsigned elapsed;
+    int          shift;
+    int          others;
+
+    shift = 10;
+    periods = '{9, 10, 11, 37, 50, 63};
+    for (int i = 0; i < 8; i++)
+        reg_write(REG_APODIZATION + 8'(i), i == 0 ? 32'h0000_00FD : i == 7 ? 32'h0000_0200 : 32'h0);
+    reg_write(REG_ELEMENT_POSITION + 8'd0, 32'h0);
+    reg_write(REG_ELEMENT_POSITION + 8'd29, 32'h0);
+    reg_write(REG_GRID_ORIGIN, 32'h0);
+    reg_write(REG_REFERENCE_OFFSET, 32'h0);
+    reg_write(REG_OUTPUT_SHIFT, shift);
+    reg_write(REG_MAP_PIXELS, 32'd1);
+
+    for (int j = 0; j < 512; j++) begin
+        for (int s = 0; s < 4; s++)
+            burst[j][112*s +: 112] = random_data();
+        x[j] = -3 * longint'($signed(burst[j][13:0])) + 2 * longint'($signed(burst[j][14*29 +: 14]));
+    end
+    capture_burst(1'b1);
+
+    foreach (periods[k]) begin
+        energy = '{default: 64'h0};
+        for (int t = 0; t < 512; t++) begin
+            h = x[t] + (t >= periods[k] ? x[t - periods[k]] : 0);
+            u = x[t] - (t >= periods[k] ? x[t - periods[k]] : 0);
+            b = x[t] - (t >= 2 * periods[k] ? x[t - 2 * periods[k]] : 0);
+            energy[0] = energy[0] + 64'(h * h);
+            energy[1] = energy[1] + 64'(u * u);
+            energy[2] = energy[2] + 64'(b * b);
+        end
+
+        reg_write(REG_COMB_PERIOD, periods[k]);
+        clear_maps();
+        map_run(1, elapsed);
+        readout(READY_RANDOM);
+
+        for (int band = 0; band < 3; band++) begin
+            expected = (energy[band] >> shift) > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(energy[band] >> shift);
+            if (beats[256 * band][31:0] !== expected)
+                report_error($sformatf("D = %0d: band %0d of pixel 0 is %08h, expected %08h", periods[k], band,
+                                       beats[256 * band][31:0], expected));
+        end
+        others = 0;
+        for (int i = 0; i < BEATS; i++)
+            if (beats[i][63:32] !== 32'h0 || (i % 256 != 0 && beats[i][31:0] !== 32'h0))
+                others = others + 1;
+        if (others != 0)
+            report_error($sformatf("D = %0d: %0d words beyond pixel 0 are not 0", periods[k], others));
+    end
+    note($sformatf("combs checked at %0d periods", $size(periods)));
+endtask
+
 task automatic run_accumulate();
     longint unsigned elapsed;
-    set_budget(120000 + 16 * pixel_period() * 8 + 8 * pixel_period() * 2);
+    set_budget(140000 + 16 * pixel_period() * 8 + 8 * pixel_period() * 2);
     run_case("accumulate", 1'b1, READY_RANDOM, 1'b1, elapsed);
     run_case("comb64", 1'b1, READY_ALWAYS, 1'b1, elapsed);
+    comb_period_sweep();
 endtask
