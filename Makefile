@@ -1,0 +1,168 @@
+# Unity-PAM build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PRECIOUS: build/%/synth.inputs
+
+PYTHON ?= /usr/bin/python3
+LANES ?= 4
+THREADS ?= 4
+LEVELS := upam_part upam_top
+STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route finish
+TIME := /usr/bin/time -f "%e s elapsed, %U s user, %M KB peak"
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+RTL_upam_part := $(wildcard rtl/common/* rtl/part/*)
+RTL_upam_top := $(wildcard rtl/common/* rtl/part/* rtl/top/*)
+RTL_SOURCES := $(filter %.v %.sv,$(RTL_upam_top))
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+VIEWS_upam_top := $(wildcard build/upam_part/upam_part.lef build/upam_part/upam_part_*.lib)
+
+.PHONY: all synth place signoff lint bench cases layout-checks signoff-front signoff-early ci FORCE
+all: place
+
+# Synthesis
+synth: $(LEVELS:%=synth-%)
+
+build/%/synth.inputs: FORCE
+	@STAMP_TEXT="$(synth_run) LANES=$(LANES)" scripts/content_stamp $@ tools/synth.tcl constraints/$*.sdc $(RTL_$*)
+
+build/%/synth.v: build/%/synth.inputs
+	LEVEL=$* BUILD=build/$* LANES=$(LANES) THREADS=$(THREADS) SDC=constraints/$*.sdc \
+	    $(TIME) -o build/$*/synth.time $(synth_run) > build/$*/synth.log 2>&1 \
+	    || { tail -n 30 build/$*/synth.log; exit 1; }
+	mkdir -p build/$*/units
+	UNITS=1 LEVEL=$* BUILD=build/$*/units LANES=$(LANES) THREADS=$(THREADS) SDC=constraints/$*.sdc \
+	    $(synth_run) > build/$*/units/synth.log 2>&1 || { tail -n 30 build/$*/units/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_counts.py build/$*/units/synth.v > build/$*/synth_units.txt
+	grep -h "FLOW-040" build/$*/synth.log
+	cat build/$*/synth_units.txt build/$*/synth.time
+
+# Layout stages, each a script of the router run on the previous database.
+# A stage is redone when the content of its script, constraints, netlist,
+# input database or the partition's views (at the top) changes, as its
+# .inputs stamp records.
+define stage_rules
+$(2)-$(1): build/$(1)/$(3)_$(2).odb
+
+build/$(1)/$(3)_$(2).inputs: $(4) FORCE
+	@STAMP_TEXT="$$(call pnr_run,flow/$(2).tcl,log) LEVEL=$(1) FREE_TEST_INPUTS=1" \
+	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) constraints/$(1).sdc $(VIEWS_$(1)) $(4)
+
+build/$(1)/$(3)_$(2).odb: build/$(1)/$(3)_$(2).inputs
+	LEVEL=$(1) IN_DB=$(5) OUT_DB=$$@ NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc \
+	    THREADS=$(THREADS) BUILD=build/$(1) FREE_TEST_INPUTS=1 \
+	    $(TIME) -o build/$(1)/$(3)_$(2).time \
+	    $$(call pnr_run,flow/$(2).tcl,build/$(1)/$(3)_$(2).log) > /dev/null \
+	    || { tail -n 30 build/$(1)/$(3)_$(2).log; exit 1; }
+	test -s $$@
+	cat build/$(1)/$(3)_$(2).time
+endef
+
+chain = $(eval $(call stage_rules,$(1),$(2),$(3),build/$(1)/$(4).odb,build/$(1)/$(4).odb))
+
+$(foreach level,$(LEVELS), \
+    $(eval $(call stage_rules,$(level),floorplan,1,build/$(level)/synth.v,)) \
+    $(call chain,$(level),scan_swap,2,1_floorplan) \
+    $(call chain,$(level),pdn,3,2_scan_swap) \
+    $(call chain,$(level),place_global,4,3_pdn) \
+    $(call chain,$(level),scan_stitch,5,4_place_global) \
+    $(call chain,$(level),place_detail,6,5_scan_stitch) \
+    $(call chain,$(level),cts,7,6_place_detail) \
+    $(call chain,$(level),route,8,7_cts) \
+    $(call chain,$(level),finish,9,8_route))
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
+
+place: $(LEVELS:%=place_detail-%)
+
+# RTL lint, both levels
+lint:
+	verilator --lint-only -Wall -Irtl/common -DUPAM_LANES=$(LANES) --top-module upam_part \
+	    tools/lint_cells.v $(filter %.v %.sv,$(RTL_upam_part))
+	verilator --lint-only -Wall -Irtl/common -DUPAM_LANES=$(LANES) --top-module upam_top \
+	    tools/lint_cells.v $(RTL_SOURCES)
+	$(call synth_lint,upam_part,$(filter %.v %.sv,$(RTL_upam_part)))
+	$(call synth_lint,upam_top,$(RTL_SOURCES))
+
+# Testbench: one build, then every run that the design's bench lists. The
+# simulator's own closing lines begin with "- " and are not the bench's.
+BENCH := build/bench
+BENCH_CONFIG ?= design.json
+BENCH_SOURCES := $(RTL_SOURCES) $(wildcard tb/*.sv tb/sim_models/*.v)
+BENCH_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(BENCH)/build.inputs: FORCE
+	@STAMP_TEXT="LANES=$(LANES)" scripts/content_stamp $@ $(BENCH_SOURCES) $(wildcard rtl/common/*.vh tb/*.svh)
+
+$(BENCH)/obj/Vupam_tb: $(BENCH)/build.inputs
+	verilator --binary --timing -Wno-fatal -j $(THREADS) -Irtl/common -Itb -DFUNCTIONAL -DUPAM_LANES=$(LANES) \
+	    --output-split 20000 --output-split-cfuncs 2000 --top-module upam_tb -Mdir $(BENCH)/obj \
+	    $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH)/build.log 2>&1 \
+	    || { tail -n 30 $(BENCH)/build.log; exit 1; }
+
+bench: $(BENCH)/obj/Vupam_tb
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(BENCH_CONFIG) > $(BENCH)/runs.txt
+	test -s $(BENCH)/runs.txt
+	failed=0; \
+	while read -r run; do \
+	    log=$(BENCH)/$$(tr -c 'A-Za-z0-9=\n' '_' <<< "$${run#+}").log; \
+	    status=0; \
+	    $(BENCH)/obj/Vupam_tb $$run > $$log 2>&1 || status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "pass $$run"; \
+	    else \
+	        echo "FAIL $$run ($$log)"; \
+	        failed=1; \
+	    fi; \
+	done < $(BENCH)/runs.txt; \
+	exit $$failed
+
+# Test inputs from the reference model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Sign-off, partition first
+signoff:
+	signoff run signoff/upam_part.toml -j $(THREADS) --out build/signoff-run/upam_part
+	signoff run signoff/upam_top.toml -j $(THREADS) --out build/signoff-run/upam_top
+
+# Floorplan and scan targets, utilization by region and pictures of each
+# placed level
+PLACED_DEF = build/$(1)/6_place_detail.def
+
+layout-checks: place
+	for level in $(LEVELS); do \
+	    export LEVEL=$$level BUILD=build/$$level DEF=build/$$level/6_place_detail.def QT_QPA_PLATFORM=offscreen; \
+	    openroad -exit -no_init -no_splash scripts/utilization.tcl > build/$$level/utilization.log 2>&1 \
+	        || { tail -n 20 build/$$level/utilization.log; exit 1; }; \
+	    cat build/$$level/utilization.tsv; \
+	    IMAGE=build/$$level/6_place_detail.png openroad -exit -no_init -no_splash scripts/layout_picture.tcl \
+	        > build/$$level/picture.log 2>&1 || { tail -n 20 build/$$level/picture.log; exit 1; }; \
+	    openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > build/$$level/floorplan_check.log 2>&1 \
+	        || { tail -n 40 build/$$level/floorplan_check.log; exit 1; }; \
+	    tail -n 1 build/$$level/floorplan_check.log; \
+	done
+
+# Sign-off of sources, bench and mutants, and of constraints on each placed
+# level
+SIGNOFF_CI := build/signoff-ci
+
+signoff-front:
+	signoff run signoff/upam_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/upam_part
+	signoff run signoff/upam_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/upam_top
+
+signoff-early: place
+	signoff run signoff/upam_part.toml --early $(call PLACED_DEF,upam_part) --out $(SIGNOFF_CI)/upam_part.early
+	signoff run signoff/upam_top.toml --early $(call PLACED_DEF,upam_top) --out $(SIGNOFF_CI)/upam_top.early
+
+# Continuous integration
+ci: lint bench signoff-front place layout-checks signoff-early
+
+FORCE:
