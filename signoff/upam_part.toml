@@ -27,3 +27,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan"
+
+# Port budgets of the partition, derived in constraints/upam_part.sdc: the
+# AFE inputs take the block's 3.0 ns plus the short wire to the partition,
+# every other port is registered at both ends and gets half a period.
+[[timing.port]]
+name = ["afe_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

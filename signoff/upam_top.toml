@@ -28,11 +28,36 @@ sdc = ["constraints/upam_top.sdc"]
 name = "bist"
 sdc = ["constraints/upam_top.sdc"]
 
+# Scan and test inputs in the functional modes, held by case analysis
+[[timing.port]]
+name = ["scan_in", "scan_out", "scan_en", "test_mode"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
 modes = ["func", "bist"]
 reason = "four-phase request from the register port, synchronized into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+modes = ["func", "bist"]
+reason = "held stable by the four-phase protocol while the synchronized request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset is synchronized on both edges and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func", "bist"]
+reason = "register port reset, asserted asynchronously and released through a synchronizer in each domain"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
