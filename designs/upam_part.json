@@ -66,7 +66,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=virus",
+      "+test=bist +seed=3",
+      "+test=reset_core +seed=2",
+      "+test=reset_reg +seed=5",
+      "+test=reset_both +seed=4",
+      "+test=collisions +seed=3",
+      "+test=align",
+      "+test=range +seed=2",
+      "+test=accumulate +seed=4"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"
