@@ -2,6 +2,7 @@
   "top": "upam_part",
   "files": [
     "rtl/common/upam_sync2.v",
+    "rtl/common/upam_reset_mux.v",
     "rtl/common/upam_clock_gate.v",
     "rtl/common/upam_sram.sv",
     "rtl/common/upam_bist_ctrl.v",
@@ -38,6 +39,7 @@
     "top": "upam_tb",
     "files": [
       "rtl/common/upam_sync2.v",
+      "rtl/common/upam_reset_mux.v",
       "rtl/common/upam_clock_gate.v",
       "rtl/common/upam_sram.sv",
       "rtl/common/upam_bist_ctrl.v",

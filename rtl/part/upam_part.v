@@ -62,7 +62,14 @@ module upam_part #(
         reset_stage <= rst_n;
     end
 
-    wire reset_n = test_mode ? rst_n : reset_stage;
+    wire reset_n;
+
+    upam_reset_mux u_reset_mux (
+        .test_mode   (test_mode),
+        .port_reset_n(rst_n),
+        .sync_reset_n(reset_stage),
+        .reset_n     (reset_n)
+    );
 
     // Relay
     wire        cmd_valid;

@@ -1,4 +1,4 @@
-// Reset synchronizers and the partition reset pipeline
+// Reset synchronizers and the core reset pipeline
 module upam_reset_ctrl (
     input  wire clk,
     input  wire reg_clk,
@@ -24,16 +24,34 @@ module upam_reset_ctrl (
         .q      (core_sync)
     );
 
-    assign core_rst_n = test_mode ? rst_n : core_sync;
-
-    // Partition reset pipeline
-    reg [2:0] part_pipe;
+    // Core reset pipeline
+    // The partitions take stage 2 and register it once more inside, so the
+    // top's own logic is released by stage 3. Both levels then leave reset on
+    // the same clk edge, the sixth after the one that first samples rst_n
+    // high, and an entry that the top sends in its first cycle out of reset
+    // reaches partitions that are already running. The top still enters
+    // reset straight from the synchronizer, two edges after rst_n falls.
+    reg [3:0] reset_pipe;
 
     always @(posedge clk) begin
-        part_pipe <= {part_pipe[1:0], core_sync};
+        reset_pipe <= {reset_pipe[2:0], core_sync};
     end
 
-    assign part_rst_n = test_mode ? rst_n : part_pipe[2];
+    wire core_release = core_sync & reset_pipe[3];
+
+    upam_reset_mux u_part_mux (
+        .test_mode   (test_mode),
+        .port_reset_n(rst_n),
+        .sync_reset_n(reset_pipe[2]),
+        .reset_n     (part_rst_n)
+    );
+
+    upam_reset_mux u_core_mux (
+        .test_mode   (test_mode),
+        .port_reset_n(rst_n),
+        .sync_reset_n(core_release),
+        .reset_n     (core_rst_n)
+    );
 
     // Register port reset, asynchronous assert in both domains
     upam_sync2 u_reg_clk_sync (
@@ -50,7 +68,18 @@ module upam_reset_ctrl (
         .q      (reg_sync_reg)
     );
 
-    assign reg_rst_clk_n = test_mode ? reg_rst_n : reg_sync_clk;
-    assign reg_rst_reg_n = test_mode ? reg_rst_n : reg_sync_reg;
+    upam_reset_mux u_reg_clk_mux (
+        .test_mode   (test_mode),
+        .port_reset_n(reg_rst_n),
+        .sync_reset_n(reg_sync_clk),
+        .reset_n     (reg_rst_clk_n)
+    );
+
+    upam_reset_mux u_reg_reg_mux (
+        .test_mode   (test_mode),
+        .port_reset_n(reg_rst_n),
+        .sync_reset_n(reg_sync_reg),
+        .reset_n     (reg_rst_reg_n)
+    );
 
 endmodule
