@@ -12,6 +12,14 @@ module sg13g2_slgcp_1 (
 );
 endmodule
 
+module sg13g2_mux2_1 (
+    input  wire A0,
+    input  wire A1,
+    input  wire S,
+    output wire X
+);
+endmodule
+
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
     input  wire        A_CLK,
     input  wire        A_MEN,
