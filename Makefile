@@ -18,10 +18,11 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL_upam_part := $(wildcard rtl/common/* rtl/part/*)
 RTL_upam_top := $(wildcard rtl/common/* rtl/part/* rtl/top/*)
 RTL_SOURCES := $(filter %.v %.sv,$(RTL_upam_top))
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
-VIEWS_upam_top := $(wildcard build/upam_part/upam_part.lef build/upam_part/upam_part_*.lib)
+FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(wildcard flow/*.tcl))
+PART_VIEWS := build/upam_part/upam_part.lef $(foreach corner,slow typ fast,build/upam_part/upam_part_$(corner).lib)
+VIEWS_upam_top := $(PART_VIEWS)
 
-.PHONY: all synth place signoff lint bench cases layout-checks layout-checks-top signoff-front signoff-early ci FORCE
+.PHONY: all synth place views signoff lint bench cases layout-checks layout-checks-top signoff-front signoff-early ci FORCE
 all: place
 
 # Synthesis
@@ -45,16 +46,22 @@ build/%/synth.v: build/%/synth.inputs
 # A stage is redone when the content of its script, constraints, netlist,
 # input database or the partition's views (at the top) changes, as its
 # .inputs stamp records.
+# Placement times the functional mode with scan_en and test_mode held by case
+# analysis, so that the static test inputs are not buffered for the core
+# period across the partition. The clock-tree stage and those after it leave
+# them free, so that shift paths get their hold repair there.
+free_test_inputs = $(if $(filter cts route finish,$(1)),1,0)
+
 define stage_rules
 $(2)-$(1): build/$(1)/$(3)_$(2).odb
 
-build/$(1)/$(3)_$(2).inputs: $(4) FORCE
-	@STAMP_TEXT="$$(call pnr_run,flow/$(2).tcl,log) LEVEL=$(1) FREE_TEST_INPUTS=1" \
+build/$(1)/$(3)_$(2).inputs: $(4) $(VIEWS_$(1)) FORCE
+	@STAMP_TEXT="$$(call pnr_run,flow/$(2).tcl,log) LEVEL=$(1) FREE_TEST_INPUTS=$(call free_test_inputs,$(2))" \
 	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) constraints/$(1).sdc $(VIEWS_$(1)) $(4)
 
 build/$(1)/$(3)_$(2).odb: build/$(1)/$(3)_$(2).inputs
 	LEVEL=$(1) IN_DB=$(5) OUT_DB=$$@ NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc \
-	    THREADS=$(THREADS) BUILD=build/$(1) FREE_TEST_INPUTS=1 \
+	    THREADS=$(THREADS) BUILD=build/$(1) FREE_TEST_INPUTS=$(call free_test_inputs,$(2)) \
 	    $(TIME) -o build/$(1)/$(3)_$(2).time \
 	    $$(call pnr_run,flow/$(2).tcl,build/$(1)/$(3)_$(2).log) > /dev/null \
 	    || { tail -n 30 build/$(1)/$(3)_$(2).log; exit 1; }
@@ -78,6 +85,22 @@ $(foreach level,$(LEVELS), \
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 
 place: $(LEVELS:%=place_detail-%)
+
+# Partition views for the block: the abstract and one timing model a corner,
+# each from the placed partition in a session of its own
+views: $(PART_VIEWS)
+
+build/upam_part/upam_part.lef: build/upam_part/6_place_detail.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
+	VIEW=lef LEVEL=upam_part IN_DB=$< OUT_VIEW=$@ SDC=constraints/upam_part.sdc THREADS=$(THREADS) BUILD=build/upam_part \
+	    $(call pnr_run,flow/views.tcl,build/upam_part/views_lef.log) > /dev/null \
+	    || { tail -n 30 build/upam_part/views_lef.log; exit 1; }
+	test -s $@
+
+build/upam_part/upam_part_%.lib: build/upam_part/6_place_detail.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
+	VIEW=$* LEVEL=upam_part IN_DB=$< OUT_VIEW=$@ SDC=constraints/upam_part.sdc THREADS=$(THREADS) BUILD=build/upam_part \
+	    $(call pnr_run,flow/views.tcl,build/upam_part/views_$*.log) > /dev/null \
+	    || { tail -n 30 build/upam_part/views_$*.log; exit 1; }
+	test -s $@
 
 # RTL lint, both levels
 lint:

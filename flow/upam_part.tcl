@@ -1,31 +1,40 @@
 # Partition settings, in the partition's own frame: outer edge west, inner edge east
 
 # Floorplan
-# 922 x 1302 um from the block floorplan. The core keeps the full width but
-# 1.36 um at the inner edge (1,918 sites of 0.48 um). Rows start on a
-# multiple of their 3.78 um height, so 343 of them leave 3.78 um at the south
-# edge and 1.68 um at the north edge.
-set die_area {0 0 922 1302}
-set core_area {0 3.78 920.64 1300.32}
+# The block is 4,767 x 1,362 um (3.5:1, 6.49 mm2 of the 6.5 mm2 slot), so a
+# partition is 1,311.6 um tall between the 25.2 um edge strips. Placed cell
+# area is 440,000 um2 (scan, repair and tie buffers included, clock tree not
+# yet). At 62% that needs 710,000 um2 beside the four banks' 372,700 um2,
+# 832 um of core over 1,304 um of rows, but that leaves the inner column
+# only 45 um beside the banks, and the 212 placed nets that cross banks 1
+# and 2 overflowed it (773 gcell edges at a 57 um column). The column sets
+# the width instead: 1,799 sites (863.52 um) give it 77 um, about 160
+# tracks on each of Metal2 and Metal4, and the partition comes to about 58%.
+# Rows start on a multiple of their 3.78 um height: 346 of them leave 3.78 um
+# at the south edge and 3.72 um at the north edge.
+set die_area {0 0 864.96 1311.6}
+set core_area {0 3.78 863.52 1307.88}
 set signal_layers Metal2-Metal5
 
-# Banks from the north: bank 0 under the packer band, logic strip A, banks 1
+# Banks from the north: bank 0 under the input band, logic strip A, banks 1
 # and 2 back to back, logic strip B, bank 3 over the south band. Each bank
-# turns its pins (all on one long edge, south in R0) to its strip. The
-# packer band takes 17 rows for the packer's 39,000 um2 with scan, the south
-# band 16 rows for control, and the strips, each with two banks' gathers,
-# interpolators, multipliers and pin registers (about 225,000 um2), share the
-# rest: (1302 - 4 * 118.78 - 64.26 - 60.48) / 2 = 351.07 um each.
+# turns its pins (all on one long edge, south in R0) to its strip. The input
+# band holds only the AFE input registers (about 6,700 um2 placed) in 5 rows
+# and the top margin; the south band holds control, BIST and the command and
+# status pins in 12 rows. Each strip holds its own packer, two banks'
+# gathers, interpolators, multipliers and pin registers (about 196,000 um2
+# placed) and shares the rest equally:
+# (1311.6 - 4 * 118.78 - 45.36 - 26.46) / 2 = 382.33 um each.
 set bank_height 118.78
-set south_band_top 60.48
-set strip_height 351.07
+set south_band_top 45.36
+set input_band_height 26.46
+set strip_height [expr {([lindex $die_area 3] - 4 * $bank_height - $south_band_top - $input_band_height) / 2.0}]
 set bank3_y $south_band_top
 set strip_b_y [expr {$bank3_y + $bank_height}]
 set bank2_y [expr {$strip_b_y + $strip_height}]
 set bank1_y [expr {$bank2_y + $bank_height}]
 set strip_a_y [expr {$bank1_y + $bank_height}]
 set bank0_y [expr {$strip_a_y + $strip_height}]
-set packer_band_y [expr {$bank0_y + $bank_height}]
 
 # Macros by cell, one place a copy in instance-name order: x, y, orientation
 set macro_places [list $sram_cell [list \
@@ -51,14 +60,14 @@ set pin_layer_vertical Metal2
 set twin_edges {right left}
 set twin_groups [list \
     [list sum_out_ relay_in_ [expr {$strip_b_y + 2}] [expr {$strip_b_y + 167}]] \
-    [list cmd_in_ cmd_out_ 2.0 40.0] \
-    [list status_out status_in 42.0 [expr {$south_band_top - 2}]]]
+    [list cmd_in_ cmd_out_ 2.0 30.0] \
+    [list status_out status_in 32.0 [expr {$south_band_top - 2}]]]
 
 # Pins spread evenly over a stretch of an edge: afe_data in channel order
 # from the outer edge, then the strobes; the relayed sums beside strip B; a
 # scan pair under each chain's quarter of the width.
 set spread_pins [list \
-    [list top 24 898 afe_data afe_valid afe_frame] \
+    [list top 24 [expr {[lindex $die_area 2] - 24}] afe_data afe_valid afe_frame] \
     [list right [expr {$strip_b_y + 169}] [expr {$bank2_y - 2}] relay_out_]]
 foreach chain {0 1 2 3} {
     set centre [expr {[lindex $die_area 2] * ($chain + 0.5) / 4}]
@@ -70,10 +79,12 @@ set free_pins {bottom:* clk rst_n part_id test_mode scan_en}
 set aligned_pins {}
 
 # Power grid
-# Each copy of the partition is fed at one chip tap: 334 to 335 um from the
-# outer edge in the inner pair, 596 to 597 um in the outer pair. Both places
-# get a pair of 10 um landing straps, centred on the tap, as supply pins.
-set landing_strap_centres {334.5 596.5}
+# Each copy of the partition is fed at one chip tap. The taps stand 700 um
+# apart about the block's centre (x = 633.5, 1,333.5, 2,033.5, 2,733.5,
+# 3,433.5 and 4,133.5 um), which puts them 408.5 um from the outer edge in
+# the inner pair and 613.3 um in the outer pair. Both places get a pair of
+# 10 um landing straps, centred on the tap, as supply pins.
+set landing_strap_centres {408.5 613.3}
 set landing_strap_width 10.0
 set landing_strap_spacing 3.0
 set rail_width 0.44
@@ -82,12 +93,12 @@ set rail_width 0.44
 set metal5_strap_width 2.4
 set metal5_strap_pitch 52.92
 set metal5_strap_offset 12.03
-# TopMetal1 straps alternate VDD and VSS every 43.66 um, so that each
-# landing pair sits midway between two of them: the taps lie 262 um apart,
-# six half-pitches, and the nearest straps run 21.8 um either side of a tap.
+# TopMetal1 straps alternate VDD and VSS every 40.96 um, so that each
+# landing pair sits midway between two of them: the taps lie 204.8 um apart,
+# five half-pitches, and the nearest straps run 20.5 um either side of a tap.
 set topmetal1_strap_width 2.2
-set topmetal1_strap_pitch 87.32
-set topmetal1_strap_offset 50.71
+set topmetal1_strap_pitch 81.92
+set topmetal1_strap_offset 19.38
 # A Metal5 pair every 20 um over a bank crosses its VDD! pins (the 38.8 um at
 # the pin edge) and its VDDARRAY! pins (the rest) in either orientation.
 set bank_strap_width 2.0
@@ -105,8 +116,10 @@ set synchronizer_first_stage {*stage1*}
 set scan_enable_fanout_max 8
 
 # Placement
+# No placement regions: the placer closes a region's rows to every cell
+# outside its group, repair and tree buffers included. The banks' pins,
+# which face their own strip, keep each strip's logic beside its banks.
 set placement_density 0.75
-set write_views 1
 
 # Utilization, as the architecture defines it, over the core and the regions listed
 set utilization_target 62.0

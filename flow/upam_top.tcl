@@ -9,28 +9,30 @@ if {[file exists [file join $partition_build upam_part_slow.lib]]} {
 }
 
 # Floorplan
-# 4,733 x 1,352 um: from the west 20 um, u_part0, 40 um, u_part1, 40 um, the
-# top region of 845 um, 40 um, u_part2, 40 um, u_part3, 20 um, with 25 um
-# strips north and south. Each partition sits on the 0.48 um grid of the
-# vertical tracks (for the mirrored pair, its far edge does, since 922 um is
-# no whole number of sites) and on the 0.42 um grid of the horizontal ones,
-# so its pins land on the top's tracks; the channels come to 39.7 to 39.9 um.
-# Rows run everywhere outside the partitions: 356 of 3.78 um from 3.78 um up,
-# 9,860 sites wide.
-set die_area {0 0 4733 1352}
-set core_area {0 3.78 4732.8 1349.46}
+# The slot is 6.5 mm2 at 3.5:1, so the die is at most 1,362.7 um tall. We
+# take 1,362 x 4,767 um (6.49 mm2): 25.2 um strips north and south leave
+# the partitions and the top region 1,311.6 um. From the west: 20.16 um,
+# u_part0, 39.84 um, u_part1, 39.84 um, the top region, 39.84 um, u_part2,
+# 39.84 um, u_part3, 20.28 um. The partitions (864.96 um, see
+# upam_part.tcl) take 3,459.84 um, the ends and channels 199.8 um, and the
+# top region the remaining 1,107.36 um. Each partition sits on the 0.48 um
+# grid of the vertical tracks and on the 0.42 um grid of the horizontal
+# ones, so its pins land on the top's tracks. Rows run everywhere outside
+# the partitions: 359 of 3.78 um from 3.78 um up, 9,931 sites wide.
+set die_area {0 0 4767 1362}
+set core_area {0 3.78 4766.88 1360.8}
 set signal_layers Metal2-TopMetal1
 set partition_y 25.2
-set partition_height 1302
-set top_region [list 1944.0 $partition_y 2789.0 [expr {$partition_y + $partition_height}]]
+set partition_height 1311.6
+set top_region [list 1829.76 $partition_y 2937.12 [expr {$partition_y + $partition_height}]]
 
 # Map banks in the north half of the top region, pins south into the map
 # logic under each: harmonic, ultraharmonic, broadband from the north, each
-# with (651.2 - 3 * 118.78) / 3 = 98.28 um of logic below it, centred in
+# with (655.8 - 3 * 118.78) / 3 = 99.82 um of logic below it, centred in
 # the region's width on the 0.48 um grid.
 set bank_height 118.78
-set bank_x 1974.24
-set map_strip_height 98.28
+set bank_x 1991.04
+set map_strip_height 99.82
 set map_bank_y0 [expr {$partition_y + $partition_height - $bank_height}]
 set map_bank_y1 [expr {$map_bank_y0 - $map_strip_height - $bank_height}]
 set map_bank_y2 [expr {$map_bank_y1 - $map_strip_height - $bank_height}]
@@ -39,9 +41,9 @@ set map_bank_y2 [expr {$map_bank_y1 - $map_strip_height - $bank_height}]
 set macro_places [list \
     $partition_cell [list \
         [list 20.16 $partition_y R0] \
-        [list 982.08 $partition_y R0] \
-        [list 2828.72 $partition_y MY] \
-        [list 3790.64 $partition_y MY]] \
+        [list 924.96 $partition_y R0] \
+        [list 2976.96 $partition_y MY] \
+        [list 3881.76 $partition_y MY]] \
     $sram_cell [list \
         [list $bank_x $map_bank_y0 R0] \
         [list $bank_x $map_bank_y1 R0] \
@@ -78,22 +80,22 @@ set twin_edges {}
 set twin_groups {}
 
 # Power grid
-# The top region takes the chip taps at x = 2,017 and 2,717 um on landing
-# straps of its own. The partitions' landing straps reach the edge strips,
+# The top region takes the chip taps at x = 2,033.5 and 2,733.5 um on
+# landing straps of its own. The partitions' landing straps reach the edge strips,
 # where Metal5 straps join them all to the top's grid.
-set landing_strap_centres {2017 2717}
+set landing_strap_centres {2033.5 2733.5}
 set landing_strap_width 10.0
 set landing_strap_spacing 3.0
 set rail_width 0.44
 set metal5_strap_width 2.4
 set metal5_strap_pitch 52.92
 set metal5_strap_offset 12.03
-# The partition's TopMetal1 pattern, shifted so that straps run 21.8 um either
-# side of the tap at 2,017 um and 20 to 23 um either side of the one at
-# 2,717 um; each channel gets one strap of it.
+# The partition's TopMetal1 pattern, shifted so that straps run 20.5 um
+# either side of the tap at 2,033.5 um and 17 to 24 um either side of the
+# one at 2,733.5 um
 set topmetal1_strap_width 2.2
-set topmetal1_strap_pitch 87.32
-set topmetal1_strap_offset 30.47
+set topmetal1_strap_pitch 81.92
+set topmetal1_strap_offset 6.0
 set bank_strap_width 2.0
 set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
@@ -102,7 +104,7 @@ set bank_strap_offset 4.0
 set edge_strap_width 2.4
 set edge_straps {
     {VDD 5.67} {VSS 9.45} {VSS 13.23}
-    {VSS 1336.23} {VSS 1343.79} {VDD 1347.57}
+    {VSS 1347.57} {VSS 1355.13} {VDD 1358.91}
 }
 
 # Scan: seven chains on clk and one on reg_clk
@@ -114,7 +116,6 @@ set scan_enable_fanout_max 8
 
 # Placement
 set placement_density 0.8
-set write_views 0
 
 # Utilization, as the architecture defines it, over the block and the top region
 set utilization_target 62.0

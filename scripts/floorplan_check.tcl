@@ -1,7 +1,8 @@
 # Placed level against the floorplan and scan targets of its settings
-#   LEVEL=upam_part BUILD=build/upam_part DEF=build/upam_part/5_place_detail.def \
+#   LEVEL=upam_part BUILD=build/upam_part DEF=build/upam_part/6_place_detail.def \
 #   openroad -exit scripts/floorplan_check.tcl
-# Exits 1 on any failure.
+# Exits 1 on any failure that signoff/pending (or PENDING) does not list, and
+# on any row of it that is stale.
 
 set root_dir [file normalize [file join [file dirname [file normalize [info script]]] ..]]
 source [file join $root_dir flow setup.tcl]
@@ -15,14 +16,54 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set passed 0
 set failed 0
+set pending_count 0
 
-proc check {name ok {detail ""}} {
-    if {$ok} {
+# Known misses, from signoff/pending: lines of a key and its reason. A key
+# floorplan/LEVEL/ITEM names one item of this check.
+set pending_file [file join $root_dir signoff pending]
+if {[info exists ::env(PENDING)]} {
+    set pending_file $::env(PENDING)
+}
+array set pending {}
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set key [lindex [split $line] 0]
+        if {[string first floorplan/$level/ $key] == 0} {
+            set pending([string range $key [string length floorplan/$level/] end]) \
+                [string trim [string range $line [string length $key] end]]
+        }
+    }
+    close $channel
+}
+array set seen {}
+
+# A failed item listed as pending is printed and not counted; a listed item
+# that passes is a stale row and fails.
+proc key {args} {
+    regsub -all {[^A-Za-z0-9]+} [join $args _] _ item
+    return [string trim $item _]
+}
+
+proc check {item text ok {detail ""}} {
+    set ::seen($item) 1
+    set listed [info exists ::pending($item)]
+    if {$ok && $listed} {
+        incr ::failed
+        puts "FAIL  $item: $text passes, but signoff/pending still lists floorplan/$::level/$item"
+    } elseif {$ok} {
         incr ::passed
-        puts "pass  $name"
+        puts "pass  $item: $text"
+    } elseif {$listed} {
+        incr ::pending_count
+        puts "PEND  $item: $text: $detail (pending: $::pending($item))"
     } else {
         incr ::failed
-        puts "FAIL  $name: $detail"
+        puts "FAIL  $item: $text: $detail (key floorplan/$::level/$item)"
     }
 }
 
@@ -55,17 +96,17 @@ proc layer_number {name} {
 # Utilization
 source [file join $root_dir scripts utilization.tcl]
 foreach name [array names utilization] {
-    check "utilization $name at most $utilization_max %" \
+    check [key utilization $name] "utilization $name at most $utilization_max %" \
         [expr {$utilization($name) <= $utilization_max}] [format "%.2f %%" $utilization($name)]
 }
 
 # Die and core
 set die [$block getDieArea]
 set core [$block getCoreArea]
-check "die $die_area" [expr {[near [microns [$die xMin]] [lindex $die_area 0]] && [near [microns [$die yMin]] [lindex $die_area 1]]
+check die "die $die_area" [expr {[near [microns [$die xMin]] [lindex $die_area 0]] && [near [microns [$die yMin]] [lindex $die_area 1]]
     && [near [microns [$die xMax]] [lindex $die_area 2]] && [near [microns [$die yMax]] [lindex $die_area 3]]}] \
     "[microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
-check "core $core_area" [expr {[near [microns [$core xMin]] [lindex $core_area 0]] && [near [microns [$core yMin]] [lindex $core_area 1]]
+check core "core $core_area" [expr {[near [microns [$core xMin]] [lindex $core_area 0]] && [near [microns [$core yMin]] [lindex $core_area 1]]
     && [near [microns [$core xMax]] [lindex $core_area 2]] && [near [microns [$core yMax]] [lindex $core_area 3]]}] \
     "[microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
 
@@ -78,7 +119,7 @@ foreach {master places} $macro_places {
         }
     }
     set instances [lsort -dictionary -index 0 $instances]
-    check "$master count [llength $places]" [expr {[llength $instances] == [llength $places]}] [llength $instances]
+    check [key count $master] "$master count [llength $places]" [expr {[llength $instances] == [llength $places]}] [llength $instances]
     foreach entry $instances place $places {
         if {$entry eq "" || $place eq ""} {
             continue
@@ -86,7 +127,7 @@ foreach {master places} $macro_places {
         lassign $entry name inst
         lassign $place x y orientation
         set box [$inst getBBox]
-        check [format "%s at %.2f %.2f %s" $name $x $y $orientation] [expr {[near [microns [$box xMin]] $x] && [near [microns [$box yMin]] $y]
+        check [key place $name] [format "%s at %.2f %.2f %s" $name $x $y $orientation] [expr {[near [microns [$box xMin]] $x] && [near [microns [$box yMin]] $y]
             && [$inst getOrient] eq $orientation && [$inst isFixed]}] \
             "[microns [$box xMin]] [microns [$box yMin]] [$inst getOrient] [$inst getPlacementStatus]"
     }
@@ -110,7 +151,7 @@ foreach inst [$block getInsts] {
                 set covered 1
             }
         }
-        check "$name closed on $layer_name" $covered
+        check [key closed $name $layer_name] "$name closed on $layer_name" $covered
     }
     set intruders {}
     foreach other [$block getInsts] {
@@ -123,7 +164,7 @@ foreach inst [$block getInsts] {
             lappend intruders [plain [$other getName]]
         }
     }
-    check "$name keep-out of $bank_halo um free of cells" [expr {[llength $intruders] == 0}] \
+    check [key keepout $name] "$name keep-out of $bank_halo um free of cells" [expr {[llength $intruders] == 0}] \
         "[llength $intruders] cells, such as [lindex $intruders 0]"
 }
 
@@ -153,7 +194,7 @@ proc check_edge {what ports edge} {
             lappend wrong [plain [$bterm getName]]
         }
     }
-    check "$what on the $edge edge" [expr {[llength $ports] > 0 && [llength $wrong] == 0}] \
+    check [key edge $what] "$what on the $edge edge" [expr {[llength $ports] > 0 && [llength $wrong] == 0}] \
         "[llength $ports] ports, [llength $wrong] elsewhere, such as [lindex $wrong 0]"
 }
 
@@ -167,7 +208,7 @@ foreach bterm [$block getBTerms] {
         lappend unplaced [plain [$bterm getName]]
     }
 }
-check "every signal port placed" [expr {[llength $unplaced] == 0}] "[llength $unplaced], such as [lindex $unplaced 0]"
+check ports_placed "every signal port placed" [expr {[llength $unplaced] == 0}] "[llength $unplaced], such as [lindex $unplaced 0]"
 
 if {[info exists twin_groups]} {
     lassign $twin_edges inner_edge outer_edge
@@ -184,7 +225,7 @@ if {[info exists twin_groups]} {
                 lappend apart $name
             }
         }
-        check "$outer_prefix* level with $inner_prefix*" [expr {[llength $apart] == 0}] \
+        check [key level $outer_prefix] "$outer_prefix* level with $inner_prefix*" [expr {[llength $apart] == 0}] \
             "[llength $apart] apart, such as [lindex $apart 0]"
     }
 }
@@ -221,7 +262,7 @@ foreach group $aligned_pins {
                 lappend off [plain [$bterm getName]]
             }
         }
-        check "$prefix* in line with their block pins" [expr {[llength $off] == 0}] \
+        check [key in_line $prefix] "$prefix* in line with their block pins" [expr {[llength $off] == 0}] \
             "[llength $off] off, such as [lindex $off 0]"
     }
 }
@@ -235,7 +276,7 @@ set top_supply_layer ""
 regexp {\ntop_layer *= *"([^"]+)"} $limits_text -> top_layer
 regexp {\ntop_supply_layer *= *"([^"]+)"} $limits_text -> top_supply_layer
 set flow_top [lindex [split $signal_layers -] 1]
-check "signal layers end on $top_layer, as the limits say" [expr {$flow_top eq $top_layer}] $flow_top
+check signal_layers "signal layers end on $top_layer, as the limits say" [expr {$flow_top eq $top_layer}] $flow_top
 
 set high_pins {}
 foreach bterm [$block getBTerms] {
@@ -253,7 +294,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-check "pins within the limits' layers" [expr {[llength $high_pins] == 0}] [lindex $high_pins 0]
+check pin_layers "pins within the limits' layers" [expr {[llength $high_pins] == 0}] [lindex $high_pins 0]
 
 set high_wires {}
 foreach net [$block getNets] {
@@ -271,7 +312,7 @@ foreach net [$block getNets] {
         }
     }
 }
-check "supply wires within the limits' layers" [expr {[llength $high_wires] == 0}] [lindex $high_wires 0]
+check supply_layers "supply wires within the limits' layers" [expr {[llength $high_wires] == 0}] [lindex $high_wires 0]
 
 # Signal routes, where the DEF has them
 set def_file [open $::env(DEF)]
@@ -290,7 +331,7 @@ foreach layer $route_layers {
         lappend high_routes $layer
     }
 }
-check "signal routes within the limits' layers" [expr {[llength $high_routes] == 0}] $high_routes
+check route_layers "signal routes within the limits' layers" [expr {[llength $high_routes] == 0}] $high_routes
 
 # Scan chains
 array set twin_of $scan_twins
@@ -308,7 +349,7 @@ foreach inst [$block getInsts] {
         lappend plain_flops [plain [$inst getName]]
     }
 }
-check "every flop a scan flop" [expr {[llength $plain_flops] == 0}] \
+check scan_flops "every flop a scan flop" [expr {[llength $plain_flops] == 0}] \
     "[llength $plain_flops] left, such as [lindex $plain_flops 0]"
 
 proc passes_through {inst} {
@@ -374,7 +415,7 @@ foreach domain $scan_chains {
         set name "chain $chain"
         set scan_in [lindex [ports_matching "scan_in\[$chain\]"] 0]
         if {$scan_in eq "" || [$scan_in getNet] eq "NULL"} {
-            check "$name starts at scan_in\[$chain\]" 0 "no such port or net"
+            check [key chain $chain start] "$name starts at scan_in\[$chain\]" 0 "no such port or net"
             continue
         }
         set flops {}
@@ -418,27 +459,36 @@ foreach domain $scan_chains {
             }
         }
         incr stitched [llength $flops]
-        check "$name reaches scan_out\[$chain\]" [expr {[lsearch -exact $end "scan_out\[$chain\]"] >= 0}] "$end $fault"
-        check "$name at most $scan_max_chain_length flops" \
+        check [key chain $chain end] "$name reaches scan_out\[$chain\]" [expr {[lsearch -exact $end "scan_out\[$chain\]"] >= 0}] "$end $fault"
+        check [key chain $chain length] "$name at most $scan_max_chain_length flops" \
             [expr {[llength $flops] > 0 && [llength $flops] <= $scan_max_chain_length}] [llength $flops]
-        check "$name on clock $root alone" [expr {$roots eq [list $root]}] $roots
+        check [key chain $chain clock] "$name on clock $root alone" [expr {$roots eq [list $root]}] $roots
         if {[llength $flops] > 0} {
             set last [plain [[lindex $flops end] getName]]
-            check "$name ends on no synchronizer's first stage" \
+            check [key chain $chain last] "$name ends on no synchronizer's first stage" \
                 [expr {![string match $synchronizer_first_stage $last]}] $last
         }
     }
 }
-check "every scan flop on a chain" [expr {$stitched == $scan_flops}] "$stitched of $scan_flops"
+check chains_complete "every scan flop on a chain" [expr {$stitched == $scan_flops}] "$stitched of $scan_flops"
 
 set scan_en [$block findBTerm scan_en]
 set loads 0
 if {$scan_en ne "NULL" && [$scan_en getNet] ne "NULL"} {
     set loads [llength [[$scan_en getNet] getITerms]]
 }
-check "scan_en buffered, at most $scan_enable_fanout_max loads on its port" \
+check scan_en_fanout "scan_en buffered, at most $scan_enable_fanout_max loads on its port" \
     [expr {$loads > 0 && $loads <= $scan_enable_fanout_max}] $loads
 
+# Rows of this level in signoff/pending that name no item of the check
+foreach item [array names pending] {
+    if {![info exists seen($item)]} {
+        incr failed
+        puts "FAIL  $item: signoff/pending lists floorplan/$level/$item, which this check has no item of"
+    }
+}
+
+puts "$pending_count pending"
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
     exit 1
