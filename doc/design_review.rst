@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it and recomputing its budgets. Each fault
 below was shown with a failing case and has been fixed in ``plan.rst`` or
 ``interface.rst``. No requirement was eased. Rows 1 to 10 come from the
-first review and rows 11 to 13 from a second review of the plan.
+first review, rows 11 to 13 from a second review of the plan, and later
+rows from synthesis, placement and reading the RTL.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -153,6 +154,31 @@ measure.
        banks in use by a running operation is refused, sets its sticky
        status bit and changes nothing else.
      - ``collisions``.
+   * - 14
+     - Found at first synthesis and placement: the top's own logic, with
+       every width of the specification and full scan, came to about 48,000
+       cells and 1.1 mm2 placed, against the plan's 28,000 and about
+       0.5 mm2. Flops are most of it (11,000, of which 4,000 hold the comb
+       history). In an 845 um region it sat at 97% and missed timing by
+       5.8 ns.
+     - high
+     - The memory wrappers keep only the pin registers that can differ, the
+       partitions shrink to the width of their inner column (865 um, 58%),
+       and the block takes the whole 6.5 mm2 slot, so the top region is
+       1,107 um wide. It is still at 77%, listed in ``signoff/pending``.
+       Further area work in the top is open.
+     - The utilization script and floorplan check on every placed layout.
+   * - 15
+     - Found by reading the RTL against the plan: a register command held
+       through a core reset ran in the top's first cycle out of reset, while
+       the partitions were still in reset for three more cycles, so an arm
+       captured nothing and a BIST start left the RF banks untested while
+       reporting a pass.
+     - high
+     - The top's core logic leaves reset on the same edge as the
+       partitions (the sixth after ``rst_n`` is seen high).
+     - A directed simulation of an arm and a BIST start held through the
+       reset. A check in ``reset_core`` is open.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the
