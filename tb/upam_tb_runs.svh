@@ -95,12 +95,33 @@ task automatic rf_energy(input int part, output logic [31:0] energy);
         report_error($sformatf("one-pixel map of partition %0d: %0d words beyond pixel 0 are not 0", part, others));
 endtask
 
+// March C- ends with every word read as 0, so a run that passes leaves each
+// RF bank at zero. With every element at the pixel and weight 1, a one-pixel
+// map then reads all 128 words of every element and gives zero energies.
+// Element positions, grid origin and reference offset must be 0.
+task automatic check_rf_zero(input string what);
+    longint unsigned elapsed;
+
+    for (int i = 0; i < 8; i++)
+        reg_write(REG_APODIZATION + 8'(i), 32'h0101_0101);
+    reg_write(REG_OUTPUT_SHIFT, 32'h0);
+    reg_write(REG_MAP_PIXELS, 32'd1);
+    clear_maps();
+    map_run(1, elapsed);
+    readout(READY_ALWAYS);
+    compare_zero_maps(what);
+    for (int i = 0; i < 8; i++)
+        reg_write(REG_APODIZATION + 8'(i), 32'h0);
+    reg_write(REG_MAP_PIXELS, 32'd512);
+endtask
+
 task automatic run_bist();
     int points [0:2];
     logic [31:0] energy;
 
-    set_budget(160000);
+    set_budget(170000);
     bist_run(31, BIST_DONE_FLAG);
+    check_rf_zero("RF banks after BIST");
 
     // Each of the 19 banks corrupted in turn, with every fail bit checked
     for (int bank = 0; bank < 19; bank++)
@@ -235,8 +256,10 @@ endtask
 
 task automatic run_reset_core();
     longint unsigned elapsed;
+    logic [31:0] status;
+    bit armed;
 
-    set_budget(100000 + 16 * pixel_period() * 4);
+    set_budget(120000 + 16 * pixel_period() * 6);
     run_case("range", 1'b0, READY_RANDOM, 1'b0, elapsed);
 
     // A second map cut by rst_n. The register file returns to its reset
@@ -273,6 +296,65 @@ task automatic run_reset_core();
     readout(READY_RANDOM);
     compare_maps("map after rst_n");
     check_range_count();
+
+    // A BIST start held through rst_n runs on all 19 banks. rst_n returns
+    // BIST_INJECT to 31, so no bank fails, and the RF banks show that they
+    // were tested by holding zeros in place of the capture.
+    command_through_reset(CMD_BIST);
+    status_wait(ST_BIST_BUSY, 32'h0, 40000, "BIST held through rst_n", status);
+    if ((status & (ST_BIST_DONE | ST_STICKY)) !== ST_BIST_DONE)
+        report_error($sformatf("STATUS after a BIST start held through rst_n is %08h", status));
+    reg_expect(REG_BIST_RESULT, BIST_DONE_FLAG, "BIST_RESULT after a BIST start held through rst_n");
+    check_rf_zero("RF banks after a BIST start held through rst_n");
+
+    // An arm held through rst_n, then the case's burst captured into the
+    // cleared RF banks and mapped
+    command_through_reset(CMD_ARM);
+    armed = 1'b0;
+    for (int i = 0; i < 8 && !armed; i++) begin
+        reg_read(REG_STATUS, status);
+        armed = (status & ST_CAPTURE_BUSY) != 0;
+    end
+    if (!armed) begin
+        report_error($sformatf("arm held through rst_n was lost, STATUS %08h", status));
+    end else begin
+        load_burst(0);
+        for (int s = 0; s < 4; s++)
+            slice_start[s] = cycle + 3;
+        valid_gaps = 1'b0;
+        extra_frame_sample = -1;
+        early_frame_edge = 0;
+        drive_burst();
+        wait_capture_done();
+        setup_case();
+        select_probe(0);
+        map_run(case_pixels, elapsed);
+        check_probe(0, "map after an arm held through rst_n");
+        readout(READY_RANDOM);
+        compare_maps("capture after an arm held through rst_n");
+        check_range_count();
+    end
+endtask
+
+// A command whose request rises in the middle of a core reset, eight edges
+// after rst_n falls. It must wait and act once the reset ends.
+task automatic command_through_reset(input logic [31:0] command);
+    bit reset_done;
+
+    reset_done = 1'b0;
+    fork
+        begin
+            core_reset();
+            reset_done = 1'b1;
+        end
+    join_none
+    wait (rst_n === 1'b0);
+    clocks(8);
+    reg_write(REG_COMMAND, command);
+    if (host_req_edge >= core_reset_edge + CORE_RESET_CYCLES)
+        report_error($sformatf("command %02h: request seen at edge %0d, after rst_n ended", command,
+                               host_req_edge - core_reset_edge));
+    wait (reset_done);
 endtask
 
 // reset_reg: one register transfer with reg_rst_n asserted at the host's
