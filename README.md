@@ -12,6 +12,8 @@ banks, register port, readout and BIST sequencer), 19 SRAMs in all.
 
 ![Placed block](doc/images/upam_top_placed.png)
 
+The placed partition is in `doc/images/upam_part_placed.png`.
+
 The block is not signed off. Both levels are taken through detailed
 placement at full size; clock trees, routing, GDS and the whole sign-off run
 are still open.
