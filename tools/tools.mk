@@ -9,4 +9,5 @@ synth_lint = $(SYNTH) lint --rules chip --empty-blackboxes --ours tools/lint_cel
 
 # Place and route, one stage script a run; $(1) script, $(2) log
 PNR := laypnr
-pnr_run = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+PNR_SETTINGS := tools/pnr_settings.tcl
+pnr_run = env PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)

@@ -1,0 +1,5 @@
+# Router options beyond OpenROAD's, by stage (flow/setup.tcl sources this)
+
+# The tree builder trades skew for slack unless bounded. Skew targets are
+# 0.6 ns in a partition and 0.8 ns over the block.
+set ::tool_cts_args {-max_skew 0.3}
