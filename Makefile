@@ -1,17 +1,20 @@
 # Unity-PAM build
 
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 .PRECIOUS: build/%/synth.inputs
 
 PYTHON ?= /usr/bin/python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 LANES ?= 4
 THREADS ?= 4
 LEVELS := upam_part upam_top
-STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route finish
+STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco finish
 TIME := /usr/bin/time -f "%e s elapsed, %U s user, %M KB peak"
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -22,7 +25,7 @@ FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(wildcard flo
 PART_VIEWS := build/upam_part/upam_part.lef $(foreach corner,slow typ fast,build/upam_part/upam_part_$(corner).lib)
 VIEWS_upam_top := $(PART_VIEWS)
 
-.PHONY: all synth place views signoff lint bench cases layout-checks layout-checks-top signoff-front signoff-early ci FORCE
+.PHONY: all synth place views gds flow-check signoff lint bench cases layout-checks layout-checks-top signoff-front signoff-early ci FORCE
 all: place
 
 # Synthesis
@@ -50,14 +53,14 @@ build/%/synth.v: build/%/synth.inputs
 # analysis, so that the static test inputs are not buffered for the core
 # period across the partition. The clock-tree stage and those after it leave
 # them free, so that shift paths get their hold repair there.
-free_test_inputs = $(if $(filter cts route finish,$(1)),1,0)
+free_test_inputs = $(if $(filter cts route eco finish,$(1)),1,0)
 
 define stage_rules
 $(2)-$(1): build/$(1)/$(3)_$(2).odb
 
 build/$(1)/$(3)_$(2).inputs: $(4) $(VIEWS_$(1)) FORCE
 	@STAMP_TEXT="$$(call pnr_run,flow/$(2).tcl,log) LEVEL=$(1) FREE_TEST_INPUTS=$(call free_test_inputs,$(2))" \
-	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) constraints/$(1).sdc $(VIEWS_$(1)) $(4)
+	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) $(PNR_SETTINGS) constraints/$(1).sdc $(VIEWS_$(1)) $(4)
 
 build/$(1)/$(3)_$(2).odb: build/$(1)/$(3)_$(2).inputs
 	LEVEL=$(1) IN_DB=$(5) OUT_DB=$$@ NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc \
@@ -80,27 +83,47 @@ $(foreach level,$(LEVELS), \
     $(call chain,$(level),place_detail,6,5_scan_stitch) \
     $(call chain,$(level),cts,7,6_place_detail) \
     $(call chain,$(level),route,8,7_cts) \
-    $(call chain,$(level),finish,9,8_route))
+    $(call chain,$(level),eco,9,8_route) \
+    $(call chain,$(level),finish,10,9_eco))
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 
 place: $(LEVELS:%=place_detail-%)
 
 # Partition views for the block: the abstract and one timing model a corner,
-# each from the placed partition in a session of its own
+# each from the routed partition in a session of its own
 views: $(PART_VIEWS)
 
-build/upam_part/upam_part.lef: build/upam_part/6_place_detail.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
-	VIEW=lef LEVEL=upam_part IN_DB=$< OUT_VIEW=$@ SDC=constraints/upam_part.sdc THREADS=$(THREADS) BUILD=build/upam_part \
+build/upam_part/upam_part.lef: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
+	VIEW=lef LEVEL=upam_part IN_DB=$< IN_SPEF=build/upam_part/final.spef OUT_VIEW=$@ SDC=constraints/upam_part.sdc \
+	    THREADS=$(THREADS) BUILD=build/upam_part \
 	    $(call pnr_run,flow/views.tcl,build/upam_part/views_lef.log) > /dev/null \
 	    || { tail -n 30 build/upam_part/views_lef.log; exit 1; }
 	test -s $@
 
-build/upam_part/upam_part_%.lib: build/upam_part/6_place_detail.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
-	VIEW=$* LEVEL=upam_part IN_DB=$< OUT_VIEW=$@ SDC=constraints/upam_part.sdc THREADS=$(THREADS) BUILD=build/upam_part \
+build/upam_part/upam_part_%.lib: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
+	VIEW=$* LEVEL=upam_part IN_DB=$< IN_SPEF=build/upam_part/final.spef OUT_VIEW=$@ SDC=constraints/upam_part.sdc \
+	    THREADS=$(THREADS) BUILD=build/upam_part \
 	    $(call pnr_run,flow/views.tcl,build/upam_part/views_$*.log) > /dev/null \
 	    || { tail -n 30 build/upam_part/views_$*.log; exit 1; }
 	test -s $@
+
+# GDS of each routed level, the cells' and banks' layouts merged in; the
+# block takes the partition's own GDS
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+GDS_LEFS_upam_top := build/upam_part/upam_part.lef
+GDS_CELLS_upam_top := build/upam_part/final.gds
+
+gds: $(LEVELS:%=build/%/final.gds)
+
+build/%/final.gds: build/%/10_finish.odb scripts/gds_merge.py $$(GDS_CELLS_$$*)
+	$(PYTHON_EXE) scripts/gds_merge.py $* build/$*/final.def $@ --technology $(PLATFORM)/sg13g2.lyt \
+	    --lef $(GDS_LEFS) $(GDS_LEFS_$*) --gds $(GDS_CELLS) $(GDS_CELLS_$*) > build/$*/gds.log 2>&1 \
+	    || { tail -n 20 build/$*/gds.log; exit 1; }
+	tail -n 1 build/$*/gds.log
 
 # RTL lint, both levels
 lint:
@@ -152,9 +175,10 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Sign-off, partition first
-signoff:
+signoff: gds
 	signoff run signoff/upam_part.toml -j $(THREADS) --out build/signoff-run/upam_part
 	signoff run signoff/upam_top.toml -j $(THREADS) --out build/signoff-run/upam_top
+	$(MAKE) netlist-checks SIM_STAGE=final
 
 # Floorplan and scan targets, utilization by region and pictures of each
 # placed level
@@ -193,7 +217,16 @@ signoff-front:
 signoff-early: place
 	signoff run signoff/upam_part.toml --early $(call PLACED_DEF,upam_part) --out $(SIGNOFF_CI)/upam_part.early
 
-# Continuous integration
-ci: lint bench signoff-front place layout-checks layout-checks-top signoff-early
+# Router violations and slack of each routed level, against signoff/pending
+ROUTED_LEVELS := upam_part
+
+flow-check: $(ROUTED_LEVELS:%=build/%/final.gds)
+	for level in $(ROUTED_LEVELS); do \
+	    $(PYTHON) scripts/flow_check.py $$level build/$$level/10_finish.rpt build/$$level/9_eco_drc.rpt signoff/pending; \
+	done
+
+# Continuous integration: the partition to GDS, the block as far as placement
+ci: lint bench signoff-front flow-check place layout-checks layout-checks-top signoff-early \
+    netlist-checks netlist-checks-cases
 
 FORCE:

@@ -51,13 +51,23 @@ foreach {master places} $macro_places {
 
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 
-# No wire below Metal5 over a bank
+# No wire below Metal5 over a bank. The bank's pins are 0.26 um deep at its
+# pin edge, so the blockage stops 1 um short of that edge: over it, a via
+# onto a pin would touch the blockage and the router counts a short.
+set pin_edge_clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach bank [instances_of $sram_cell] {
-    set box [[$block findInst $bank] getBBox]
+    set instance [$block findInst $bank]
+    set box [$instance getBBox]
+    set y_min [$box yMin]
+    set y_max [$box yMax]
+    if {[$instance getOrient] in {R0 MY}} {
+        incr y_min $pin_edge_clearance
+    } else {
+        incr y_max -$pin_edge_clearance
+    }
     foreach layer_name $bank_blocked_layers {
         set layer [[ord::get_db_tech] findLayer $layer_name]
-        odb::dbObstruction_create $block $layer \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbObstruction_create $block $layer [$box xMin] $y_min [$box xMax] $y_max
     }
 }
 

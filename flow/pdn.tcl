@@ -22,12 +22,7 @@ foreach {plain scan} $scan_twins {
 }
 
 # Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

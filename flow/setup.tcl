@@ -11,6 +11,9 @@ set lef_files [list \
 set slow_libraries [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_libraries [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
 
 # Clock gates stay as synthesis instantiated them; the rest is the kit's own list
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -67,10 +70,21 @@ set build $::env(BUILD)
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir $level.tcl]
 
-proc open_stage {} {
+# Placement stages time the slow corner alone. From the clock tree on, the
+# fast corner is loaded too, for hold.
+proc open_stage {{corners slow}} {
     set_thread_count $::env(THREADS)
-    foreach library $::slow_libraries {
-        read_liberty $library
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach library [set ::${corner}_libraries] {
+                read_liberty -corner $corner $library
+            }
+        }
+    } else {
+        foreach library $::slow_libraries {
+            read_liberty $library
+        }
     }
     read_db $::env(IN_DB)
     read_sdc $::env(SDC)
@@ -79,7 +93,166 @@ proc open_stage {} {
     set_routing_layers -signal $::signal_layers
 }
 
+# Supply pins of cells and banks, also for cells added after the grid
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Extracted wires of the saved stage, beside its database. The timer takes
+# them only through a SPEF.
+proc save_extracted_wires {} {
+    set spef [file rootname $::env(OUT_DB)].spef
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# A partition's abstract states no antenna values, so wires across its edge
+# could break the antenna rule in the GDS while the router's check passes.
+# A diode goes beside each partition input and beside each gate that a
+# partition drives.
+proc protect_partition_pins {} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_cell} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set places {}
+            if {[$iterm isInputSignal]} {
+                lappend places [$iterm getBBox]
+            } else {
+                foreach load [$net getITerms] {
+                    if {[[[$load getInst] getMaster] getName] ne $::partition_cell && [$load isInputSignal]} {
+                        lappend places [$load getBBox]
+                    }
+                }
+            }
+            foreach box $places {
+                set cell [odb::dbInst_create $::block $diode "partition_diode_$count"]
+                $cell setLocation [$box xMin] [$box yMin]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+                incr count
+            }
+        }
+    }
+    puts "partition pins: $count diodes"
+    detailed_placement
+    connect_supplies
+}
+
+# Fill, detailed route and the save. Fill goes in before detailed routing,
+# and without decap cells, which break the kit's Metal1 rules. Extraction
+# drops the router's patches, so it comes after the save.
+proc fill_and_route {} {
+    filler_placement $::fill_cells
+    connect_supplies
+    detailed_route -output_drc [stage_report drc] -verbose 1 {*}$::tool_route_args
+    check_antennas -report_file [stage_report antennas]
+    save_stage
+    save_extracted_wires
+    report_stage_timing
+}
+
 proc save_stage {} {
     write_db $::env(OUT_DB)
     write_def [file rootname $::env(OUT_DB)].def
+}
+
+# Options that only the router of tools/tools.mk takes come from its own
+# settings file, named in PNR_SETTINGS
+proc source_tool_settings {stage} {
+    set ::tool_stage $stage
+    set ::tool_cts_args {}
+    set ::tool_route_args {}
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(PNR_SETTINGS)]
+    }
+}
+
+proc stage_report {name} {
+    return "[file rootname $::env(OUT_DB)]_$name.rpt"
+}
+
+# Latest clock arrival at a pin, in ns, at the slow corner
+proc pin_arrival {name} {
+    set pin [sta::find_pin $name]
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path $vertex max]
+    return [expr {[$path arrival] * 1e9}]
+}
+
+# The banks' clock pins lead the registers around them, so that the bank
+# inputs' long hold time is met with fewer delay cells and the read path
+# gains the lead. Each bank's clock pin moves up its branch of the tree,
+# through buffers only, to the first net that is at least the lead earlier
+# than its own leaf net.
+proc lead_bank_clocks {lead} {
+    set report [open [stage_report bank_lead] w]
+    puts $report [format "%-45s %9s %9s %9s" bank leaf_ns moved_ns lead_ns]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_cell} {
+            continue
+        }
+        set clock_pin [$inst findITerm A_CLK]
+        set pin_name "[$inst getName]/A_CLK"
+        set leaf [pin_arrival $pin_name]
+        set target [expr {$leaf - $lead}]
+        set net [$clock_pin getNet]
+        set chosen NULL
+        while {$chosen eq "NULL"} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set cell [$driver getInst]
+            set input [$cell findITerm A]
+            if {![string match *buf* [[$cell getMaster] getName]] || $input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+            if {[pin_arrival "[$cell getName]/A"] <= $target} {
+                set chosen $net
+            }
+        }
+        if {$chosen ne "NULL"} {
+            $clock_pin disconnect
+            $clock_pin connect $chosen
+        }
+        estimate_parasitics -placement
+        set moved [pin_arrival $pin_name]
+        puts $report [format "%-45s %9.3f %9.3f %9.3f" [$inst getName] $leaf $moved [expr {$leaf - $moved}]]
+    }
+    close $report
+}
+
+# Setup and hold over the loaded corners, then the worst paths of each
+proc report_stage_timing {} {
+    set report [file rootname $::env(OUT_DB)].rpt
+    set channel [open $report w]
+    puts $channel "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] TNS [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+    puts $channel "hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] TNS [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+    close $channel
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        report_checks -corner $name -path_delay max -group_path_count 10 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3 >> $report
+        report_checks -corner $name -path_delay min -group_path_count 10 -format full_clock_expanded \
+            -digits 3 >> $report
+    }
+    report_clock_skew >> $report
+    report_design_area >> $report
+    puts [exec head -n 2 $report]
 }

@@ -4,8 +4,11 @@
 set partition_cell upam_part
 set partition_build [file join [file dirname $build] upam_part]
 lappend lef_files [file join $partition_build upam_part.lef]
-if {[file exists [file join $partition_build upam_part_slow.lib]]} {
-    lappend slow_libraries [file join $partition_build upam_part_slow.lib]
+foreach corner {slow fast} {
+    set view [file join $partition_build upam_part_$corner.lib]
+    if {[file exists $view]} {
+        lappend ${corner}_libraries $view
+    }
 }
 
 # Floorplan
@@ -121,3 +124,26 @@ set placement_density 0.8
 set utilization_target 62.0
 set utilization_max 70.0
 set utilization_regions [list [concat top_region $top_region]]
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most eight sinks.
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+# The banks' clock pins lead their registers by this much at the slow
+# corner, inside the 0.6 ns skew target of a partition
+set bank_clock_lead 0.45
+
+# Repair
+set setup_margin 0.05
+# Hold into the banks' pins needed a margin of 0.1 ns
+set hold_margin 0.1
+
+# Routing
+# Adjustments of 0.65 and 0.5 on Metal2 and Metal3 left the partition's
+# global route at 1,200 overflowing edges, with only Metal5 over the banks.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair on extracted wires
+set eco_hold_margin 0.05

@@ -1,4 +1,4 @@
-# Views of the placed partition for the block: the abstract, or the timing model of one corner
+# Views of the routed partition for the block: the abstract, or the timing model of one corner
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
@@ -26,9 +26,9 @@ read_db $::env(IN_DB)
 
 # Without port drivers, since the block's own cells drive these pins
 set ::env(SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(IN_SPEF)
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT_VIEW)

@@ -1,0 +1,21 @@
+# Extraction, timing on extracted wires, and the final views of the routed level
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set ::clock_tree_built 1
+open_stage {slow fast}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+check_placement -verbose
+
+set final [file join $build final]
+save_stage
+write_def $final.def
+write_verilog $final.v
+write_verilog -include_pwr_gnd $final.pwr.v
+write_sdc $final.sdc
+
+# Extraction drops the router's patches, so it comes after the saves
+save_extracted_wires
+file copy -force [file rootname $::env(OUT_DB)].spef $final.spef
+report_stage_timing
