@@ -100,10 +100,11 @@ since sample indices of 512 and above are outside the window.
 If ``S(77)`` = 1,000 and ``S(78)`` = 1,100, the interpolator gives 1,000 +
 ((100 x 2) >> 4) = 1,012, and with an apodization weight of 100 the product
 is 101,200. With the samples the other way round it gives 1,100 + ((-100 x
-2) >> 4) = 1,100 - 13 = 1,087, since the shift rounds down. The pair
-accumulator adds it to channel 4's product for the same t, the tree adds the
-other three banks, and ``u_part1`` sends the sum in lane 0 of group 0, 17
-cycles after the top issued the pixel. The reducer holds it for the two
+2) >> 4) = 1,100 - 13 = 1,087, since the shift rounds down. Channel 5 lies
+in strip B, whose pair accumulator adds it and channel 7's product to the sum
+of channels 4 and 6 for the same t. The tree adds strip A's sum of channels 0
+to 3, and ``u_part1`` sends the result in lane 0 of group 0, 17 cycles after
+the top issued the pixel. The reducer holds it for the two
 cycles that the outer partitions' sums spend in the relay, adds the four
 partitions, and ``x(0)`` enters the combs in cycle 22.
 
@@ -113,15 +114,32 @@ Partition
 Units
 ~~~~~
 
+The partition is built as two logic strips (``upam_strip``). Strip A
+(``u_strip_a``) serves banks 0 and 1, which hold channels 0 to 3, and strip B
+(``u_strip_b``) serves banks 2 and 3, which hold channels 4 to 7. Each strip
+holds everything that works on its own four channels: the packer, the two
+bank wrappers with their bank control and BIST pattern units, the gathers,
+interpolators and multipliers, and a pair accumulator that adds its two
+banks. The AFE input register, the control and the tree root are shared.
+The split follows the floorplan. No wire crosses a bank north to south,
+so every net between the north band, the two strips and the south band
+passes the inner column, and a strip that is complete in itself keeps that
+traffic to the samples, the control's broadcast and one sum per lane (see
+Inside a partition).
+
 The partition's units, in data-flow order:
 
+AFE input register
+  Registers ``afe_data`` and the strobes under the ``afe_`` pins and sends
+  each strip its four channels as 14-bit samples.
+
 Packer
-  Registers ``afe_data`` and the strobes at the pins, collects four samples
-  of each channel in clock-gated slot registers, and writes one 56-bit word
-  per channel (bits 63:56 masked off by ``A_BM``). On every fourth strobe it
-  writes the first channel of all four banks at once, straight from the
-  incoming sample, and the second channels one cycle later, so even a strobe
-  in every cycle needs only two writes in four cycles per bank.
+  One per strip. Collects four samples of each of its channels in
+  clock-gated slot registers and writes one 56-bit word per channel (bits
+  63:56 masked off by ``A_BM``). On every fourth strobe it writes the first
+  channel of both banks at once, straight from the incoming sample, and the
+  second channels one cycle later, so even a strobe in every cycle needs
+  only two writes in four cycles per bank.
 
 RF bank wrapper
   ``upam_sram`` around the macro. Every macro input comes from a register in
@@ -153,12 +171,14 @@ Apodization
   One signed 14 x 8-bit multiplier per lane, shared in the same way.
 
 Pair accumulator
-  Adds the bank's second channel to its first in the next cycle, a
-  one-cycle loop per lane.
+  One per strip. Both banks of a strip read the same element slot in every
+  cycle, so the accumulator adds the products of both banks' first channels,
+  then those of their second channels in the next cycle, a one-cycle loop
+  per lane. Its output is the strip's sum of four channels.
 
 Partial-sum tree
-  Adds the four banks' pair sums per lane and registers the result at the
-  inner edge as ``sum_out_data``.
+  Adds the two strips' sums per lane and registers the result at the inner
+  edge as ``sum_out_data``.
 
 Relay
   Registers the command stream at the inner edge (this is also the decode
@@ -175,8 +195,8 @@ Control
   ``upam_bist_bank`` beside each bank).
 
 The partition's ``rst_n`` passes one more register inside the partition
-before it resets anything, so a partition is in reset four cycles after the
-top's reset synchronizer (see Resets).
+before it resets anything. A partition enters reset four cycles after the
+top's own logic and leaves it on the same edge (see Resets).
 
 Reading the banks
 ~~~~~~~~~~~~~~~~~
@@ -232,8 +252,8 @@ cycle unit                         held during the cycle
 12    gather                       ``LANES`` + 1 samples, fraction, weight
 13    interpolator                 ``LANES`` interpolated samples
 14    apodization                  ``LANES`` products
-15    pair accumulator             first channel's products
-16    pair accumulator             pair sums (second channel added)
+15    pair accumulator             both banks' first channels, per strip
+16    pair accumulator             strip sums (second channels added)
 17    partial-sum tree             ``sum_out``, group 0, ``sum_out_first``
 ===== ============================ ==========================================
 
@@ -385,7 +405,7 @@ sample                14      AFE format, -8,192 to 8,191
 interpolated sample   14      lies between its two samples, since f < 16
 product               22      -8,192 x -128 = 2^20, and +2^20 needs 21
                               bits plus sign
-pair sum              23      two products, magnitude up to 2^21
+strip sum             24      four products, magnitude up to 2^22
 partition sum         25      eight products, up to 2^23
 reducer pair          26      two partition sums, up to 2^24
 beam ``x(t)``         27      32 products, up to 2^25
@@ -494,29 +514,55 @@ survive as the interface promises. The wrappers drop the memory enables in
 the first reset cycle and ``A_BIST_EN`` in the second, so ``A_BIST_EN``
 never changes next to an active enable, also when a reset ends a BIST run.
 
-The reset reaches the top's flops two cycles after the pin (the
-synchronizer) and the partitions four cycles later (a three-register
-pipeline in the top, the same length to all four, and the partition's own
-input register), so all four partitions enter and leave reset in the same
-cycle. The last effect of a reset, ``A_BIST_EN`` falling in the partitions'
-wrappers, comes 2 + 4 + 2 = 8 cycles after the pin falls.
+Behind the synchronizer a pipeline of four registers in the top
+(``upam_reset_ctrl``) carries the reset on. Its third register drives the
+``rst_n`` pins of all four partitions, and each partition registers the pin
+once more before it resets anything. The top's
+own core logic is reset by the AND of the synchronizer output and the fourth
+register, so it enters reset straight from the synchronizer but leaves it
+together with the partitions. Counting from the first ``clk`` edge that
+samples ``rst_n`` at its new level as edge 1:
 
-A pulse of three cycles would already give every flop two reset edges,
-which is all that the synchronous resets and the wrappers' two-step
-sequence need. The minimum of 32 cycles is four times the 8-cycle spread,
-so every flop of the block is in reset at the same time for at least 24
-cycles, and it leaves room for a board reset generator.
+============================== =============== ===============
+reset signal                   falls on edge   rises on edge
+============================== =============== ===============
+synchronizer output            2               2
+top's core logic               2               6
+partition ``rst_n`` pins       5               5
+partitions' internal reset     6               6
+============================== =============== ===============
+
+A synchronous reset acts at the edge after its signal falls, so the top's
+flops take their reset values at edge 3 and the partitions' at edge 7. On
+release both levels leave reset on the sixth edge after ``rst_n`` is seen
+high, and every flop of the block runs from edge 7 on. The last effect of a
+reset, ``A_BIST_EN`` falling in the partitions' wrappers, comes at edge 8.
+For four edges after the top has entered reset the partitions still run,
+but they get no new command entries from the top's cleared streams, and
+whatever they act on then is cleared at edge 7.
+
+A reset that ``rst_n`` holds low for k edges keeps the partitions in reset
+for k edges and the top for k + 4, all of the partitions' k at the same time
+as the top. A pulse of three cycles is sampled low on at least two edges,
+which is all that the synchronous resets and the wrappers' two-step sequence
+need. The minimum of 32 cycles is four times the 8 edges from the pin to the
+last effect, so the whole block is in reset together for at least 31 edges,
+and it leaves room for a board reset generator.
 
 The register port's handshake is outside the core reset. A request that is
-pending when ``rst_n`` falls, or that arrives during the reset, is held and
-performed in the first cycle after the top leaves reset. An arm or a BIST
-start written then is loaded into the inner partitions' command input
-registers on the third clock edge after the top leaves reset (register
-file, command stream, partition input), and it is lost if the partitions
-are still in reset at that edge. The partitions must therefore leave reset
-no more than two cycles after the top. The simplest arrangement releases
-the top's own logic from the end of the same pipeline, so that the whole
-block leaves reset in one cycle.
+pending when the top enters reset, or that arrives during the reset, is held
+and performed at edge 7, the first edge at which the top runs, on the
+register file's reset values. A command written that way acts as it would
+at any other time. The register file registers it at edge 7, the command
+stream at edge 8, and the inner partitions' command input registers take
+the entry at edge 9, when all four partitions have been running for two
+edges. An arm held through a core reset therefore arms all four partitions,
+and a BIST start tests all 19 banks (with ``BIST_INJECT`` back at 31, so no
+bank is corrupted). If the top left reset at the synchronizer, as it enters
+it, such an arm would reach partitions still in reset and be lost, and a
+BIST start would report a pass with the RF banks untested (design review,
+row 15). The ``reset_core`` run holds an arm and a BIST start through a
+reset of minimum length and checks both.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -565,7 +611,7 @@ pin is scheduled to lead the flops around it (see Bank inputs).
 
 Clock gating uses ``sg13g2_slgcp_1`` behind ``upam_clock_gate``, with its
 test enable driven by ``scan_en`` so that every gated flop shifts. The gates
-sit on wide registers that load only under an enable: the packer's four
+sit on wide registers that load only under an enable: the packers' four
 sample slots, the gathers' windows and pixel settings, the shadow and active
 settings in bank control, the comb history, and the element-position and
 apodization words.
@@ -620,26 +666,52 @@ The block
 
 The outline is 3.5:1, with its long edges north (AFE) and south
 (interconnect). From west to east it holds ``u_part0``, ``u_part1``, the top
-region, ``u_part2`` and ``u_part3``, with the east pair mirrored.
+region, ``u_part2`` and ``u_part3``, with the east pair mirrored. The slot's
+6.5 mm2 at 3.5:1 allows a die at most 1,362.7 um tall, and the block takes
+the whole slot.
 
 ================================== =============================================
 dimension                          value
 ================================== =============================================
-partition                          922 x 1,302 um (1.20 mm2)
-top region                         845 x 1,302 um (1.10 mm2)
-channels                           4 x 40 um
-end strips (west, east)            2 x 20 um
-edge strips (north, south)         2 x 25 um
-die width                          4 x 922 + 845 + 4 x 40 + 2 x 20 = 4,733 um
-die height                         1,302 + 2 x 25 = 1,352 um
-aspect ratio                       4,733 / 1,352 = 3.50
-die area                           6.40 mm2, within the 6.5 mm2 slot
+partition                          864.96 x 1,311.6 um (1.13 mm2)
+top region                         1,107.36 x 1,311.6 um (1.45 mm2)
+channels                           4 x 39.84 um
+end strips (west, east)            20.16 and 20.28 um
+edge strips (north, south)         2 x 25.2 um
+die width                          20.16 + 4 x 864.96 + 4 x 39.84 + 1,107.36
+                                   + 20.28 = 4,767 um
+die height                         1,311.6 + 2 x 25.2 = 1,362 um
+aspect ratio                       4,767 / 1,362 = 3.50
+die area                           6.49 mm2 of the 6.5 mm2 slot
 ================================== =============================================
 
-The partitions start at x = 20, 982, 2,829 and 3,791 um and the top region
-spans 1,944 to 2,789 um. Each partition sits on the 0.48 um grid of the
-vertical tracks and the 0.42 um grid of the horizontal ones, so that its
-pins land on the top's tracks, and the channels come to 39.7 to 39.9 um.
+================ ========================= =============
+region           x, um                     orientation
+================ ========================= =============
+``u_part0``      20.16 to 885.12           R0
+``u_part1``      924.96 to 1,789.92        R0
+top region       1,829.76 to 2,937.12
+``u_part2``      2,976.96 to 3,841.92      MY
+``u_part3``      3,881.76 to 4,746.72      MY
+================ ========================= =============
+
+Every partition and the top region span y = 25.2 to 1,336.8 um. Each
+partition sits on the 0.48 um grid of the vertical tracks and the 0.42 um
+grid of the horizontal ones, so that its pins land on the top's tracks, and
+that makes the channels 39.84 um, inside the 40 um limit. The top's rows run
+everywhere outside the partitions, channels and edge strips included (359
+rows of 3.78 um).
+
+The partition is as narrow as its inner column allows, and the top region
+takes the rest of the slot. At 62% a partition's 440,000 um2 of placed cells
+would need 710,000 um2 beside its banks, a core about 832 um wide, which
+leaves the inner column only 45 um beside the banks. The nets that cross
+banks 1 and 2 (about 210 after placement) do not fit in a column that
+narrow. The global route estimate overflowed 773 gcell edges with a 57 um
+column and 29 with a 77 um one, so the partition's core is 1,799 sites
+(863.52 um) wide, the column 77 um, and the partition runs below its target
+(see Utilization and Inside a partition). The width saved goes to the top
+region, which needs it most.
 
 Utilization
 ~~~~~~~~~~~
@@ -650,99 +722,106 @@ macros leave free. The project's utilization script measures it on every
 placed layout, for each partition, the top region and the block. Counting
 the macros as used area would ask for a far larger die: 27,000 cells and
 four banks at 62% of the whole core need about 1.41 mm2 per partition, and
-the die about 7.4 mm2.
+the die about 7.4 mm2. The target is 62%, and the floorplan check fails a
+region above 70%.
 
-============ ============ ================ ============ ==================
-region       core, um2    macros, um2      free, um2    cells at 62%, um2
-============ ============ ================ ============ ==================
-partition    1,200,444    4 x 93,181       827,720      513,000
-top region   1,100,190    3 x 93,181       820,650      509,000
-============ ============ ================ ============ ==================
+Measured in the run "slot outline" at commit ``123ed8e``, after detailed
+placement at 4 lanes with no clock tree yet:
 
-The planning estimates were about 505,000 um2 of cells for a partition
-(61%) and 558,000 um2 for the top region (68%). The top region may widen to
-about 900 um, which leaves 1,171,800 - 279,542 = 892,258 um2 free (62.5%)
-and makes the die 4,788 x 1,352 um (6.47 mm2). At RTL freeze the die is
-recomputed from the measured cell area at 62% and must stay within 6.5 mm2.
+============ ============ ============ ============ ===========
+region       macros, um2  free, um2    cells, um2   utilization
+============ ============ ============ ============ ===========
+partition    372,722      753,394      439,932      58.4%
+top region   279,542      1,172,872    899,095      76.7%
+block        1,770,430    4,698,322    2,872,063    61.1%
+============ ============ ============ ============ ===========
 
-First figures, at 4 lanes:
-
-============ ========= ======== ================ ===========================
-level        cells     flops    synthesis, um2   utilization
-============ ========= ======== ================ ===========================
-partition    25,391    4,704    427,703          63.8% placed (523,732 um2)
-top, own     49,088    11,635   921,632          112% of 820,650 um2 at
-                                                 synthesis, before scan
-============ ========= ======== ================ ===========================
-
-The partition is on plan. The top's own logic is nearly twice its plan, and
-its squarers (19,199 cells) and comb history (3,964 flops) are most of the
-excess. With the 22% that the partition grew from synthesis to placement,
-it would need a top region of about 1,600 um at 62% and a die of about
-7.4 mm2, so the top's logic has to come down, or ``LANES`` go to 2,
-before the die can be frozen.
+The block's figures count each partition with its own cells and banks. The
+partition is below its target because of its inner column. The top region
+is over its target, and over the check's limit, which is open and listed in
+``signoff/pending``. The top's own logic comes to 1.11 mm2 of cells placed,
+0.90 mm2 of them inside the region, about twice the plan's share (design
+review, row 14). At 62% the region would need to be about 1,320 um wide,
+some 210 um more than the slot leaves, so the top's logic has to come down,
+or ``LANES`` go to 2.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
 
 The frame here is the partition drawn unmirrored, with x from its outer
-edge and y from its south edge. The core keeps 344 rows of 3.78 um,
-centred in the height, and stops 1.36 um short of the inner edge.
+edge and y from its south edge. The core keeps 345 rows of 3.78 um from
+y = 3.78 um, which leaves 3.78 um at the south edge and 3.72 um at the north
+edge, and it stops 1.44 um short of the inner edge.
 
 The four banks are 784.48 x 118.78 um each and lie flush with the outer
-edge, leaving a column of 922 - 784 = 138 um at the inner edge. The bands
-and strips run the full width. From the north:
+edge, leaving a column of 864.96 - 784.48 = 80.48 um at the inner edge, 77 um
+of rows beside the banks' 2 um halo. The bands and strips run the full
+width. From the north:
 
 ====================================== ============= ====================
 row                                    height, um    y, um
 ====================================== ============= ====================
-packer band, under the ``afe_`` pins   90.72         1,211.28 to 1,302
-bank 0 (R0, pins south)                118.78        1,092.50 to 1,211.28
-logic strip A, banks 0 and 1           335.95        756.55 to 1,092.50
-bank 1 (MX, pins north)                118.78        637.77 to 756.55
-bank 2 (R0, pins south)                118.78        518.99 to 637.77
-logic strip B, banks 2 and 3           335.95        183.04 to 518.99
-bank 3 (MX, pins north)                118.78        64.26 to 183.04
-south band: control, BIST, scan and    64.26         0 to 64.26
-reset pins
+input band, under the ``afe_`` pins    26.46         1,285.14 to 1,311.6
+bank 0 (R0, pins south)                118.78        1,166.36 to 1,285.14
+strip A, banks 0 and 1                 382.33        784.03 to 1,166.36
+bank 1 (MX, pins north)                118.78        665.25 to 784.03
+bank 2 (R0, pins south)                118.78        546.47 to 665.25
+strip B, banks 2 and 3                 382.33        164.14 to 546.47
+bank 3 (MX, pins north)                118.78        45.36 to 164.14
+south band                             45.36         0 to 45.36
 ====================================== ============= ====================
 
-The packer band is 24 rows and the south band 17 rows. The strips share
+The input band is sized for the AFE input registers alone (about
+6,700 um2 placed). Each strip holds its own packer and its two banks'
+control, BIST pattern units, gathers, interpolators, multipliers and pin
+registers, with the pair accumulator (about 196,000 um2 placed in each
+strip). The south band is meant for the control, the BIST engine, the
+command relay and the scan and reset pins, and the tree root and the sum
+relay sit at the inner edge beside strip B, by their pins. The strips share
 what the bands and banks leave:
-(1,302 - 4 x 118.78 - 90.72 - 64.26) / 2 = 335.95 um each. Each logic strip
+(1,311.6 - 4 x 118.78 - 26.46 - 45.36) / 2 = 382.33 um each. Each strip
 sees the pins of the two banks that it serves, and banks 1 and 2 sit back to
 back with no logic between them. The ``A_DOUT`` registers sit at the pins.
 
+The placement uses no regions, because the placer closes a region's rows to
+every cell outside its group, repair and tree buffers included. The banks'
+pins, which face their own strip, keep each strip's logic beside its banks,
+but the bands are not fenced. In the run "slot outline" about half of the
+AFE input registers sit in strip A and half of the control's registers in
+strip B.
+
 Metal1 to Metal4 are blocked over the banks and Metal5 runs east to west, so
 no wire crosses a bank north to south. Every north-south net passes through
-the inner column. Its vertical layers are Metal2 and Metal4 at a 0.48 um
-pitch, 138 / 0.48 = 287 tracks a layer and 575 in all. In a column full of
-cells, pin access and the rails' vias leave about 40% of Metal2 for routing
-(115 tracks) and the power grid's via stacks and the clock take about a fifth
-of Metal4 (230 left), about 340 usable tracks in all. We keep every
-horizontal cut through the column under about 200 nets:
+the inner column, whose 77 um hold about 160 vertical tracks on each of
+Metal2 and Metal4 (0.48 um pitch). We keep every horizontal cut through the
+column to about 200 nets:
 
 ================================= =================================================
 cut                               nets that cross it (4 lanes)
 ================================= =================================================
 through bank 0                    samples of all eight channels as 14-bit lanes
-                                  (112), packer control and slot clocks (about 15)
-through banks 1 and 2             samples of strip B's four channels (56), packer
-                                  control (about 12), the bank-control and BIST
-                                  broadcast to strip A (about 50), strip A's
-                                  pair sums once added in strip A (4 x 24 = 96)
-through bank 3                    the bank-control and BIST broadcast (about 50)
+                                  and the two strobes (114)
+through banks 1 and 2             strip B's samples and strobes (58), the
+                                  control's broadcast to strip A and its two
+                                  BIST fail flags (49), strip A's sums
+                                  (4 x 24 = 96), 203 in all
+through bank 3                    the control's broadcast to both strips and
+                                  their fail and capture flags (56), the
+                                  tree's two strobes and the relayed status
+                                  (10)
 ================================= =================================================
 
-The cut between the strips is the tight one. It stays near 210 only if
-banks 0 and 1 are added in strip A before the sum travels south. Sent
-separately, the two pair sums are 2 x 4 x 23 = 184 nets and the cut comes
-to about 300. The rest of the plan helps as well: each bank generates and
+Reset and scan enable cross every cut as well. The cut between the strips is
+the tight one, 205 nets in the RTL and 211 after placement. It stays there
+only because strip A adds its two banks before the sum travels south. Sent
+as two bank sums, they would be 2 x 4 x 23 = 184 nets and the cut would
+come to about 290. The rest of the plan helps as well: each bank generates and
 compares its own BIST patterns, the shadow registers sit in each bank's
 control beside its gather, and samples travel to the strips as 14-bit lanes
-rather than as packed words (the packer's slot registers are placed in the
-strips, next to the banks that they fill). The global-route congestion map of the
-partition checks this.
+rather than as packed words, with each strip's packer next to the banks
+that it fills. The global route estimate of the run "slot outline" still
+overflows 29 gcell edges in the partition, and no routed run has checked the
+column yet.
 
 Pins
 ~~~~
@@ -753,13 +832,15 @@ on Metal3.
 ======= =============================================== ====== ==================
 edge    pins                                            count  place, um
 ======= =============================================== ====== ==================
-north   ``afe_data`` in channel order from the outer    114    x 24 to 898
+north   ``afe_data`` in channel order from the outer    114    x 24 to 840.96
         edge, ``afe_valid``, ``afe_frame``
-inner   ``sum_out_*``                                   102    y 185 to 350
-inner   ``relay_out_*``, ``relay_out_status``           110    y 352 to 517
-inner   ``cmd_in_*``, ``status_out``                    38     y 3 to 62
-outer   ``relay_in_*``                                  102    y 185 to 350
-outer   ``cmd_out_*``, ``status_in``                    38     y 3 to 62
+inner   ``sum_out_*``                                   102    y 166.14 to 331.14
+inner   ``relay_out_*``, ``relay_out_status``           110    y 333.14 to 544.47
+inner   ``cmd_in_*``                                    30     y 2 to 30
+inner   ``status_out``                                  8      y 32 to 43.36
+outer   ``relay_in_*``                                  102    y 166.14 to 331.14
+outer   ``cmd_out_*``                                   30     y 2 to 30
+outer   ``status_in``                                   8      y 32 to 43.36
 south   ``clk``, ``rst_n``, ``part_id``, ``test_mode``, 14     by their loads,
         ``scan_en``, ``scan_in``, ``scan_out``                 scan pairs under
                                                                each chain
@@ -774,15 +855,15 @@ the full width, and the commands and status the south band.
 The top region
 ~~~~~~~~~~~~~~
 
-The three map banks sit in the north half of the top region, 30 um from its
-west edge, pins south: harmonic at the top, then ultraharmonic and
-broadband, each with 98.28 um of map logic under it. The partial-sum inputs
-are registered at the region's west and east edges, at the height of the
-partitions' sum pins, and the reducer, combs, squarers and integrators lie
-between them. The register port, readout, synchronizers and BIST sequencer
-sit along the south edge next to their pins. The north and south edge strips
-carry the top-level Metal5 power straps and, in the south, the clock trunk
-to the partitions.
+The three map banks sit in the north half of the top region, centred in its
+width (161.28 um from its west edge), pins south: harmonic at the top, then
+ultraharmonic and broadband, each with 99.82 um of map logic under it. The
+partial-sum inputs are registered at the region's west and east edges, at
+the height of the partitions' sum pins, and the reducer, combs, squarers and
+integrators lie between them. The register port, readout, synchronizers and
+BIST sequencer sit along the south edge next to their pins. The north and
+south edge strips carry the top-level Metal5 power straps and, in the south,
+the clock trunk to the partitions.
 
 Timing budget
 -------------
@@ -836,9 +917,9 @@ cycle register                                              distance
 ===== ===================================================== ===============
 0     ``sum_out`` register, inner edge of ``u_part0``
 1     relay input register, outer edge of ``u_part1``       40 um
-2     relay output register, inner edge of ``u_part1``      about 920 um
+2     relay output register, inner edge of ``u_part1``      about 865 um
 3     west edge register of the top region                  40 um
-4     reducer pair sum                                      about 420 um
+4     reducer pair sum                                      up to 550 um
 ===== ===================================================== ===============
 
 For ``u_part1`` the edge register is one cycle away and its two delay
@@ -858,7 +939,7 @@ flops).
 ports                         clock    outside     inside, after 0.2 ns
                                                    uncertainty
 ============================= ======== =========== ===========================
-``afe_*`` (block)             ``clk``  3.0 ns in   3.47 ns to the packer's
+``afe_*`` (block)             ``clk``  3.0 ns in   3.47 ns to the AFE
                                                    input registers
 ``afe_*`` (partition)         ``clk``  3.3 ns in   3.17 ns, after the top's
                                                    0.3 ns of strip and buffer
@@ -872,7 +953,7 @@ south edges                            each way    on each side of the channel
 ============================= ======== =========== ===========================
 
 Each group's registers sit next to their pins: the ``afe_`` registers in
-the packer band, the map and register port registers along the south edge
+the input band, the map and register port registers along the south edge
 of the top region, and every partition edge port at its edge register. The
 hold side of each budget (0 ns outside) is met by the same placement and by
 the skew limit at the port registers.
@@ -881,24 +962,26 @@ Power grid
 ----------
 
 The chip's TopMetal2 runs along the block's centerline and feeds each rail
-through six taps, 0.7 mm apart, at x = 617, 1,317, 2,017, 2,717, 3,417 and
-4,117 um. They are centred on the die (617 + 4,117 = 2 x 2,367) and fall:
+through six taps, 0.7 mm apart, at x = 633.5, 1,333.5, 2,033.5, 2,733.5,
+3,433.5 and 4,133.5 um. They are centred on the die (633.5 + 4,133.5 =
+2 x 2,383.5) and fall:
 
 ========== =============== ===================================
 tap x, um  region          position
 ========== =============== ===================================
-617        ``u_part0``     597 um from its outer (west) edge
-1,317      ``u_part1``     335 um from its outer (west) edge
-2,017      top region      73 um from its west edge
-2,717      top region      72 um from its east edge
-3,417      ``u_part2``     334 um from its outer (east) edge
-4,117      ``u_part3``     596 um from its outer (east) edge
+633.5      ``u_part0``     613.3 um from its outer (west) edge
+1,333.5    ``u_part1``     408.5 um from its outer (west) edge
+2,033.5    top region      203.7 um from its west edge
+2,733.5    top region      203.6 um from its east edge
+3,433.5    ``u_part2``     408.4 um from its outer (east) edge
+4,133.5    ``u_part3``     613.2 um from its outer (east) edge
 ========== =============== ===================================
 
 The partition is one hardened layout, so it builds TopMetal1 landing straps
-at both positions (centred 334.5 and 596.5 um from its outer edge), a VDD
-strap west of the tap and a VSS strap east of it, and each copy uses the
-pair under its tap. The block uses no TopMetal2.
+at both positions, centred 408.5 and 613.3 um from its outer edge. Each
+position has a 10 um VDD strap and a 10 um VSS strap, 3 um apart and
+centred on the tap, and each copy uses the pair under its tap. The top
+region builds its own pairs at its two taps. The block uses no TopMetal2.
 
 Inside a partition the grid is Metal1 rails, horizontal Metal5 straps in the
 logic rows, Metal5 pairs every 20 um over the banks (which cross the banks'
@@ -955,8 +1038,11 @@ to an edge about 590 um away. The planned grid meets them with about a
 quarter of the partition's budget and a third of the top's to spare. Its
 Metal5 straps take 19% of the Metal5 tracks in the logic rows of a
 partition and 27% in the top region, which the bank buses and the top's
-logic must live with. These are estimates at uniform load. The sign-off IR
-analysis on the virus activity measures the real drop.
+logic must live with. These are estimates at uniform load, made on the
+first floorplan with 922 um partitions. In the slot outline a partition is
+1.13 mm2 and its farthest edge lies 613 um from the tap (outer pair), which
+raises the hand check above from 8.9 to 10.2 mV. The sign-off IR analysis
+on the virus activity measures the real drop.
 
 Power virus
 -----------
