@@ -21,6 +21,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL_upam_part := $(wildcard rtl/common/* rtl/part/*)
 RTL_upam_top := $(wildcard rtl/common/* rtl/part/* rtl/top/*)
 RTL_SOURCES := $(filter %.v %.sv,$(RTL_upam_top))
+include tools/equivalence.mk
 FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(wildcard flow/*.tcl))
 PART_VIEWS := build/upam_part/upam_part.lef $(foreach corner,slow typ fast,build/upam_part/upam_part_$(corner).lib)
 VIEWS_upam_top := $(PART_VIEWS)
@@ -225,8 +226,71 @@ flow-check: $(ROUTED_LEVELS:%=build/%/final.gds)
 	    $(PYTHON) scripts/flow_check.py $$level build/$$level/10_finish.rpt build/$$level/9_eco_drc.rpt signoff/pending; \
 	done
 
+# Layout checks of the project's own: no TopMetal2 in either GDS, clock
+# skew in the partition and across the block, flat timing of the block.
+# Extraction gives one set of wires for every corner.
+LAY := build/lay
+LAYOUT_FILES ?= PART_NETLIST=build/upam_part/final.v PART_SPEF=build/upam_part/final.spef \
+    TOP_NETLIST=build/upam_top/final.v TOP_SPEF=build/upam_top/final.spef
+STA := sta -no_init -no_splash -exit
+
+.PHONY: gds-check clock-skew flat-timing layout-checks-fail
+
+gds-check: gds
+	failed=0; \
+	for level in $(LEVELS); do \
+	    $(PYTHON_EXE) scripts/gds_no_topmetal2.py build/$$level/final.gds || failed=1; \
+	done; \
+	exit $$failed
+
+clock-skew: finish-upam_part finish-upam_top
+	mkdir -p $(LAY)
+	failed=0; \
+	for level in $(LEVELS); do \
+	    for corner in slow fast; do \
+	        log=$(LAY)/skew_$${level}_$$corner.log; \
+	        LEVEL=$$level CORNER=$$corner OUT=$(LAY)/skew_$${level}_$$corner.txt $(LAYOUT_FILES) \
+	            $(STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	        grep -E "^(clk|reg_clk) " $$log || true; \
+	        tail -n 1 $$log; \
+	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+flat-timing: finish-upam_part finish-upam_top
+	mkdir -p $(LAY)
+	failed=0; \
+	for mode in func shift bist; do \
+	    for corner in slow fast; do \
+	        log=$(LAY)/flat_$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner OUT=$(LAY)/flat_$${mode}_$$corner.rpt $(LAYOUT_FILES) \
+	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        tail -n 1 $$log; \
+	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+# Each check must fail on its bad input: a GDS with a TopMetal2 shape and a
+# cut-off copy of it, a skew target that the partition cannot meet, and
+# constraints that leave the register port clock out
+layout-checks-fail: finish-upam_part finish-upam_top
+	mkdir -p $(LAY)/fail
+	$(PYTHON_EXE) tests/cases/layout_checks/topmetal2_gds.py $(LAY)/fail/topmetal2.gds
+	! $(PYTHON_EXE) scripts/gds_no_topmetal2.py $(LAY)/fail/topmetal2.gds
+	head -c 300 $(LAY)/fail/topmetal2.gds > $(LAY)/fail/cut.gds
+	! $(PYTHON_EXE) scripts/gds_no_topmetal2.py $(LAY)/fail/cut.gds
+	! LEVEL=upam_part CORNER=slow PART_TARGET=0.05 OUT=$(LAY)/fail/skew.txt $(LAYOUT_FILES) \
+	    $(STA) scripts/clock_skew.tcl > $(LAY)/fail/skew.log 2>&1
+	tail -n 1 $(LAY)/fail/skew.log
+	! MODE=func CORNER=slow SDC=tests/cases/layout_checks/flat_without_reg_clk.sdc OUT=$(LAY)/fail/flat.rpt \
+	    $(LAYOUT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat.log 2>&1
+	tail -n 1 $(LAY)/fail/flat.log
+	grep -q "unclocked\|unconstrained" $(LAY)/fail/flat.log
+
 # Continuous integration: the partition to GDS, the block as far as placement
 ci: lint bench signoff-front flow-check place layout-checks layout-checks-top signoff-early \
-    netlist-checks netlist-checks-cases
+    netlist-checks netlist-checks-cases equivalence equivalence-fault
 
 FORCE:
