@@ -128,11 +128,21 @@ module upam_sram #(
 
     assign dout = dout_reg;
 
-    // A_BIST_EN rule of the datasheet. The check starts two cycles after
-    // reset, once its history is known; the reset itself is sequenced above.
+    // A_BIST_EN rule of the datasheet. The check is armed by the second
+    // cycle of the first reset, once its history is known; the reset itself
+    // is sequenced above. The arming flag alone starts cleared, so that a
+    // random start state cannot arm the check before any reset.
     reg bist_en_before;
     reg enable_before;
     reg changed_before;
+    reg check_armed;
+
+    initial check_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset_seen && !rst_n)
+            check_armed <= 1'b1;
+    end
 
     always @(posedge clk) begin
         bist_en_before <= pin_bist_en;
@@ -141,7 +151,7 @@ module upam_sram #(
     end
 
     always @(posedge clk) begin
-        if (rst_n && !reset_seen) begin
+        if (check_armed && rst_n && !reset_seen) begin
             if (pin_bist_en != bist_en_before)
                 assert (!enable_before && !pin_men && !pin_bist_men)
                     else $error("A_BIST_EN changed next to an active memory enable");
