@@ -20,11 +20,12 @@ module upam_comb #(
     output reg                 comb_valid,
     output reg                 comb_first,
     output reg                 comb_last,
-    output reg  [28*LANES-1:0] harmonic,
-    output reg  [28*LANES-1:0] ultraharmonic,
-    output reg  [28*LANES-1:0] broadband
+    output reg  [14*LANES-1:0] harmonic,
+    output reg  [14*LANES-1:0] ultraharmonic,
+    output reg  [14*LANES-1:0] broadband
 );
 
+    localparam HALF        = LANES / 2;
     localparam LOG_LANES   = (LANES == 4) ? 2 : 1;
     localparam GROUP_BITS  = 9 - LOG_LANES;
     localparam CHAIN       = 64 / LANES;
@@ -97,8 +98,9 @@ module upam_comb #(
 
     reg [GROUP_WIDTH-1:0] previous_one;
     reg [GROUP_WIDTH-1:0] previous_two;
+    reg [GROUP_WIDTH-1:0] staged_two;
     reg [GROUP_WIDTH*CHAIN-1:0] chain_one;
-    reg [GROUP_WIDTH*CHAIN-1:0] chain_two;
+    reg [GROUP_WIDTH*(CHAIN-1)-1:0] chain_two;
 
     reg [GROUP_WIDTH-1:0] tap_one;
     reg [GROUP_WIDTH-1:0] tap_two;
@@ -108,19 +110,19 @@ module upam_comb #(
         case (tap)
             2'd0: begin
                 tap_one = chain_one[GROUP_WIDTH*(CHAIN-1) +: GROUP_WIDTH];
-                tap_two = chain_two[GROUP_WIDTH*(CHAIN-1) +: GROUP_WIDTH];
+                tap_two = chain_two[GROUP_WIDTH*(CHAIN-2) +: GROUP_WIDTH];
             end
             2'd1: begin
                 tap_one = chain_one[GROUP_WIDTH*(CHAIN-2) +: GROUP_WIDTH];
-                tap_two = chain_two[GROUP_WIDTH*(CHAIN-2) +: GROUP_WIDTH];
+                tap_two = chain_two[GROUP_WIDTH*(CHAIN-3) +: GROUP_WIDTH];
             end
             2'd2: begin
                 tap_one = chain_one[GROUP_WIDTH*(CHAIN-3) +: GROUP_WIDTH];
-                tap_two = chain_two[GROUP_WIDTH*(CHAIN-3) +: GROUP_WIDTH];
+                tap_two = chain_two[GROUP_WIDTH*(CHAIN-4) +: GROUP_WIDTH];
             end
             default: begin
                 tap_one = chain_one[GROUP_WIDTH*(CHAIN-4) +: GROUP_WIDTH];
-                tap_two = chain_two[GROUP_WIDTH*(CHAIN-4) +: GROUP_WIDTH];
+                tap_two = chain_two[GROUP_WIDTH*(CHAIN-5) +: GROUP_WIDTH];
             end
         endcase
     end
@@ -161,12 +163,15 @@ module upam_comb #(
         end
     endgenerate
 
-    // Group chains, entered at every fourth register
+    // Group chains, entered at every fourth register. The second line's
+    // input is registered once before it fans out to the entries, so its
+    // chain is one group shorter.
     always @(posedge history_clk) begin
         previous_one <= beam_data;
         previous_two <= delayed_one;
+        staged_two   <= rotated_two;
         chain_one[GROUP_WIDTH-1:0] <= rotated_one;
-        chain_two[GROUP_WIDTH-1:0] <= rotated_two;
+        chain_two[GROUP_WIDTH-1:0] <= staged_two;
     end
 
     genvar i;
@@ -176,18 +181,29 @@ module upam_comb #(
 
             if (i % 4 == 1) begin : g_entry
                 always @(posedge history_clk) begin
-                    if (POSITION <= entry) begin
+                    if (POSITION <= entry)
                         chain_one[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= rotated_one;
-                        chain_two[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= rotated_two;
-                    end else begin
+                    else
                         chain_one[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= chain_one[GROUP_WIDTH*(i-2) +: GROUP_WIDTH];
-                        chain_two[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= chain_two[GROUP_WIDTH*(i-2) +: GROUP_WIDTH];
+                end
+
+                if (i < CHAIN) begin : g_second
+                    always @(posedge history_clk) begin
+                        if (POSITION <= entry)
+                            chain_two[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= staged_two;
+                        else
+                            chain_two[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= chain_two[GROUP_WIDTH*(i-2) +: GROUP_WIDTH];
                     end
                 end
             end else begin : g_shift
                 always @(posedge history_clk) begin
                     chain_one[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= chain_one[GROUP_WIDTH*(i-2) +: GROUP_WIDTH];
-                    chain_two[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= chain_two[GROUP_WIDTH*(i-2) +: GROUP_WIDTH];
+                end
+
+                if (i < CHAIN) begin : g_second
+                    always @(posedge history_clk) begin
+                        chain_two[GROUP_WIDTH*(i-1) +: GROUP_WIDTH] <= chain_two[GROUP_WIDTH*(i-2) +: GROUP_WIDTH];
+                    end
                 end
             end
         end
@@ -206,16 +222,36 @@ module upam_comb #(
         end
     end
 
+    // The low lanes go out in the group's first cycle and the high lanes,
+    // held in their own registers, follow in the second
+    reg [14*LANES-1:0] harmonic_high;
+    reg [14*LANES-1:0] ultraharmonic_high;
+    reg [14*LANES-1:0] broadband_high;
+
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_output
             wire [27:0] current = {beam_data[27*l+26], beam_data[27*l +: 27]};
             wire [27:0] one     = {delayed_one[27*l+26], delayed_one[27*l +: 27]};
             wire [27:0] two     = {delayed_two[27*l+26], delayed_two[27*l +: 27]};
 
-            always @(posedge history_clk) begin
-                harmonic[28*l +: 28]      <= current + one;
-                ultraharmonic[28*l +: 28] <= current - one;
-                broadband[28*l +: 28]     <= current - two;
+            if (l < HALF) begin : g_low
+                always @(posedge clk) begin
+                    if (beam_valid) begin
+                        harmonic[28*l +: 28]      <= current + one;
+                        ultraharmonic[28*l +: 28] <= current - one;
+                        broadband[28*l +: 28]     <= current - two;
+                    end else begin
+                        harmonic[28*l +: 28]      <= harmonic_high[28*l +: 28];
+                        ultraharmonic[28*l +: 28] <= ultraharmonic_high[28*l +: 28];
+                        broadband[28*l +: 28]     <= broadband_high[28*l +: 28];
+                    end
+                end
+            end else begin : g_high
+                always @(posedge history_clk) begin
+                    harmonic_high[28*(l-HALF) +: 28]      <= current + one;
+                    ultraharmonic_high[28*(l-HALF) +: 28] <= current - one;
+                    broadband_high[28*(l-HALF) +: 28]     <= current - two;
+                end
             end
         end
     endgenerate

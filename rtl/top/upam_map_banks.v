@@ -1,13 +1,13 @@
 // The three map banks and their functional access.
-// Each pixel's energies are added to its half of word p/2 by read-modify-write:
-// while the word is read, one shared shifter scales the three energies in turn
-// and they are saturated to 32 bits, and each is then added to its half with
-// saturation and written back under a half-word mask.
+// Each pixel's energies are shifted and saturated to 32 bits as they arrive,
+// and added to the pixel's half of word p/2 by read-modify-write: the sum is
+// saturated on the read data and written back under a half-word mask.
 // A clear writes zeros to all words of the three banks, and the readout reads
 // one bank at a time. The BIST pattern units sit beside their banks.
 module upam_map_banks (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         map_start,
     input  wire [9:0]   map_pixels,
@@ -38,83 +38,78 @@ module upam_map_banks (
     output wire [2:0]   bist_fail
 );
 
-    // Pixel count of the running map
-    reg [8:0] pixel_count;
+    // Energies shifted and saturated as they arrive. A shifted energy
+    // saturates when a bit at or above 32 plus the shift is set, so the
+    // upper words are masked by a thermometer code of the shift.
+    reg [95:0] rmw_add;
+    reg [31:0] upper_mask;
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            pixel_count <= 9'd0;
-        else if (map_start)
-            pixel_count <= 9'd0;
-        else if (energy_valid)
-            pixel_count <= pixel_count + 9'd1;
+    integer bit_index;
+
+    always @(*) begin
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+            upper_mask[bit_index] = ~output_shift[5] & (bit_index[4:0] >= output_shift[4:0]);
     end
 
-    // Read-modify-write sequence
-    reg  [5:0]   rmw_stage;
-    reg  [8:0]   rmw_pixel;
-    reg  [191:0] rmw_energy;
-    reg  [95:0]  rmw_add;
-    reg  [95:0]  rmw_half;
-    reg  [95:0]  rmw_result;
+    wire [191:0] energy = {energy_broadband, energy_ultraharmonic, energy_harmonic};
+
+    wire scale_clk;
+
+    upam_clock_gate u_scale_gate (
+        .clk        (clk),
+        .enable     (energy_valid),
+        .test_enable(scan_en),
+        .gated_clk  (scale_clk)
+    );
+
+    genvar i;
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : g_scale
+            wire [31:0] shifted;
+            wire [31:0] unused_shifted;
+            wire        saturate = |(energy[64*i + 32 +: 32] & upper_mask);
+
+            assign {unused_shifted, shifted} = energy[64*i +: 64] >> output_shift;
+
+            always @(posedge scale_clk) begin
+                rmw_add[32*i +: 32] <= saturate ? 32'hFFFF_FFFF : shifted;
+            end
+        end
+    endgenerate
+
+    // Read-modify-write: the word is read in the cycle after the energies,
+    // and its pixel's half is written back three cycles later
+    reg [3:0] rmw_stage;
+    reg [8:0] rmw_pixel;
 
     wire rmw_read  = rmw_stage[0];
-    wire rmw_write = rmw_stage[5];
+    wire rmw_write = rmw_stage[3];
     wire rmw_last  = ({1'b0, rmw_pixel} == map_pixels - 10'd1);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rmw_stage   <= 6'd0;
+            rmw_stage   <= 4'd0;
+            rmw_pixel   <= 9'd0;
             map_written <= 1'b0;
         end else begin
-            rmw_stage   <= {rmw_stage[4:0], energy_valid};
+            rmw_stage   <= {rmw_stage[2:0], energy_valid};
             map_written <= rmw_write & rmw_last;
+            if (map_start)
+                rmw_pixel <= 9'd0;
+            else if (rmw_write)
+                rmw_pixel <= rmw_pixel + 9'd1;
         end
     end
 
-    wire scale_step = rmw_stage[0] | rmw_stage[1] | rmw_stage[2];
+    // Saturated sum of the pixel's half of the word and its energy
+    wire [95:0] rmw_result;
 
-    always @(posedge clk) begin
-        if (energy_valid) begin
-            rmw_pixel  <= pixel_count;
-            rmw_energy <= {energy_broadband, energy_ultraharmonic, energy_harmonic};
-        end else if (scale_step) begin
-            rmw_energy <= {64'd0, rmw_energy[191:64]};
-        end
-    end
-
-    // Shared shifter, one band a cycle, then the saturation
-    reg [63:0] shifted;
-    reg        saturate_step;
-
-    always @(posedge clk) begin
-        shifted <= rmw_energy[63:0] >> output_shift;
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n)
-            saturate_step <= 1'b0;
-        else
-            saturate_step <= scale_step;
-    end
-
-    wire [31:0] scaled = (shifted[63:32] != 32'd0) ? 32'hFFFF_FFFF : shifted[31:0];
-
-    always @(posedge clk) begin
-        if (saturate_step)
-            rmw_add <= {scaled, rmw_add[95:32]};
-    end
-
-    // Pixel's half of the word read, then the saturated sum
-    genvar i;
     generate
         for (i = 0; i < 3; i = i + 1) begin : g_update
-            wire [32:0] total = {1'b0, rmw_half[32*i +: 32]} + {1'b0, rmw_add[32*i +: 32]};
+            wire [31:0] half  = rmw_pixel[0] ? bank_dout[64*i + 32 +: 32] : bank_dout[64*i +: 32];
+            wire [32:0] total = {1'b0, half} + {1'b0, rmw_add[32*i +: 32]};
 
-            always @(posedge clk) begin
-                rmw_half[32*i +: 32]   <= rmw_pixel[0] ? bank_dout[64*i + 32 +: 32] : bank_dout[64*i +: 32];
-                rmw_result[32*i +: 32] <= total[32] ? 32'hFFFF_FFFF : total[31:0];
-            end
+            assign rmw_result[32*i +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
         end
     endgenerate
 

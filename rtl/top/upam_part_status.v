@@ -15,22 +15,31 @@ module upam_part_status (
     output wire [15:0] part_bist_fail
 );
 
-    reg [31:0] part_status;
+    // The partitions' own BIST done bits are not needed, since the
+    // sequencer waits for every engine to be idle
+    wire [3:0] unused_bist_done = {status_part3[3], status_part2[3], status_part1[3], status_part0[3]};
+
+    reg [3:0]  part_capture_busy;
+    reg [3:0]  part_capture_done;
+    reg [3:0]  part_busy;
+    reg [15:0] part_fail;
 
     always @(posedge clk) begin
-        if (!rst_n)
-            part_status <= 32'd0;
-        else
-            part_status <= {status_part3, status_part2, status_part1, status_part0};
+        if (!rst_n) begin
+            part_capture_busy <= 4'd0;
+            part_capture_done <= 4'd0;
+            part_busy         <= 4'd0;
+            part_fail         <= 16'd0;
+        end else begin
+            part_capture_busy <= {status_part3[0], status_part2[0], status_part1[0], status_part0[0]};
+            part_capture_done <= {status_part3[1], status_part2[1], status_part1[1], status_part0[1]};
+            part_busy         <= {status_part3[2], status_part2[2], status_part1[2], status_part0[2]};
+            part_fail         <= {status_part3[7:4], status_part2[7:4], status_part1[7:4], status_part0[7:4]};
+        end
     end
 
-    wire [3:0] part_capture_busy = {part_status[24], part_status[16], part_status[8], part_status[0]};
-    wire [3:0] part_capture_done = {part_status[25], part_status[17], part_status[9], part_status[1]};
-
-    wire [3:0] unused_bist_done = {part_status[27], part_status[19], part_status[11], part_status[3]};
-
-    assign part_bist_busy = {part_status[26], part_status[18], part_status[10], part_status[2]};
-    assign part_bist_fail = {part_status[31:28], part_status[23:20], part_status[15:12], part_status[7:4]};
+    assign part_bist_busy = part_busy;
+    assign part_bist_fail = part_fail;
 
     assign capture_busy = arm_pending | (|part_capture_busy);
     assign capture_done = ~arm_pending & (&part_capture_done);

@@ -1,8 +1,8 @@
 // Cross-partition reducer.
 // The four partial-sum streams are registered at the region's west and east
 // edges. The inner partitions' own sums arrive two cycles before the relayed
-// outer ones, so they pass two more registers, and the four are then added
-// per lane in two stages.
+// outer ones, so the two are added into one sum per lane that passes two more
+// registers, and the outer sums are then added to it.
 module upam_reducer #(
     parameter LANES = 4
 ) (
@@ -70,83 +70,47 @@ module upam_reducer #(
         east_outer_edge <= east_outer_data;
     end
 
-    // Inner sums wait for the relay's two cycles
-    reg [1:0]          west_inner_valid_delay;
-    reg [1:0]          east_inner_valid_delay;
-    reg [1:0]          west_inner_first_delay;
-    reg [1:0]          east_inner_first_delay;
-    reg [25*LANES-1:0] west_inner_delay [0:1];
-    reg [25*LANES-1:0] east_inner_delay [0:1];
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            west_inner_valid_delay <= 2'd0;
-            east_inner_valid_delay <= 2'd0;
-            west_inner_first_delay <= 2'd0;
-            east_inner_first_delay <= 2'd0;
-        end else begin
-            west_inner_valid_delay <= {west_inner_valid_delay[0], west_inner_valid_edge};
-            east_inner_valid_delay <= {east_inner_valid_delay[0], east_inner_valid_edge};
-            west_inner_first_delay <= {west_inner_first_delay[0], west_inner_first_edge};
-            east_inner_first_delay <= {east_inner_first_delay[0], east_inner_first_edge};
-        end
-    end
-
-    always @(posedge clk) begin
-        west_inner_delay[0] <= west_inner_edge;
-        west_inner_delay[1] <= west_inner_delay[0];
-        east_inner_delay[0] <= east_inner_edge;
-        east_inner_delay[1] <= east_inner_delay[0];
-    end
-
-    // All four streams carry the same group in the same cycle
-    wire aligned_valid = west_outer_valid_edge & west_inner_valid_delay[1] &
-                         east_inner_valid_delay[1] & east_outer_valid_edge;
-    wire aligned_first = west_outer_first_edge & west_inner_first_delay[1] &
-                         east_inner_first_delay[1] & east_outer_first_edge;
-
-    // Pair sums
-    reg               pair_valid;
-    reg               pair_first;
-    reg [26*LANES-1:0] west_pair;
-    reg [26*LANES-1:0] east_pair;
+    // Inner sums, added and then delayed for the rest of the relay's two cycles
+    reg [1:0]          inner_valid_delay;
+    reg [1:0]          inner_first_delay;
+    reg [26*LANES-1:0] inner_sum;
+    reg [26*LANES-1:0] inner_delay;
 
     integer l;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pair_valid <= 1'b0;
-            pair_first <= 1'b0;
+            inner_valid_delay <= 2'd0;
+            inner_first_delay <= 2'd0;
         end else begin
-            pair_valid <= aligned_valid;
-            pair_first <= aligned_first;
-        end
-    end
-
-    always @(posedge clk) begin
-        for (l = 0; l < LANES; l = l + 1) begin
-            west_pair[26*l +: 26] <= {west_outer_edge[25*l+24], west_outer_edge[25*l +: 25]} +
-                                     {west_inner_delay[1][25*l+24], west_inner_delay[1][25*l +: 25]};
-            east_pair[26*l +: 26] <= {east_outer_edge[25*l+24], east_outer_edge[25*l +: 25]} +
-                                     {east_inner_delay[1][25*l+24], east_inner_delay[1][25*l +: 25]};
-        end
-    end
-
-    // Beam sample
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            beam_valid <= 1'b0;
-            beam_first <= 1'b0;
-        end else begin
-            beam_valid <= pair_valid;
-            beam_first <= pair_first;
+            inner_valid_delay <= {inner_valid_delay[0], west_inner_valid_edge & east_inner_valid_edge};
+            inner_first_delay <= {inner_first_delay[0], west_inner_first_edge & east_inner_first_edge};
         end
     end
 
     always @(posedge clk) begin
         for (l = 0; l < LANES; l = l + 1)
-            beam_data[27*l +: 27] <= {west_pair[26*l+25], west_pair[26*l +: 26]} +
-                                     {east_pair[26*l+25], east_pair[26*l +: 26]};
+            inner_sum[26*l +: 26] <= {west_inner_edge[25*l+24], west_inner_edge[25*l +: 25]} +
+                                     {east_inner_edge[25*l+24], east_inner_edge[25*l +: 25]};
+        inner_delay <= inner_sum;
+    end
+
+    // Beam sample, once all four streams carry the same group
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beam_valid <= 1'b0;
+            beam_first <= 1'b0;
+        end else begin
+            beam_valid <= west_outer_valid_edge & east_outer_valid_edge & inner_valid_delay[1];
+            beam_first <= west_outer_first_edge & east_outer_first_edge & inner_first_delay[1];
+        end
+    end
+
+    always @(posedge clk) begin
+        for (l = 0; l < LANES; l = l + 1)
+            beam_data[27*l +: 27] <= {{2{west_outer_edge[25*l+24]}}, west_outer_edge[25*l +: 25]} +
+                                     {{2{east_outer_edge[25*l+24]}}, east_outer_edge[25*l +: 25]} +
+                                     {inner_delay[26*l+25], inner_delay[26*l +: 26]};
     end
 
 endmodule

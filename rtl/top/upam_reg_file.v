@@ -43,7 +43,9 @@ module upam_reg_file #(
     output reg  [4:0]    bist_inject,
     output reg  [8:0]    probe_sample,
     output reg  [8:0]    probe_pixel,
-    output wire [1023:0] element_position,
+    input  wire [4:0]    element_index,
+    output wire [31:0]   element_word,
+    output wire          element_busy,
     output wire [255:0]  apodization
 );
 
@@ -208,6 +210,8 @@ module upam_reg_file #(
     end
 
     // Element positions and apodization, one gated word each
+    wire [1023:0] element_position;
+
     genvar i;
     generate
         for (i = 0; i < 40; i = i + 1) begin : g_word
@@ -238,6 +242,15 @@ module upam_reg_file #(
         end
     endgenerate
 
+    // One word multiplexer of the element positions serves both register
+    // reads and the delay generator, which waits while a read takes it
+    wire element_read = access_valid & ~access_write & (access_addr[7:5] == 3'b001);
+
+    wire [4:0] element_select = element_read ? access_addr[4:0] : element_index;
+
+    assign element_word = element_position[32*element_select +: 32];
+    assign element_busy = element_read;
+
     // Read
     always @(*) begin
         access_rdata = 32'd0;
@@ -259,7 +272,7 @@ module upam_reg_file #(
             ADDR_PROBE_DATA:       access_rdata = {{5{probe_data[26]}}, probe_data};
             default: begin
                 if (access_addr[7:5] == 3'b001)
-                    access_rdata = element_position[32*access_addr[4:0] +: 32];
+                    access_rdata = element_word;
                 else if (access_addr[7:3] == 5'b01000)
                     access_rdata = apodization[32*access_addr[2:0] +: 32];
             end

@@ -106,7 +106,9 @@ module upam_top #(
     wire [4:0]    bist_inject;
     wire [8:0]    probe_sample;
     wire [8:0]    probe_pixel;
-    wire [1023:0] element_position;
+    wire [4:0]    element_index;
+    wire [31:0]   element_word;
+    wire          element_busy;
     wire [255:0]  apodization;
 
     upam_reg_file #(
@@ -145,7 +147,9 @@ module upam_top #(
         .bist_inject     (bist_inject),
         .probe_sample    (probe_sample),
         .probe_pixel     (probe_pixel),
-        .element_position(element_position),
+        .element_index   (element_index),
+        .element_word    (element_word),
+        .element_busy    (element_busy),
         .apodization     (apodization)
     );
 
@@ -168,7 +172,9 @@ module upam_top #(
         .grid_step       (grid_step),
         .grid_columns    (grid_columns),
         .reference_offset(reference_offset),
-        .element_position(element_position),
+        .element_index   (element_index),
+        .element_word    (element_word),
+        .element_busy    (element_busy),
         .apodization     (apodization),
         .set_valid       (set_valid),
         .set_element     (set_element),
@@ -490,9 +496,9 @@ module upam_top #(
     wire                comb_valid;
     wire                comb_first;
     wire                comb_last;
-    wire [28*LANES-1:0] harmonic;
-    wire [28*LANES-1:0] ultraharmonic;
-    wire [28*LANES-1:0] broadband;
+    wire [14*LANES-1:0] harmonic;
+    wire [14*LANES-1:0] ultraharmonic;
+    wire [14*LANES-1:0] broadband;
 
     upam_comb #(
         .LANES(LANES)
@@ -522,6 +528,7 @@ module upam_top #(
     ) u_energy (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .comb_valid          (comb_valid),
         .comb_first          (comb_first),
         .comb_last           (comb_last),
@@ -554,6 +561,7 @@ module upam_top #(
     upam_map_banks u_map_banks (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .map_start           (map_start),
         .map_pixels          (map_pixels),
         .output_shift        (output_shift),
