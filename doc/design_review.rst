@@ -166,19 +166,22 @@ measure.
        partitions shrink to the width of their inner column (865 um, 58%),
        and the block takes the whole 6.5 mm2 slot, so the top region is
        1,107 um wide. It is still at 77%, listed in ``signoff/pending``.
-       Further area work in the top is open.
+       The top's logic was then reworked for area at commit ``af509a1``,
+       from 47,753 to 37,131 cells and from 11,061 to 8,196 flops at
+       synthesis. Its placement is still to be measured.
      - The utilization script and floorplan check on every placed layout.
    * - 15
      - Found by reading the RTL against the plan: a register command held
        through a core reset ran in the top's first cycle out of reset, while
-       the partitions were still in reset for three more cycles, so an arm
+       the partitions stayed in reset for four more ``clk`` edges, so an arm
        captured nothing and a BIST start left the RF banks untested while
        reporting a pass.
      - high
      - The top's core logic leaves reset on the same edge as the
        partitions (the sixth after ``rst_n`` is seen high).
-     - A directed simulation of an arm and a BIST start held through the
-       reset. A check in ``reset_core`` is open.
+     - ``reset_core``: a BIST start and an arm whose requests rise in the
+       middle of a minimum-length ``rst_n``. The BIST must test all 19
+       banks and the arm must capture the burst, whose map is compared.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the

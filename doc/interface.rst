@@ -62,11 +62,16 @@ internal resets follow their ports directly.
 
 No port accepts a transfer while the logic behind it is in reset. While the
 core is in reset, ``map_valid`` is 0, ``afe_*`` is ignored and no register
-access is acknowledged. A register request that is pending when ``rst_n`` is
-asserted, or that arrives during the core reset, waits and completes after
-the reset ends, with the register file in its reset state. An access whose
-acknowledge has already been given keeps ``reg_ack`` and ``reg_rdata`` until
-the host drops ``reg_req``, so the host sees either a whole access or none.
+access is taken. The core enters reset two ``clk`` edges after ``rst_n``
+falls. An access that the core takes at the first or second edge that
+samples ``rst_n`` low is performed as usual. Its acknowledge comes (up to
+three ``reg_clk`` cycles into the reset), a read returns the value from
+before the reset, and the reset then clears whatever a write or command
+changed. A register request that the core has not taken by then, or that
+arrives during the core reset, waits and completes after the reset ends,
+with the register file in its reset state. An access whose acknowledge has
+already been given keeps ``reg_ack`` and ``reg_rdata`` until the host drops
+``reg_req``, so the host sees either a whole access or none.
 After ``reg_rst_n`` alone, a request that the core had already acknowledged
 shows ``reg_ack`` again once the reset ends, and it is not repeated.
 
@@ -366,14 +371,45 @@ the same banks runs:
    * - BIST
      - capture busy, map, clear, readout, BIST
 
-An arm during an arm or a capture restarts capture: every partition waits
-for its next frame. Several command bits in one write are taken in bit order,
-each one seeing the state that the ones before it left (so arm and map in one
-write start the capture and refuse the map). An ``afe_frame`` while a
-partition is capturing, or while it is not armed, is ignored. A readout while
-the receiver holds ``map_ready`` low stays in progress, and a map start
-during it is refused, so a host never gets a mixed map. BIST overwrites every
-RF bank and map bank: clear the maps after it.
+Other requests that meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - meets
+     - outcome
+   * - arm
+     - an arm or a capture
+     - capture restarts, and every partition waits for its next frame
+   * - several command bits in one write
+     - each other
+     - taken in bit order, each one seeing the state that the ones before
+       it left (so arm and map in one write start the capture and refuse
+       the map)
+   * - ``afe_frame``
+     - a capture, or no arm
+     - ignored
+   * - map start
+     - a readout that the receiver stalls with ``map_ready`` low
+     - refused, and the readout stays in progress, so a host never gets a
+       mixed map
+   * - BIST
+     - RF bank and map bank contents
+     - overwritten, so the maps must be cleared after it
+   * - read of ``ELEMENT_POSITION[e]``
+     - a map, in a cycle in which the delay generator fetches an element
+       position
+     - the read returns the register's value. The generator shares the
+       register's read multiplexer, so it skips that cycle and the pixel's
+       remaining ``SET`` entries follow one cycle later. Accesses are at
+       least 17 ``clk`` cycles apart, so at most two reads fall in the 32
+       cycles that a pixel's delays take. The last ``SET`` then comes at
+       most two cycles late, 47 cycles after the ``PIXEL`` entry before it,
+       well within the 1,024/``LANES`` cycles of the pixel, and the map is
+       the same as without the reads. When the reads fall among the first
+       pixel's delays, the map's first ``PIXEL`` comes up to two cycles
+       later.
 
 Capture
 -------
@@ -433,7 +469,10 @@ A clear writes 0 to all 768 map words (256 cycles). A readout sends the 768
 words as beats: beat i carries word ``i mod 256`` of map ``i div 256`` (0
 harmonic, 1 ultraharmonic, 2 broadband), and ``map_last`` marks beat 767.
 ``map_data`` and ``map_last`` hold while ``map_valid`` is 1 and
-``map_ready`` is 0.
+``map_ready`` is 0. While ``map_ready`` stays 1 the beats come one a cycle.
+A beat that is not taken makes the readout drop the word in flight behind
+it and fetch it again, so a stall of one to four cycles costs the stream
+four cycles in all, and a longer stall the next multiple of four.
 
 BIST
 ----

@@ -56,15 +56,17 @@ Throughput
 A pixel produces 512 samples, ``LANES`` per two-cycle group, so it takes
 1,024/``LANES`` cycles. The last group of every pixel reads nothing from the
 banks (see the priming read below), so the next pixel starts without a gap.
-A map of 512 pixels takes 512 x 256 = 131,072 cycles at 4 lanes, plus 59
-cycles before the first pixel (the delay generator's fill) and 34 after the
-last one (the tail of the pipeline and the last map write), 93 in all.
+A map of 512 pixels takes 512 x 256 = 131,072 cycles at 4 lanes, plus 47
+cycles before the first pixel (the delay generator's fill) and 29 after the
+last one (the tail of the pipeline and the last map write), 76 in all. We
+count from the clock edge that takes the command to the edge that clears
+``map_busy``.
 
 =============================== ============= =============
                                 4 lanes       2 lanes
 =============================== ============= =============
 cycles a pixel                  256           512
-cycles a 512-pixel map          131,165       262,237
+cycles a 512-pixel map          131,148       262,220
 map time at 6.666 ns            874 us        1,748 us
 capture, 512 samples at 20 MS/s 25.6 us       25.6 us
 capture and map                 900 us        1,774 us
@@ -104,9 +106,9 @@ is 101,200. With the samples the other way round it gives 1,100 + ((-100 x
 in strip B, whose pair accumulator adds it and channel 7's product to the sum
 of channels 4 and 6 for the same t. The tree adds strip A's sum of channels 0
 to 3, and ``u_part1`` sends the result in lane 0 of group 0, 17 cycles after
-the top issued the pixel. The reducer holds it for the two
-cycles that the outer partitions' sums spend in the relay, adds the four
-partitions, and ``x(0)`` enters the combs in cycle 22.
+the top issued the pixel. The reducer adds it to ``u_part2``'s sum and holds
+that for the two cycles that the outer partitions' sums spend in the relay,
+adds the outer pair, and ``x(0)`` enters the combs in cycle 21.
 
 Partition
 ---------
@@ -304,54 +306,78 @@ Register port
   clock gate per element-position and apodization word.
 
 Delay generator
-  Computes one delay a cycle, in a 25-stage pipeline: element position,
-  17-bit differences, magnitudes, partial products, squares, their sum, 17
-  restoring square-root steps, reference offset and range check, and the
-  command entry. A pixel needs 32 delays, so the generator is busy 32 cycles
-  in every 1,024/``LANES``. It starts the next pixel's delays in the cycle
-  of the current pixel's ``PIXEL`` entry, and its ``SET`` entries reach the
-  streams in cycles 26 to 57 of the current pixel.
+  Computes one delay a cycle in 13 register stages: element position,
+  magnitudes of the 17-bit differences, the sum of their squares, nine
+  stages of the restoring square root that find two root bits each (the
+  ninth finds the 17th bit alone), and the reference offset with the range
+  check. After k steps the root has k bits, the remainder k + 1 and the
+  radicand 34 - 2k, and a stage registers only those. The pixel position
+  steps by a column, or at the end of a row back to the first column and
+  down a row, in the cycle that starts a pixel, and a map start loads the
+  grid origin. A pixel needs 32 delays, so the generator is busy 32 cycles
+  in every 1,024/``LANES``. It fetches the next pixel's element positions
+  in cycles 0 to 31 of the current pixel, and its ``SET`` entries reach the
+  streams in cycles 14 to 45. The element positions come through one word
+  multiplexer in the register file, which also serves register reads. A
+  read of ``ELEMENT_POSITION`` takes it for one cycle, and the generator
+  skips that cycle, so the rest of the pixel's entries come one cycle
+  later. Register accesses are at least 17 cycles apart, since each
+  acknowledge must rise and fall through both synchronizers, so at most two
+  reads fall among the generator's 32 cycles and the last ``SET`` reaches
+  the streams by cycle 47, long before the next ``PIXEL``.
 
 Command streams
   Send each delay and weight as a ``SET`` entry to the right partition and
   channel (see the channel mapping below), then a ``PIXEL`` entry on both
   streams exactly every 1,024/``LANES`` cycles. A map start first computes
-  pixel 0's delays, and its ``PIXEL`` follows the last of them, 59 cycles
-  after the map start. A ``PIXEL`` and a ``SET`` never fall in the same
-  cycle.
+  pixel 0's delays, and its ``PIXEL`` follows the last of them, 47 cycles
+  after the map start (two more at most when register reads meet the
+  generator). A ``PIXEL`` and a ``SET`` never fall in the same cycle.
 
 Reducer
   Registers the four partial-sum buses at the west and east edges of the
-  top region, delays the inner partitions' sums by exactly the two cycles of
-  the return relay, adds each side's pair (26 bits), then the two sides
-  (27 bits).
+  top region. The two inner partitions' sums are added first (26 bits), and
+  that sum is delayed by exactly the two cycles of the return relay, the
+  addition taking the first of them. It is then added to the two outer sums
+  in one three-input stage (27 bits).
 
 Combs
   Two delay lines of D samples give ``x(t-D)`` and ``x(t-2D)``. Each line
   first rotates the group by D mod ``LANES`` across the current and the
   previous group, then delays whole groups by D div ``LANES`` in a chain of
   group registers that shifts only on valid groups, behind one clock gate.
-  The three outputs are registered per lane at 28 bits.
+  The second line's input is registered once before it fans out to the
+  chain's entry registers, and its chain is one group shorter, so both
+  lines delay by the same number of groups. The outputs are 28 bits a
+  lane. The combs present the low half of a group's lanes in its first
+  cycle and the high half, held in registers of their own, in its second.
 
 Squarers and integrators
   The beam series arrives at ``LANES`` samples every two cycles, so each
   band has ``LANES``/2 squarers, which take the low half of the lanes in
-  the first cycle of a group and the high half in the second. A squarer
-  has three stages (magnitude, two half sums of rows, square). The squares
-  of a cycle are added and integrated into a 64-bit energy per band, which
-  is valid for one cycle after the pixel's last group.
+  the first cycle of a group and the high half in the second, as the combs
+  present them. A squarer is one registered signed 28 x 28 multiply. The
+  squares of a cycle are added straight into the band's 64-bit integrator,
+  with no register between, and the integrators are clock-gated so that
+  they load only in cycles with squares. Each energy is valid for one cycle
+  after the pixel's last group.
 
 Map banks
   Three ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in ``upam_sram`` wrappers, one
-  per band, two 32-bit pixels a word. Each pixel updates its half of a word
-  by read-modify-write (see Map accumulation). A clear writes zeros to all
-  three banks at once in 256 cycles.
+  per band, two 32-bit pixels a word. Each band's energy is shifted and
+  saturated to 32 bits as it arrives, and each pixel then updates its half
+  of a word by a read-modify-write of four cycles (see Map accumulation). A
+  clear writes zeros to all three banks at once in 256 cycles.
 
 Readout
-  Reads one bank at a time, 768 reads in beat order, into a four-entry
-  buffer and an output register. A read is issued only while the buffer has
-  room for every read in flight, so ``map_ready`` can stall the stream in
-  any cycle without losing a beat.
+  Reads the 768 words in beat order, one a cycle, straight into the output
+  register, with no buffer. A word arrives three cycles after its read. If
+  it arrives while the output register still holds a beat that the receiver
+  has not taken, the readout drops it with the reads behind it and reads
+  again from that word. Reads change nothing, so reading a word twice is
+  harmless, and ``map_ready`` never reaches the bank requests. A stall of
+  one to four cycles costs the stream four cycles in all, and a longer one
+  the next multiple of four.
 
 BIST sequencer
   Sends the ``BIST`` entry to the partitions, starts the top's own engine
@@ -372,24 +398,25 @@ cycle    unit                          held during the cycle
 18       relay of the inner partition  outer partition's sums, first register
 18       top region, edge              inner partition's sums
 19       relay of the inner partition  outer partition's sums, second register
-19       reducer                       inner sums, first delay register
+19       reducer                       sum of the two inner partitions' sums
 20       top region, edge              outer partition's sums
-20       reducer                       inner sums, second delay register
-21       reducer                       west and east pair sums
-22       reducer                       beam group ``x(0)`` to ``x(3)``
-23       combs                         ``h``, ``u``, ``b`` for the group
-23, 24   squarers                      low lanes, then high lanes, enter
-26, 27   squarers                      squares of the low and high lanes
-27, 28   squarers                      sum of each cycle's squares
-28, 29   integrators                   running energy
+20       reducer                       inner sum, delay register
+21       reducer                       beam group ``x(0)`` to ``x(3)``
+22, 23   combs                         ``h``, ``u``, ``b`` of the low lanes,
+                                       then of the high lanes
+23, 24   squarers                      squares of the low lanes, then of the
+                                       high lanes
+24, 25   integrators                   running energy with the low lanes,
+                                       then with the high lanes
 ======== ============================= =========================================
 
-The last group of the pixel reaches the reducer output in cycle 276, and
-the three energies are complete in cycle 283, that is 256 + 27. The map
-update then takes cycles 284 (read request) to 288 (write request), and the
-macro writes at the end of cycle 289. The next pixel's energies come 256
-cycles after this pixel's, so the updates of the two pixels that share a
-word never overlap.
+The last group of the pixel reaches the reducer output in cycle 275, and
+the three energies are complete in cycle 279, that is 256 + 23 (512 + 23 at
+2 lanes). At the end of that cycle each is shifted and saturated into the
+map logic. The map update then takes cycles 280 (read request) to 283
+(write request), and the macro writes at the end of cycle 284. The next
+pixel's energies come 256 cycles after this pixel's, so the updates of the
+two pixels that share a word never overlap.
 
 Widths
 ------
@@ -407,7 +434,7 @@ product               22      -8,192 x -128 = 2^20, and +2^20 needs 21
                               bits plus sign
 strip sum             24      four products, magnitude up to 2^22
 partition sum         25      eight products, up to 2^23
-reducer pair          26      two partition sums, up to 2^24
+inner pair sum        26      two partition sums, up to 2^24
 beam ``x(t)``         27      32 products, up to 2^25
 comb output           28      two beam samples, magnitude at most 2^26
 square                53      at most 2^52, unsigned
@@ -421,11 +448,12 @@ The interpolated sample stays within 14 bits because, with s1 > s0, the
 result lies in [s0, s1), and with s1 < s0 the floor of
 (s1 - s0) x f / 16 is at least s1 - s0, so the result lies in [s1, s0].
 
-The delay path has widths of its own. Coordinates are signed 16-bit, the
-differences 17 bits, each square at most 2^32 and their sum at most 2^33
-(34 bits), so the distance needs 17 bits (at most 92,680). After the 17-bit
-reference offset is subtracted, the delay is a signed 18-bit value, and a
-value in range (0 to 8,191) splits into a 9-bit d and a 4-bit f.
+The delay path has widths of its own. Coordinates are signed 16-bit and
+the differences 17 bits, so their magnitudes fit 16 bits, each square is
+below 2^32 and their sum below 2^33 (33 bits). The distance then needs 17
+bits (at most 92,680). After the 17-bit reference offset is subtracted, the
+delay is a signed 18-bit value, and a value in range (0 to 8,191) splits
+into a 9-bit d and a 4-bit f.
 
 Channel mapping
 ---------------
@@ -489,13 +517,15 @@ Map accumulation
 ~~~~~~~~~~~~~~~~
 
 Pixel p updates word p/2 of each map bank, the low half for even p and the
-high half for odd p. When its energies are valid, the map logic reads the
-word in the three banks. Meanwhile one shared shifter takes the three
-energies in turn, shifts each right by ``OUTPUT_SHIFT`` and saturates it to
-32 bits. Each is then added to its half with saturation at 2^32 - 1 and
-written back with ``A_BM`` limiting the write to that half. A half that has
-saturated stays at 2^32 - 1 until the maps are cleared. Maps are cleared
-only by the clear command. A reset never touches them.
+high half for odd p. In the cycle in which its energies are valid, each
+band's energy is shifted right by ``OUTPUT_SHIFT`` and saturated to 32 bits
+into a register that loads only then, one shifter per band. The next cycle
+reads the word in the three banks. Three cycles after the read, when the
+word is on the wrapper's output, each shifted energy is added to its half
+with saturation at 2^32 - 1 and written back with ``A_BM`` limiting the
+write to that half. A half that has saturated stays at 2^32 - 1 until the
+maps are cleared. Maps are cleared only by the clear command. A reset never
+touches them.
 
 Resets
 ------
@@ -549,20 +579,25 @@ need. The minimum of 32 cycles is four times the 8 edges from the pin to the
 last effect, so the whole block is in reset together for at least 31 edges,
 and it leaves room for a board reset generator.
 
-The register port's handshake is outside the core reset. A request that is
-pending when the top enters reset, or that arrives during the reset, is held
-and performed at edge 7, the first edge at which the top runs, on the
-register file's reset values. A command written that way acts as it would
-at any other time. The register file registers it at edge 7, the command
-stream at edge 8, and the inner partitions' command input registers take
-the entry at edge 9, when all four partitions have been running for two
-edges. An arm held through a core reset therefore arms all four partitions,
-and a BIST start tests all 19 banks (with ``BIST_INJECT`` back at 31, so no
-bank is corrupted). If the top left reset at the synchronizer, as it enters
-it, such an arm would reach partitions still in reset and be lost, and a
-BIST start would report a pass with the RF banks untested (design review,
-row 15). The ``reset_core`` run holds an arm and a BIST start through a
-reset of minimum length and checks both.
+The register port's handshake is outside the core reset. An access that
+the register file takes at edge 1 or 2 of the reset, before the top enters
+it, is performed and acknowledged as at any other time. A read returns the
+value from before the reset, and whatever a write or command changed is
+cleared at edge 3, or at edge 7 for an entry that has already reached the
+partitions. A request that is still pending when the top enters reset, or
+that arrives during the reset, is held and performed at edge 7 of the
+release, the first edge at which the top runs, on the register file's reset
+values. A command written that way acts as it would at any other time. The
+register file registers it at edge 7, the command stream at edge 8, and the
+inner partitions' command input registers take the entry at edge 9, when
+all four partitions have been running for two edges. An arm held through a
+core reset therefore arms all four partitions, and a BIST start tests all
+19 banks (with ``BIST_INJECT`` back at 31, so no bank is corrupted). If the
+top left reset at the synchronizer, as it enters it, such an arm would
+reach partitions still in reset and be lost, and a BIST start would report
+a pass with the RF banks untested (design review, row 15). The
+``reset_core`` run holds an arm and a BIST start through a reset of minimum
+length and checks both.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -613,8 +648,9 @@ Clock gating uses ``sg13g2_slgcp_1`` behind ``upam_clock_gate``, with its
 test enable driven by ``scan_en`` so that every gated flop shifts. The gates
 sit on wide registers that load only under an enable: the packers' four
 sample slots, the gathers' windows and pixel settings, the shadow and active
-settings in bank control, the comb history, and the element-position and
-apodization words.
+settings in bank control, the comb history and its high-lane output
+registers, the integrators, the map logic's shifted energies, and the
+element-position and apodization words.
 
 Scan
 ~~~~
@@ -627,9 +663,10 @@ ends on the first stage of a synchronizer. The block has 24 chains: chains
 partition, chains 16 to 22 are the top's ``clk`` logic, and chain 23 is its
 ``reg_clk`` logic. Shift runs at 25 MHz (the ``shift`` mode times both
 clocks at 40 ns), so a chain of 1,500 flops loads in 60 us. At the first
-synthesis a partition has 4,704 flops, about 1,180 a chain. The top has
-11,635, and seven chains of 1,500 hold only 10,500, so the top's flop count
-must come down with its cell count.
+synthesis a partition has 4,704 flops, about 1,180 a chain. The top had
+11,635, more than the 10,500 that seven chains of 1,500 hold. Since the area
+rework of its logic (commit ``af509a1``) it synthesizes to 8,196, about
+1,170 a chain.
 
 In ``test_mode`` the internal resets follow ``rst_n`` and ``reg_rst_n``
 directly, bypassing the synchronizers and the partition reset pipeline, so
@@ -743,7 +780,9 @@ is over its target, and over the check's limit, which is open and listed in
 0.90 mm2 of them inside the region, about twice the plan's share (design
 review, row 14). At 62% the region would need to be about 1,320 um wide,
 some 210 um more than the slot leaves, so the top's logic has to come down,
-or ``LANES`` go to 2.
+or ``LANES`` go to 2. The rework at commit ``af509a1`` brings it from 47,753
+to 37,131 cells at synthesis (1,044,937 to 793,110 um2, scan flops counted),
+and the next placement measures the region again.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -919,13 +958,13 @@ cycle register                                              distance
 1     relay input register, outer edge of ``u_part1``       40 um
 2     relay output register, inner edge of ``u_part1``      about 865 um
 3     west edge register of the top region                  40 um
-4     reducer pair sum                                      up to 550 um
+4     reducer output, the beam group                        up to 550 um
 ===== ===================================================== ===============
 
-For ``u_part1`` the edge register is one cycle away and its two delay
-registers lie beside the reducer. The longest hop, across a partition, is
-under a millimetre of buffered wire, roughly 0.5 ns at the slow corner, so
-each hop has several nanoseconds of slack. The pair accumulator and every
+For ``u_part1`` the edge register is one cycle away, and the inner pair
+sum and its delay register lie beside the reducer. The longest hop, across
+a partition, is under a millimetre of buffered wire, roughly 0.5 ns at the
+slow corner, so each hop has several nanoseconds of slack. The pair accumulator and every
 multiplier close in one cycle each, with registers before and after.
 
 Ports
@@ -944,8 +983,10 @@ ports                         clock    outside     inside, after 0.2 ns
 ``afe_*`` (partition)         ``clk``  3.3 ns in   3.17 ns, after the top's
                                                    0.3 ns of strip and buffer
 ``map_*``                     ``clk``  2.7 ns      3.77 ns from the readout's
-                                       each way    output register or to the
-                                                   ``map_ready`` register
+                                       each way    output register, or from
+                                                   ``map_ready`` through the
+                                                   readout's take or drop
+                                                   choice to its registers
 ``reg_*``                     reg_clk  9.0 ns      10.8 ns from or to the
                                        each way    register port's flops
 partition inner, outer and    ``clk``  3.33 ns     3.13 ns, half the period
