@@ -131,10 +131,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # the acknowledge, so bounding all four to one core period keeps their skew
 # well inside the synchronizer's two cycles. Both resets are asserted
 # asynchronously and released through synchronizers (directly in test mode).
-# Each input counts from its own clock's edge, with no time outside.
+# Each input counts from its own clock's edge, with no time outside. In
+# shift mode the resets reach every register directly through the test-mode
+# bypass, and get the shift period.
 set reg_async_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n}]
 set_input_delay {*}$reg_outside 0.0 $reg_async_inputs
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set async_inputs [concat $reg_async_inputs [get_ports rst_n]]
-set_max_delay 6.666 -ignore_clock_latency -from $async_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

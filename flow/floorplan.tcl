@@ -51,6 +51,31 @@ foreach {master places} $macro_places {
 
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 
+# Row pieces beside a bank's pin edge stop further short. At 2 um, the well
+# of the row next to that edge came within 1.8 um of the bank's own well
+# (rule NW.b1, one place a bank).
+set units [$block getDbUnitsPerMicron]
+set pin_edge_rows [expr {round($bank_pin_edge_rows_halo * $units)}]
+foreach bank [instances_of $sram_cell] {
+    set instance [$block findInst $bank]
+    set box [$instance getBBox]
+    if {[$instance getOrient] in {R0 MY}} {
+        set band [list [expr {[$box yMin] - $pin_edge_rows}] [$box yMin]]
+    } else {
+        set band [list [$box yMax] [expr {[$box yMax] + $pin_edge_rows}]]
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= [lindex $band 0] || [$row_box yMin] >= [lindex $band 1]} {
+            continue
+        }
+        if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+            continue
+        }
+        odb::dbRow_destroy $row
+    }
+}
+
 # No wire below Metal5 over a bank. The bank's pins are 0.26 um deep at its
 # pin edge, so the blockage stops 1 um short of that edge: over it, a via
 # onto a pin would touch the blockage and the router counts a short.

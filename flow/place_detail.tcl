@@ -5,6 +5,14 @@ open_stage
 
 set block [ord::get_db_block]
 
+# Every port gets a buffer of its own. The port buffering leaves out the
+# inputs that case analysis holds here, so the test inputs get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${port}_port
+}
+
 estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis here, so only their

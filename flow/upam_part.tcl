@@ -45,6 +45,8 @@ set macro_places [list $sram_cell [list \
 
 # Rows stop 2 um short of a bank, which leaves the macro pins room for their vias
 set bank_halo 2.0
+# Row pieces within this distance of a bank's pin edge are removed
+set bank_pin_edge_rows_halo 4.0
 
 # Metal1 to Metal4 are closed over the banks, so only Metal5 crosses them
 set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4}
@@ -116,10 +118,12 @@ set synchronizer_first_stage {*stage1*}
 set scan_enable_fanout_max 8
 
 # Placement
+set port_buffer_cell sg13g2_buf_4
 # No placement regions: the placer closes a region's rows to every cell
 # outside its group, repair and tree buffers included. The banks' pins,
 # which face their own strip, keep each strip's logic beside its banks.
 set placement_density 0.75
+set soft_blockages {}
 
 # Utilization, as the architecture defines it, over the core and the regions listed
 set utilization_target 62.0

@@ -54,6 +54,8 @@ set macro_places [list \
 
 # Rows stop 2 um short of a bank or a partition
 set bank_halo 2.0
+# Row pieces within this distance of a bank's pin edge are removed
+set bank_pin_edge_rows_halo 4.0
 set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4}
 
 # Pins
@@ -118,7 +120,22 @@ set synchronizer_first_stage {*stage1*}
 set scan_enable_fanout_max 8
 
 # Placement
+set port_buffer_cell sg13g2_buf_4
 set placement_density 0.8
+# The top's logic stays in its region and the two channels beside it. The
+# placer had spread it along the 25 um edge strips and the outer channels,
+# where only a few rows and tracks run, and global routing overflowed there.
+set region_west [expr {[lindex $top_region 0] - 39.84}]
+set region_east [expr {[lindex $top_region 2] + 39.84}]
+set soft_blockages [list \
+    [list 0 0 $region_west $partition_y] \
+    [list $region_east 0 [lindex $die_area 2] $partition_y] \
+    [list 0 [expr {$partition_y + $partition_height}] $region_west [lindex $die_area 3]] \
+    [list $region_east [expr {$partition_y + $partition_height}] [lindex $die_area 2] [lindex $die_area 3]] \
+    [list 0 0 20.16 [lindex $die_area 3]] \
+    [list 885.12 0 924.96 [lindex $die_area 3]] \
+    [list 3841.92 0 3881.76 [lindex $die_area 3]] \
+    [list 4746.72 0 [lindex $die_area 2] [lindex $die_area 3]]]
 
 # Utilization, as the architecture defines it, over the block and the top region
 set utilization_target 62.0
