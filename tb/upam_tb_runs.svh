@@ -334,6 +334,114 @@ task automatic run_reset_core();
         compare_maps("capture after an arm held through rst_n");
         check_range_count();
     end
+
+    capture_reset_sweep();
+endtask
+
+// Element that partition s wires to its channel c
+function automatic int channel_element(input int s, input int c);
+    return 8 * s + (s < 2 ? c : 7 - c);
+endfunction
+
+// A burst in which channel c of every partition gets the same samples
+task automatic symmetric_burst(input int seed_offset, input bit flip);
+    logic [13:0] value;
+    for (int j = 0; j < 512; j++) begin
+        for (int c = 0; c < 8; c++) begin
+            value = 14'((j * 97 + c * 1031 + seed_offset) * 40503 >> 3);
+            if (flip)
+                value = value ^ 14'(3 * c + 5);
+            for (int s = 0; s < 4; s++)
+                burst[j][14 * channel_element(s, c) +: 14] = value;
+        end
+    end
+endtask
+
+// Apodization with weight (c + 1) on channel c of partitions 0 to 2 and
+// -3 (c + 1) on partition 3, so that x(t) is 0 wherever the four partitions
+// hold the same samples in like channels
+task automatic twin_weights();
+    logic [7:0] weight [0:31];
+    for (int s = 0; s < 4; s++)
+        for (int c = 0; c < 8; c++)
+            weight[channel_element(s, c)] = s == 3 ? 8'(-3 * (c + 1)) : 8'(c + 1);
+    for (int i = 0; i < 8; i++)
+        reg_write(REG_APODIZATION + 8'(i), {weight[4 * i + 3], weight[4 * i + 2], weight[4 * i + 1], weight[4 * i]});
+endtask
+
+// One-pixel map at zero delay with weight 1 on element 0 alone, read at
+// sample t through PROBE_DATA
+task automatic element_zero_sample(input int t, output logic [31:0] data);
+    longint unsigned elapsed;
+    for (int i = 0; i < 8; i++)
+        reg_write(REG_APODIZATION + 8'(i), i == 0 ? 32'h1 : 32'h0);
+    reg_write(REG_PROBE_SELECT, probe_select_value(0, t));
+    map_run(1, elapsed);
+    reg_read(REG_PROBE_DATA, data);
+endtask
+
+// rst_n in a capture, at four edges in a row around sample 200, with a
+// strobe on every slice in every cycle. The RF banks keep what was written
+// before the reset acts, and since the partitions leave and enter reset
+// together and take the same strobes, channel c holds the same samples in
+// every partition. The old and new bursts differ in every sample.
+task automatic capture_reset_sweep();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [13:0] expected;
+    longint unsigned elapsed;
+    longint unsigned first;
+
+    for (int offset = 0; offset < 4; offset++) begin
+        symmetric_burst(offset, 1'b0);
+        capture_burst(1'b0);
+
+        symmetric_burst(offset, 1'b1);
+        reg_write(REG_COMMAND, CMD_ARM);
+        status_wait(ST_CAPTURE_BUSY, ST_CAPTURE_BUSY, 2000, "arm before rst_n", status);
+        first = cycle + 3;
+        for (int s = 0; s < 4; s++)
+            slice_start[s] = first;
+        valid_gaps = 1'b0;
+        extra_frame_sample = -1;
+        early_frame_edge = 0;
+        begin
+            bit first_done;
+
+            first_done = 1'b0;
+            fork
+                begin
+                    drive_burst();
+                    first_done = 1'b1;
+                end
+            join_none
+            while (cycle < first + 199 + offset)
+                @(posedge clk);
+            core_reset();
+            wait (first_done);
+        end
+        status_expect(ST_CAPTURE_BUSY | ST_CAPTURE_DONE, 32'h0, "capture state after rst_n in a capture");
+
+        reg_write(REG_MAP_PIXELS, 32'd1);
+        if (offset == 0) begin
+            element_zero_sample(0, data);
+            expected = burst[0][13:0];
+            if (data !== {{18{expected[13]}}, expected})
+                report_error($sformatf("sample 0 after rst_n in a capture is %08h, expected %08h from the cut burst",
+                                       data, {{18{expected[13]}}, expected}));
+            element_zero_sample(511, data);
+            expected = burst[511][13:0] ^ 14'd5;
+            if (data !== {{18{expected[13]}}, expected})
+                report_error($sformatf("sample 511 after rst_n in a capture is %08h, expected %08h from the burst before",
+                                       data, {{18{expected[13]}}, expected}));
+        end
+        twin_weights();
+        clear_maps();
+        map_run(1, elapsed);
+        readout(READY_ALWAYS);
+        compare_zero_maps($sformatf("partitions after rst_n %0d edges past sample 199 of a capture", offset));
+    end
+    note("rst_n in a capture at four edges: every partition kept the same samples");
 endtask
 
 // A command whose request rises in the middle of a core reset, eight edges
@@ -493,6 +601,7 @@ endtask
 // In test_mode the internal resets follow rst_n and reg_rst_n directly
 task automatic test_mode_resets(input int length);
     bit valid_after;
+    longint unsigned elapsed;
 
     @(posedge clk);
     #(AFE_DELAY_NS);
@@ -500,6 +609,15 @@ task automatic test_mode_resets(input int length);
     reg_expect(REG_ID, id_value, "ID in test_mode");
     reg_write(REG_BIST_INJECT, 32'd9);
     reg_expect(REG_BIST_INJECT, 32'd9, "BIST_INJECT written in test_mode");
+
+    // With scan_en low the design works as in functional mode: a capture and
+    // the case's map, which need the partitions out of reset
+    setup_case();
+    capture(0, 1'b0);
+    map_run(case_pixels, elapsed);
+    readout(READY_RANDOM);
+    compare_maps("map in test_mode");
+    check_range_count();
 
     // reg_rst_n over a read and a write
     for (int offset = -3; offset <= length + 1; offset++)
