@@ -177,8 +177,8 @@ cases:
 
 # Sign-off, partition first
 signoff: gds
-	signoff run signoff/upam_part.toml -j $(THREADS) --out build/signoff-run/upam_part
-	signoff run signoff/upam_top.toml -j $(THREADS) --out build/signoff-run/upam_top
+	signoff run signoff/upam_part.toml -j $(THREADS) --record --out build/signoff-run/upam_part
+	signoff run signoff/upam_top.toml -j $(THREADS) --record --out build/signoff-run/upam_top
 	$(MAKE) netlist-checks SIM_STAGE=final
 
 # Floorplan and scan targets, utilization by region and pictures of each
@@ -199,21 +199,19 @@ layout-checks: place
 	    || { tail -n 40 build/upam_part/floorplan_check.log; exit 1; }; \
 	tail -n 1 build/upam_part/floorplan_check.log
 
-# The top's floorplan check is run but not yet held: its region is over its
-# utilization and chain-length targets (signoff/pending).
 layout-checks-top: place
 	export LEVEL=upam_top BUILD=build/upam_top DEF=build/upam_top/6_place_detail.def; \
-	openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > build/upam_top/floorplan_check.log 2>&1 || true; \
-	grep "^FAIL" build/upam_top/floorplan_check.log || true; \
-	tail -n 1 build/upam_top/floorplan_check.log | grep "passed, [0-9]* failed"
+	openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > build/upam_top/floorplan_check.log 2>&1 \
+	    || { grep "^FAIL" build/upam_top/floorplan_check.log; tail -n 5 build/upam_top/floorplan_check.log; exit 1; }; \
+	tail -n 1 build/upam_top/floorplan_check.log
 
 # Sign-off of sources, bench and mutants, and of constraints on each placed
 # level
 SIGNOFF_CI := build/signoff-ci
 
 signoff-front:
-	signoff run signoff/upam_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/upam_part
-	signoff run signoff/upam_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/upam_top
+	signoff run signoff/upam_part.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/upam_part
+	signoff run signoff/upam_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/upam_top
 
 signoff-early: place
 	signoff run signoff/upam_part.toml --early $(call PLACED_DEF,upam_part) --out $(SIGNOFF_CI)/upam_part.early

@@ -1,5 +1,5 @@
 # Partition sign-off, one copy of upam_part as placed four times
-include = "signoff/upam_part.limits.toml"
+include = ["signoff/upam_part.limits.toml", "signoff/upam_part.coverage.toml"]
 design = "designs/upam_part.json"
 
 [files]
@@ -52,3 +52,7 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# The virus run gives the activity for power and IR drop
+[power]
+workload = "test=virus"

@@ -1,5 +1,5 @@
 # Block sign-off, with the four partitions as hardened macros
-include = "signoff/upam_top.limits.toml"
+include = ["signoff/upam_top.limits.toml", "signoff/upam_top.coverage.toml"]
 design = "design.json"
 
 [files]
@@ -64,3 +64,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan"
+
+# The virus run gives the activity for power and IR drop. The block is fed
+# at the chip's six taps on its centreline, on the landing straps: VDD west
+# of each tap and VSS east of it, mirrored in the east pair of partitions.
+[power]
+workload = "test=virus"
+sources.VDD = [["TopMetal1", 627.0, 681.0], ["TopMetal1", 1327.0, 681.0], ["TopMetal1", 2027.0, 681.0], ["TopMetal1", 2727.0, 681.0], ["TopMetal1", 3440.0, 681.0], ["TopMetal1", 4140.0, 681.0]]
+sources.VSS = [["TopMetal1", 640.0, 681.0], ["TopMetal1", 1340.0, 681.0], ["TopMetal1", 2040.0, 681.0], ["TopMetal1", 2740.0, 681.0], ["TopMetal1", 3427.0, 681.0], ["TopMetal1", 4127.0, 681.0]]
