@@ -4,7 +4,7 @@ EQCHECK := eqcheck
 
 # The last stage that continuous integration builds at each level
 EQUIVALENCE_STAGE_upam_part ?= 10_finish
-EQUIVALENCE_STAGE_upam_top ?= 6_place_detail
+EQUIVALENCE_STAGE_upam_top ?= 10_finish
 EQUIVALENCE_BUILD := build/lay/equivalence
 EQUIVALENCE_BUDGET_S ?= 1200
 EQUIVALENCE_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
