@@ -176,10 +176,18 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Sign-off, partition first
-signoff: gds
-	signoff run signoff/upam_part.toml -j $(THREADS) --record --out build/signoff-run/upam_part
-	signoff run signoff/upam_top.toml -j $(THREADS) --record --out build/signoff-run/upam_top
-	$(MAKE) netlist-checks SIM_STAGE=final
+# Sign-off of both routed levels, partition first, then the project's own
+# checks on the final layouts. Each step runs even when one before it fails,
+# and the target fails if any did.
+signoff: gds views
+	status=0; \
+	signoff run signoff/upam_part.toml -j $(THREADS) --record --out build/signoff-run/upam_part || status=1; \
+	signoff run signoff/upam_top.toml -j $(THREADS) --record --out build/signoff-run/upam_top || status=1; \
+	for check in flow-check gds-check clock-skew flat-timing layout-checks-fail; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
+	exit $$status
 
 # Floorplan and scan targets, utilization by region and pictures of each
 # placed level
@@ -215,14 +223,20 @@ signoff-front:
 
 signoff-early: place
 	signoff run signoff/upam_part.toml --early $(call PLACED_DEF,upam_part) --out $(SIGNOFF_CI)/upam_part.early
+	signoff run signoff/upam_top.toml --early $(call PLACED_DEF,upam_top) --out $(SIGNOFF_CI)/upam_top.early
 
 # Router violations and slack of each routed level, against signoff/pending
-ROUTED_LEVELS := upam_part
+ROUTED_LEVELS := upam_part upam_top
 
 flow-check: $(ROUTED_LEVELS:%=build/%/final.gds)
+	status=0; \
 	for level in $(ROUTED_LEVELS); do \
-	    $(PYTHON) scripts/flow_check.py $$level build/$$level/10_finish.rpt build/$$level/9_eco_drc.rpt signoff/pending; \
-	done
+	    $(PYTHON) scripts/flow_check.py $$level build/$$level/10_finish.rpt build/$$level/9_eco_drc.rpt \
+	        signoff/pending || status=1; \
+	done; \
+	! $(PYTHON) scripts/flow_check.py upam_part tests/cases/flow_check/negative_setup.rpt \
+	    tests/cases/flow_check/one_violation_drc.rpt signoff/pending > /dev/null || status=1; \
+	exit $$status
 
 # Layout checks of the project's own: no TopMetal2 in either GDS, clock
 # skew in the partition and across the block, flat timing of the block.
@@ -287,7 +301,7 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	tail -n 1 $(LAY)/fail/flat.log
 	grep -q "unclocked\|unconstrained" $(LAY)/fail/flat.log
 
-# Continuous integration: the partition to GDS, the block as far as placement
+# Continuous integration: both levels to GDS
 ci: lint bench signoff-front flow-check place layout-checks layout-checks-top signoff-early \
     netlist-checks netlist-checks-cases equivalence equivalence-fault
 

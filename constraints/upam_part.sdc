@@ -11,8 +11,10 @@ if {$sdc_mode ni {func shift bist}} {
     error "SIGNOFF_MODE must be func, shift or bist, not $sdc_mode"
 }
 
-# Layout steps set FREE_TEST_INPUTS to 1 so that scan_en and test_mode stay
-# free there and shift paths get their hold repair in the same run.
+# Layout steps set FREE_TEST_INPUTS to 1 so that scan_en stays free there
+# and shift paths get their hold repair in the same run. test_mode stays at
+# 0 there: its reset bypass only carries resets that are held in test, and
+# left free it gave false setup paths from test_mode and rst_n.
 set sdc_free_test 0
 if {[info exists ::FREE_TEST_INPUTS]} {
     set sdc_free_test $::FREE_TEST_INPUTS
@@ -40,16 +42,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test mode
-if {!$sdc_free_test} {
-    if {$sdc_mode eq "shift"} {
-        # Scan shift: chains shift and internal resets follow their ports
-        set_case_analysis 1 [get_ports scan_en]
-        set_case_analysis 1 [get_ports test_mode]
-    } else {
-        # Functional and BIST modes: scan off, resets through their synchronizers
-        set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 [get_ports test_mode]
-    }
+if {$sdc_free_test} {
+    # Layout steps: test_mode held at 0, scan_en free
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+    # Scan shift: chains shift and internal resets follow their ports
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Functional and BIST modes: scan off, resets through their synchronizers
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Port drivers and loads

@@ -95,6 +95,42 @@ for {set y [expr {$core_y0 + $metal5_strap_offset + $half_width}]} {$y + $half_w
     incr strap
 }
 
+# The core grid's TopMetal1 stubs in the edge strips beside the hardened
+# blocks came within the layer's spacing of, or crossed, the blocks' landing
+# strap extensions below, so they and their top vias are taken out there.
+set cleared 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set doomed {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set top_layer [$box getTechLayer]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set top_layer [$via getTopLayer]
+            }
+            if {$top_layer ne $topmetal1} {
+                continue
+            }
+            foreach area $topmetal1_cleared_areas {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMin] >= [dbu $x0] && [$box xMax] <= [dbu $x1]
+                        && [$box yMin] >= [dbu $y0] && [$box yMax] <= [dbu $y1]} {
+                    lappend doomed $box
+                    break
+                }
+            }
+        }
+    }
+    foreach box $doomed {
+        odb::dbSBox_destroy $box
+        incr cleared
+    }
+}
+puts "grid: $cleared TopMetal1 shapes cleared beside the blocks"
+
 # Edge strips of the block: Metal5 straps the full width, reached from every
 # hardened block's landing straps by TopMetal1 down to the strap
 set edge_boxes {}

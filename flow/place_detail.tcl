@@ -18,6 +18,21 @@ estimate_parasitics -placement
 # scan_en and test_mode are held by case analysis here, so only their
 # fanout and slew are repaired, with the ports' nets included
 repair_design -case_ports
+
+# Later setup repair removed a port's buffer, so each port's own buffer is
+# now held, as sized here
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE" && [string match *buf* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -108,6 +108,7 @@ set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
 # The block draws the edge straps
 set edge_straps {}
+set topmetal1_cleared_areas {}
 
 # Scan
 set scan_chains {{clk 0 1 2 3}}

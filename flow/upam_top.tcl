@@ -112,6 +112,14 @@ set edge_straps {
     {VSS 1347.57} {VSS 1355.13} {VDD 1358.91}
 }
 
+# The edge strips beside the hardened blocks carry no TopMetal1 strap of the
+# top's own, only the blocks' landing strap extensions
+set topmetal1_cleared_areas {}
+foreach {y0 y1} [list 0 $partition_y [expr {$partition_y + $partition_height}] [lindex $die_area 3]] {
+    lappend topmetal1_cleared_areas [list 0 $y0 [expr {[lindex $top_region 0] - 39.84}] $y1]
+    lappend topmetal1_cleared_areas [list [expr {[lindex $top_region 2] + 39.84}] $y0 [lindex $die_area 2] $y1]
+}
+
 # Scan: seven chains on clk and one on reg_clk
 set scan_chains {{clk 16 17 18 19 20 21 22} {reg_clk 23}}
 set scan_max_chain_length 1500

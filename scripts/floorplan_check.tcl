@@ -135,6 +135,8 @@ foreach {master places} $macro_places {
 
 # Keep-outs around and over the banks
 set halo [expr {round($bank_halo * $dbu)}]
+# The blockage may stop 1 um short of the pin edge, where the pins are
+set pin_edge_clearance [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_cell} {
         continue
@@ -146,8 +148,8 @@ foreach inst [$block getInsts] {
         foreach obstruction [$block getObstructions] {
             set area [$obstruction getBBox]
             if {[$area getTechLayer] ne "NULL" && [[$area getTechLayer] getName] eq $layer_name
-                    && [$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin]
-                    && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
+                    && [$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] + $pin_edge_clearance
+                    && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax] - $pin_edge_clearance} {
                 set covered 1
             }
         }
@@ -243,6 +245,31 @@ foreach prefix [lrange $free_pins 1 end] {
     check_edge $prefix* [ports_matching $prefix] $free_edge
 }
 
+# The block pin that a port reaches, through the port's own buffer
+proc block_pin_of {net} {
+    for {set depth 0} {$depth < 2} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                return $iterm
+            }
+            if {[string match *buf* [$master getName]]} {
+                foreach other [[$iterm getInst] getITerms] {
+                    if {$other ne $iterm && ([$other isInputSignal] || [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
+                        set next [$other getNet]
+                    }
+                }
+            }
+        }
+        if {$next eq "NULL"} {
+            return NULL
+        }
+        set net $next
+    }
+    return NULL
+}
+
 foreach group $aligned_pins {
     set edge [lindex $group 0]
     foreach prefix [lrange $group 1 end] {
@@ -251,7 +278,11 @@ foreach group $aligned_pins {
         set axis [expr {$edge in {top bottom} ? "x" : "y"}]
         set off {}
         foreach bterm $ports {
-            set iterm [lindex [[$bterm getNet] getITerms] 0]
+            set iterm [block_pin_of [$bterm getNet]]
+            if {$iterm eq "NULL"} {
+                lappend off [plain [$bterm getName]]
+                continue
+            }
             set box [$iterm getBBox]
             if {$axis eq "x"} {
                 set target [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
