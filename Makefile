@@ -183,7 +183,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(THREADS) --record --out build/signoff-run/upam_part || status=1; \
 	signoff run signoff/upam_top.toml -j $(THREADS) --record --out build/signoff-run/upam_top || status=1; \
-	for check in flow-check gds-check clock-skew flat-timing layout-checks-fail; do \
+	for check in flow-check gds-check clock-skew flat-timing layout-checks-fail drop-maps drop-maps-fail; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
@@ -246,7 +246,7 @@ LAYOUT_FILES ?= PART_NETLIST=build/upam_part/final.v PART_SPEF=build/upam_part/f
     TOP_NETLIST=build/upam_top/final.v TOP_SPEF=build/upam_top/final.spef
 STA := sta -no_init -no_splash -exit
 
-.PHONY: gds-check clock-skew flat-timing layout-checks-fail
+.PHONY: gds-check clock-skew flat-timing layout-checks-fail drop-maps drop-maps-fail
 
 gds-check: gds
 	failed=0; \
@@ -300,6 +300,28 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	    $(LAYOUT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat.log 2>&1
 	tail -n 1 $(LAY)/fail/flat.log
 	grep -q "unclocked\|unconstrained" $(LAY)/fail/flat.log
+
+# Pictures of the static IR drop of each level from its last sign-off run
+drop-maps:
+	mkdir -p build/ir
+	for level in $(LEVELS); do \
+	    for net in vdd vss; do \
+	        $(PYTHON) scripts/drop_map.py build/signoff-run/$$level/ir/$${net^^}.voltage.csv --net $$net --supply 1.2 \
+	            --def build/signoff-run/$$level/layout/final.def -o doc/images/ir_$${level}_$$net.png \
+	            | tee build/ir/$${level}_$$net.txt; \
+	    done; \
+	done
+
+# The drop maps must refuse a voltage file that is cut short or has a broken line
+drop-maps-fail:
+	mkdir -p build/ir
+	for case in tests/cases/drop_map/*.voltage.csv; do \
+	    if $(PYTHON) scripts/drop_map.py $$case --net vdd -o build/ir/bad_case.png; then \
+	        echo "FAIL: drop map accepted $$case"; \
+	        exit 1; \
+	    fi; \
+	done
+	echo "PASS: drop map refused every bad case"
 
 # Continuous integration: both levels to GDS
 ci: lint bench signoff-front flow-check place layout-checks layout-checks-top signoff-early \
