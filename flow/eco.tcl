@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 

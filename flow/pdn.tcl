@@ -95,9 +95,51 @@ for {set y [expr {$core_y0 + $metal5_strap_offset + $half_width}]} {$y + $half_w
     incr strap
 }
 
-# The core grid's TopMetal1 stubs in the edge strips beside the hardened
-# blocks came within the layer's spacing of, or crossed, the blocks' landing
-# strap extensions below, so they and their top vias are taken out there.
+# TopMetal1 supply shapes of the hardened blocks, in the block's frame
+proc block_supply_shapes {} {
+    set shapes {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::sram_cell} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach net_name {VDD VSS} {
+            set iterm [$inst findITerm $net_name]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            foreach pin [[$iterm getMTerm] getMPins] {
+                foreach shape [$pin getGeometry] {
+                    if {[$shape getTechLayer] ne $::topmetal1} {
+                        continue
+                    }
+                    if {[$inst getOrient] eq "MY"} {
+                        set x0 [expr {[$box xMax] - [$shape xMax]}]
+                        set x1 [expr {[$box xMax] - [$shape xMin]}]
+                    } else {
+                        set x0 [expr {[$box xMin] + [$shape xMin]}]
+                        set x1 [expr {[$box xMin] + [$shape xMax]}]
+                    }
+                    set y0 [expr {[$box yMin] + [$shape yMin]}]
+                    set y1 [expr {[$box yMin] + [$shape yMax]}]
+                    lappend shapes [list $net_name $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# The core grid's TopMetal1 stubs in the edge strips came within the layer's
+# spacing of, or crossed, the hardened blocks' landing strap extensions
+# drawn below, so the stubs and their top vias near an extension are taken
+# out. The others stay, since they feed the strips' rails.
+set windows {}
+foreach shape [block_supply_shapes] {
+    lassign $shape net_name x0 y0 x1 y1
+    lappend windows [list [expr {$x0 - [dbu $topmetal1_extension_clearance]}] \
+        [expr {$x1 + [dbu $topmetal1_extension_clearance]}]]
+}
 set cleared 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     set doomed {}
@@ -114,10 +156,18 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
             if {$top_layer ne $topmetal1} {
                 continue
             }
-            foreach area $topmetal1_cleared_areas {
-                lassign $area x0 y0 x1 y1
-                if {[$box xMin] >= [dbu $x0] && [$box xMax] <= [dbu $x1]
-                        && [$box yMin] >= [dbu $y0] && [$box yMax] <= [dbu $y1]} {
+            set in_strip 0
+            foreach strip $edge_strip_spans {
+                lassign $strip strip_y0 strip_y1
+                if {[$box yMin] >= [dbu $strip_y0] && [$box yMax] <= [dbu $strip_y1]} {
+                    set in_strip 1
+                }
+            }
+            if {!$in_strip} {
+                continue
+            }
+            foreach window $windows {
+                if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 1]} {
                     lappend doomed $box
                     break
                 }
@@ -129,7 +179,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         incr cleared
     }
 }
-puts "grid: $cleared TopMetal1 shapes cleared beside the blocks"
+puts "grid: $cleared TopMetal1 shapes cleared beside the blocks' landing straps"
 
 # Edge strips of the block: Metal5 straps the full width, reached from every
 # hardened block's landing straps by TopMetal1 down to the strap
@@ -143,53 +193,28 @@ foreach edge_strap $edge_straps {
 }
 
 set block_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_cell} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach net_name {VDD VSS} {
-        set iterm [$inst findITerm $net_name]
-        if {$iterm eq "NULL"} {
-            continue
-        }
-        foreach pin [[$iterm getMTerm] getMPins] {
-            foreach shape [$pin getGeometry] {
-                if {[$shape getTechLayer] ne $topmetal1} {
-                    continue
-                }
-                if {[$inst getOrient] eq "MY"} {
-                    set x0 [expr {[$box xMax] - [$shape xMax]}]
-                    set x1 [expr {[$box xMax] - [$shape xMin]}]
-                } else {
-                    set x0 [expr {[$box xMin] + [$shape xMin]}]
-                    set x1 [expr {[$box xMin] + [$shape xMax]}]
-                }
-                set y0 [expr {[$box yMin] + [$shape yMin]}]
-                set y1 [expr {[$box yMin] + [$shape yMax]}]
-                lappend block_pins [list $net_name $x0 $y0 $x1 $y1]
+foreach shape [block_supply_shapes] {
+    lassign $shape net_name x0 y0 x1 y1
+    lappend block_pins $shape
 
-                # One strap each way from the landing strap, which it
-                # overlaps by 2 um, to the farthest edge strap of the net
-                set south $y0
-                set north $y1
-                foreach edge $edge_boxes {
-                    lassign $edge edge_net edge_y0 edge_y1
-                    if {$edge_net eq $net_name && $edge_y1 <= $y0} {
-                        set south [expr {min($south, $edge_y0)}]
-                    } elseif {$edge_net eq $net_name && $edge_y0 >= $y1} {
-                        set north [expr {max($north, $edge_y1)}]
-                    }
-                }
-                set overlap [dbu 2.0]
-                if {$south < $y0} {
-                    add_strap [$block findNet $net_name] $topmetal1 $x0 $south $x1 [expr {$y0 + $overlap}]
-                }
-                if {$north > $y1} {
-                    add_strap [$block findNet $net_name] $topmetal1 $x0 [expr {$y1 - $overlap}] $x1 $north
-                }
-            }
+    # One strap each way from the landing strap, which it overlaps by 2 um,
+    # to the farthest edge strap of the net
+    set south $y0
+    set north $y1
+    foreach edge $edge_boxes {
+        lassign $edge edge_net edge_y0 edge_y1
+        if {$edge_net eq $net_name && $edge_y1 <= $y0} {
+            set south [expr {min($south, $edge_y0)}]
+        } elseif {$edge_net eq $net_name && $edge_y0 >= $y1} {
+            set north [expr {max($north, $edge_y1)}]
         }
+    }
+    set overlap [dbu 2.0]
+    if {$south < $y0} {
+        add_strap [$block findNet $net_name] $topmetal1 $x0 $south $x1 [expr {$y0 + $overlap}]
+    }
+    if {$north > $y1} {
+        add_strap [$block findNet $net_name] $topmetal1 $x0 [expr {$y1 - $overlap}] $x1 $north
     }
 }
 

@@ -108,7 +108,8 @@ set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
 # The block draws the edge straps
 set edge_straps {}
-set topmetal1_cleared_areas {}
+set edge_strip_spans {}
+set topmetal1_extension_clearance 3.0
 
 # Scan
 set scan_chains {{clk 0 1 2 3}}
@@ -136,9 +137,12 @@ set utilization_regions {}
 # most eight sinks.
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-# The banks' clock pins lead their registers by this much at the slow
-# corner, inside the 0.6 ns skew target of a partition
-set bank_clock_lead 0.45
+# The banks' clock pins lead their registers, inside the 0.6 ns skew target
+# of a partition. The lead is chosen on the placement's wire estimate, which
+# reads it far smaller than extraction does: 0.45 ns here gave 0.74 ns
+# extracted (1.09 ns of spread with the registers), 0.05 ns gives about
+# 0.4 ns (0.52 ns of spread).
+set bank_clock_lead 0.05
 
 # Repair
 set setup_margin 0.05
@@ -151,5 +155,8 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Repair on extracted wires
+# Repair on extracted wires. Sign-off extracts the slow corner with 12% more
+# capacitance than the nominal rules that the flow uses, which cost the
+# block 0.27 ns on a map bank's read-modify-write path.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.05

@@ -112,13 +112,10 @@ set edge_straps {
     {VSS 1347.57} {VSS 1355.13} {VDD 1358.91}
 }
 
-# The edge strips beside the hardened blocks carry no TopMetal1 strap of the
-# top's own, only the blocks' landing strap extensions
-set topmetal1_cleared_areas {}
-foreach {y0 y1} [list 0 $partition_y [expr {$partition_y + $partition_height}] [lindex $die_area 3]] {
-    lappend topmetal1_cleared_areas [list 0 $y0 [expr {[lindex $top_region 0] - 39.84}] $y1]
-    lappend topmetal1_cleared_areas [list [expr {[lindex $top_region 2] + 39.84}] $y0 [lindex $die_area 2] $y1]
-}
+# The top's own TopMetal1 stubs in the edge strips stay this far from the
+# hardened blocks' landing strap extensions there
+set edge_strip_spans [list [list 0 $partition_y] [list [expr {$partition_y + $partition_height}] [lindex $die_area 3]]]
+set topmetal1_extension_clearance 3.0
 
 # Scan: seven chains on clk and one on reg_clk
 set scan_chains {{clk 16 17 18 19 20 21 22} {reg_clk 23}}
@@ -155,9 +152,12 @@ set utilization_regions [list [concat top_region $top_region]]
 # most eight sinks.
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-# The banks' clock pins lead their registers by this much at the slow
-# corner, inside the 0.6 ns skew target of a partition
-set bank_clock_lead 0.45
+# The banks' clock pins lead their registers, inside the 0.6 ns skew target
+# of a partition. The lead is chosen on the placement's wire estimate, which
+# reads it far smaller than extraction does: 0.45 ns here gave 0.74 ns
+# extracted (1.09 ns of spread with the registers), 0.05 ns gives about
+# 0.4 ns (0.52 ns of spread).
+set bank_clock_lead 0.05
 
 # Repair
 set setup_margin 0.05
@@ -170,5 +170,8 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Repair on extracted wires
+# Repair on extracted wires. Sign-off extracts the slow corner with 12% more
+# capacitance than the nominal rules that the flow uses, which cost the
+# block 0.27 ns on a map bank's read-modify-write path.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.05
