@@ -762,27 +762,37 @@ four banks at 62% of the whole core need about 1.41 mm2 per partition, and
 the die about 7.4 mm2. The target is 62%, and the floorplan check fails a
 region above 70%.
 
-Measured in the run "slot outline" at commit ``123ed8e``, after detailed
-placement at 4 lanes with no clock tree yet:
+Measured on the routed layouts of commit ``a135e45`` (clock trees, hold
+buffers and port buffers included):
 
 ============ ============ ============ ============ ===========
 region       macros, um2  free, um2    cells, um2   utilization
 ============ ============ ============ ============ ===========
-partition    372,722      753,394      439,932      58.4%
-top region   279,542      1,172,872    899,095      76.7%
-block        1,770,430    4,698,322    2,872,063    61.1%
+partition    372,722      753,394      475,366      63.1%
+top region   279,542      1,172,872    809,694      69.0%
+block        1,770,430    4,698,322    2,780,998    59.2%
 ============ ============ ============ ============ ===========
 
 The block's figures count each partition with its own cells and banks. The
-partition is below its target because of its inner column. The top region
-is over its target, and over the check's limit, which is open and listed in
-``signoff/pending``. The top's own logic comes to 1.11 mm2 of cells placed,
-0.90 mm2 of them inside the region, about twice the plan's share (design
-review, row 14). At 62% the region would need to be about 1,320 um wide,
-some 210 um more than the slot leaves, so the top's logic has to come down,
-or ``LANES`` go to 2. The rework at commit ``af509a1`` brings it from 47,753
-to 37,131 cells at synthesis (1,044,937 to 793,110 um2, scan flops counted),
-and the next placement measures the region again.
+top's own logic comes to about 0.88 mm2 of cells, 0.81 mm2 of them inside
+its region. The rest are port buffers, antenna diodes beside the partitions'
+pins and clock buffers in the channels and edge strips. Before the rework of
+commit ``af509a1`` (47,753 to 37,131 cells at synthesis) the region was at
+76.7% when only placed, and global routing overflowed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``af509a1``, its last change. Later RTL changes need a reason
+from a report, a review or a failing test.
+
+At 62% of the free core area, the measured cell area of 2,780,998 um2 needs
+4,485,481 um2 free beside the 1,770,430 um2 of the 19 banks, so a core of
+6,255,911 um2. At 3.5:1 that is 4,679 x 1,337 um, 6.26 mm2, which fits the
+6.5 mm2 slot. The block keeps the slot's 4,767 x 1,362 um outline
+(6,492,654 um2) because the partitions' width is set by their banks and
+inner column rather than by their cells, and the spare width goes to the
+top region.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~

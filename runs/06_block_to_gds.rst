@@ -30,16 +30,16 @@ spacing and shorts in the edge strips, between the top's own grid stubs
 and the partitions' landing strap extensions; the grid now leaves those
 stubs out beside the partitions.
 
-================================ ============== ==============
-figure (extracted, slow and fast) first route   commit 43299a8
-================================ ============== ==============
-setup WNS                        -1.522 ns      +0.157 ns
-hold WNS                         +0.092 ns      +0.089 ns
-router violations                10             0
-top region utilization           66.4% placed   69.0% routed
-global route overflow            79 edges       71 edges, none short
-map banks' clock lead (estimate) 0.34-0.55 ns   0.45-0.59 ns
-================================ ============== ==============
+================================== ============== ====================
+figure, extracted, slow and fast   first route    commit 43299a8
+================================== ============== ====================
+setup WNS                          -1.522 ns      +0.157 ns
+hold WNS                           +0.092 ns      +0.089 ns
+router violations                  10             0
+top region utilization             66.4% placed   69.0% routed
+global route overflow              79 edges       71 edges, none short
+map banks' clock lead (estimate)   0.34-0.55 ns   0.45-0.59 ns
+================================== ============== ====================
 
 The worst setup paths now run from ``afe_data`` into ``u_part3`` (+0.31
 ns), and the worst hold paths into the map banks' pins (+0.09 ns at fast).

@@ -1,20 +1,35 @@
 Runs
 ====
 
-Timing at ``slow_1p08V_125C`` in the functional mode, at placement (no
-clock tree, so hold is not judged). No run has reached routing, so overflow
-is the global router's estimate where one was made and DRC was not run.
+Timing is at ``slow_1p08V_125C`` in the functional mode for placed rows
+(no clock tree, so hold is not judged), and over the slow and fast corners
+on extracted wires for routed rows. Overflow is the global router's; DRC is
+the router's own count of violations, or the sign-off's where it ran.
 
-=== ========================= ========= ============ ========= ======== ========= ========== =====================
-#   run                       commit    stage        WNS (ns)  TNS (ns) hold      overflow   utilization
-=== ========================= ========= ============ ========= ======== ========= ========== =====================
-1   first placement, part     e7fa223   placed       +0.27     0.00     not run   7.7% gcells 63.5%
-1   first placement, top      e7fa223   placed       -5.44     -768     not run   26.7% gcells 97.1% top region
-2   strips, 922 um part       317ed6b   placed       +0.45     0.00     not run   not run    54.4%
-2   top, 845 um region        317ed6b   placed       -5.76     -363     not run   not run    96.0% top region
-3   slot outline, part        123ed8e   placed       +0.60     0.00     not run   29 edges   58.4%
-3   slot outline, top         123ed8e   placed       -0.63     -1.03    not run   40,934 edges 76.7% top region, 61.1% block
-=== ========================= ========= ============ ========= ======== ========= ========== =====================
+=== ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
+#   run                       commit  stage    WNS (ns) TNS (ns) hold     overflow     DRC    utilization
+=== ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
+1   first placement, part     e7fa223 placed   +0.27    0.00     not run  7.7% gcells  no run 63.5%
+1   first placement, top      e7fa223 placed   -5.44    -768     not run  26.7% gcells no run 97.1% top region
+2   strips, 922 um part       317ed6b placed   +0.45    0.00     not run  not run      no run 54.4%
+2   top, 845 um region        317ed6b placed   -5.76    -363     not run  not run      no run 96.0% top region
+3   slot outline, part        123ed8e placed   +0.60    0.00     not run  29 edges     no run 58.4%
+3   slot outline, top         123ed8e placed   -0.63    -1.03    not run  40,934 edges no run 76.7% top region, 61.1% block
+4   first route, part         6fdff13 GDS      +0.38    0.00     +0.09    330 edges    0      58.4% placed
+5   sign-off fixes, part      453409a GDS      +0.48    0.00     +0.09    498 edges    0      62.9%
+5   smaller top, block        453409a GDS      -1.52    -140.6   +0.09    79 edges     10     66.4% top region
+6   test inputs held, part    43299a8 sign-off +0.61    0.00     +0.086   498 edges    0      62.9%, SIGNOFF PASS
+6   test inputs held, block   43299a8 sign-off -0.115   -0.27    not read 71 edges     0      69.0% top region, SIGNOFF FAIL
+7   lead and margin, part     a135e45 GDS      +0.31    0.00     +0.10    509 edges    0      63.1%
+7   lead and margin, block    a135e45 GDS      +0.35    0.00     +0.10    64 edges     0      69.0% top region, 59.2% block
+=== ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
+
+Overflow of routed rows is the global route's last count; detailed routing
+closed every one of them. DRC is the router's count after detailed routing,
+and for sign-off rows the sign-off's DRC, which found no marker at the
+partition.
 
 Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
-``03_mutants.rst``, ``04_slot_outline.rst``.
+``03_mutants.rst``, ``04_slot_outline.rst``, ``05_partition_to_gds.rst``,
+``06_block_to_gds.rst``. Sign-off figures of each recorded run are in
+``signoff.csv``, and the verdict lines in ``signoff/``.
