@@ -54,6 +54,19 @@ modes = ["func", "bist"]
 reason = "the core reset is synchronized on both edges and used synchronously"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge"]
+modes = ["func", "bist"]
+reason = "the acknowledge returns to reg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+to = ["u_reg_port.reg_rdata"]
+modes = ["func", "bist"]
+reason = "read data is held in clk from before the acknowledge rises until the request falls, and reg_rdata loads it only once the synchronized acknowledge is seen"
+
+[[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func", "bist"]
