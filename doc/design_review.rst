@@ -121,7 +121,11 @@ measure.
      - Each bank's clock pin leads its flops within the 0.6 ns skew target,
        and delay cells cover the rest. The read path gains the lead.
      - Hold at slow and fast in the first routed run, and the skew report
-       on the banks' clock pins.
+       on the banks' clock pins. On the layout of commit ``a135e45`` the
+       banks lead their registers by 0.41 ns at slow (0.52 ns of spread in
+       a partition with the banks), hold is met at sign-off (+0.082 ns,
+       +0.084 ns at the block) and the read path keeps +0.11 ns
+       (``runs/07_signoff_both_levels.rst``).
    * - 11
      - Random delays over the full range in the power virus leave about half
        of the bank reads idle (a channel reads 128 - d/4 words, 64 of 128 on

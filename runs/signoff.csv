@@ -12,3 +12,17 @@ upam_part,setup_slack_ns,0.113551
 upam_part,synth_cells,23312
 upam_part,timed_endpoints,25854
 upam_part,wire_length_um,1.68798e+06
+upam_top,bench_pixel_cycles,256
+upam_top,cell_area_um2,879536
+upam_top,core_area_um2,6.46875e+06
+upam_top,die_area_um2,6.49265e+06
+upam_top,excepted_endpoints,746
+upam_top,exceptions,12
+upam_top,hold_slack_ns,0.084332
+upam_top,max_delays_ns,6.666
+upam_top,period_ns,6.666
+upam_top,power_mw,330.662
+upam_top,setup_slack_ns,0.208317
+upam_top,synth_cells,37097
+upam_top,timed_endpoints,54095
+upam_top,wire_length_um,2.70284e+06

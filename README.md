@@ -12,35 +12,40 @@ banks, register port, readout and BIST sequencer), 19 SRAMs in all.
 
 ![Routed block](doc/images/upam_top_routed.png)
 
-The routed partition is in `doc/images/upam_part_routed.png`, and its static
-IR drop maps in `doc/images/ir_upam_part_vdd.png` and `ir_upam_part_vss.png`.
+The routed partition is in `doc/images/upam_part_routed.png`, and the
+static IR drop maps of both levels in `doc/images/ir_upam_part_*.png` and
+`doc/images/ir_upam_top_*.png`.
 
-The block is not signed off. Both levels are routed to GDS at full size
-with no router violation. The partition passes a whole sign-off run
-(SIGNOFF PASS); the block's first whole run failed five checks, which are
-listed under Open.
+Both levels are routed to GDS at full size and pass a whole run of the
+sign-off command: SIGNOFF PASS for `upam_part` and for `upam_top`, on the
+layout of commit `a135e45` with the configuration of commit `4315003`
+(`runs/signoff/`, `runs/signoff.csv`). The design is not yet signed off as
+a whole, because one of the project's own checks still misses: the clock
+skew over the block (see Open and `signoff/pending`).
 
 ## Targets and results
 
-Layout figures come from commit `a135e45` (see `runs/runs.rst` for each
-run), sign-off figures from the run named in each row.
+Figures come from the layout of commit `a135e45` and its sign-off runs
+(`runs/07_signoff_both_levels.rst`; `runs/runs.rst` for every run).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock | 150 MHz at slow, 1.08 V, 125 C | routed, extracted: setup +0.31 ns, hold +0.10 ns (partition); +0.35 ns, +0.10 ns (block) | met in the flow |
-| sign-off timing | every mode and corner | partition: setup +0.61 ns, hold +0.086 ns (sign-off of 43299a8); block: setup -0.115 ns at slow (sign-off of 43299a8) | block open |
+| clock | 150 MHz at slow, 1.08 V, 125 C, every mode and corner | sign-off: setup +0.114 ns, hold +0.082 ns (partition); +0.208 ns, +0.084 ns (block) | met |
+| flat timing | the hierarchy as one | func slow setup +0.067 ns, func fast hold +0.006 ns, every mode passes | met |
 | pixel period | 256 cycles at 4 lanes | 256 (`FIGURE pixel_cycles`, workload run) | met |
 | outline | 3.5:1, within 6.5 mm2 | 4,767 x 1,362 um, 6.49 mm2; at 62% the cells need 6.26 mm2 (RTL freeze) | met |
 | utilization | 62% | partition 63.1%, top region 69.0%, block 59.2% (routed) | within the 70% check |
 | channels | at most 40 um | 39.84 um | met |
-| cells | about 136,000 | partition 23,312 (x4), top 37,104 at synthesis | met |
-| scan chains | at most about 1,500 flops | partition 939, top at most 1,171 | met |
+| cells | about 136,000 | partition 23,312 (x4), top 37,097 at synthesis | met |
+| scan chains | at most about 1,500 flops | partition 939, top at most 1,171; every chain shifts in simulation | met |
 | clock skew | 0.6 ns in a partition, 0.8 ns over the block | 0.52 ns; 0.83 ns at slow (0.49 ns between registers) | block open |
-| static IR drop | 1.3% partition, 0.7% block | partition 0.28% VDD, 0.29% VSS; block VSS 1.37% (sign-off of 43299a8) | block open |
-| bench | every run passes | 10 of 10 runs, 4 and 2 lanes | met |
+| static IR drop | 1.3% partition, 0.7% block | partition 0.28% VDD, 0.29% VSS; block 0.63%, 0.63% | met |
+| power, virus run | estimate 0.35 to 0.42 W | partition 67.0 mW, block 330.7 mW (typical) | recorded |
+| bench | every run passes | 10 of 10 runs, 4 and 2 lanes; 20 of 20 on the netlists | met |
 | coverage | 90% of lines and branches | 100% at both levels, 3 points excluded with reasons | met |
 | mutants | 85% and 70% caught | both levels pass | met |
-| sign-off | SIGNOFF PASS at every level | partition PASS (43299a8), block FAIL | open |
+| equivalence | last netlist equal to the RTL | both final netlists proved | met |
+| sign-off | SIGNOFF PASS at every level | `upam_part` PASS, `upam_top` PASS | met |
 
 ## Using the repository
 
@@ -85,18 +90,14 @@ a report, a review or a failing test. The outline that 62% gives is in
 
 ## Open
 
-- The block's first whole sign-off run (layout of commit `43299a8`) failed:
-  setup by 0.115 ns at slow on a map bank's read-modify-write path, one
-  output at 313 fF against 300 fF, static VSS drop of 1.37% against 0.7%
-  in an edge strip, the 40 ns shift bound on the reset inputs (limit
-  6.666 ns), and LVS, which needs the partition signed off first. Commit
-  `a135e45` addresses each of them; the block's sign-off has not been run
-  on it yet.
 - Clock skew over the block reads 0.83 ns at slow against 0.8 ns: the outer
-  partitions' banks, which lead their registers by design, against the top
-  region's latest registers. Between registers the spread is 0.49 ns.
-- Flat timing across the hierarchy (`make flat-timing`) and the netlist
-  simulations on the final netlists run in `make signoff` and have not yet
-  been run on the routed layouts.
+  partitions' banks, which lead their own registers by about 0.41 ns by
+  design, against the top region's latest registers. Between registers the
+  spread is 0.49 ns. The top's tree brings the outer partitions' clock about
+  0.2 ns earlier than the inner ones and the top region; balancing them is
+  the next step.
+- Hold at the fast corner is +0.006 ns in the flat timing of the whole
+  hierarchy, against +0.082 ns at the partition alone, so the margin left is
+  small.
 - Surviving mutants without a port-visible effect are listed in
   `tb/README.rst` with the reason for each.
