@@ -16,7 +16,10 @@ period_ns = 40.0               # scan shift, 25 MHz
 uncertainty_ns = [0.05, 0.2]
 
 [limits]
-ir_drop_pct = 1.3              # the partition's share of 2% (24 mV), fed at its tap
+# The drop limit is 2% (24 mV) at 1.15 times the power-virus power, and the
+# analysis runs at the virus run's own power, where the two levels' shares
+# must add to at most 2% / 1.15 = 1.74% (1.0% here, 0.7% at the block).
+ir_drop_pct = 1.0              # the partition's share, fed at its tap
 
 [routing]
 top_layer = "Metal5"           # partitions route Metal1 to Metal5

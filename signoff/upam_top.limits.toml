@@ -53,7 +53,10 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 [limits]
-ir_drop_pct = 0.7              # the top's share of 2% (24 mV) at 1.15 times power-virus power
+# The drop limit is 2% (24 mV) at 1.15 times the power-virus power, and the
+# analysis runs at the virus run's own power, where the two levels' shares
+# must add to at most 2% / 1.15 = 1.74% (0.7% here, 1.0% in a partition).
+ir_drop_pct = 0.7              # the top's share, fed at the six taps
 
 [routing]
 top_layer = "TopMetal1"        # TopMetal2 belongs to the chip
@@ -62,3 +65,10 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_pixel_cycles"  # FIGURE pixel_cycles from the sustained workload
 max = 256                      # 1,024 / LANES at the planned 4 lanes
+
+# Outline at 62% utilization: the cell area at RTL freeze (2,780,998 um2)
+# over 62% of the core left free by the 19 banks (1,770,430 um2) needs a
+# core of 6,255,911 um2, 4,679 x 1,337 um at 3.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 6260000
