@@ -22,8 +22,9 @@ RTL_upam_part := $(wildcard rtl/common/* rtl/part/*)
 RTL_upam_top := $(wildcard rtl/common/* rtl/part/* rtl/top/*)
 RTL_SOURCES := $(filter %.v %.sv,$(RTL_upam_top))
 include tools/equivalence.mk
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(wildcard flow/*.tcl))
-PART_VIEWS := build/upam_part/upam_part.lef $(foreach corner,slow typ fast,build/upam_part/upam_part_$(corner).lib)
+FLOW_SHARED := flow/setup.tcl
+PART_VIEWS := build/upam_part/upam_part.lef $(foreach corner,slow typ fast,build/upam_part/upam_part_$(corner).lib) \
+    build/upam_part/clock_insertion.txt
 VIEWS_upam_top := $(PART_VIEWS)
 
 .PHONY: all synth place views gds flow-check signoff lint bench cases layout-checks layout-checks-top signoff-front signoff-early ci FORCE
@@ -61,7 +62,7 @@ $(2)-$(1): build/$(1)/$(3)_$(2).odb
 
 build/$(1)/$(3)_$(2).inputs: $(4) $(VIEWS_$(1)) FORCE
 	@STAMP_TEXT="$$(call pnr_run,flow/$(2).tcl,log) LEVEL=$(1) FREE_TEST_INPUTS=$(call free_test_inputs,$(2))" \
-	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) $(PNR_SETTINGS) constraints/$(1).sdc $(VIEWS_$(1)) $(4)
+	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) flow/$(1).tcl $(PNR_SETTINGS) constraints/$(1).sdc $(VIEWS_$(1)) $(4)
 
 build/$(1)/$(3)_$(2).odb: build/$(1)/$(3)_$(2).inputs
 	LEVEL=$(1) IN_DB=$(5) OUT_DB=$$@ NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc \
@@ -95,18 +96,22 @@ place: $(LEVELS:%=place_detail-%)
 # each from the routed partition in a session of its own
 views: $(PART_VIEWS)
 
-build/upam_part/upam_part.lef: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
+build/upam_part/upam_part.lef: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) flow/upam_part.tcl constraints/upam_part.sdc
 	VIEW=lef LEVEL=upam_part IN_DB=$< IN_SPEF=build/upam_part/final.spef OUT_VIEW=$@ SDC=constraints/upam_part.sdc \
 	    THREADS=$(THREADS) BUILD=build/upam_part \
 	    $(call pnr_run,flow/views.tcl,build/upam_part/views_lef.log) > /dev/null \
 	    || { tail -n 30 build/upam_part/views_lef.log; exit 1; }
 	test -s $@
 
-build/upam_part/upam_part_%.lib: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) constraints/upam_part.sdc
+build/upam_part/upam_part_%.lib: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) flow/upam_part.tcl constraints/upam_part.sdc
 	VIEW=$* LEVEL=upam_part IN_DB=$< IN_SPEF=build/upam_part/final.spef OUT_VIEW=$@ SDC=constraints/upam_part.sdc \
 	    THREADS=$(THREADS) BUILD=build/upam_part \
 	    $(call pnr_run,flow/views.tcl,build/upam_part/views_$*.log) > /dev/null \
 	    || { tail -n 30 build/upam_part/views_$*.log; exit 1; }
+	test -s $@
+
+# The partition's mean clock insertion at its flops, written by its last stage
+build/upam_part/clock_insertion.txt: build/upam_part/10_finish.odb
 	test -s $@
 
 # GDS of each routed level, the cells' and banks' layouts merged in; the

@@ -703,52 +703,100 @@ The block
 
 The outline is 3.5:1, with its long edges north (AFE) and south
 (interconnect). From west to east it holds ``u_part0``, ``u_part1``, the top
-region, ``u_part2`` and ``u_part3``, with the east pair mirrored. The slot's
-6.5 mm2 at 3.5:1 allows a die at most 1,362.7 um tall, and the block takes
-the whole slot.
+region, ``u_part2`` and ``u_part3``, with the east pair mirrored. At RTL
+freeze the cells needed a core of 6,255,911 um2 for 62% utilization (see
+RTL freeze below), so the die may be at most 6,260,000 um2, which at 3.5:1
+is at most 4,680.8 x 1,337.4 um.
+
+The partitions' width is set by their banks and inner column, 864.96 um, so
+the four of them take 3,459.84 um of the width whatever the outline. The
+die shrinks from the slot's 4,767 x 1,362 um in three places:
+
+* The edge strips go from 25.2 to 12.6 um. A partition keeps its 1,311.6 um,
+  since its inner column is what limits it (see Inside a partition), and
+  1,311.6 + 2 x 12.6 = 1,336.8 um fixes the die's height.
+* The channels go from 39.84 to 20.16 um. Each channel carries only the
+  straight wires between twin pins, the partition's south pins and the
+  grid, and 20.16 um keeps 16 um of rows for the clock buffers and diodes
+  there.
+* The end strips go from 20.16 to 4.8 um. No pin lies on the short edges.
+
+The width is then 3.5 x 1,336.8 = 4,678.8 um, rounded up to the 0.48 um grid
+so that the mirrored pair lands on the tracks too: 4,679.04 um. The top
+region takes what is left, 4,679.04 - 3,459.84 - 4 x 20.16 - 2 x 4.8 =
+1,128.96 um, which is 21.6 um more than in the slot outline. It also takes
+the full height, edge strips included, because nothing but its own pins
+lies in the strips below and above it.
 
 ================================== =============================================
 dimension                          value
 ================================== =============================================
 partition                          864.96 x 1,311.6 um (1.13 mm2)
-top region                         1,107.36 x 1,311.6 um (1.45 mm2)
-channels                           4 x 39.84 um
-end strips (west, east)            20.16 and 20.28 um
-edge strips (north, south)         2 x 25.2 um
-die width                          20.16 + 4 x 864.96 + 4 x 39.84 + 1,107.36
-                                   + 20.28 = 4,767 um
-die height                         1,311.6 + 2 x 25.2 = 1,362 um
-aspect ratio                       4,767 / 1,362 = 3.50
-die area                           6.49 mm2 of the 6.5 mm2 slot
+top region                         1,128.96 x 1,336.8 um (1.51 mm2)
+channels                           4 x 20.16 um
+end strips (west, east)            2 x 4.8 um
+edge strips (north, south)         2 x 12.6 um
+die width                          4.8 + 4 x 864.96 + 4 x 20.16 + 1,128.96
+                                   + 4.8 = 4,679.04 um
+die height                         1,311.6 + 2 x 12.6 = 1,336.8 um
+aspect ratio                       4,679.04 / 1,336.8 = 3.500
+die area                           6,254,939 um2, within 6,260,000 um2
 ================================== =============================================
 
 ================ ========================= =============
 region           x, um                     orientation
 ================ ========================= =============
-``u_part0``      20.16 to 885.12           R0
-``u_part1``      924.96 to 1,789.92        R0
-top region       1,829.76 to 2,937.12
-``u_part2``      2,976.96 to 3,841.92      MY
-``u_part3``      3,881.76 to 4,746.72      MY
+``u_part0``      4.8 to 869.76             R0
+``u_part1``      889.92 to 1,754.88        R0
+top region       1,775.04 to 2,904.0
+``u_part2``      2,924.16 to 3,789.12      MY
+``u_part3``      3,809.28 to 4,674.24      MY
 ================ ========================= =============
 
-Every partition and the top region span y = 25.2 to 1,336.8 um. Each
-partition sits on the 0.48 um grid of the vertical tracks and the 0.42 um
-grid of the horizontal ones, so that its pins land on the top's tracks, and
-that makes the channels 39.84 um, inside the 40 um limit. The top's rows run
-everywhere outside the partitions, channels and edge strips included (359
-rows of 3.78 um).
+Every partition spans y = 12.6 to 1,324.2 um, on the 0.48 um grid of the
+vertical tracks and the 0.42 um grid of the horizontal ones, so that its
+pins land on the top's tracks. The top's rows run outside the partitions:
+352 rows of 3.78 um from y = 3.78 um. In the edge strips the row builder
+keeps rows only beside the partitions (in the channels and under the top
+region), so nothing of the top is placed over a partition. The ports wired
+straight to a partition pin (the ``afe_`` bus and the partitions' scan
+ports) therefore get no port buffer, and each partition puts an antenna
+diode beside each of its own inputs instead of the top doing it.
 
-The partition is as narrow as its inner column allows, and the top region
-takes the rest of the slot. At 62% a partition's 440,000 um2 of placed cells
-would need 710,000 um2 beside its banks, a core about 832 um wide, which
-leaves the inner column only 45 um beside the banks. The nets that cross
-banks 1 and 2 (about 210 after placement) do not fit in a column that
-narrow. The global route estimate overflowed 773 gcell edges with a 57 um
-column and 29 with a 77 um one, so the partition's core is 1,799 sites
-(863.52 um) wide, the column 77 um, and the partition runs below its target
-(see Utilization and Inside a partition). The width saved goes to the top
-region, which needs it most.
+Two earlier attempts at this outline did not route and are kept in the run
+records. With the strips at 12.6 um and the top still buffering every port,
+the buffers and diodes of the 448 ``afe_`` nets found no rows over the
+partitions and were legalized into the channels, and global routing
+overflowed 46,132 gcell edges along the north strip. With the strips at
+25.2 um and the partitions 25.98 um shorter (1,285.62 um), the cut through a
+partition's banks 1 and 2 needed 334 tracks in the inner column, which has
+254 at the router's adjustments, and the partition's global route
+overflowed 1,841 edges.
+
+The top region
+~~~~~~~~~~~~~~
+
+The three map banks sit in the north half of the top region, centred in its
+width (172.32 um from its west edge), pins south: harmonic at the top, then
+ultraharmonic and broadband, each with 99.82 um of map logic under it. The
+partial-sum inputs are registered at the region's west and east edges, at
+the height of the partitions' sum pins, and the reducer, combs, squarers and
+integrators lie between them and south of the banks. The register port,
+readout, synchronizers and BIST sequencer sit along the south edge next to
+their pins, where the region's rows reach down to y = 3.78 um. The delay
+generator and command stream sit low in the region, next to the inner
+partitions' command pins in their south bands.
+
+In the slot outline the region's cells came to 809,694 um2 routed (commit
+``a135e45``). Here the region has 1,128.96 x 1,330.56 um of rows less the
+three banks (279,542 um2), 1,222,611 um2 free, so those cells come to 66%.
+The top routes Metal2 to TopMetal1. Its supply of tracks over the region,
+after the router's adjustments (0.3 on Metal2, 0.2 on Metal3, 0.1 above) and
+with Metal1 to Metal4 closed over the banks, is about 10 million um of
+track, against about 2.7 million um of routed wire in the slot outline's
+top level, most of it in this region. The demand is therefore about a
+quarter of the supply on average, and the risk lies where the partitions'
+sums and commands enter the region at its west and east edges.
 
 Utilization
 ~~~~~~~~~~~
@@ -789,10 +837,8 @@ from a report, a review or a failing test.
 At 62% of the free core area, the measured cell area of 2,780,998 um2 needs
 4,485,481 um2 free beside the 1,770,430 um2 of the 19 banks, so a core of
 6,255,911 um2. At 3.5:1 that is 4,679 x 1,337 um, 6.26 mm2, which fits the
-6.5 mm2 slot. The block keeps the slot's 4,767 x 1,362 um outline
-(6,492,654 um2) because the partitions' width is set by their banks and
-inner column rather than by their cells, and the spare width goes to the
-top region.
+6.5 mm2 slot. The die is held to at most 6,260,000 um2 from here on, and the
+floorplan above (4,679.04 x 1,336.8 um) meets it.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
@@ -901,19 +947,6 @@ between neighbours run straight across the channel from an edge register to
 an edge register. The sums and the relay use strip B's height, whose rows run
 the full width, and the commands and status the south band.
 
-The top region
-~~~~~~~~~~~~~~
-
-The three map banks sit in the north half of the top region, centred in its
-width (161.28 um from its west edge), pins south: harmonic at the top, then
-ultraharmonic and broadband, each with 99.82 um of map logic under it. The
-partial-sum inputs are registered at the region's west and east edges, at
-the height of the partitions' sum pins, and the reducer, combs, squarers and
-integrators lie between them. The register port, readout, synchronizers and
-BIST sequencer sit along the south edge next to their pins. The north and
-south edge strips carry the top-level Metal5 power straps and, in the south,
-the clock trunk to the partitions.
-
 Timing budget
 -------------
 
@@ -1012,24 +1045,26 @@ the skew limit at the port registers.
 Power grid
 ----------
 
-The chip's TopMetal2 runs along the block's centerline and feeds each rail
-through six taps, 0.7 mm apart, at x = 633.5, 1,333.5, 2,033.5, 2,733.5,
-3,433.5 and 4,133.5 um. They are centred on the die (633.5 + 4,133.5 =
-2 x 2,383.5) and fall:
+The chip's TopMetal2 runs along the block's centerline (y = 668.4 um) and
+feeds each rail through six taps, 0.7 mm apart and centred on the die
+(x = 2,339.52 um), at x = 589.52, 1,289.52, 1,989.52, 2,689.52, 3,389.52 and
+4,089.52 um. They fall:
 
 ========== =============== ===================================
 tap x, um  region          position
 ========== =============== ===================================
-633.5      ``u_part0``     613.3 um from its outer (west) edge
-1,333.5    ``u_part1``     408.5 um from its outer (west) edge
-2,033.5    top region      203.7 um from its west edge
-2,733.5    top region      203.6 um from its east edge
-3,433.5    ``u_part2``     408.4 um from its outer (east) edge
-4,133.5    ``u_part3``     613.2 um from its outer (east) edge
+589.52     ``u_part0``     584.72 um from its outer (west) edge
+1,289.52   ``u_part1``     399.6 um from its outer (west) edge
+1,989.52   top region      214.48 um from its west edge
+2,689.52   top region      214.48 um from its east edge
+3,389.52   ``u_part2``     399.6 um from its outer (east) edge
+4,089.52   ``u_part3``     584.72 um from its outer (east) edge
 ========== =============== ===================================
 
 The partition is one hardened layout, so it builds TopMetal1 landing straps
-at both positions, centred 408.5 and 613.3 um from its outer edge. Each
+at both positions, centred 399.6 and 584.72 um from its outer edge. The two
+lie 185.12 um apart, five times the 37.025 um between the partition's
+TopMetal1 straps, so each pair sits midway between two straps. Each
 position has a 10 um VDD strap and a 10 um VSS strap, 3 um apart and
 centred on the tap, and each copy uses the pair under its tap. The top
 region builds its own pairs at its two taps. The block uses no TopMetal2.
@@ -1046,9 +1081,18 @@ IR budget
 
 The static drop limit is 2% of 1.2 V, 24 mV, at 1.15 times the power-virus
 power. Drops at the two levels add, because a partition's cells see their
-own grid's drop on top of whatever the top-level grid has at the tap. We
-share the limit as 1.3% (15.6 mV) inside a partition, fed at its tap, and
-0.7% (8.4 mV) at the top, fed at the six taps.
+own grid's drop on top of whatever the top-level grid has at the tap. The
+sign-off IR analysis runs at the virus run's own power, and a static drop
+scales with the current, so at that power the two levels' shares must add
+to at most 2% / 1.15 = 1.74%. We share it as 1.0% inside a partition, fed
+at its tap, and 0.7% at the top, fed at the six taps. At 1.15 times the
+virus power these become 1.15% (13.8 mV) and 0.805% (9.66 mV), which add to
+23.5 mV, inside the 24 mV limit. An earlier split of 1.3% and 0.7% judged at
+the virus power would have allowed 1.15 x 2.0% = 2.3% (27.6 mV) at 1.15
+times, over the limit.
+
+The measured drops, at the virus power and scaled by 1.15, are given with
+the IR sign-off in the run records and the README.
 
 A first estimate of the virus load is 0.35 to 0.42 W at the typical corner.
 The RF banks' reads alone are 16 x 49.6 pJ x 150 MHz = 119 mW (the typical
@@ -1079,10 +1123,12 @@ horizontal, effective         1.09 ohm/sq      0.82 ohm/sq      0.64 ohm/sq
 vertical, effective           0.72 ohm/sq      0.26 ohm/sq      0.31 ohm/sq
 worst drop, partition         22.5 mV          11.6 mV
 worst drop, top region        15 mV                             5.6 mV
-budget                        15.6 / 8.4 mV    15.6 mV          8.4 mV
+budget at 1.15 times          13.8 / 9.66 mV   13.8 mV          9.66 mV
 ============================= ================ ================ ==============
 
-The first settings of the grid scripts (the left column) miss both shares,
+These estimates were made before the IR budget took the 1.15 factor into
+account, with the older budgets of 15.6 and 8.4 mV. The first settings of
+the grid scripts (the left column) miss both shares,
 mostly on the narrow landing straps, which carry most of the tap current
 north and south, and on the thin Metal5 straps, which carry it east and west
 to an edge about 590 um away. The planned grid meets them with about a

@@ -19,3 +19,10 @@ write_sdc $final.sdc
 save_extracted_wires
 file copy -force [file rootname $::env(OUT_DB)].spef $final.spef
 report_stage_timing
+
+# A partition's mean clock insertion at its flops, for the block's tree
+if {![info exists partition_cell]} {
+    set channel [open [file join $build clock_insertion.txt] w]
+    puts $channel [format "%.4f" [register_clock_mean]]
+    close $channel
+}

@@ -43,6 +43,15 @@ foreach centre $landing_strap_centres {
         -offset $offset -number_of_straps 1 -extend_to_boundary
 }
 
+# A TopMetal1 pair down each channel, since the pattern's straps miss the
+# channels and their rails would be left unconnected
+foreach centre $channel_strap_centres {
+    set offset [expr {$centre - $core_x - ($topmetal1_strap_width + $channel_strap_spacing) / 2.0}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width \
+        -spacing $channel_strap_spacing -pitch [expr {4 * ($topmetal1_strap_width + $channel_strap_spacing)}] \
+        -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Bank grid: Metal5 across the Metal4 supply pins

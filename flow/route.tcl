@@ -8,9 +8,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source_tool_settings route
 
-if {[info exists partition_cell]} {
-    protect_partition_pins
-}
+protect_edge_pins
 
 # Metal2 is crowded by the cells' own pins, so it is given the least room
 foreach {layer adjustment} $route_layer_adjustments {

@@ -114,40 +114,44 @@ proc save_extracted_wires {} {
 
 # A partition's abstract states no antenna values, so wires across its edge
 # could break the antenna rule in the GDS while the router's check passes.
-# A diode goes beside each partition input and beside each gate that a
-# partition drives.
-proc protect_partition_pins {} {
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set count 0
+# The partition puts a diode beside each of its own inputs, and the block
+# one beside each gate that a partition drives.
+proc add_diode {net box} {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] \
+        "edge_diode_$::diode_count"]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr ::diode_count
+}
+
+proc protect_edge_pins {} {
+    set ::diode_count 0
+    if {![info exists ::partition_cell]} {
+        foreach bterm [$::block getBTerms] {
+            set net [$bterm getNet]
+            if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                add_diode $net [$bterm getBBox]
+            }
+        }
+    }
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ne $::partition_cell} {
+        if {![info exists ::partition_cell] || [[$inst getMaster] getName] ne $::partition_cell} {
             continue
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isInputSignal]} {
                 continue
             }
-            set places {}
-            if {[$iterm isInputSignal]} {
-                lappend places [$iterm getBBox]
-            } else {
-                foreach load [$net getITerms] {
-                    if {[[[$load getInst] getMaster] getName] ne $::partition_cell && [$load isInputSignal]} {
-                        lappend places [$load getBBox]
-                    }
+            foreach load [$net getITerms] {
+                if {[[[$load getInst] getMaster] getName] ne $::partition_cell && [$load isInputSignal]} {
+                    add_diode $net [$load getBBox]
                 }
-            }
-            foreach box $places {
-                set cell [odb::dbInst_create $::block $diode "partition_diode_$count"]
-                $cell setLocation [$box xMin] [$box yMin]
-                $cell setPlacementStatus PLACED
-                [$cell findITerm A] connect $net
-                incr count
             }
         }
     }
-    puts "partition pins: $count diodes"
+    puts "edge pins: $::diode_count diodes"
     detailed_placement
     connect_supplies
 }
@@ -185,12 +189,31 @@ proc stage_report {name} {
     return "[file rootname $::env(OUT_DB)]_$name.rpt"
 }
 
-# Latest clock arrival at a pin, in ns, at the slow corner
+# Latest arrival of a rising clock edge at a pin, in ns, at the slow corner
 proc pin_arrival {name} {
     set pin [sta::find_pin $name]
     set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path $vertex max]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
     return [expr {[$path arrival] * 1e9}]
+}
+
+# Mean clock arrival at the level's own flops, in ns at the slow corner
+proc register_clock_mean {} {
+    set total 0.0
+    set count 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set total [expr {$total + [pin_arrival [$clock_pin getName]]}]
+        incr count
+    }
+    return [expr {$total / $count}]
 }
 
 # The banks' clock pins lead the registers around them, so that the bank

@@ -1,17 +1,17 @@
 # Partition settings, in the partition's own frame: outer edge west, inner edge east
 
 # Floorplan
-# The block is 4,767 x 1,362 um (3.5:1, 6.49 mm2 of the 6.5 mm2 slot), so a
-# partition is 1,311.6 um tall between the 25.2 um edge strips. Placed cell
+# The block is 4,679.04 x 1,336.8 um (3.5:1, 6.25 mm2), and a partition is
+# 1,311.6 um tall between its 12.6 um edge strips. Placed cell
 # area is 440,000 um2 (scan, repair and tie buffers included, clock tree not
 # yet). At 62% that needs 710,000 um2 beside the four banks' 372,700 um2,
-# 832 um of core over 1,304 um of rows, but that leaves the inner column
+# 832 um of core over the rows, but that leaves the inner column
 # only 45 um beside the banks, and the 212 placed nets that cross banks 1
 # and 2 overflowed it (773 gcell edges at a 57 um column). The column sets
 # the width instead: 1,799 sites (863.52 um) give it 77 um, about 160
-# tracks on each of Metal2 and Metal4, and the partition comes to about 58%.
-# Rows start on a multiple of their 3.78 um height: 346 of them leave 3.78 um
-# at the south edge and 3.72 um at the north edge.
+# tracks on each of Metal2 and Metal4, and the partition comes to about 63%
+# routed. Rows start on a multiple of their 3.78 um height: 345 of them
+# leave 3.78 um at the south edge and 3.72 um at the north edge.
 set die_area {0 0 864.96 1311.6}
 set core_area {0 3.78 863.52 1307.88}
 set signal_layers Metal2-Metal5
@@ -82,11 +82,11 @@ set aligned_pins {}
 
 # Power grid
 # Each copy of the partition is fed at one chip tap. The taps stand 700 um
-# apart about the block's centre (x = 633.5, 1,333.5, 2,033.5, 2,733.5,
-# 3,433.5 and 4,133.5 um), which puts them 408.5 um from the outer edge in
-# the inner pair and 613.3 um in the outer pair. Both places get a pair of
-# 10 um landing straps, centred on the tap, as supply pins.
-set landing_strap_centres {408.5 613.3}
+# apart about the block's centre (x = 589.52, 1,289.52, 2,689.52 and
+# 3,389.52 um for the partitions), which puts them 399.6 um from the outer
+# edge in the inner pair and 584.72 um in the outer pair. Both places get a
+# pair of 10 um landing straps, centred on the tap, as supply pins.
+set landing_strap_centres {399.6 584.72}
 set landing_strap_width 10.0
 set landing_strap_spacing 3.0
 set rail_width 0.44
@@ -95,14 +95,17 @@ set rail_width 0.44
 set metal5_strap_width 2.4
 set metal5_strap_pitch 52.92
 set metal5_strap_offset 12.03
-# TopMetal1 straps alternate VDD and VSS every 40.96 um, so that each
-# landing pair sits midway between two of them: the taps lie 204.8 um apart,
-# five half-pitches, and the nearest straps run 20.5 um either side of a tap.
+# TopMetal1 straps alternate VDD and VSS every 37.025 um, so that each
+# landing pair sits midway between two of them: the taps lie 185.12 um
+# apart, five half-pitches, and the nearest straps run 18.5 um either side
+# of a tap.
 set topmetal1_strap_width 2.2
-set topmetal1_strap_pitch 81.92
-set topmetal1_strap_offset 19.38
+set topmetal1_strap_pitch 74.05
+set topmetal1_strap_offset 10.84
 # A Metal5 pair every 20 um over a bank crosses its VDD! pins (the 38.8 um at
 # the pin edge) and its VDDARRAY! pins (the rest) in either orientation.
+set channel_strap_centres {}
+set channel_strap_spacing 4.0
 set bank_strap_width 2.0
 set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
@@ -121,6 +124,7 @@ set scan_enable_fanout_max 8
 
 # Placement
 set port_buffer_cell sg13g2_buf_4
+set unbuffered_ports {}
 # No placement regions: the placer closes a region's rows to every cell
 # outside its group, repair and tree buffers included. The banks' pins,
 # which face their own strip, keep each strip's logic beside its banks.

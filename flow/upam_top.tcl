@@ -12,29 +12,31 @@ foreach corner {slow fast} {
 }
 
 # Floorplan
-# The slot is 6.5 mm2 at 3.5:1, so the die is at most 1,362.7 um tall. We
-# take 1,362 x 4,767 um (6.49 mm2): 25.2 um strips north and south leave
-# the partitions and the top region 1,311.6 um. From the west: 20.16 um,
-# u_part0, 39.84 um, u_part1, 39.84 um, the top region, 39.84 um, u_part2,
-# 39.84 um, u_part3, 20.28 um. The partitions (864.96 um, see
-# upam_part.tcl) take 3,459.84 um, the ends and channels 199.8 um, and the
-# top region the remaining 1,107.36 um. Each partition sits on the 0.48 um
-# grid of the vertical tracks and on the 0.42 um grid of the horizontal
-# ones, so its pins land on the top's tracks. Rows run everywhere outside
-# the partitions: 359 of 3.78 um from 3.78 um up, 9,931 sites wide.
-set die_area {0 0 4767 1362}
-set core_area {0 3.78 4766.88 1360.8}
+# The die is 4,679.04 x 1,336.8 um (3.5:1, 6,254,939 um2), the outline that
+# 62% utilization gives from the cell area at RTL freeze. From the west:
+# 4.8 um, u_part0, 20.16 um, u_part1, 20.16 um, the top region, 20.16 um,
+# u_part2, 20.16 um, u_part3, 4.8 um. The partitions (864.96 x 1,311.6 um,
+# see upam_part.tcl) sit between 12.6 um strips north and south, and the top
+# region takes the remaining 1,128.96 um and the full height. Each partition
+# sits on the 0.48 um grid of the vertical tracks and on the 0.42 um grid of
+# the horizontal ones, so its pins land on the top's tracks. Rows run
+# everywhere outside the partitions: 352 of 3.78 um from 3.78 um up, 9,748
+# sites wide.
+set die_area {0 0 4679.04 1336.8}
+set core_area {0 3.78 4679.04 1334.34}
 set signal_layers Metal2-TopMetal1
-set partition_y 25.2
+set partition_y 12.6
 set partition_height 1311.6
-set top_region [list 1829.76 $partition_y 2937.12 [expr {$partition_y + $partition_height}]]
+set channel_width 20.16
+set top_region {1775.04 0 2904.0 1336.8}
 
 # Map banks in the north half of the top region, pins south into the map
 # logic under each: harmonic, ultraharmonic, broadband from the north, each
-# with (655.8 - 3 * 118.78) / 3 = 99.82 um of logic below it, centred in
-# the region's width on the 0.48 um grid.
+# with 99.82 um of logic below it, centred in the region's width on the
+# 0.48 um grid. The south half and the edge strips under the region hold
+# the reducer, delay generator, combs and the port logic.
 set bank_height 118.78
-set bank_x 1991.04
+set bank_x 1947.36
 set map_strip_height 99.82
 set map_bank_y0 [expr {$partition_y + $partition_height - $bank_height}]
 set map_bank_y1 [expr {$map_bank_y0 - $map_strip_height - $bank_height}]
@@ -43,10 +45,10 @@ set map_bank_y2 [expr {$map_bank_y1 - $map_strip_height - $bank_height}]
 # Macros by cell, one place a copy in instance-name order: x, y, orientation
 set macro_places [list \
     $partition_cell [list \
-        [list 20.16 $partition_y R0] \
-        [list 924.96 $partition_y R0] \
-        [list 2976.96 $partition_y MY] \
-        [list 3881.76 $partition_y MY]] \
+        [list 4.8 $partition_y R0] \
+        [list 889.92 $partition_y R0] \
+        [list 2924.16 $partition_y MY] \
+        [list 3809.28 $partition_y MY]] \
     $sram_cell [list \
         [list $bank_x $map_bank_y0 R0] \
         [list $bank_x $map_bank_y1 R0] \
@@ -85,31 +87,37 @@ set twin_edges {}
 set twin_groups {}
 
 # Power grid
-# The top region takes the chip taps at x = 2,033.5 and 2,733.5 um on
-# landing straps of its own. The partitions' landing straps reach the edge strips,
+# The chip's six taps stand 700 um apart about the die's centre, at x =
+# 589.52, 1,289.52, 1,989.52, 2,689.52, 3,389.52 and 4,089.52 um on the
+# centerline (y = 668.4 um). The top region takes the middle two on landing
+# straps of its own. The partitions' landing straps reach the edge strips,
 # where Metal5 straps join them all to the top's grid.
-set landing_strap_centres {2033.5 2733.5}
+set landing_strap_centres {1989.52 2689.52}
 set landing_strap_width 10.0
 set landing_strap_spacing 3.0
 set rail_width 0.44
 set metal5_strap_width 2.4
 set metal5_strap_pitch 52.92
 set metal5_strap_offset 12.03
-# The partition's TopMetal1 pattern, shifted so that straps run 20.5 um
-# either side of the tap at 2,033.5 um and 17 to 24 um either side of the
-# one at 2,733.5 um
+# The partition's TopMetal1 pattern, shifted so that both landing pairs
+# clear the nearest straps by at least 4.2 um
 set topmetal1_strap_width 2.2
-set topmetal1_strap_pitch 81.92
-set topmetal1_strap_offset 6.0
+set topmetal1_strap_pitch 74.05
+set topmetal1_strap_offset 6.96
+# One pair in the middle of each channel
+set channel_strap_centres {879.84 1764.96 2914.08 3799.2}
+set channel_strap_spacing 4.0
 set bank_strap_width 2.0
 set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
-# Edge strips: beside the full-width VDD strap of the Metal5 pattern in each
-# strip, three more straps, midway between rails like the pattern's own
+# Edge strips: a pair of full-width straps in each, midway between rails
+# like the Metal5 pattern's own. Each net's strap lies where the grid's
+# TopMetal1 straps of that net reach, since the channels join the rest of
+# the grid only through them.
 set edge_strap_width 2.4
 set edge_straps {
-    {VDD 5.67} {VSS 9.45} {VSS 13.23}
-    {VSS 1347.57} {VSS 1355.13} {VDD 1358.91}
+    {VSS 5.67} {VDD 9.45}
+    {VDD 1328.67} {VSS 1332.45}
 }
 
 # The top's own TopMetal1 stubs in the edge strips stay this far from the
@@ -126,21 +134,22 @@ set scan_enable_fanout_max 8
 
 # Placement
 set port_buffer_cell sg13g2_buf_4
+set unbuffered_ports {afe_data afe_valid afe_frame}
 set placement_density 0.8
 # The top's logic stays in its region and the two channels beside it. The
-# placer had spread it along the 25 um edge strips and the outer channels,
-# where only a few rows and tracks run, and global routing overflowed there.
-set region_west [expr {[lindex $top_region 0] - 39.84}]
-set region_east [expr {[lindex $top_region 2] + 39.84}]
+# placer had spread it along the edge strips and the outer channels, where
+# only a few rows and tracks run, and global routing overflowed there.
+set region_west [expr {[lindex $top_region 0] - $channel_width}]
+set region_east [expr {[lindex $top_region 2] + $channel_width}]
 set soft_blockages [list \
     [list 0 0 $region_west $partition_y] \
     [list $region_east 0 [lindex $die_area 2] $partition_y] \
     [list 0 [expr {$partition_y + $partition_height}] $region_west [lindex $die_area 3]] \
     [list $region_east [expr {$partition_y + $partition_height}] [lindex $die_area 2] [lindex $die_area 3]] \
-    [list 0 0 20.16 [lindex $die_area 3]] \
-    [list 885.12 0 924.96 [lindex $die_area 3]] \
-    [list 3841.92 0 3881.76 [lindex $die_area 3]] \
-    [list 4746.72 0 [lindex $die_area 2] [lindex $die_area 3]]]
+    [list 0 0 4.8 [lindex $die_area 3]] \
+    [list 869.76 0 889.92 [lindex $die_area 3]] \
+    [list 3789.12 0 3809.28 [lindex $die_area 3]] \
+    [list 4674.24 0 [lindex $die_area 2] [lindex $die_area 3]]]
 
 # Utilization, as the architecture defines it, over the block and the top region
 set utilization_target 62.0
@@ -158,6 +167,9 @@ set cts_cluster_diameter 50
 # extracted (1.09 ns of spread with the registers), 0.05 ns gives about
 # 0.4 ns (0.52 ns of spread).
 set bank_clock_lead 0.05
+# The partitions' clock pins are brought within this of the latest one
+set block_clock_buffer sg13g2_buf_8
+set block_clock_tolerance 0.02
 
 # Repair
 set setup_margin 0.05

@@ -106,9 +106,15 @@ set core [$block getCoreArea]
 check die "die $die_area" [expr {[near [microns [$die xMin]] [lindex $die_area 0]] && [near [microns [$die yMin]] [lindex $die_area 1]]
     && [near [microns [$die xMax]] [lindex $die_area 2]] && [near [microns [$die yMax]] [lindex $die_area 3]]}] \
     "[microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
-check core "core $core_area" [expr {[near [microns [$core xMin]] [lindex $core_area 0]] && [near [microns [$core yMin]] [lindex $core_area 1]]
-    && [near [microns [$core xMax]] [lindex $core_area 2]] && [near [microns [$core yMax]] [lindex $core_area 3]]}] \
+# The grid builder drops row pieces that no strap reaches (the end strips,
+# and the edge strips over the partitions), so the rows must lie inside the
+# core of the settings and span its height
+check core "rows inside core $core_area, full height" [expr {[microns [$core xMin]] >= [lindex $core_area 0] - 0.01
+    && [microns [$core xMax]] <= [lindex $core_area 2] + 0.01
+    && [near [microns [$core yMin]] [lindex $core_area 1]] && [near [microns [$core yMax]] [lindex $core_area 3]]}] \
     "[microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
+set aspect [expr {double([$die dx]) / [$die dy]}]
+check aspect "die aspect ratio 3.5:1 within 0.5%" [expr {abs($aspect / 3.5 - 1.0) <= 0.005}] [format "%.4f" $aspect]
 
 # Macros at their places and orientations
 foreach {master places} $macro_places {

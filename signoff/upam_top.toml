@@ -83,5 +83,5 @@ reason = "scan flops and chains are added after the floorplan"
 # of each tap and VSS east of it, mirrored in the east pair of partitions.
 [power]
 workload = "test=virus"
-sources.VDD = [["TopMetal1", 627.0, 681.0], ["TopMetal1", 1327.0, 681.0], ["TopMetal1", 2027.0, 681.0], ["TopMetal1", 2727.0, 681.0], ["TopMetal1", 3440.0, 681.0], ["TopMetal1", 4140.0, 681.0]]
-sources.VSS = [["TopMetal1", 640.0, 681.0], ["TopMetal1", 1340.0, 681.0], ["TopMetal1", 2040.0, 681.0], ["TopMetal1", 2740.0, 681.0], ["TopMetal1", 3427.0, 681.0], ["TopMetal1", 4127.0, 681.0]]
+sources.VDD = [["TopMetal1", 583.02, 668.4], ["TopMetal1", 1283.02, 668.4], ["TopMetal1", 1983.02, 668.4], ["TopMetal1", 2683.02, 668.4], ["TopMetal1", 3396.02, 668.4], ["TopMetal1", 4096.02, 668.4]]
+sources.VSS = [["TopMetal1", 596.02, 668.4], ["TopMetal1", 1296.02, 668.4], ["TopMetal1", 1996.02, 668.4], ["TopMetal1", 2696.02, 668.4], ["TopMetal1", 3383.02, 668.4], ["TopMetal1", 4083.02, 668.4]]
