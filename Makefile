@@ -184,10 +184,12 @@ cases:
 # Sign-off of both routed levels, partition first, then the project's own
 # checks on the final layouts. Each step runs even when one before it fails,
 # and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
 signoff: gds views
 	status=0; \
-	signoff run signoff/upam_part.toml -j $(THREADS) --record --out build/signoff-run/upam_part || status=1; \
-	signoff run signoff/upam_top.toml -j $(THREADS) --record --out build/signoff-run/upam_top || status=1; \
+	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
+	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
 	for check in flow-check gds-check clock-skew flat-timing layout-checks-fail drop-maps drop-maps-fail; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
