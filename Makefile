@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -27,7 +28,7 @@ PART_VIEWS := build/upam_part/upam_part.lef $(foreach corner,slow typ fast,build
     build/upam_part/clock_insertion.txt
 VIEWS_upam_top := $(PART_VIEWS)
 
-.PHONY: all synth place views gds flow-check signoff lint bench cases layout-checks layout-checks-top signoff-front signoff-early ci FORCE
+.PHONY: all synth place views gds handoff flow-check signoff lint bench cases layout-checks layout-checks-top signoff-front signoff-early ci FORCE
 all: place
 
 # Synthesis
