@@ -191,7 +191,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
-	for check in flow-check gds-check clock-skew flat-timing layout-checks-fail drop-maps drop-maps-fail; do \
+	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
@@ -291,6 +291,25 @@ flat-timing: finish-upam_part finish-upam_top
 	    done; \
 	done; \
 	exit $$failed
+
+# Utilization of each routed level and region, clock trees and repair
+# buffers included, against the floorplan's limit of 70%
+UTILIZATION_MAX := 70.0
+
+.PHONY: utilization-final
+utilization-final: finish-upam_part finish-upam_top build/upam_part/upam_part.lef
+	mkdir -p $(LAY)/final/upam_part
+	cp build/upam_part/upam_part.lef $(LAY)/final/upam_part/
+	for level in $(LEVELS); do \
+	    mkdir -p $(LAY)/final/$$level; \
+	    LEVEL=$$level BUILD=$(LAY)/final/$$level DEF=build/$$level/final.def \
+	        openroad -exit -no_init -no_splash scripts/utilization.tcl > $(LAY)/final/$$level/utilization.log 2>&1 \
+	        || { tail -n 20 $(LAY)/final/$$level/utilization.log; exit 1; }; \
+	    cat $(LAY)/final/$$level/utilization.tsv; \
+	done
+	cat $(LEVELS:%=$(LAY)/final/%/utilization.tsv) | awk '!/^#/ { regions++; if ($$5 > $(UTILIZATION_MAX)) { print "FAIL utilization " $$1 " " $$5 "%"; failed = 1 } } \
+	    END { if (regions != 3) { print "FAIL utilization: " regions " regions read, 3 expected"; exit 1 } \
+	    if (failed) exit 1; print "PASS utilization of every routed region at most $(UTILIZATION_MAX)%" }'
 
 # Each check must fail on its bad input: a GDS with a TopMetal2 shape and a
 # cut-off copy of it, a skew target that the partition cannot meet, and

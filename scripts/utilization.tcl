@@ -47,8 +47,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core [$block getCoreArea]
-set regions [list [list $level [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+# The level's core as the floorplan set it. The rows' outline can be
+# smaller, since the grid builder drops row pieces that no strap reaches.
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set regions [list [list $level [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]]
 foreach region $utilization_regions {
     lassign $region name x0 y0 x1 y1
     lappend regions [list $name [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
