@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it and recomputing its budgets. Each fault
 below was shown with a failing case and has been fixed in ``plan.rst`` or
 ``interface.rst``. No requirement was eased. Rows 1 to 10 come from the
-first review, rows 11 to 13 from a second review of the plan, and later
-rows from synthesis, placement and reading the RTL.
+first review, rows 11 to 13 from a second review of the plan, rows 14 to
+17 from synthesis, placement, reading the RTL and the locked limits, and
+the rows after them from a review of the floorplan for the 62% outline.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -169,10 +170,12 @@ measure.
      - The memory wrappers keep only the pin registers that can differ, the
        partitions shrink to the width of their inner column (865 um, 58%),
        and the block takes the whole 6.5 mm2 slot, so the top region is
-       1,107 um wide. It is still at 77%, listed in ``signoff/pending``.
-       The top's logic was then reworked for area at commit ``af509a1``,
-       from 47,753 to 37,131 cells and from 11,061 to 8,196 flops at
-       synthesis. Its placement is still to be measured.
+       1,107 um wide. It was then at 77% placed. The top's logic was
+       reworked for area at commit ``af509a1``, from 47,753 to 37,131
+       cells and from 11,061 to 8,196 flops at synthesis, and routed at
+       69.0% in the slot outline (commit ``a135e45``). In the 62% outline
+       the region is 1,129 um wide over the full height and places at
+       66.1% (commit ``5b80990``).
      - The utilization script and floorplan check on every placed layout.
    * - 15
      - Found by reading the RTL against the plan: a register command held
@@ -186,9 +189,35 @@ measure.
      - ``reset_core``: a BIST start and an arm whose requests rise in the
        middle of a minimum-length ``rst_n``. The BIST must test all 19
        banks and the arm must capture the burst, whose map is compared.
+   * - 16
+     - Found when the IR limits were set again: the 2% (24 mV) limit holds
+       at 1.15 times the virus power, but sign-off's IR check runs at the
+       virus power itself. Shares of 1.3% and 0.7% judged there allow
+       1.15 x 2.0% = 2.3% (27.6 mV) at 1.15 times.
+     - medium
+     - The shares add to at most 2% / 1.15 = 1.74% at the virus power:
+       1.0% inside a partition and 0.7% at the block, which come to
+       13.8 + 9.66 = 23.5 mV at 1.15 times (plan, IR budget).
+     - Sign-off's ``ir`` check at both levels against the new shares; the
+       measured drops at 1.15 times are summed in the README.
+   * - 17
+     - Found at RTL freeze: the block took the whole 6.5 mm2 slot
+       (4,767 x 1,362 um) at 59.2% utilization, against the 62% that the
+       outline is sized for. At 62% the cells need a core of
+       6,255,911 um2.
+     - medium
+     - The die is held to at most 6,260,000 um2 (a goal of the block's
+       limits) and replanned at 4,679.04 x 1,336.8 um: narrower channels,
+       edge and end strips, the partitions unchanged and the top region
+       over the full height (plan, The block). Two other floorplans failed
+       at global routing (run 8).
+     - Sign-off's ``goals`` check on ``die_area_um2``; the floorplan check
+       holds the die and the 3.5:1 aspect ratio on every placed layout.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the
 4-cycle rule from a partition to the reducer, the port budgets, the macros'
-input setup, the widths up to the 64-bit energies, the channel mapping of
-the mirrored partitions, and the IR split.
+input setup, the widths up to the 64-bit energies, and the channel mapping
+of the mirrored partitions. They also called the IR split sound, which row 16
+corrects: the split must be judged at the virus power, with the 1.15
+factor taken out.
