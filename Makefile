@@ -184,13 +184,19 @@ cases:
 # Sign-off, partition first
 # Sign-off of both routed levels, partition first, then the project's own
 # checks on the final layouts. Each step runs even when one before it fails,
-# and the target fails if any did.
+# and the target fails if any did. SIGNOFF_FLAGS=--release makes both runs
+# release runs, in which nothing may be open.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: gds views
+	mkdir -p build/signoff-run
 	status=0; \
-	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
-	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
+	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff-run/upam_part || status=1; \
+	signoff run signoff/upam_part_outer_tap.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff-run/upam_part_outer_tap \
+	    2>&1 | tee build/signoff-run/upam_part_outer_tap.log || status=1; \
+	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
+	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff-run/upam_top || status=1; \
 	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
@@ -248,10 +254,14 @@ flow-check: $(ROUTED_LEVELS:%=build/%/final.gds)
 
 # Layout checks of the project's own: no TopMetal2 in either GDS, clock
 # skew in the partition and across the block, flat timing of the block.
-# Extraction gives one set of wires for every corner.
+# The flow's extraction gives one set of wires for every corner. Flat
+# timing reads sign-off's wires of each level and corner instead, so that
+# it times the same wires as the level runs.
 LAY := build/lay
 LAYOUT_FILES ?= PART_NETLIST=build/upam_part/final.v PART_SPEF=build/upam_part/final.spef \
     TOP_NETLIST=build/upam_top/final.v TOP_SPEF=build/upam_top/final.spef
+FLAT_FILES ?= PART_NETLIST=build/upam_part/final.v PART_SPEF=build/signoff-run/upam_part/parasitics/CORNER.spef \
+    TOP_NETLIST=build/upam_top/final.v TOP_SPEF=build/signoff-run/upam_top/parasitics/CORNER.spef
 STA := sta -no_init -no_splash -exit
 
 .PHONY: gds-check clock-skew flat-timing layout-checks-fail drop-maps drop-maps-fail
@@ -284,7 +294,7 @@ flat-timing: finish-upam_part finish-upam_top
 	for mode in func shift bist; do \
 	    for corner in slow fast; do \
 	        log=$(LAY)/flat_$${mode}_$$corner.log; \
-	        MODE=$$mode CORNER=$$corner OUT=$(LAY)/flat_$${mode}_$$corner.rpt $(LAYOUT_FILES) \
+	        MODE=$$mode CORNER=$$corner OUT=$(LAY)/flat_$${mode}_$$corner.rpt $(FLAT_FILES) \
 	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	        tail -n 1 $$log; \
 	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
@@ -312,8 +322,9 @@ utilization-final: finish-upam_part finish-upam_top build/upam_part/upam_part.le
 	    if (failed) exit 1; print "PASS utilization of every routed region at most $(UTILIZATION_MAX)%" }'
 
 # Each check must fail on its bad input: a GDS with a TopMetal2 shape and a
-# cut-off copy of it, a skew target that the partition cannot meet, and
-# constraints that leave the register port clock out
+# cut-off copy of it, a skew target that the partition cannot meet,
+# constraints that leave the register port clock out, and constraints whose
+# port budgets count from a register inside a partition
 layout-checks-fail: finish-upam_part finish-upam_top
 	mkdir -p $(LAY)/fail
 	$(PYTHON_EXE) tests/cases/layout_checks/topmetal2_gds.py $(LAY)/fail/topmetal2.gds
@@ -324,9 +335,13 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	    $(STA) scripts/clock_skew.tcl > $(LAY)/fail/skew.log 2>&1
 	tail -n 1 $(LAY)/fail/skew.log
 	! MODE=func CORNER=slow SDC=tests/cases/layout_checks/flat_without_reg_clk.sdc OUT=$(LAY)/fail/flat.rpt \
-	    $(LAYOUT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat.log 2>&1
+	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat.log 2>&1
 	tail -n 1 $(LAY)/fail/flat.log
 	grep -q "unclocked\|unconstrained" $(LAY)/fail/flat.log
+	! MODE=func CORNER=slow SDC=tests/cases/layout_checks/flat_partition_reference.sdc OUT=$(LAY)/fail/flat_reference.rpt \
+	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat_reference.log 2>&1
+	tail -n 1 $(LAY)/fail/flat_reference.log
+	grep -q "inside a partition" $(LAY)/fail/flat_reference.log
 
 # Pictures of the static IR drop of each level from its last sign-off run
 drop-maps:

@@ -28,10 +28,40 @@ read_db $::env(IN_DB)
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(IN_SPEF)
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT_VIEW)
-} else {
-    write_timing_model -library_name ${level}_$view $::env(OUT_VIEW)
+    exit
 }
+
+# Wires as sign-off extracts them: the kit's rules, the technology LEF's cut
+# resistances and the capacitance scaled to the corner. The database holds
+# a tenth of the via resistance from the platform's setRC.tcl, and the
+# flow's SPEF made from it gave a timing model whose hold checks at the
+# partition's inputs were up to 0.06 ns short of flat timing.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set nominal_spef $build/views_$view.nominal.spef
+write_spef $nominal_spef
+
+# The kit's rules are nominal only. Slow takes 1.12 times the capacitance,
+# fast 0.88, as sign-off does.
+set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $view]
+set file [open $nominal_spef]
+set text [read $file]
+close $file
+if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $capacitance_scale PF\n" text]} {
+    error "no *C_UNIT 1 PF in $nominal_spef"
+}
+set corner_spef $build/views_$view.spef
+set file [open $corner_spef w]
+puts -nonewline $file $text
+close $file
+file delete $nominal_spef
+read_spef $corner_spef
+
+write_timing_model -library_name ${level}_$view $::env(OUT_VIEW)

@@ -34,7 +34,7 @@ if {![dict exists $corners $corner]} {
     exit 1
 }
 lassign [dict get $corners $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_cell}_$sram_corner.lib
 
 # Netlists and parasitics, the partition's in each copy at the block

@@ -3,22 +3,12 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
-set top_netlist $::env(TOP_NETLIST)
-set part_netlist $::env(PART_NETLIST)
-set top_spef [string map [list CORNER $corner] $::env(TOP_SPEF)]
-set part_spef [string map [list CORNER $corner] $::env(PART_SPEF)]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set failures {}
 
-foreach file [list $top_netlist $part_netlist $top_spef $part_spef] {
-    if {![file readable $file]} {
-        puts "FAIL flat $mode $corner: cannot read $file"
-        exit 1
-    }
-}
-
-# Libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Libraries of the corner, the same as the flow, the partition's views and
+# sign-off read. The kit's own copy of the cell library is a later revision
+# with other delays and pin loads, and gave up to 0.1 ns less hold slack.
 set corners {
     slow {slow_1p08V_125C slow_1p08V_125C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}
@@ -28,8 +18,24 @@ if {![dict exists $corners $corner]} {
     exit 1
 }
 lassign [dict get $corners $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
+
+# CORNER in a SPEF path stands for the corner's full name, as in sign-off's
+# parasitics folder (fast_1p32V_m40C.spef)
+set top_netlist $::env(TOP_NETLIST)
+set part_netlist $::env(PART_NETLIST)
+set top_spef [string map [list CORNER $cell_corner] $::env(TOP_SPEF)]
+set part_spef [string map [list CORNER $cell_corner] $::env(PART_SPEF)]
+set cell_library $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
+set sram_library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
+
+foreach file [list $cell_library $sram_library $top_netlist $part_netlist $top_spef $part_spef] {
+    if {![file readable $file]} {
+        puts "FAIL flat $mode $corner: cannot read $file"
+        exit 1
+    }
+}
+read_liberty $cell_library
+read_liberty $sram_library
 
 # Both netlists, linked with no black box, so every copy is the partition's netlist
 read_verilog $part_netlist
@@ -52,13 +58,89 @@ foreach partition $partitions {
     read_spef -path $partition $part_spef
 }
 
+# Port budgets of the block count from the mean clock arrival at the top's
+# own registers, since its sign-off times each partition by a Liberty view
+# and takes no macro as a sink. The helper that the constraints source would
+# take the partitions' registers too, so its at_mean_arrival is replaced
+# as soon as the helper is sourced.
+proc top_registers_reference {clock} {
+    set clock [lindex [get_clocks $clock] 0]
+    set name [get_full_name $clock]
+    if {![$clock is_propagated]} {
+        return [list -clock $name]
+    }
+    set latencies [::clock_arrival::latencies]
+    set pins {}
+    if {[dict exists $latencies $name]} {
+        dict for {pin times} [dict get $latencies $name] {
+            set cell [$pin instance]
+            if {[regexp {^u_part\d/} [get_full_name $cell]] || [get_property $cell is_memory]} {
+                continue
+            }
+            dict set pins $pin $times
+        }
+    }
+    if {![dict size $pins]} {
+        return [list -clock $name]
+    }
+
+    set sums {}
+    dict for {pin times} $pins {
+        dict for {scene time} $times {
+            if {[dict exists $sums $scene]} {
+                set time [expr {[dict get $sums $scene] + $time}]
+            }
+            dict set sums $scene $time
+        }
+    }
+    set count [dict size $pins]
+    set means [dict map {scene sum} $sums {expr {$sum / $count}}]
+
+    set nearest {}
+    dict for {pin times} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} {
+            continue
+        }
+        set offset 0
+        dict for {scene time} [dict get $rising $name] {
+            set offset [expr {max($offset, abs($time - [dict get $means $scene]))}]
+        }
+        lappend nearest [list $offset [get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $nearest]] 0] offset label pin
+    lappend ::port_references [format "%s %s, mean of %d registers %.3f ns" $name $label $count \
+        [expr {[lindex [dict values $means] 0] * 1e9}]]
+    return [list -clock $name -reference_pin $pin]
+}
+
+proc replace_port_reference {args} {
+    if {[info procs ::at_mean_arrival] ne ""} {
+        rename ::at_mean_arrival {}
+        interp alias {} ::at_mean_arrival {} ::top_registers_reference
+    }
+}
+
 # Constraints of the mode. IDEAL_CLOCKS serves placed layouts, before the tree.
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/upam_top.sdc"}]
 set ::SIGNOFF_MODE $mode
 if {![info exists ::env(IDEAL_CLOCKS)]} {
     set ::clock_tree_built 1
 }
+set port_references {}
+trace add execution source leave replace_port_reference
 read_sdc $sdc
+trace remove execution source leave replace_port_reference
+
+# No port budget counts from a register inside a partition
+set effective_sdc [file rootname $out].sdc
+write_sdc -no_timestamp $effective_sdc
+set file [open $effective_sdc]
+set inside [regexp -all {reference_pin \[get_pins \{?u_part\d/} [read $file]]
+close $file
+if {$inside} {
+    lappend failures "$inside input delays count from a register inside a partition"
+}
 
 # Every loaded net annotated. A driver that nothing loads (a dangling
 # buffer) gets no parasitics from extraction and is only listed.
@@ -109,7 +191,80 @@ if {[string trim $pulse_issues] ne ""} {
     lappend failures "pulse width or period missed"
 }
 
+# Worst slack by class of path, each endpoint counted by its worst path.
+# Ports and the top compare with the block's sign-off, paths inside a
+# partition with the partition's. Paths across a partition's edge are seen
+# with the wires on both sides only here.
+proc owner {pin} {
+    if {[$pin is_top_level_port]} {
+        return port
+    }
+    if {[regexp {^(u_part\d)/} [get_full_name $pin] -> partition]} {
+        return $partition
+    }
+    return top
+}
+
+proc path_class {from to} {
+    if {$from eq "port" || $to eq "port"} {
+        regsub {u_part\d} "$from->$to" partition class
+        return [expr {$class eq "port->port" ? "port" : $class}]
+    }
+    if {$from eq $to} {
+        return [expr {$from eq "top" ? "top" : "partition"}]
+    }
+    if {$from eq "top"} {
+        return top->partition
+    }
+    if {$to eq "top"} {
+        return partition->top
+    }
+    return partition->partition
+}
+
+set classes {port->top top->port port->partition partition->port top partition top->partition partition->top
+    partition->partition}
+set worst {}
+foreach side {min max} {
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+        set to [$end pin]
+        set from [sta::get_property $end startpoint]
+        set class [path_class [owner $from] [owner $to]]
+        set slack [$end slack]
+        if {![dict exists $worst $side $class] || $slack < [lindex [dict get $worst $side $class] 0]} {
+            dict set worst $side $class [list $slack [get_full_name $from] [get_full_name $to]]
+        }
+    }
+}
+foreach side {min max} {
+    foreach class [dict keys [dict get $worst $side]] {
+        if {$class ni $classes} {
+            lappend classes $class
+        }
+    }
+}
+set class_table [format "%-22s %9s %9s  %s" class "hold ns" "setup ns" "worst hold path"]
+foreach class $classes {
+    set columns {}
+    set path ""
+    foreach side {min max} {
+        if {[dict exists $worst $side $class]} {
+            lassign [dict get $worst $side $class] slack from to
+            lappend columns [format %.3f [expr {$slack * 1e9}]]
+            if {$side eq "min"} {
+                set path "$from -> $to"
+            }
+        } else {
+            lappend columns -
+        }
+    }
+    append class_table \n [format "%-22s %9s %9s  %s" $class {*}$columns $path]
+}
+
 set report [open $out w]
+puts $report "Libraries: $cell_library $sram_library"
+puts $report "Port references: [expr {[llength $port_references] ? [join $port_references {; }] : {none}}]"
+puts $report \n$class_table\n
 puts $report $annotation
 puts $report "Unloaded drivers, not counted: [llength $unloaded]"
 puts $report $setup_issues
@@ -118,6 +273,7 @@ close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 >> $out
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $out
 
+puts $class_table
 set line [format "flat %-5s %-4s setup WNS %8.3f TNS %10.3f hold WNS %8.3f TNS %10.3f" $mode $corner \
     [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] [expr {$hold_wns * 1e9}] [expr {$hold_tns * 1e9}]]
 if {[llength $failures]} {
