@@ -712,13 +712,14 @@ The partitions' width is set by their banks and inner column, 864.96 um, so
 the four of them take 3,459.84 um of the width whatever the outline. The
 die shrinks from the slot's 4,767 x 1,362 um in three places:
 
-* The edge strips go from 25.2 to 12.6 um. A partition keeps its 1,311.6 um,
-  since its inner column is what limits it (see Inside a partition), and
-  1,311.6 + 2 x 12.6 = 1,336.8 um fixes the die's height.
+* The edge strips go from 25.2 um to 15.96 um in the north and 9.24 um in
+  the south. A partition keeps its 1,311.6 um, since its inner column is
+  what limits it (see Inside a partition), and
+  1,311.6 + 15.96 + 9.24 = 1,336.8 um fixes the die's height.
 * The channels go from 39.84 to 20.16 um. Each channel carries only the
   straight wires between twin pins, the partition's south pins and the
-  grid, and 20.16 um keeps 16 um of rows for the clock buffers and diodes
-  there.
+  grid, and 20.16 um keeps 15.36 um of rows (32 sites) for the clock
+  buffers, port buffers and diodes there.
 * The end strips go from 20.16 to 4.8 um. No pin lies on the short edges.
 
 The width is then 3.5 x 1,336.8 = 4,678.8 um, rounded up to the 0.48 um grid
@@ -728,6 +729,17 @@ region takes what is left, 4,679.04 - 3,459.84 - 4 x 20.16 - 2 x 4.8 =
 the full height, edge strips included, because nothing but its own pins
 lies in the strips below and above it.
 
+The strips are not equal because of the rows. The row builder keeps rows
+beside a macro only in a stack of at least three, and a partition keeps a
+2 um halo, so a strip needs 3.78 + 3 x 3.78 + 2 = 17.12 um from the die
+edge, or 15.96 um in the north, where the core ends 2.46 um short of the die
+edge, to hold rows over the partitions. The north strip needs them: the 456
+``afe_`` ports each get a port buffer between the port and the partition's
+pin below it. The south strip keeps no rows over the partitions. The
+partitions' south pins (clock, reset, ``part_id``, test and scan) take
+their buffers from the channels and the top region, and 9.24 um leaves
+two Metal5 straps' worth of routing along it besides the edge strap.
+
 ================================== =============================================
 dimension                          value
 ================================== =============================================
@@ -735,12 +747,12 @@ partition                          864.96 x 1,311.6 um (1.13 mm2)
 top region                         1,128.96 x 1,336.8 um (1.51 mm2)
 channels                           4 x 20.16 um
 end strips (west, east)            2 x 4.8 um
-edge strips (north, south)         2 x 12.6 um
+edge strips (north, south)         15.96 and 9.24 um
 die width                          4.8 + 4 x 864.96 + 4 x 20.16 + 1,128.96
                                    + 4.8 = 4,679.04 um
-die height                         1,311.6 + 2 x 12.6 = 1,336.8 um
+die height                         9.24 + 1,311.6 + 15.96 = 1,336.8 um
 aspect ratio                       4,679.04 / 1,336.8 = 3.500
-die area                           6,254,939 um2, within 6,260,000 um2
+die area                           6,254,941 um2, within 6,260,000 um2
 ================================== =============================================
 
 ================ ========================= =============
@@ -753,25 +765,25 @@ top region       1,775.04 to 2,904.0
 ``u_part3``      3,809.28 to 4,674.24      MY
 ================ ========================= =============
 
-Every partition spans y = 12.6 to 1,324.2 um, on the 0.48 um grid of the
+Every partition spans y = 9.24 to 1,320.84 um, on the 0.48 um grid of the
 vertical tracks and the 0.42 um grid of the horizontal ones, so that its
 pins land on the top's tracks. The top's rows run outside the partitions:
-352 rows of 3.78 um from y = 3.78 um. In the edge strips the row builder
-keeps rows only beside the partitions (in the channels and under the top
-region), so nothing of the top is placed over a partition. The ports wired
-straight to a partition pin (the ``afe_`` bus and the partitions' scan
-ports) therefore get no port buffer, and each partition puts an antenna
-diode beside each of its own inputs instead of the top doing it.
+352 rows of 3.78 um from y = 3.78 um, three of them in the north strip.
+Every port has a port buffer. Each partition puts an antenna diode beside
+each of its own inputs, where its own rows reach the pin, and the top puts
+one beside each of its gates that a partition drives.
 
-Two earlier attempts at this outline did not route and are kept in the run
-records. With the strips at 12.6 um and the top still buffering every port,
-the buffers and diodes of the 448 ``afe_`` nets found no rows over the
+Three earlier floorplans at this outline did not route or close and are
+recorded in run 8. With the strips at 12.6 um and the top buffering every
+port, the buffers and diodes of the 448 ``afe_`` nets found no rows over the
 partitions and were legalized into the channels, and global routing
 overflowed 46,132 gcell edges along the north strip. With the strips at
 25.2 um and the partitions 25.98 um shorter (1,285.62 um), the cut through a
 partition's banks 1 and 2 needed 334 tracks in the inner column, which has
 254 at the router's adjustments, and the partition's global route
-overflowed 1,841 edges.
+overflowed 1,841 edges. With the strips at 12.6 um and the ``afe_`` ports
+wired straight to the partitions, both levels routed, but the sign-off
+failed the 456 ports that met a partition's logic with no buffer between.
 
 The top region
 ~~~~~~~~~~~~~~
@@ -789,7 +801,9 @@ partitions' command pins in their south bands.
 
 In the slot outline the region's cells came to 809,694 um2 routed (commit
 ``a135e45``). Here the region has 1,128.96 x 1,330.56 um of rows less the
-three banks (279,542 um2), 1,222,611 um2 free, so those cells come to 66%.
+three banks (279,542 um2), 1,222,611 um2 free, so those cells would come to
+66%. Placed, the region measures 66.1%, and routed, with the clock tree and
+the repair buffers, 68.7%, 1.3 points under the floorplan check's 70%.
 The top routes Metal2 to TopMetal1. Its supply of tracks over the region,
 after the router's adjustments (0.3 on Metal2, 0.2 on Metal3, 0.1 above) and
 with Metal1 to Metal4 closed over the banks, is about 10 million um of
@@ -810,23 +824,25 @@ four banks at 62% of the whole core need about 1.41 mm2 per partition, and
 the die about 7.4 mm2. The target is 62%, and the floorplan check fails a
 region above 70%.
 
-Measured on the routed layouts of commit ``a135e45`` (clock trees, hold
-buffers and port buffers included):
+Measured on the routed layouts of commit ``320d8ed`` (``make
+utilization-final``; clock trees, hold buffers and port buffers included):
 
 ============ ============ ============ ============ ===========
 region       macros, um2  free, um2    cells, um2   utilization
 ============ ============ ============ ============ ===========
-partition    372,722      753,394      475,366      63.1%
-top region   279,542      1,172,872    809,694      69.0%
-block        1,770,430    4,698,322    2,780,998    59.2%
+partition    372,722      753,394      478,935      63.6%
+top region   279,542      1,229,652    844,924      68.7%
+block        1,770,430    4,455,314    2,782,404    62.4%
 ============ ============ ============ ============ ===========
 
 The block's figures count each partition with its own cells and banks. The
-top's own logic comes to about 0.88 mm2 of cells, 0.81 mm2 of them inside
-its region. The rest are port buffers, antenna diodes beside the partitions'
-pins and clock buffers in the channels and edge strips. Before the rework of
-commit ``af509a1`` (47,753 to 37,131 cells at synthesis) the region was at
-76.7% when only placed, and global routing overflowed.
+top's own logic comes to about 0.88 mm2 of cells, 0.84 mm2 of them inside
+its region. The rest are port buffers, antenna diodes beside the gates that
+partitions drive, and clock buffers in the channels. In the slot outline
+(commit ``a135e45``) the region was at 69.0% routed and the block at 59.2%.
+Before the rework of commit ``af509a1`` (47,753 to 37,131 cells at
+synthesis) the region was at 76.7% when only placed, and global routing
+overflowed.
 
 RTL freeze
 ~~~~~~~~~~
@@ -837,8 +853,12 @@ from a report, a review or a failing test.
 At 62% of the free core area, the measured cell area of 2,780,998 um2 needs
 4,485,481 um2 free beside the 1,770,430 um2 of the 19 banks, so a core of
 6,255,911 um2. At 3.5:1 that is 4,679 x 1,337 um, 6.26 mm2, which fits the
-6.5 mm2 slot. The die is held to at most 6,260,000 um2 from here on, and the
-floorplan above (4,679.04 x 1,336.8 um) meets it.
+6.5 mm2 slot. The locked limits hold the die to at most 6,260,000 um2 from
+here on, and the floorplan above (4,679.04 x 1,336.8 um) meets it. The die
+is not the core, though: the rows leave 3.78 um at the south edge and
+2.46 um at the north edge, so the core is 4,679.04 x 1,330.56 um and the
+freeze cell area comes to 62.4% of its free area. No 3.5:1 die within the
+limit gives exactly 62% with these margins.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~

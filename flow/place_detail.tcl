@@ -5,17 +5,8 @@ open_stage
 
 set block [ord::get_db_block]
 
-# Every port gets a buffer of its own, but for the sample bus, wired
-# straight to the partitions' pins across the north strip, whose rows lie
-# only in the channels. The port buffering leaves out the inputs that case
-# analysis holds here, so the test inputs get theirs by hand.
-foreach bterm [$block getBTerms] {
-    foreach prefix $unbuffered_ports {
-        if {[string first $prefix [string map {\\ {}} [$bterm getName]]] == 0} {
-            [$bterm getNet] setDoNotTouch 1
-        }
-    }
-}
+# Every port gets a buffer of its own. The port buffering leaves out the
+# inputs that case analysis holds here, so the test inputs get theirs by hand.
 buffer_ports -inputs -outputs
 foreach port {scan_en test_mode} {
     set net [[$block findBTerm $port] getNet]

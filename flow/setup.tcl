@@ -220,7 +220,8 @@ proc register_clock_mean {} {
 # inputs' long hold time is met with fewer delay cells and the read path
 # gains the lead. Each bank's clock pin moves up its branch of the tree,
 # through buffers only, to the first net that is at least the lead earlier
-# than its own leaf net.
+# than its own leaf net and has room for one more load within the cells'
+# fanout limit.
 proc lead_bank_clocks {lead} {
     set report [open [stage_report bank_lead] w]
     puts $report [format "%-45s %9s %9s %9s" bank leaf_ns moved_ns lead_ns]
@@ -245,7 +246,7 @@ proc lead_bank_clocks {lead} {
                 break
             }
             set net [$input getNet]
-            if {[pin_arrival "[$cell getName]/A"] <= $target} {
+            if {[pin_arrival "[$cell getName]/A"] <= $target && [llength [$net getITerms]] <= $::cts_cluster_size} {
                 set chosen $net
             }
         }

@@ -124,7 +124,6 @@ set scan_enable_fanout_max 8
 
 # Placement
 set port_buffer_cell sg13g2_buf_4
-set unbuffered_ports {}
 # No placement regions: the placer closes a region's rows to every cell
 # outside its group, repair and tree buffers included. The banks' pins,
 # which face their own strip, keep each strip's logic beside its banks.

@@ -16,8 +16,11 @@ foreach corner {slow fast} {
 # 62% utilization gives from the cell area at RTL freeze. From the west:
 # 4.8 um, u_part0, 20.16 um, u_part1, 20.16 um, the top region, 20.16 um,
 # u_part2, 20.16 um, u_part3, 4.8 um. The partitions (864.96 x 1,311.6 um,
-# see upam_part.tcl) sit between 12.6 um strips north and south, and the top
-# region takes the remaining 1,128.96 um and the full height. Each partition
+# see upam_part.tcl) sit between strips of 9.24 um (south) and 15.96 um
+# (north), and the top region takes the remaining 1,128.96 um and the full
+# height. The row cutter keeps rows beside a macro only three or more at a
+# time, so only the north strip, where the sample bus's port buffers go,
+# keeps rows over the partitions. Each partition
 # sits on the 0.48 um grid of the vertical tracks and on the 0.42 um grid of
 # the horizontal ones, so its pins land on the top's tracks. Rows run
 # everywhere outside the partitions: 352 of 3.78 um from 3.78 um up, 9,748
@@ -25,7 +28,7 @@ foreach corner {slow fast} {
 set die_area {0 0 4679.04 1336.8}
 set core_area {0 3.78 4679.04 1334.34}
 set signal_layers Metal2-TopMetal1
-set partition_y 12.6
+set partition_y 9.24
 set partition_height 1311.6
 set channel_width 20.16
 set top_region {1775.04 0 2904.0 1336.8}
@@ -100,7 +103,7 @@ set metal5_strap_width 2.4
 set metal5_strap_pitch 52.92
 set metal5_strap_offset 12.03
 # The partition's TopMetal1 pattern, shifted so that both landing pairs
-# clear the nearest straps by at least 4.2 um
+# clear the nearest straps by at least 4.16 um
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 74.05
 set topmetal1_strap_offset 6.96
@@ -110,14 +113,14 @@ set channel_strap_spacing 4.0
 set bank_strap_width 2.0
 set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
-# Edge strips: a pair of full-width straps in each, midway between rails
-# like the Metal5 pattern's own. Each net's strap lies where the grid's
-# TopMetal1 straps of that net reach, since the channels join the rest of
-# the grid only through them.
+# Edge strips: full-width straps midway between rails like the Metal5
+# pattern's own. Each net's strap lies where the grid's TopMetal1 straps of
+# that net reach, since the channels join the rest of the grid only through
+# them.
 set edge_strap_width 2.4
 set edge_straps {
-    {VSS 5.67} {VDD 9.45}
-    {VDD 1328.67} {VSS 1332.45}
+    {VSS 5.67}
+    {VSS 1324.89} {VDD 1328.67} {VSS 1332.45}
 }
 
 # The top's own TopMetal1 stubs in the edge strips stay this far from the
@@ -134,7 +137,6 @@ set scan_enable_fanout_max 8
 
 # Placement
 set port_buffer_cell sg13g2_buf_4
-set unbuffered_ports {afe_data afe_valid afe_frame}
 set placement_density 0.8
 # The top's logic stays in its region and the two channels beside it. The
 # placer had spread it along the edge strips and the outer channels, where
