@@ -1,58 +1,12 @@
 # Partition sign-off, one copy of upam_part as placed four times
-include = ["signoff/upam_part.limits.toml", "signoff/upam_part.coverage.toml"]
-design = "designs/upam_part.json"
+include = ["signoff/upam_part.limits.toml", "signoff/upam_part.coverage.toml", "signoff/upam_part.common.toml"]
 
-[files]
-synth = "build/upam_part/synth.v"
-def = "build/upam_part/final.def"
-gds = "build/upam_part/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/upam_part.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/upam_part.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/upam_part.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after the floorplan"
-
-# Port budgets of the partition, derived in constraints/upam_part.sdc: the
-# AFE inputs take the block's 3.0 ns plus the short wire to the partition,
-# every other port is registered at both ends and gets half a period.
-[[timing.port]]
-name = ["afe_*"]
-modes = ["func", "bist"]
-input_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func", "bist"]
-input_ns = [0.0, 3.333]
-output_ns = [0.0, 3.333]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-# The virus run gives the activity for power and IR drop
+# The virus run gives the activity for power and IR drop. A copy of the
+# partition is fed at one chip tap on the block's centreline (y = 659.16 um
+# here), on its landing straps: VDD 6.5 um towards the outer edge and VSS
+# 6.5 um away from it. This is the inner pair's tap, 399.6 um from the outer
+# edge; upam_part_outer_tap.toml takes the outer pair's.
 [power]
 workload = "test=virus"
+sources.VDD = [["TopMetal1", 393.1, 659.16]]
+sources.VSS = [["TopMetal1", 406.1, 659.16]]
