@@ -7,7 +7,8 @@ below was shown with a failing case and has been fixed in ``plan.rst`` or
 ``interface.rst``. No requirement was eased. Rows 1 to 10 come from the
 first review, rows 11 to 13 from a second review of the plan, rows 14 to
 17 from synthesis, placement, reading the RTL and the locked limits, and
-the rows after them from a review of the floorplan for the 62% outline.
+rows 18 to 24 from a review of the floorplan for the 62% outline. Rows
+16, 17 and 18 to 24 were fixed after design work had begun.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -213,6 +214,153 @@ measure.
        at global routing (run 8).
      - Sign-off's ``goals`` check on ``die_area_um2``; the floorplan check
        holds the die and the 3.5:1 aspect ratio on every placed layout.
+   * - 18
+     - The partition's IR sign-off feeds each rail over its pins. The
+       partition configuration gives no power sources, so both full-height
+       landing straps of a net act as ideal supplies over their whole
+       1,311.6 um. A copy of the partition is fed at one tap, halfway up one
+       of them. The partition layout of the last sign-off run was taken
+       through the sign-off's own IR script with the virus activity, and only
+       the feed was changed, to one 10 um square on the landing strap at the
+       centreline (y = 655.8 um in the partition's frame). VDD goes from
+       3.03 mV (0.25%) to 10.7 mV (0.89%) at the inner-pair tap and 10.3 mV
+       (0.86%) at the outer-pair tap. VSS goes from 3.49 mV (0.29%) to
+       11.3 mV (0.94%) at the inner-pair tap. The new layout, with a load
+       spread by cell area, shows the same ratio (VDD 2.3 mV over the pins,
+       9.4 and 9.2 mV at the two taps). The block does not count this drop
+       either, because each partition's current enters at its landing pins
+       beside the tap (0.06 mV in the block's sign-off run). The partition
+       keeps 0.06% of its 1.0% share, not the 0.7% that sign-off shows, and
+       a later change could use up the rest with no check failing.
+     - medium
+     - The partition's configuration feeds each rail at the inner pair's
+       tap, and a second configuration that includes the same settings
+       feeds the outer pair's; ``make signoff`` runs both (commit
+       ``5b6c891``). On the 62% outline they read 0.86% / 0.83% (inner)
+       and 0.85% / 0.80% (outer) against 1.0%.
+     - Partition sign-off ``ir`` fed at one tap, in both configurations, with
+       the figures recorded in the run table beside the block's drop.
+   * - 19
+     - The IR table plans 40 um landing straps per net (with 6 um TopMetal1
+       and 4.8 um Metal5 straps), and its text says that the scripts'
+       present grid misses both shares. The Power grid section and the
+       scripts use 10 um landing straps, and the TopMetal1 phase rules out
+       40 um. The two tap positions are 185.12 um apart, five half-pitches
+       of 37.025 um. That is an odd number, so the nets of the neighbouring
+       straps swap from one position to the other. At 584.72 um a 40 um VDD
+       landing strap (543.22 to 583.22 um) would cover the VSS strap at
+       566.215 um, and the VSS landing strap (586.22 to 626.22 um) would
+       cover the VDD strap at 603.24 um. At the top's 1,989.52 um tap the
+       planned VDD strap (1,948.02 to 1,988.02 um) would cover the VSS strap
+       at 1,969.29 um. Both would be shorts. The estimates in the table also
+       disagree with what was measured on the present grid. At 1.15 times
+       the virus power the one-tap partition drop of row 18 is 13.0 mV
+       (VSS, against 13.8 mV), not 22.5 mV, and the block's 7.58 mV is
+       8.7 mV (against 9.66 mV), not 15 mV.
+     - medium
+     - The plan's IR section now gives the grid as built and says why wider
+       landing straps do not fit; the measured drops are in the
+       power-virus run record.
+     - A floorplan-check item at both levels: no TopMetal1 shape of the
+       other net lies within 1.64 um of a landing strap, at both positions.
+       DRC and LVS at both levels.
+   * - 20
+     - The ``afe_`` nets have no buffer, are marked do-not-touch and have
+       no rows beside them, so repair at the block can never add delay to
+       them. In the finished block the nine worst hold paths are all
+       ``afe_data`` into ``u_part0`` at the fast corner, +0.059 to +0.095 ns
+       (``afe_data[95]`` is the worst). That is below the flow's own hold
+       margin of 0.1 ns. Their slack depends on a clock offset between the
+       levels that no single level constrains. The budget counts from the
+       top's own registers (mean arrival 1.014 ns), and ``u_part0/clk``
+       arrives at 0.354 ns, after the two ``sg13g2_buf_8`` (0.097 ns) that
+       the partition clock balancing put in front of it. Anything that
+       raises the partitions' clock pins or lowers the top's mean arrival
+       takes hold on 456 inputs negative, and only a partition rebuild could
+       fix it. The plan's port budgets say that placement and the port skew
+       limit meet the hold side, but the port registers here are inside the
+       partition.
+     - medium
+     - Superseded: sign-off requires a buffer at every port, so the
+       ``afe_`` ports have their port buffers again, in three rows kept in
+       a 15.96 um north strip (commit ``ec14763``), and the block's hold
+       repair can pad these paths.
+     - The block's hold report at the fast corner, where every ``afe_``
+       path must be at or above 0.1 ns, and flat timing across the
+       hierarchy at the fast corner.
+   * - 21
+     - The block section of the plan still says that the partitions' scan
+       ports, like the ``afe_`` bus, are wired straight to the partition
+       pins with no port buffer. The scripts buffer every scan port of
+       chains 0 to 15, which is what the run record of the 62% outline
+       settled on after three unbuffered scan outputs missed hold. The plan
+       also leaves out what those buffers cost. They can only be placed in
+       the channels. ``scan_in[0]`` enters at x = 110.88 um, directly under
+       its ``u_part0`` pin, runs to an input buffer at (878.40, 15.12) um
+       and through two more buffers, and comes back to the same pin over
+       1,577 um of wire. The 32 scan nets of those chains take 22.1 mm of
+       wire in the 12.6 um south strip and the channels (10.9 mm in,
+       11.2 mm out), against 0.4 mm if they were wired straight.
+     - low
+     - The plan now says that every port is buffered. The partitions' scan
+       ports take their buffers from the channels, since the 9.24 um south
+       strip keeps no rows over the partitions; the detour is accepted for
+       32 test nets.
+     - The floorplan check lists the unbuffered ports and fails if an
+       aligned port's net holds a cell that the plan does not name.
+   * - 22
+     - The ``afe_`` channel order meets the requirement, but the bit order
+       inside each element is reversed on the mirrored pair. In ``u_part0``
+       bit 0 of element 0 (``afe_data[0]``, x = 57.6 um) lies west of bit 13
+       (``afe_data[13]``, 144.96 um). In ``u_part2`` bit 0 of element 16
+       (``afe_data[224]``, 3,077.76 um) lies east of bit 13
+       (``afe_data[237]``, 2,990.4 um). ``afe_valid`` and ``afe_frame`` also
+       swap sides. An AFE whose pins run in one bit order along its whole
+       edge needs 16 crossings of 14 wires each at the chip level.
+     - low
+     - The integration notes give the bit order of each slice on the north
+       edge, ascending from west in ``u_part0`` and ``u_part1`` and from
+       east in ``u_part2`` and ``u_part3``.
+     - The pin table script run on the block's layout, compared with the
+       table in the integration notes.
+   * - 23
+     - The RTL freeze paragraph derives the die as if die and rows were
+       the same, and says that the floorplan meets the 62% core. The die of
+       6,254,941 um2 is smaller than the 6,255,911 um2 core that 62% needs,
+       and its rows cover only 4,679.04 x 1,330.56 = 6,225,743 um2. The
+       freeze cell area therefore sits at 62.4% of the free rows
+       (2,780,998 over 4,455,313 um2), as the routed block now measures
+       (62.4%). With these row margins, no 3.5:1 die within the locked
+       6,260,000 um2 can give 62%: that would need about 4,690 x 1,340 um
+       (6.29 mm2). The top region section still expects 66%, but the routed
+       region is at 68.7%, 1.3 points under the 70% check.
+     - low
+     - The plan says that the outline is set by the locked die limit and
+       comes to 62.4% of the core at freeze, and gives the top region's
+       routed figure and its margin to 70%.
+     - The utilization of both routed levels against 70%, as quoted in the
+       plan's utilization table.
+   * - 24
+     - Figures in the plan and the scripts that the new outline left out of
+       date. The die area is 4,679.04 x 1,336.8 = 6,254,940.7 um2, not
+       6,254,939. The top's landing pairs clear the nearest TopMetal1 straps
+       by 4.16 um at the 2,689.52 um tap, not at least 4.2 um. The outer
+       channels have 15.36 um of rows (32 sites), not 16 um. The hand check
+       still uses the slot outline's 613 um, where the outer-pair tap now
+       lies 584.72 um from the outer edge (9.3 mV). The block-crossing table
+       still gives 40 um hops across the channels, which are now 20.16 um.
+       The partition's ``afe_`` budget still allows for a top port buffer
+       that no longer exists. The edge-strip stub clearing in the grid
+       script removes 0 shapes on this outline. The reason given for the
+       partition's input diodes says that its abstract states no antenna
+       values, but the partition LEF has 3,494 ANTENNA statements (for
+       example ``clk``, ANTENNAGATEAREA 1.4508).
+     - low
+     - The figures are corrected in the plan and the settings. The stub
+       clearing stays, since it applies when a strip holds TopMetal1 stubs,
+       and the diodes' reason now rests on the partition's own rows.
+     - Reading the plan against the floorplan check's output on the placed
+       layout.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the

@@ -1018,9 +1018,9 @@ wire. A partition's output register reaches the reducer in at most 4 cycles
 cycle register                                              distance
 ===== ===================================================== ===============
 0     ``sum_out`` register, inner edge of ``u_part0``
-1     relay input register, outer edge of ``u_part1``       40 um
+1     relay input register, outer edge of ``u_part1``       20 um
 2     relay output register, inner edge of ``u_part1``      about 865 um
-3     west edge register of the top region                  40 um
+3     west edge register of the top region                  20 um
 4     reducer output, the beam group                        up to 550 um
 ===== ===================================================== ===============
 
@@ -1120,46 +1120,33 @@ read energy in the macro's Liberty). At 1.15 times 0.42 W and 1.2 V the
 block draws 0.40 A, of which about 75 mA reaches each partition's tap and
 about 100 mA the top region's two taps.
 
-For a first estimate we model each grid as a sheet with the straps'
+For a first estimate we modelled each grid as a sheet with the straps'
 effective resistance in each direction, a uniform load, and a tap as wide
-as its landing strap, and solve it on a 5 um mesh. Sheet resistances are
-0.103 ohm/sq for Metal5, 0.135 for Metal1 and 0.021 for TopMetal1. The
-horizontal resistance blends the logic rows (Metal5 straps and Metal1 rails
-in parallel) with the bank rows (Metal5 pairs only) by their share of the
-height. As a check by hand, a strip fed along one edge with a uniform
-current density j drops ``R x j x b^2 / 2`` over a width b. With 0.82
-ohm/sq, j = 75 mA / 1.2 mm2 and b = 590 um that is 8.9 mV, and the spread
-from the tap along the landing strap adds the rest.
+as its landing strap. Sheet resistances are 0.103 ohm/sq for Metal5, 0.135
+for Metal1 and 0.021 for TopMetal1. As a check by hand, a strip fed along
+one edge with a uniform current density j drops ``R x j x b^2 / 2`` over a
+width b. With 0.82 ohm/sq, j = 75 mA / 1.13 mm2 and b = 585 um (the outer
+pair's tap to the far edge) that is 9.3 mV.
 
-============================= ================ ================ ==============
-grid                          first settings   planned,         planned, top
-                                               partition        region
-============================= ================ ================ ==============
-Metal5 in logic rows, per net 2.4 um / 50 um   4.8 um / 50.4 um 7.2 um / 53 um
-Metal5 over banks, per net    2.0 um / 20 um   2.0 um / 20 um   2.0 um / 20 um
-TopMetal1 straps, per net     2.2 um / 76 um   6 um / 75.6 um   6 um / 87 um
-landing strap, per net        10 um            40 um            40 um
-horizontal, effective         1.09 ohm/sq      0.82 ohm/sq      0.64 ohm/sq
-vertical, effective           0.72 ohm/sq      0.26 ohm/sq      0.31 ohm/sq
-worst drop, partition         22.5 mV          11.6 mV
-worst drop, top region        15 mV                             5.6 mV
-budget at 1.15 times          13.8 / 9.66 mV   13.8 mV          9.66 mV
-============================= ================ ================ ==============
+The grid as built is the same pattern at both levels:
 
-These estimates were made before the IR budget took the 1.15 factor into
-account, with the older budgets of 15.6 and 8.4 mV. The first settings of
-the grid scripts (the left column) miss both shares,
-mostly on the narrow landing straps, which carry most of the tap current
-north and south, and on the thin Metal5 straps, which carry it east and west
-to an edge about 590 um away. The planned grid meets them with about a
-quarter of the partition's budget and a third of the top's to spare. Its
-Metal5 straps take 19% of the Metal5 tracks in the logic rows of a
-partition and 27% in the top region, which the bank buses and the top's
-logic must live with. These are estimates at uniform load, made on the
-first floorplan with 922 um partitions. In the slot outline a partition is
-1.13 mm2 and its farthest edge lies 613 um from the tap (outer pair), which
-raises the hand check above from 8.9 to 10.2 mV. The sign-off IR analysis
-on the virus activity measures the real drop.
+============================= ==================== ====================
+grid, per net                 partition            top
+============================= ==================== ====================
+Metal1 rails                  0.44 um every row    0.44 um every row
+Metal5 in logic rows          2.4 um / 52.92 um    2.4 um / 52.92 um
+Metal5 over banks             2.0 um / 20 um       2.0 um / 20 um
+TopMetal1 straps              2.2 um / 74.05 um    2.2 um / 74.05 um
+landing strap                 10 um at each tap    10 um at each tap
+============================= ==================== ====================
+
+Wider landing straps do not fit: the partition's two tap positions lie
+185.12 um apart, five half-pitches of the TopMetal1 straps, so the
+neighbouring straps of the two positions carry opposite nets, and a 40 um
+landing strap at either position would cover a strap of the other net. The
+sign-off IR analysis on the virus activity measures the real drop, and the
+power-virus record in ``runs/`` gives it for each level, with the hot spots
+found on the drop maps and the straps added for them.
 
 Power virus
 -----------

@@ -112,10 +112,10 @@ proc save_extracted_wires {} {
     read_spef $spef
 }
 
-# A partition's abstract states no antenna values, so wires across its edge
-# could break the antenna rule in the GDS while the router's check passes.
-# The partition puts a diode beside each of its own inputs, and the block
-# one beside each gate that a partition drives.
+# Wires across a partition's edge are routed at one level and charge gates
+# at the other, so neither level's antenna check sees all of them. The
+# partition puts a diode beside each of its own inputs, where its rows reach
+# the pin, and the block one beside each gate that a partition drives.
 proc add_diode {net box} {
     set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] \
         "edge_diode_$::diode_count"]

@@ -99,8 +99,11 @@ set landing_strap_centres {1989.52 2689.52}
 set landing_strap_width 10.0
 set landing_strap_spacing 3.0
 set rail_width 0.44
+# Metal5 pairs every 8 rows, where a partition has them every 14: the
+# virus run's drop map put the block's worst drop at the south middle of
+# the top region, 350 um east and west of its landing straps
 set metal5_strap_width 2.4
-set metal5_strap_pitch 52.92
+set metal5_strap_pitch 30.24
 set metal5_strap_offset 12.03
 # The partition's TopMetal1 pattern, shifted so that both landing pairs
 # clear the nearest straps by at least 4.16 um
@@ -114,13 +117,13 @@ set bank_strap_width 2.0
 set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
 # Edge strips: full-width straps midway between rails like the Metal5
-# pattern's own. Each net's strap lies where the grid's TopMetal1 straps of
-# that net reach, since the channels join the rest of the grid only through
-# them.
+# pattern's own, whose last VSS strap runs at 1,332.45 um. Each net's strap
+# lies where the grid's TopMetal1 straps of that net reach, since the
+# channels join the rest of the grid only through them.
 set edge_strap_width 2.4
 set edge_straps {
     {VSS 5.67}
-    {VSS 1324.89} {VDD 1328.67} {VSS 1332.45}
+    {VSS 1324.89} {VDD 1328.67}
 }
 
 # The top's own TopMetal1 stubs in the edge strips stay this far from the
