@@ -60,17 +60,53 @@ delay (1.932 ns at slow), and the block's tree stage delays each partition's
 clock pin with two buffers (one at ``u_part3``) until the partition's flops
 clock with the block's own mean.
 
-================================ ============= ============ ============
-figure (layout, own scripts)     slot outline  first route  this layout
-================================ ============= ============ ============
-die, um2                         6,492,654     6,254,939    6,254,939
-top region, placed               (76.7%)       66.1%        66.1%
-partition skew, slow             0.521 ns      0.670 ns     0.379 ns
-block skew, slow                 0.825 ns      0.891 ns     0.478 ns
-block skew, fast                 --            --           0.229 ns
+================================ ============= ============= =============
+figure (layout, own scripts)     slot outline  first route   this layout
+================================ ============= ============= =============
+die, um2                         6,492,654     6,254,941     6,254,941
+top region, placed               (76.7%)       66.1%         66.1%
+partition skew, slow             0.521 ns      0.670 ns      0.379 ns
+block skew, slow                 0.825 ns      0.891 ns      0.478 ns
+block skew, fast                 --            --            0.229 ns
 flow setup / hold, block         +0.35 / +0.10 +0.31 / +0.10 +0.41 / +0.06
-router violations                0             0            0
-================================ ============= ============ ============
+router violations                0             0             0
+================================ ============= ============= =============
 
 The slot outline's region figure was placed before the top's logic was
 reworked; routed it was 69.0%.
+
+Sign-off of the third floorplan, and the fourth
+-----------------------------------------------
+
+A whole sign-off run in a clean clone (commit ``fbc11d8``) failed one check
+at each level. The partition failed fanout at one clock buffer::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_10_44__f_clk/X 9 (at most 8)
+
+The banks' clock lead had moved a bank's clock pin onto a net that already
+drove eight sinks. The lead now passes over nets with no room left under the
+fanout limit. The block failed the sign-off's rule that every port has a
+buffer::
+
+    fail port_buffers: 456 ports meet logic with no buffer or pad between:
+    afe_data[0], afe_data[100], afe_data[101], afe_data[102], afe_data[103] and 451 more
+
+The ``afe_`` ports need their buffers, so the north strip needs rows over the
+partitions. The row cutter keeps a stack of rows beside a macro only when it
+holds at least three (placing a partition at y = 16.8 um left none under it,
+at 18.9 um three), so the partitions moved down to y = 9.24 um: the north
+strip is 15.96 um with three rows, and the south strip 9.24 um with none
+over the partitions, whose south pins take their buffers from the channels.
+Every port is buffered again. The rest of that run passed, DRC and LVS
+included (block: setup, hold, IR 0.59% / 0.60%, gatesim, mutants).
+
+============================ ============= =============
+figure (flow, commit)        ``5b80990``   ``ec14763``
+============================ ============= =============
+setup / hold, partition      +0.54 / +0.10 +0.53 / +0.10
+setup / hold, block          +0.41 / +0.06 +0.44 / +0.10
+block skew, slow / fast      0.478 / 0.229 0.488 / 0.247 ns
+routed utilization, region   68.7%         69.1%
+routed utilization, block    62.4%         62.9%
+router violations            0             0
+============================ ============= =============

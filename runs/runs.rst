@@ -22,6 +22,14 @@ the router's own count of violations, or the sign-off's where it ran.
 6   test inputs held, block   43299a8 sign-off -0.115   -0.27    not read 71 edges     0      69.0% top region, SIGNOFF FAIL
 7   lead and margin, part     a135e45 GDS      +0.31    0.00     +0.10    509 edges    0      63.1%
 7   lead and margin, block    a135e45 GDS      +0.35    0.00     +0.10    64 edges     0      69.0% top region, 59.2% block
+8   62% outline, 12.6 strips  5b80990 global   not run  not run  not run  46,132 edges no run every port buffered, top diodes
+8   62% outline, short part   5b80990 global   not run  not run  not run  1,841 edges  no run partition 1,285.62 um tall
+8   62% outline, part         5b80990 GDS      +0.54    0.00     +0.10    1,282 edges  0      63.6%
+8   62% outline, block        5b80990 GDS      +0.41    0.00     +0.06    80 edges     0      68.7% top region, 62.4% block
+8   62% outline, sign-off     fbc11d8 sign-off not read not read not read as above      0      part FAIL (fanout 9), block FAIL (port_buffers)
+8   strips 9.24 / 15.96, part ec14763 GDS      +0.53    0.00     +0.10    1,282 edges  0      63.8%
+8   strips 9.24 / 15.96       ec14763 GDS      +0.44    0.00     +0.10    182 edges    0      69.1% top region, 62.9% block
+9   Metal5 every 8 rows       9746785 GDS      +0.30    0.00     +0.10    not read     0      IR 6.96 / 7.03 mV (was 7.25 / 7.25)
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -31,5 +39,7 @@ partition.
 
 Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``03_mutants.rst``, ``04_slot_outline.rst``, ``05_partition_to_gds.rst``,
-``06_block_to_gds.rst``. Sign-off figures of each recorded run are in
+``06_block_to_gds.rst``, ``07_signoff_both_levels.rst``,
+``08_outline_62.rst``, ``09_power_virus_ir.rst`` and
+``10_release.rst``. Sign-off figures of each recorded run are in
 ``signoff.csv``, and the verdict lines in ``signoff/``.
