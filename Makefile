@@ -184,23 +184,30 @@ cases:
 # Sign-off, partition first
 # Sign-off of both routed levels, partition first, then the project's own
 # checks on the final layouts. Each step runs even when one before it fails,
-# and the target fails if any did. SIGNOFF_FLAGS=--release makes both runs
-# release runs, in which nothing may be open.
+# and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_FLAGS ?=
 
 signoff: gds views
 	mkdir -p build/signoff-run
 	status=0; \
-	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff-run/upam_part || status=1; \
+	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
 	signoff run signoff/upam_part_outer_tap.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff-run/upam_part_outer_tap \
 	    2>&1 | tee build/signoff-run/upam_part_outer_tap.log || status=1; \
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
-	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --record --out build/signoff-run/upam_top || status=1; \
+	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
 	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
+	exit $$status
+
+# Release runs of both levels, in which nothing may be open and every figure
+# is compared with the record that make signoff wrote to runs/signoff.csv
+.PHONY: release
+release: gds views
+	status=0; \
+	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_part || status=1; \
+	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top || status=1; \
 	exit $$status
 
 # Floorplan and scan targets, utilization by region and pictures of each
