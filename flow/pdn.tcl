@@ -227,6 +227,43 @@ foreach shape [block_supply_shapes] {
     }
 }
 
+# The top region's TopMetal1 straps, widened where they clear the landing
+# pairs by the layer's spacing. They carry the region's current from the
+# taps on the centreline to its north and south edges.
+set widened {}
+if {$region_strap_width > 0} {
+    lassign $region_strap_area region_x0 region_y0 region_x1 region_y1
+    set half_width [dbu [expr {$region_strap_width / 2.0}]]
+    set clearance [dbu [expr {$landing_strap_width + $landing_strap_spacing / 2.0 + 1.64 + $region_strap_width / 2.0}]]
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box getDX] != [dbu $topmetal1_strap_width]} {
+                    continue
+                }
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$centre < [dbu $region_x0] || $centre > [dbu $region_x1]} {
+                    continue
+                }
+                set clear 1
+                foreach tap $landing_strap_centres {
+                    if {abs($centre - [dbu $tap]) < $clearance} {
+                        set clear 0
+                    }
+                }
+                if {$clear} {
+                    lappend widened [list $net $centre [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach strap $widened {
+        lassign $strap net centre y0 y1
+        add_strap $net $topmetal1 [expr {$centre - $half_width}] $y0 [expr {$centre + $half_width}] $y1
+    }
+}
+puts "grid: [llength $widened] TopMetal1 straps widened to $region_strap_width um"
+
 pdngen -reset
 define_pdn_grid -existing -name metal5_straps
 add_pdn_connect -grid metal5_straps -layers {Metal5 TopMetal1}

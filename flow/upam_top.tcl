@@ -108,6 +108,11 @@ set metal5_strap_offset 12.03
 # The partition's TopMetal1 pattern, shifted so that both landing pairs
 # clear the nearest straps by at least 4.16 um
 set topmetal1_strap_width 2.2
+# In the top region they are widened to 5 um, as far as the landing pairs
+# allow: the virus run's worst drop lies at the region's south edge, 668 um
+# from the taps
+set region_strap_width 5.0
+set region_strap_area $top_region
 set topmetal1_strap_pitch 74.05
 set topmetal1_strap_offset 6.96
 # One pair in the middle of each channel

@@ -39,23 +39,27 @@ Fixes
    30.24 um for each net instead of 52.92 um). This spreads the current
    east and west from the landing straps. It took the worst drop from
    7.25 to 6.96 mV on VDD and from 7.25 to 7.03 mV on VSS, 4%, and takes
-   16% of the region's Metal5 tracks instead of 9%. The path that limits
-   the drop is therefore not the east-west one.
-2. TopMetal1 straps of the top 5 um wide instead of 2.2 um, to carry the
-   current from the centreline to the south edge. The grid builder then
-   lost one of the top region's VDD landing straps ("VDD has 1 landing
-   straps, expected 2") and, with the channel pairs 5 um wide as well, left
-   a channel's rails unconnected (PDN-0179). The change was not taken, so
-   the layout that was signed off carries fix 1 alone.
+   16% of the region's Metal5 tracks instead of 9%. The east-west path
+   is therefore not the one that limits the drop.
+2. The top region's TopMetal1 straps widened from 2.2 to 5 um. These carry
+   the current from the centreline taps to the region's south edge, 668 um
+   away. Setting the pattern's width to 5 um made the grid builder drop one
+   of the region's VDD landing straps, whose gap to a strap of its own net
+   fell to 2.76 um, so the grid script now draws a 5 um strap over each of
+   the region's 31 pattern straps that clears the landing pairs by the
+   layer's spacing. It took the worst drop to 5.48 mV on VDD and 5.44 mV on
+   VSS, 21% less, at a cost of 8% of the region's TopMetal1 tracks.
 
-============================ ========== ========== ========== ==========
-block, worst drop            VDD, mV    VSS, mV    at 1.15x   timing
-============================ ========== ========== ========== ==========
-before (5b6c891)             7.25       7.25       8.34       closed
-fix 1: Metal5 every 8 rows   6.96       7.03       8.08       closed
-fix 2: TopMetal1 5 um         not built  not built
-============================ ========== ========== ========== ==========
+============================ ======= ======= ======== ==============
+block, worst drop            VDD, mV VSS, mV at 1.15x setup / hold
+============================ ======= ======= ======== ==============
+before (5b6c891)             7.25    7.25    8.34     +0.31 / +0.09
+fix 1: Metal5 every 8 rows   6.96    7.03    8.08     +0.30 / +0.10
+fix 2: TopMetal1 5 um        5.48    5.44    6.30     +0.32 / +0.09
+============================ ======= ======= ======== ==============
 
-Timing after each fix is the flow's (setup and hold at slow and fast in
-every mode on extracted wires); the sign-off figures of the final layout
-are in the README.
+Setup and hold (ns) after each fix are the flow's, on extracted wires at the
+slow and fast corners with the scan enable left free; the sign-off figures
+of the final layout, in every mode, are in the release record. The maps
+before and after are ``doc/images/ir_upam_top_before_vdd.png`` and
+``doc/images/ir_upam_top_vdd.png`` (and the same for VSS).
