@@ -113,8 +113,11 @@ check core "rows inside core $core_area, full height" [expr {[microns [$core xMi
     && [microns [$core xMax]] <= [lindex $core_area 2] + 0.01
     && [near [microns [$core yMin]] [lindex $core_area 1]] && [near [microns [$core yMax]] [lindex $core_area 3]]}] \
     "[microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
-set aspect [expr {double([$die dx]) / [$die dy]}]
-check aspect "die aspect ratio 3.5:1 within 0.5%" [expr {abs($aspect / 3.5 - 1.0) <= 0.005}] [format "%.4f" $aspect]
+# The block's outline is 3.5:1; a partition's is set by its banks
+if {[info exists partition_cell]} {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    check aspect "die aspect ratio 3.5:1 within 0.5%" [expr {abs($aspect / 3.5 - 1.0) <= 0.005}] [format "%.4f" $aspect]
+}
 
 # Macros at their places and orientations
 foreach {master places} $macro_places {
