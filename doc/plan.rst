@@ -1128,17 +1128,24 @@ one edge with a uniform current density j drops ``R x j x b^2 / 2`` over a
 width b. With 0.82 ohm/sq, j = 75 mA / 1.13 mm2 and b = 585 um (the outer
 pair's tap to the far edge) that is 9.3 mV.
 
-The grid as built is the same pattern at both levels:
+The grid as built follows one pattern at both levels:
 
-============================= ==================== ====================
+============================= ==================== ======================
 grid, per net                 partition            top
-============================= ==================== ====================
+============================= ==================== ======================
 Metal1 rails                  0.44 um every row    0.44 um every row
-Metal5 in logic rows          2.4 um / 52.92 um    2.4 um / 52.92 um
+Metal5 in logic rows          2.4 um / 52.92 um    2.4 um / 30.24 um
 Metal5 over banks             2.0 um / 20 um       2.0 um / 20 um
-TopMetal1 straps              2.2 um / 74.05 um    2.2 um / 74.05 um
+TopMetal1 straps              2.2 um / 74.05 um    5 um / 74.05 um in the
+                                                   top region, 2.2 um
+                                                   elsewhere
+channel pairs                                      2.2 um, one a channel
 landing strap                 10 um at each tap    10 um at each tap
-============================= ==================== ====================
+============================= ==================== ======================
+
+The top's denser Metal5 and wider TopMetal1 came from the drop map of the
+virus run, whose worst drop lay at the south middle of the top region, 668
+um from the taps (see the power-virus record in ``runs/``).
 
 Wider landing straps do not fit: the partition's two tap positions lie
 185.12 um apart, five half-pitches of the TopMetal1 straps, so the
