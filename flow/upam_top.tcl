@@ -180,6 +180,8 @@ set bank_clock_lead 0.05
 # The partitions' clock pins are brought within this of the latest one
 set block_clock_buffer sg13g2_buf_8
 set block_clock_tolerance 0.02
+# Buffers that split a net into groups of partition pins
+set block_load_buffer sg13g2_buf_4
 
 # Repair
 set setup_margin 0.05
@@ -197,9 +199,3 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # block 0.27 ns on a map bank's read-modify-write path.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
-# The same 12% takes slews and loads past their limits at sign-off that the
-# nominal wires leave just inside: the block's constant inputs of the outer
-# partitions, one net along a partition's outer edge, reached 2.34 ns
-# against 2.12 ns
-set eco_slew_margin 15
-set eco_cap_margin 15
