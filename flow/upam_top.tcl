@@ -41,7 +41,10 @@ set top_region {1775.04 0 2904.0 1336.8}
 set bank_height 118.78
 set bank_x 1947.36
 set map_strip_height 99.82
-set map_bank_y0 [expr {$partition_y + $partition_height - $bank_height}]
+# The top bank sits 2.1 um below the partitions' top edge: level with it,
+# the first row of the north strip came within 2.16 um of the bank, and its
+# well broke rule NW.b1 along the bank's north edge (260 markers).
+set map_bank_y0 [expr {$partition_y + $partition_height - $bank_height - 2.1}]
 set map_bank_y1 [expr {$map_bank_y0 - $map_strip_height - $bank_height}]
 set map_bank_y2 [expr {$map_bank_y1 - $map_strip_height - $bank_height}]
 
