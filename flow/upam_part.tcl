@@ -165,3 +165,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # block 0.27 ns on a map bank's read-modify-write path.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
+# The partition's loads stayed inside their limits at sign-off
+set eco_cap_margin 0

@@ -202,3 +202,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # block 0.27 ns on a map bank's read-modify-write path.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
+# Sign-off's slow extraction has 12% more capacitance than these wires, and
+# took one repair buffer's load to 309 fF against the 300 fF limit
+set eco_cap_margin 12
