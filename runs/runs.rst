@@ -30,6 +30,12 @@ the router's own count of violations, or the sign-off's where it ran.
 8   strips 9.24 / 15.96, part ec14763 GDS      +0.53    0.00     +0.10    1,282 edges  0      63.8%
 8   strips 9.24 / 15.96       ec14763 GDS      +0.44    0.00     +0.10    182 edges    0      69.1% top region, 62.9% block
 9   Metal5 every 8 rows       9746785 GDS      +0.30    0.00     +0.10    not read     0      IR 6.96 / 7.03 mV (was 7.25 / 7.25)
+9   TopMetal1 5 um in region  1987fd3 GDS      +0.32    0.00     +0.09    not read     0      IR 5.48 / 5.44 mV
+10  clean make signoff, part  1987fd3 sign-off not read not read not read not read     0      refused: --release with --record
+10  clean make signoff        952ea6a sign-off +0.100   0.00     +0.086   not read     260    part PASS, block FAIL (NW.b1)
+10  clean make signoff        5a099d7 sign-off not read not read not read not read     0      part PASS, block FAIL (309 fF)
+10  clean make signoff, part  d08dae2 sign-off +0.473   0.00     +0.078   not read     0      SIGNOFF PASS, release PASS
+10  clean make signoff, block d08dae2 sign-off +0.089   0.00     +0.090   not read     0      SIGNOFF PASS
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing

@@ -16,36 +16,39 @@ The routed partition is in `doc/images/upam_part_routed.png`, and the
 static IR drop maps of both levels in `doc/images/ir_upam_part_*.png` and
 `doc/images/ir_upam_top_*.png`.
 
-Both levels are routed to GDS at full size and pass a whole run of the
-sign-off command: SIGNOFF PASS for `upam_part` and for `upam_top`, on the
-layout of commit `a135e45` with the configuration of commit `4315003`
-(`runs/signoff/`, `runs/signoff.csv`). The design is not yet signed off as
-a whole, because one of the project's own checks still misses: the clock
-skew over the block (see Open and `signoff/pending`).
+Both levels are routed to GDS at full size in the 62% outline
+(4,679.04 x 1,336.8 um, 6.25 mm2) and signed off from a clean checkout by
+one `make signoff`: SIGNOFF PASS for `upam_part` (28 checks) and for
+`upam_top` (30 checks) on commit `d08dae2` (`runs/10_release.rst`,
+`runs/signoff/d08dae2_*.txt`, `runs/signoff.csv`). The partition also
+passed a release run; the block's release run has not been made yet (see
+Open). The project's own checks in the same `make signoff` all pass, and the
+run ended with exit status 0.
 
 ## Targets and results
 
-Figures come from the layout of commit `a135e45` and its sign-off runs
-(`runs/07_signoff_both_levels.rst`; `runs/runs.rst` for every run).
+Figures come from one `make signoff` in a clean clone of commit `d08dae2`
+(`runs/10_release.rst`; `runs/runs.rst` for every run).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock | 150 MHz at slow, 1.08 V, 125 C, every mode and corner | sign-off: setup +0.114 ns, hold +0.082 ns (partition); +0.208 ns, +0.084 ns (block) | met |
-| flat timing | the hierarchy as one | func slow setup +0.067 ns, func fast hold +0.006 ns, every mode passes | met |
+| clock | 150 MHz at slow, 1.08 V, 125 C, every mode and corner | sign-off: setup +0.473 ns, hold +0.078 ns (partition); +0.089 ns, +0.090 ns (block) | met |
+| flat timing | the hierarchy as one | every mode passes; func slow setup +0.089 ns, fast hold +0.078 ns, equal to the level runs | met |
 | pixel period | 256 cycles at 4 lanes | 256 (`FIGURE pixel_cycles`, workload run) | met |
-| outline | 3.5:1, within 6.5 mm2 | 4,767 x 1,362 um, 6.49 mm2; at 62% the cells need 6.26 mm2 (RTL freeze) | met |
-| utilization | 62% | partition 63.1%, top region 69.0%, block 59.2% (routed) | within the 70% check |
-| channels | at most 40 um | 39.84 um | met |
+| outline | 3.5:1, die at most 6,260,000 um2 | 4,679.04 x 1,336.8 um, 6,254,941 um2, 3.500:1 | met |
+| utilization | 62% | routed: block 62.9%, partition 63.8%, top region 69.1% (check at most 70%) | met |
+| channels | at most 40 um | 20.16 um | met |
 | cells | about 136,000 | partition 23,312 (x4), top 37,097 at synthesis | met |
-| scan chains | at most about 1,500 flops | partition 939, top at most 1,171; every chain shifts in simulation | met |
-| clock skew | 0.6 ns in a partition, 0.8 ns over the block | 0.52 ns; 0.83 ns at slow (0.49 ns between registers) | block open |
-| static IR drop | 1.3% partition, 0.7% block | partition 0.28% VDD, 0.29% VSS; block 0.63%, 0.63% | met |
-| power, virus run | estimate 0.35 to 0.42 W | partition 67.0 mW, block 330.7 mW (typical) | recorded |
+| scan chains | at most about 1,500 flops | partition 939, top at most 1,166; every chain shifts in simulation on the final netlists | met |
+| clock skew | 0.6 ns in a partition, 0.8 ns over the block | partition 0.442 ns (slow), 0.198 ns (fast); block 0.501 ns (slow), 0.235 ns (fast) | met |
+| static IR drop, virus power | 1.0% partition, 0.7% block | partition 0.86% VDD, 0.83% VSS at the inner pair's tap (0.85%, 0.80% at the outer pair's); block 0.46% VDD, 0.46% VSS (5.53, 5.52 mV) | met |
+| static IR drop at 1.15x virus power | 24 mV per rail, both levels added | partition 11.9 mV + block 6.36 mV = 18.3 mV (VDD) | met |
+| power, virus run | estimate 0.35 to 0.42 W | partition 66.7 mW, block 330.4 mW (typical) | recorded |
 | bench | every run passes | 10 of 10 runs, 4 and 2 lanes; 20 of 20 on the netlists | met |
 | coverage | 90% of lines and branches | 100% at both levels, 3 points excluded with reasons | met |
 | mutants | 85% and 70% caught | both levels pass | met |
-| equivalence | last netlist equal to the RTL | both final netlists proved | met |
-| sign-off | SIGNOFF PASS at every level | `upam_part` PASS, `upam_top` PASS | met |
+| equivalence | last netlist equal to the RTL | both CI netlists proved (commit `952ea6a`) | met |
+| sign-off | SIGNOFF PASS at every level | `upam_part` PASS (and PASS as a release run), `upam_top` PASS | met; block release run open |
 
 ## Using the repository
 
@@ -61,7 +64,9 @@ each step.
 | `make synth`, `make place`, `make gds` | synthesis, placement, and both levels to GDS |
 | `make views` | the partition's LEF and one Liberty view a corner |
 | `make cases` | regenerates the bench's expected values from the reference model |
-| `make signoff` | rebuilds both levels, runs the sign-off on the partition then the block, and the project's own checks (skew, flat timing, TopMetal2, drop maps, netlist simulations on the final netlists) |
+| `make signoff` | rebuilds both levels, runs the sign-off on the partition (with its IR also fed at the outer pair's tap) then on the block, records the figures in `runs/signoff.csv`, and runs the project's own checks (skew, flat timing, utilization, TopMetal2, drop maps, scan shift and reset simulations on the final netlists) |
+| `make handoff` | the views for chip integration under `build/handoff` (see `doc/integration.rst`) |
+| `make release` | release runs of the sign-off at both levels, compared with the record |
 
 `build/` is made afresh by every step. Runs repeat exactly at a fixed
 `THREADS` (default 4); a different count rebuilds every layout stage.
@@ -75,12 +80,12 @@ each step.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimuli and expected values, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level, with the mode from `SIGNOFF_MODE` |
-| `flow/` | one Tcl script per layout stage, and per-level settings |
-| `scripts/` | utilization, floorplan check, flow check, GDS merge, skew, flat timing, drop maps, netlist simulations, pictures |
+| `flow/` | one Tcl script per layout stage, per-level settings and the hand-off views |
+| `scripts/` | utilization, floorplan check, flow check, GDS merge, skew, flat timing, drop maps, netlist simulations, pictures, hand-off helpers |
 | `signoff/` | sign-off configurations, locked limits, coverage exclusions and `pending` |
-| `doc/` | `plan.rst` (specification), `interface.rst`, `design_review.rst` |
+| `doc/` | `plan.rst` (specification), `interface.rst`, `integration.rst`, `design_review.rst` |
 | `runs/` | the run table, a record of each run that decided something, `signoff.csv` and sign-off excerpts |
-| `tools/` | the team tools' commands, synthesis script and versions |
+| `tools/` | the team tools' commands, synthesis script, hand-off rules and versions |
 
 ## RTL freeze
 
@@ -90,14 +95,21 @@ a report, a review or a failing test. The outline that 62% gives is in
 
 ## Open
 
-- Clock skew over the block reads 0.83 ns at slow against 0.8 ns: the outer
-  partitions' banks, which lead their own registers by about 0.41 ns by
-  design, against the top region's latest registers. Between registers the
-  spread is 0.49 ns. The top's tree brings the outer partitions' clock about
-  0.2 ns earlier than the inner ones and the top region; balancing them is
-  the next step.
-- Hold at the fast corner is +0.006 ns in the flat timing of the whole
-  hierarchy, against +0.082 ns at the partition alone, so the margin left is
-  small.
+- The block's release run (`make release`) has not been run on this layout;
+  the partition's passed. The session's time ran out after the recorded
+  sign-off runs.
+- The block's setup margin at sign-off is +0.089 ns, on a path into a map
+  bank's input register at the slow corner; the flow reads +0.31 ns there,
+  since sign-off extracts 12% more capacitance.
+- The partitions' scan ports take their port buffers from the channels,
+  since the 9.24 um south strip keeps no rows over the partitions; the
+  detour costs about 22 mm of wire on 32 test nets (`doc/design_review.rst`,
+  row 21).
+- The partition's IR drop is 0.86% against its 1.0% share (fed at one tap);
+  its hot spot at the inner column beside bank 3 was not treated, since
+  more Metal5 there takes tracks from the bank buses.
+- Hand-off views (`make handoff`) were built and read back on an earlier
+  layout; the tap currents in `doc/integration.rst` wait for a run of
+  `make handoff` on this one.
 - Surviving mutants without a port-visible effect are listed in
   `tb/README.rst` with the reason for each.
