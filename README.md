@@ -108,8 +108,9 @@ a report, a review or a failing test. The outline that 62% gives is in
 - The partition's IR drop is 0.86% against its 1.0% share (fed at one tap);
   its hot spot at the inner column beside bank 3 was not treated, since
   more Metal5 there takes tracks from the bank buses.
-- Hand-off views (`make handoff`) were built and read back on an earlier
-  layout; the tap currents in `doc/integration.rst` wait for a run of
-  `make handoff` on this one.
+- `make handoff` was run on this layout after `make signoff` (every view
+  read back, READBACK PASS); the tap currents in `doc/integration.rst`
+  come from it (64 mA at each partition's tap, 29 and 31 mA at the top
+  region's, at 1.15 times the virus power).
 - Surviving mutants without a port-visible effect are listed in
   `tb/README.rst` with the reason for each.
