@@ -1136,7 +1136,7 @@ grid, per net                 partition            top
 Metal1 rails                  0.44 um every row    0.44 um every row
 Metal5 in logic rows          2.4 um / 52.92 um    2.4 um / 30.24 um
 Metal5 over banks             2.0 um / 20 um       2.0 um / 20 um
-TopMetal1 straps              2.2 um / 74.05 um    5 um / 74.05 um in the
+TopMetal1 straps              10 um / 74.05 um     5 um / 74.05 um in the
                                                    top region, 2.2 um
                                                    elsewhere
 channel pairs                                      2.2 um, one a channel
@@ -1145,7 +1145,15 @@ landing strap                 10 um at each tap    10 um at each tap
 
 The top's denser Metal5 and wider TopMetal1 came from the drop map of the
 virus run, whose worst drop lay at the south middle of the top region, 668
-um from the taps (see the power-virus record in ``runs/``).
+um from the taps (see the power-virus record in ``runs/``). The
+partition's TopMetal1 straps are 10 um wide for the same reason: a
+partition is fed at one tap, its worst drop lay at the far corner of its
+inner column, and TopMetal1, which carries the current there and which the
+partition leaves free of signals, was the layer whose resistance set most
+of the drop. Each strap is drawn 2.2 um wide by the grid builder, with its
+via stacks down to the rails, and then widened to 10 um, which still
+clears each landing pair by 2 um (the layer's spacing is 1.64 um); the
+rails' via stacks stay 2.2 um wide, so the lower layers lose no tracks.
 
 Wider landing straps do not fit: the partition's two tap positions lie
 185.12 um apart, five half-pitches of the TopMetal1 straps, so the

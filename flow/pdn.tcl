@@ -257,9 +257,12 @@ if {$region_strap_width > 0} {
             }
         }
     }
+    # A strap at the core's edge is widened inwards only
     foreach strap $widened {
         lassign $strap net centre y0 y1
-        add_strap $net $topmetal1 [expr {$centre - $half_width}] $y0 [expr {$centre + $half_width}] $y1
+        set x0 [expr {max($centre - $half_width, [dbu $core_x0])}]
+        set x1 [expr {min($centre + $half_width, [dbu $core_x1])}]
+        add_strap $net $topmetal1 $x0 $y0 $x1 $y1
     }
 }
 puts "grid: [llength $widened] TopMetal1 straps widened to $region_strap_width um"

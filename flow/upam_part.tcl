@@ -102,8 +102,12 @@ set metal5_strap_offset 12.03
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 74.05
 set topmetal1_strap_offset 10.84
-set region_strap_width 0
-set region_strap_area {}
+# The single tap's current reaches the far corners on TopMetal1, which the
+# partition leaves free of signals: the pattern's straps are drawn 10 um
+# wide over the whole core, which still clears each landing pair by 2 um
+# (the layer's spacing is 1.64 um).
+set region_strap_width 10.0
+set region_strap_area $core_area
 # A Metal5 pair every 20 um over a bank crosses its VDD! pins (the 38.8 um at
 # the pin edge) and its VDDARRAY! pins (the rest) in either orientation.
 set channel_strap_centres {}
