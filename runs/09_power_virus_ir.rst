@@ -63,3 +63,44 @@ slow and fast corners with the scan enable left free; the sign-off figures
 of the final layout, in every mode, are in the release record. The maps
 before and after are ``doc/images/ir_upam_top_before_vdd.png`` and
 ``doc/images/ir_upam_top_vdd.png`` (and the same for VSS).
+
+The partition's hot spot
+------------------------
+
+The partition's worst drop lay at the far corner of its inner column,
+beside bank 3, 460 um east of the inner pair's tap: 10.38 mV (0.86%) on
+VDD and 9.97 mV (0.83%) on VSS in the sign-off run of commit ``d08dae2``.
+The whole partition sat high, and even the cells under the tap dropped
+4.8 mV, so the loss lay in the grid that spreads the tap's current, not in
+the rails near the far corner. A scratch run of OpenROAD's static analysis
+on that layout, with the sign-off run's instance powers and each layer's
+resistance halved in turn, took the worst VDD drop to 7.48 mV with
+TopMetal1 halved, and to 9.55 to 10.1 mV with TopVia1, Metal5, the lower
+vias, Metal1 or Metal2 to Metal4 halved. TopMetal1 carries the current from
+the one tap to the far rows, and its pattern straps were 2.2 um wide.
+
+3. The partition's TopMetal1 straps widened from 2.2 to 10 um. The
+   partition routes no signal on TopMetal1, so this costs no track; each
+   strap keeps its 2.2 um via stacks down to the rails, so the lower
+   layers lose none either, and the widened straps gain TopVia1 cuts where
+   they cross the Metal5 straps. Each strap still clears the landing pairs
+   by 2 um, against the layer's spacing of 1.64 um.
+
+============================ ======= ======= ======== ==============
+partition, worst drop        VDD, mV VSS, mV at 1.15x setup / hold
+============================ ======= ======= ======== ==============
+before (d08dae2, sign-off)   10.38   9.97    11.94    +0.53 / +0.10
+fix 3: TopMetal1 10 um       8.71    8.09    10.02    +0.35 / +0.10
+============================ ======= ======= ======== ==============
+
+The fix's figures come from ``signoff run signoff/upam_part.toml --only
+power,ir`` on the rebuilt partition, and its setup and hold are the flow's
+after the ECO stage, as above. The layout moved: the new grid changed the
+detailed placement a little (wire length within 0.1%), and setup after the
+ECO stage came out 0.18 ns lower. The block, rebuilt on the new partition's
+views, read +0.184 ns of setup and +0.081 ns of hold in sign-off's slack
+check, against +0.089 and +0.090 before. The maps are
+``doc/images/ir_upam_part_before_vdd.png`` (before) and
+``doc/images/ir_upam_part_tm1_vdd.png`` (after), both on the same colour
+scale of 0 to 10.38 mV, and the same for VSS.
+
