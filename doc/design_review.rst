@@ -237,7 +237,9 @@ measure.
        tap, and a second configuration that includes the same settings
        feeds the outer pair's; ``make signoff`` runs both (commit
        ``5b6c891``). On the 62% outline they read 0.86% / 0.83% (inner)
-       and 0.85% / 0.80% (outer) against 1.0%.
+       and 0.85% / 0.80% (outer) against 1.0%, and 0.73% / 0.67% and
+       0.69% / 0.65% once the partition's TopMetal1 straps were widened
+       to 10 um (commit ``0deec1c``).
      - Partition sign-off ``ir`` fed at one tap, in both configurations, with
        the figures recorded in the run table beside the block's drop.
    * - 19

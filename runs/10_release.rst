@@ -93,3 +93,73 @@ case of these checks failed as it should, and ``make signoff`` ended with
 exit status 0. The block's drop maps of this run are
 ``doc/images/ir_upam_top_vdd.png`` and ``_vss.png``.
 
+Release 1.0
+-----------
+
+The partition's TopMetal1 fix (commit ``0deec1c``, recorded in the
+power-virus record) changed the partition's layout, so the whole sequence
+was made again in a clean clone of commit ``e710d92``, with an empty
+``build/``, in one shell: ``make signoff``, then ``make handoff``, then
+``make release``. A run of the same sequence on commit ``cd646f3`` (the
+layout of ``d08dae2``) was stopped during the block's DRC once the fix had
+passed its own checks; its partition sign-off had passed.
+
+``make signoff`` ended with exit status 0: SIGNOFF PASS at both levels
+(verdicts in ``signoff/e710d92_*.txt``, figures in ``signoff.csv``).
+
+================================= ================== ==================
+figure (sign-off, e710d92)        upam_part          upam_top
+================================= ================== ==================
+verdict                           PASS, 28 checks    PASS, 30 checks
+setup slack, every mode, corner   +0.411 ns          +0.184 ns
+hold slack                        +0.082 ns          +0.081 ns
+power, virus run, typical         66.5 mW            328.6 mW
+static drop VDD / VSS             0.73% / 0.67%      0.45% / 0.45%
+same at the outer pair's tap      0.69% / 0.65%
+drop limit                        1.0%               0.7%
+drop at 1.15x, VDD / VSS          10.02 / 9.30 mV    6.14 / 6.20 mV
+die                               864.96 x 1,311.6   4,679.04 x 1,336.8
+DRC, LVS, antennas                clean              clean
+gatesim (BIST included), mutants, pass               pass
+coverage
+================================= ================== ==================
+
+The two levels' drops at 1.15 times the virus power add to 16.2 mV on VDD
+and 15.5 mV on VSS, against 24 mV (18.3 and 17.8 mV on ``d08dae2``).
+
+The project's own checks in the same run: flat timing passes in every mode
+at both corners (func slow setup +0.175 ns, fast hold +0.081 ns); clock
+skew 0.406 ns (slow) and 0.171 ns (fast) in the partition, 0.496 ns and
+0.178 ns over the block; no TopMetal2 in either GDS; the flow's slack and
+router violations (partition +0.346 / +0.098 ns, block +0.268 / +0.101 ns,
+no violation); routed utilization 62.8% for the block, 63.7% for the
+partition and 69.0% for the top region; scan shift through all 4 partition
+chains and all 24 block chains, and no control output unknown after reset,
+on the final netlists. Every bad-input case of these checks failed as it
+should.
+
+The block's setup margin rose from +0.089 to +0.184 ns. The block's clock
+tree, built to the partition's new views, came out differently: at slow it
+reaches the top's registers at a mean of 2.567 ns after the ``clk`` pin,
+against 2.784 ns on ``d08dae2``. The path into a map bank's input register
+that set the old margin (+0.089 ns, from ``dout_reg[34]`` to
+``pin_din[38]`` of map bank 0) now reads +0.294 ns. The worst setup path
+is now from the ``scan_in[0]`` port into partition 0 (+0.184 ns in
+``func``), one of the scan ports whose wires run along the south strip
+(Open in the README).
+
+``make handoff`` then built every view and read each one back (READBACK
+PASS, 10 steps); the tap currents and clock latencies in
+``doc/integration.rst`` come from this run.
+
+``make release`` then ran the release runs of both levels in the same
+clone, each comparing every figure with the record that ``make signoff``
+had just written: SIGNOFF PASS for ``upam_part`` (29 checks, 15 figures
+compared) and for ``upam_top`` (31 checks, 16 figures compared), exit
+status 0 (``signoff/e710d92_upam_part_release.txt`` and
+``signoff/e710d92_upam_top_release.txt``). This is release 1.0.
+
+``make equivalence`` on the same commit, in a clone of its own with the
+same layout, proved both final netlists EQUIVALENT to the RTL with the scan
+enable held at 0, and the fault case came out NOT-EQUIVALENT as it should.
+

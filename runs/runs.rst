@@ -36,6 +36,10 @@ the router's own count of violations, or the sign-off's where it ran.
 10  clean make signoff        5a099d7 sign-off not read not read not read not read     0      part PASS, block FAIL (309 fF)
 10  clean make signoff, part  d08dae2 sign-off +0.473   0.00     +0.078   not read     0      SIGNOFF PASS, release PASS
 10  clean make signoff, block d08dae2 sign-off +0.089   0.00     +0.090   not read     0      SIGNOFF PASS
+9   TopMetal1 10 um, part     0deec1c GDS      +0.35    0.00     +0.10    670 edges    0      IR 8.71 / 8.09 mV (was 10.38 / 9.97)
+10  release sequence          cd646f3 sign-off not read not read not read not read     0      part PASS; stopped in the block's DRC
+10  release 1.0, part         e710d92 sign-off +0.411   0.00     +0.082   not read     0      SIGNOFF PASS, release PASS
+10  release 1.0, block        e710d92 sign-off +0.184   0.00     +0.081   not read     0      SIGNOFF PASS, release PASS
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing

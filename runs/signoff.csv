@@ -1,28 +1,28 @@
 name,figure,value
 upam_part,bench_pixel_cycles,256
-upam_part,cell_area_um2,480382
+upam_part,cell_area_um2,480177
 upam_part,core_area_um2,1.12612e+06
 upam_part,die_area_um2,1.13448e+06
 upam_part,excepted_endpoints,0
 upam_part,exceptions,4
-upam_part,hold_slack_ns,0.077879
+upam_part,hold_slack_ns,0.081766
 upam_part,period_ns,6.666
-upam_part,power_mw,66.6598
-upam_part,setup_slack_ns,0.472641
+upam_part,power_mw,66.4541
+upam_part,setup_slack_ns,0.41108
 upam_part,synth_cells,23312
 upam_part,timed_endpoints,25854
-upam_part,wire_length_um,1.69582e+06
+upam_part,wire_length_um,1.70765e+06
 upam_top,bench_pixel_cycles,256
-upam_top,cell_area_um2,879008
+upam_top,cell_area_um2,878852
 upam_top,core_area_um2,6.22574e+06
 upam_top,die_area_um2,6.25494e+06
 upam_top,excepted_endpoints,746
 upam_top,exceptions,12
-upam_top,hold_slack_ns,0.089945
+upam_top,hold_slack_ns,0.080669
 upam_top,max_delays_ns,6.666
 upam_top,period_ns,6.666
-upam_top,power_mw,330.366
-upam_top,setup_slack_ns,0.08882
+upam_top,power_mw,328.561
+upam_top,setup_slack_ns,0.183618
 upam_top,synth_cells,37097
 upam_top,timed_endpoints,54095
-upam_top,wire_length_um,2.81186e+06
+upam_top,wire_length_um,2.81195e+06

@@ -17,38 +17,38 @@ static IR drop maps of both levels in `doc/images/ir_upam_part_*.png` and
 `doc/images/ir_upam_top_*.png`.
 
 Both levels are routed to GDS at full size in the 62% outline
-(4,679.04 x 1,336.8 um, 6.25 mm2) and signed off from a clean checkout by
-one `make signoff`: SIGNOFF PASS for `upam_part` (28 checks) and for
-`upam_top` (30 checks) on commit `d08dae2` (`runs/10_release.rst`,
-`runs/signoff/d08dae2_*.txt`, `runs/signoff.csv`). The partition also
-passed a release run; the block's release run has not been made yet (see
-Open). The project's own checks in the same `make signoff` all pass, and the
-run ended with exit status 0.
+(4,679.04 x 1,336.8 um, 6.25 mm2) and signed off from a clean checkout.
+**Release 1.0 is commit `e710d92`**: in a clean clone of it, one `make
+signoff` gave SIGNOFF PASS for `upam_part` (28 checks) and `upam_top` (30
+checks) with every project check passing (exit status 0), `make handoff`
+built and read back every hand-off view, and `make release` passed the
+release runs of both levels, which compare every figure with the record
+(`runs/10_release.rst`, `runs/signoff/e710d92_*.txt`, `runs/signoff.csv`).
 
 ## Targets and results
 
-Figures come from one `make signoff` in a clean clone of commit `d08dae2`
+Figures come from that `make signoff` in a clean clone of commit `e710d92`
 (`runs/10_release.rst`; `runs/runs.rst` for every run).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock | 150 MHz at slow, 1.08 V, 125 C, every mode and corner | sign-off: setup +0.473 ns, hold +0.078 ns (partition); +0.089 ns, +0.090 ns (block) | met |
-| flat timing | the hierarchy as one | every mode passes; func slow setup +0.089 ns, fast hold +0.078 ns, equal to the level runs | met |
+| clock | 150 MHz at slow, 1.08 V, 125 C, every mode and corner | sign-off: setup +0.411 ns, hold +0.082 ns (partition); +0.184 ns, +0.081 ns (block) | met |
+| flat timing | the hierarchy as one | every mode passes; func slow setup +0.175 ns, fast hold +0.081 ns | met |
 | pixel period | 256 cycles at 4 lanes | 256 (`FIGURE pixel_cycles`, workload run) | met |
 | outline | 3.5:1, die at most 6,260,000 um2 | 4,679.04 x 1,336.8 um, 6,254,941 um2, 3.500:1 | met |
-| utilization | 62% | routed: block 62.9%, partition 63.8%, top region 69.1% (check at most 70%) | met |
+| utilization | 62% | routed: block 62.8%, partition 63.7%, top region 69.0% (check at most 70%) | met |
 | channels | at most 40 um | 20.16 um | met |
 | cells | about 136,000 | partition 23,312 (x4), top 37,097 at synthesis | met |
 | scan chains | at most about 1,500 flops | partition 939, top at most 1,166; every chain shifts in simulation on the final netlists | met |
-| clock skew | 0.6 ns in a partition, 0.8 ns over the block | partition 0.442 ns (slow), 0.198 ns (fast); block 0.501 ns (slow), 0.235 ns (fast) | met |
-| static IR drop, virus power | 1.0% partition, 0.7% block | partition 0.86% VDD, 0.83% VSS at the inner pair's tap (0.85%, 0.80% at the outer pair's); block 0.46% VDD, 0.46% VSS (5.53, 5.52 mV) | met |
-| static IR drop at 1.15x virus power | 24 mV per rail, both levels added | partition 11.9 mV + block 6.36 mV = 18.3 mV (VDD) | met |
-| power, virus run | estimate 0.35 to 0.42 W | partition 66.7 mW, block 330.4 mW (typical) | recorded |
+| clock skew | 0.6 ns in a partition, 0.8 ns over the block | partition 0.406 ns (slow), 0.171 ns (fast); block 0.496 ns (slow), 0.178 ns (fast) | met |
+| static IR drop, virus power | 1.0% partition, 0.7% block | partition 0.73% VDD, 0.67% VSS at the inner pair's tap (0.69%, 0.65% at the outer pair's); block 0.45% VDD, 0.45% VSS (5.34, 5.39 mV) | met |
+| static IR drop at 1.15x virus power | 24 mV per rail, both levels added | VDD: partition 10.02 mV + block 6.14 mV = 16.2 mV; VSS: 9.30 + 6.20 = 15.5 mV | met |
+| power, virus run | estimate 0.35 to 0.42 W | partition 66.5 mW, block 328.6 mW (typical) | recorded |
 | bench | every run passes | 10 of 10 runs, 4 and 2 lanes; 20 of 20 on the netlists | met |
 | coverage | 90% of lines and branches | 100% at both levels, 3 points excluded with reasons | met |
 | mutants | 85% and 70% caught | both levels pass | met |
-| equivalence | last netlist equal to the RTL | both CI netlists proved (commit `952ea6a`) | met |
-| sign-off | SIGNOFF PASS at every level | `upam_part` PASS (and PASS as a release run), `upam_top` PASS | met; block release run open |
+| equivalence | last netlist equal to the RTL | both final netlists of commit `e710d92` proved EQUIVALENT by `make equivalence` (scan enable held at 0), the fault case refused | met |
+| sign-off | SIGNOFF PASS at every level | `upam_part` and `upam_top` PASS, and PASS as release runs | met |
 
 ## Using the repository
 
@@ -93,24 +93,28 @@ The RTL is frozen at commit `af509a1`. Later RTL changes need a reason from
 a report, a review or a failing test. The outline that 62% gives is in
 `doc/plan.rst` (Floorplan, RTL freeze).
 
+## Closed and open
+
+Closed at release 1.0 (commit `e710d92`): both levels at full size in the
+62% outline, SIGNOFF PASS at both levels in one clean `make signoff` with
+every project check passing, release runs of both levels, the power-virus
+IR analysis with its three grid fixes (`runs/09_power_virus_ir.rst`), and
+the hand-off views with their readback (`doc/integration.rst`).
+
 ## Open
 
-- The block's release run (`make release`) has not been run on this layout;
-  the partition's passed. The session's time ran out after the recorded
-  sign-off runs.
-- The block's setup margin at sign-off is +0.089 ns, on a path into a map
-  bank's input register at the slow corner; the flow reads +0.31 ns there,
-  since sign-off extracts 12% more capacitance.
 - The partitions' scan ports take their port buffers from the channels,
   since the 9.24 um south strip keeps no rows over the partitions; the
   detour costs about 22 mm of wire on 32 test nets (`doc/design_review.rst`,
-  row 21).
-- The partition's IR drop is 0.86% against its 1.0% share (fed at one tap);
-  its hot spot at the inner column beside bank 3 was not treated, since
-  more Metal5 there takes tracks from the bank buses.
-- `make handoff` was run on this layout after `make signoff` (every view
-  read back, READBACK PASS); the tap currents in `doc/integration.rst`
-  come from it (64 mA at each partition's tap, 29 and 31 mA at the top
-  region's, at 1.15 times the virus power).
+  row 21), and it now sets the block's worst setup path at sign-off
+  (`scan_in[0]` into partition 0, +0.184 ns in `func` at slow).
+- The partition's drop is 0.73% against its 1.0% share after its TopMetal1
+  straps were widened; its warmest cells are still the inner column beside
+  bank 3, where more Metal5 would take tracks from the bank buses.
+- Sign-off's equivalence check passes, but by its own note 592 of 12,646
+  compare points at the partition (the apodization products) and 515 of
+  26,589 at the block (the delay generator's remainders) rest on 20,000
+  random cycles, not a proof. `make equivalence` proves both final
+  netlists against the RTL with the scan enable held at 0.
 - Surviving mutants without a port-visible effect are listed in
   `tb/README.rst` with the reason for each.
