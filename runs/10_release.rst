@@ -163,3 +163,13 @@ status 0 (``signoff/e710d92_upam_part_release.txt`` and
 same layout, proved both final netlists EQUIVALENT to the RTL with the scan
 enable held at 0, and the fault case came out NOT-EQUIVALENT as it should.
 
+Sign-off's antenna check reads the partitions as abstracts, so a net that
+crosses a partition's edge is not judged whole there. As a one-off run, the
+kit's KLayout antenna deck was run on the block's merged GDS of this
+commit (``build/upam_top/final.gds``, every partition's cells and wires
+included), in a copy changed so that only a diode of more than 0.16 um2 on
+the net itself protects a gate and the deck's relaxed ratio for protected
+gates is not used. It ran for 19 minutes and reported no marker in any
+category. This run is not part of ``make signoff``, and it was not tried
+on a bad input, so it is a record of one result, not a project check.
+
