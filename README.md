@@ -28,7 +28,9 @@ release runs of both levels, which compare every figure with the record
 ## Targets and results
 
 Figures come from that `make signoff` in a clean clone of commit `e710d92`
-(`runs/10_release.rst`; `runs/runs.rst` for every run).
+(`runs/10_release.rst`; `runs/runs.rst` for every run). The commits after
+it change only records and documents, not the design, the flow or the
+sign-off configuration.
 
 | target | specification | measured | status |
 |---|---|---|---|
