@@ -44,15 +44,20 @@ comma := ,
 
 # Reference from the RTL, netlist of the stage, the job, then the proof in
 # the folder's real path, with every input one folder below it
-equivalence_prepare = \
+equivalence_prepare = $(call equivalence_prepare_from,$(1),$(2),$(filter %.v %.sv,$(RTL_$(1))),rtl/common, \
+	build/$(1)/$(EQUIVALENCE_STAGE_$(1)).def,build/$(1)/synth_stages)
+
+# The same from given sources: $(1) level, $(2) folder, $(3) RTL, $(4) include
+# folder, $(5) layout DEF, $(6) synthesis stages
+equivalence_prepare_from = \
 	rm -rf $(2) && mkdir -p $(2)/in && \
-	$(SYNTH) ref --top $(1) $(equivalence_boxes_$(1)) $(EQUIVALENCE_LIBS:%=--lib %) -I rtl/common -D UPAM_LANES=$(LANES) \
+	$(SYNTH) ref --top $(1) $(equivalence_boxes_$(1)) $(EQUIVALENCE_LIBS:%=--lib %) -I $(strip $(4)) -D UPAM_LANES=$(LANES) \
 	    --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v \
-	    $(filter %.v %.sv,$(RTL_$(1))) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }; \
-	LEVEL=$(1) BUILD=build/$(1) DEF=build/$(1)/$(EQUIVALENCE_STAGE_$(1)).def NETLIST=$(2)/in/netlist.v \
+	    $(3) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }; \
+	LEVEL=$(1) BUILD=build/$(1) DEF=$(strip $(5)) NETLIST=$(2)/in/netlist.v \
 	    openroad -exit -no_init -no_splash scripts/equivalence/netlist.tcl > $(2)/netlist.log 2>&1 \
 	    || { tail -n 20 $(2)/netlist.log; exit 1; }; \
-	cp -r build/$(1)/synth_stages $(2)/in/stages
+	cp -r $(strip $(6)) $(2)/in/stages
 
 equivalence_run = \
 	cd "$$(realpath $(1))" && \
@@ -79,3 +84,39 @@ equivalence-fault: build/upam_part/$(EQUIVALENCE_STAGE_upam_part).odb
 	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_BUILD)/fault/job.yaml
 	! ( $(call equivalence_run,$(EQUIVALENCE_BUILD)/fault) )
 	grep -q "NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_BUILD)/fault/check.log
+
+# ECO 1. The ECO's final netlist against the patched RTL, and, with the three
+# saturation flags read as 0 wherever they are loaded, against the RTL of
+# release 1.0. Each proof must fail on the input that it exists to refuse:
+# the 1.0 netlist against the patched RTL, and the unmasked ECO netlist
+# against the 1.0 RTL.
+EQUIVALENCE_ECO := $(EQUIVALENCE_BUILD)/eco
+ECO_MASKED_NETS := u_reg_file.saturated[17] u_reg_file.saturated[18] u_reg_file.saturated[19]
+ECO_FINAL_DEF := $(ECO_LEVEL)/2_finish.def
+
+.PHONY: equivalence-eco equivalence-eco-masked equivalence-eco-fault
+equivalence-eco: export EQUIVALENCE_JOB = $(call equivalence_job,upam_top)
+equivalence-eco: $(ECO_LEVEL)/2_finish.odb
+	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/patched,$(ECO_RTL),$(ECO_TREE)/rtl/common,$(ECO_FINAL_DEF),$(ECO_LEVEL)/synth_stages)
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/patched/job.yaml
+	$(call equivalence_run,$(EQUIVALENCE_ECO)/patched)
+
+equivalence-eco-masked: export EQUIVALENCE_JOB = $(call equivalence_job,upam_top)
+equivalence-eco-masked: $(ECO_LEVEL)/2_finish.odb
+	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/masked,$(filter %.v %.sv,$(RTL_upam_top)),rtl/common,$(ECO_FINAL_DEF),build/upam_top/synth_stages)
+	mv $(EQUIVALENCE_ECO)/masked/in/netlist.v $(EQUIVALENCE_ECO)/masked/netlist_unmasked.v
+	$(PYTHON) scripts/equivalence/mask_registers.py $(EQUIVALENCE_ECO)/masked/netlist_unmasked.v \
+	    $(EQUIVALENCE_ECO)/masked/in/netlist.v --nets $(ECO_MASKED_NETS)
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/masked/job.yaml
+	$(call equivalence_run,$(EQUIVALENCE_ECO)/masked)
+
+equivalence-eco-fault: export EQUIVALENCE_JOB = $(call equivalence_job,upam_top)
+equivalence-eco-fault: $(ECO_LEVEL)/2_finish.odb build/upam_top/10_finish.odb
+	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/old_netlist,$(ECO_RTL),$(ECO_TREE)/rtl/common,build/upam_top/10_finish.def,$(ECO_LEVEL)/synth_stages)
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/old_netlist/job.yaml
+	! ( $(call equivalence_run,$(EQUIVALENCE_ECO)/old_netlist) )
+	grep -q "NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_ECO)/old_netlist/check.log
+	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/unmasked,$(filter %.v %.sv,$(RTL_upam_top)),rtl/common,$(ECO_FINAL_DEF),build/upam_top/synth_stages)
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/unmasked/job.yaml
+	! ( $(call equivalence_run,$(EQUIVALENCE_ECO)/unmasked) )
+	grep -q "NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_ECO)/unmasked/check.log

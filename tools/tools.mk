@@ -11,3 +11,6 @@ synth_lint = $(SYNTH) lint --rules chip --empty-blackboxes --ours tools/lint_cel
 PNR := laypnr
 PNR_SETTINGS := tools/pnr_settings.tcl
 pnr_run = env PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Synthesis run from the root of a copy of the tree
+synth_run_copy = $(SYNTH) $(CURDIR)/tools/synth.tcl
