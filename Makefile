@@ -22,6 +22,18 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL_upam_part := $(wildcard rtl/common/* rtl/part/*)
 RTL_upam_top := $(wildcard rtl/common/* rtl/part/* rtl/top/*)
 RTL_SOURCES := $(filter %.v %.sv,$(RTL_upam_top))
+
+# ECO 1's names, which the equivalence rules use too
+ECO := 01_saturation_flags
+ECO_PATCH := eco/$(ECO)/saturation_flags.patch
+ECO_BUILD := build/eco/$(ECO)
+ECO_TREE := $(ECO_BUILD)/tree
+ECO_LEVEL := build/upam_top_eco
+ECO_COPIED := $(sort $(wildcard rtl/*/* tb/*.sv tb/*.svh tb/*.rst tb/sim_models/*.v model/*)) design.json
+ECO_RTL = $(filter %.v %.sv,$(addprefix $(ECO_TREE)/,$(RTL_upam_top)))
+ECO_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib build/upam_part/upam_part_slow.lib
+
 include tools/equivalence.mk
 FLOW_SHARED := flow/setup.tcl
 PART_VIEWS := build/upam_part/upam_part.lef $(foreach corner,slow typ fast,build/upam_part/upam_part_$(corner).lib) \
@@ -149,11 +161,14 @@ BENCH_SOURCES := $(RTL_SOURCES) $(wildcard tb/*.sv tb/sim_models/*.v)
 BENCH_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+BENCH_INCLUDES ?= rtl/common tb
+
 $(BENCH)/build.inputs: FORCE
-	@STAMP_TEXT="LANES=$(LANES)" scripts/content_stamp $@ $(BENCH_SOURCES) $(wildcard rtl/common/*.vh tb/*.svh)
+	@STAMP_TEXT="LANES=$(LANES)" scripts/content_stamp $@ $(BENCH_SOURCES) \
+	    $(wildcard $(BENCH_INCLUDES:%=%/*.vh) $(BENCH_INCLUDES:%=%/*.svh))
 
 $(BENCH)/obj/Vupam_tb: $(BENCH)/build.inputs
-	verilator --binary --timing -Wno-fatal -j $(THREADS) -Irtl/common -Itb -DFUNCTIONAL -DUPAM_LANES=$(LANES) \
+	verilator --binary --timing -Wno-fatal -j $(THREADS) $(BENCH_INCLUDES:%=-I%) -DFUNCTIONAL -DUPAM_LANES=$(LANES) \
 	    --output-split 20000 --output-split-cfuncs 2000 --top-module upam_tb -Mdir $(BENCH)/obj \
 	    $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH)/build.log; exit 1; }
@@ -187,7 +202,7 @@ cases:
 # and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 
-signoff: gds views
+signoff: gds views eco
 	mkdir -p build/signoff-run
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
@@ -195,19 +210,23 @@ signoff: gds views
 	    2>&1 | tee build/signoff-run/upam_part_outer_tap.log || status=1; \
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
-	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail; do \
+	signoff run signoff/upam_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF) || status=1; \
+	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
+	        eco-flow-check eco-layout-checks eco-drop-maps; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
+	$(MAKE) netlist-checks netlist-checks-cases netlist-checks-eco SIM_STAGE=final || status=1; \
+	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault || status=1; \
 	exit $$status
 
 # Release runs of both levels, in which nothing may be open and every figure
 # is compared with the record that make signoff wrote to runs/signoff.csv
 .PHONY: release
-release: gds views
+release: gds views eco
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_part || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top || status=1; \
+	signoff run signoff/upam_top_eco.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top_eco || status=1; \
 	exit $$status
 
 # Floorplan and scan targets, utilization by region and pictures of each
@@ -372,8 +391,149 @@ drop-maps-fail:
 	done
 	echo "PASS: drop map refused every bad case"
 
+# ECO 1: STATUS saturation flags, as a functional ECO on the routed block of
+# release 1.0. The patch applies to a copy of the tree; the copy is
+# synthesized, its changed cones go into the 1.0 database, and the partitions
+# stay as they are.
+.PHONY: eco eco-tree eco-synth eco-route eco-bench
+eco: $(ECO_LEVEL)/final.gds
+eco-tree: $(ECO_TREE)/applied
+eco-synth: $(ECO_LEVEL)/synth.v
+eco-route: $(ECO_LEVEL)/1_eco.odb
+
+$(ECO_BUILD)/tree.inputs: FORCE
+	@scripts/content_stamp $@ $(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED)
+
+$(ECO_TREE)/applied: $(ECO_BUILD)/tree.inputs
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp --parents $(ECO_COPIED) $(ECO_TREE)
+	patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) scripts/eco_design.py $(ECO_TREE)/design.json $(ECO_TREE) -o $(ECO_BUILD)/design.json
+	touch $@
+
+# The patched RTL, synthesized as release 1.0 was
+$(ECO_LEVEL)/synth.inputs: FORCE
+	@STAMP_TEXT="$(synth_run_copy) LANES=$(LANES)" scripts/content_stamp $@ tools/synth.tcl constraints/upam_top.sdc \
+	    $(ECO_BUILD)/tree.inputs
+
+$(ECO_LEVEL)/synth.v: $(ECO_LEVEL)/synth.inputs $(ECO_TREE)/applied
+	mkdir -p $(@D)
+	cd $(ECO_TREE) && LEVEL=upam_top BUILD=$(CURDIR)/$(ECO_LEVEL) LANES=$(LANES) THREADS=$(THREADS) \
+	    SDC=$(CURDIR)/constraints/upam_top.sdc $(TIME) -o $(CURDIR)/$(ECO_LEVEL)/synth.time $(synth_run_copy) \
+	    > $(CURDIR)/$(ECO_LEVEL)/synth.log 2>&1 || { tail -n 30 $(CURDIR)/$(ECO_LEVEL)/synth.log; exit 1; }
+	cat $(ECO_LEVEL)/synth.time
+
+# The patch: changed end points and their new cones, against the routed netlist
+$(ECO_LEVEL)/patch.tcl: $(ECO_LEVEL)/synth.v build/upam_top/10_finish.odb scripts/eco_cones.py $(ECO_LIBERTY)
+	$(PYTHON) scripts/eco_cones.py --liberty $(ECO_LIBERTY) --old build/upam_top/final.v --new $(ECO_LEVEL)/synth.v \
+	    --scan-ports 'scan_out*' --tcl $@ --report $(ECO_LEVEL)/patch.json
+
+# The ECO on the routed 1.0 database, then extraction and the final views
+$(ECO_LEVEL)/1_eco.inputs: $(ECO_LEVEL)/patch.tcl build/upam_top/10_finish.odb $(VIEWS_upam_top) FORCE
+	@STAMP_TEXT="$(call pnr_run,flow/eco_functional.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
+	    flow/eco_functional.tcl $(FLOW_SHARED) flow/upam_top.tcl $(PNR_SETTINGS) constraints/upam_top.sdc \
+	    $(ECO_LEVEL)/patch.tcl build/upam_top/10_finish.odb $(VIEWS_upam_top)
+
+$(ECO_LEVEL)/1_eco.odb: $(ECO_LEVEL)/1_eco.inputs
+	LEVEL=upam_top IN_DB=build/upam_top/10_finish.odb OUT_DB=$@ ECO_PATCH=$(ECO_LEVEL)/patch.tcl \
+	    SDC=constraints/upam_top.sdc THREADS=$(THREADS) BUILD=$(ECO_LEVEL) \
+	    $(TIME) -o $(ECO_LEVEL)/1_eco.time $(call pnr_run,flow/eco_functional.tcl,$(ECO_LEVEL)/1_eco.log) > /dev/null \
+	    || { tail -n 30 $(ECO_LEVEL)/1_eco.log; exit 1; }
+	test -s $@
+	grep "^eco: " $(ECO_LEVEL)/1_eco.log
+	head -n 2 $(ECO_LEVEL)/1_eco.rpt
+
+$(ECO_LEVEL)/2_finish.inputs: $(ECO_LEVEL)/1_eco.odb FORCE
+	@STAMP_TEXT="$(call pnr_run,flow/finish.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
+	    flow/finish.tcl $(FLOW_SHARED) flow/upam_top.tcl $(PNR_SETTINGS) constraints/upam_top.sdc $(ECO_LEVEL)/1_eco.odb
+
+$(ECO_LEVEL)/2_finish.odb: $(ECO_LEVEL)/2_finish.inputs
+	LEVEL=upam_top IN_DB=$(ECO_LEVEL)/1_eco.odb OUT_DB=$@ SDC=constraints/upam_top.sdc THREADS=$(THREADS) BUILD=$(ECO_LEVEL) \
+	    $(TIME) -o $(ECO_LEVEL)/2_finish.time $(call pnr_run,flow/finish.tcl,$(ECO_LEVEL)/2_finish.log) > /dev/null \
+	    || { tail -n 30 $(ECO_LEVEL)/2_finish.log; exit 1; }
+	test -s $@
+
+$(ECO_LEVEL)/final.gds: $(ECO_LEVEL)/2_finish.odb scripts/gds_merge.py $(GDS_CELLS) $(GDS_CELLS_upam_top)
+	$(PYTHON_EXE) scripts/gds_merge.py upam_top $(ECO_LEVEL)/final.def $@ --technology $(PLATFORM)/sg13g2.lyt \
+	    --lef $(GDS_LEFS) $(GDS_LEFS_upam_top) --gds $(GDS_CELLS) $(GDS_CELLS_upam_top) > $(ECO_LEVEL)/gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_LEVEL)/gds.log; exit 1; }
+	tail -n 1 $(ECO_LEVEL)/gds.log
+
+# The patched bench, every run of it, in the project's own build
+eco-bench: $(ECO_TREE)/applied
+	$(MAKE) bench BENCH=$(ECO_BUILD)/bench BENCH_CONFIG=$(ECO_TREE)/design.json \
+	    RTL_SOURCES="$(ECO_RTL)" BENCH_SOURCES="$(ECO_RTL) $(wildcard $(ECO_TREE)/tb/*.sv) $(ECO_TREE)/tb/sim_models/*.v" \
+	    BENCH_INCLUDES="$(ECO_TREE)/rtl/common $(ECO_TREE)"
+
+# Own checks of the ECO's layout, as those of release 1.0: router
+# violations and slack, no TopMetal2, skew, flat timing with the 1.0
+# partition on sign-off's wires, utilization, drop maps, scan shift and the
+# reset check on the final netlist, and both proofs of equivalence
+ECO_LAY := build/lay/eco
+ECO_SIGNOFF := build/signoff-run/upam_top_eco
+ECO_LAYOUT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/upam_part/final.spef \
+    TOP_NETLIST=$(ECO_LEVEL)/final.v TOP_SPEF=$(ECO_LEVEL)/final.spef
+ECO_FLAT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/signoff-run/upam_part/parasitics/CORNER.spef \
+    TOP_NETLIST=$(ECO_LEVEL)/final.v TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef
+
+.PHONY: eco-checks eco-flow-check eco-layout-checks eco-drop-maps
+eco-checks: eco-flow-check eco-layout-checks eco-drop-maps netlist-checks-eco \
+    equivalence-eco equivalence-eco-masked equivalence-eco-fault
+
+eco-flow-check: $(ECO_LEVEL)/final.gds
+	$(PYTHON) scripts/flow_check.py upam_top $(ECO_LEVEL)/2_finish.rpt $(ECO_LEVEL)/1_eco_drc.rpt signoff/pending
+
+eco-layout-checks: $(ECO_LEVEL)/final.gds finish-upam_part utilization-final
+	mkdir -p $(ECO_LAY)/final/upam_part $(ECO_LAY)/final/upam_top
+	failed=0; \
+	$(PYTHON_EXE) scripts/gds_no_topmetal2.py $(ECO_LEVEL)/final.gds || failed=1; \
+	for corner in slow fast; do \
+	    log=$(ECO_LAY)/skew_upam_top_$$corner.log; \
+	    LEVEL=upam_top CORNER=$$corner OUT=$(ECO_LAY)/skew_upam_top_$$corner.txt $(ECO_LAYOUT_FILES) \
+	        $(STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	    grep -E "^(clk|reg_clk) " $$log || true; \
+	    tail -n 1 $$log; \
+	    tail -n 1 $$log | grep -q "^PASS" || failed=1; \
+	done; \
+	for mode in func shift bist; do \
+	    for corner in slow fast; do \
+	        log=$(ECO_LAY)/flat_$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner OUT=$(ECO_LAY)/flat_$${mode}_$$corner.rpt $(ECO_FLAT_FILES) \
+	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        tail -n 1 $$log; \
+	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
+	    done; \
+	done; \
+	cp $(LAY)/final/upam_part/upam_part.lef $(LAY)/final/upam_part/utilization.tsv $(ECO_LAY)/final/upam_part/; \
+	LEVEL=upam_top BUILD=$(ECO_LAY)/final/upam_top DEF=$(ECO_LEVEL)/final.def \
+	    openroad -exit -no_init -no_splash scripts/utilization.tcl > $(ECO_LAY)/final/upam_top/utilization.log 2>&1 || failed=1; \
+	cat $(ECO_LAY)/final/upam_top/utilization.tsv; \
+	awk '!/^#/ { regions++; if ($$5 > $(UTILIZATION_MAX)) { print "FAIL utilization " $$1 " " $$5 "%"; failed = 1 } } \
+	    END { if (regions != 1) { print "FAIL utilization: " regions " regions read, 1 expected"; exit 1 } \
+	    if (failed) exit 1; print "PASS utilization of the ECO block region at most $(UTILIZATION_MAX)%" }' \
+	    $(ECO_LAY)/final/upam_top/utilization.tsv || failed=1; \
+	exit $$failed
+
+eco-drop-maps:
+	mkdir -p build/ir
+	for net in vdd vss; do \
+	    $(PYTHON) scripts/drop_map.py $(ECO_SIGNOFF)/ir/$${net^^}.voltage.csv --net $$net --supply 1.2 \
+	        --def $(ECO_SIGNOFF)/layout/final.def -o doc/images/ir_upam_top_eco_$$net.png \
+	        | tee build/ir/upam_top_eco_$$net.txt; \
+	done
+
 # Continuous integration: both levels to GDS
 ci: lint bench signoff-front flow-check place layout-checks layout-checks-top signoff-early \
-    netlist-checks netlist-checks-cases equivalence equivalence-fault
+    netlist-checks netlist-checks-cases equivalence equivalence-fault eco-ci
+
+# ECO 1 in continuous integration: the patched bench under sign-off, and the
+# ECO stage through detailed routing, held to the router's violations and
+# slack, with both proofs of equivalence on its netlist
+.PHONY: eco-ci
+eco-ci: $(ECO_TREE)/applied $(ECO_LEVEL)/1_eco.odb
+	signoff run signoff/upam_top_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/upam_top_eco
+	$(PYTHON) scripts/flow_check.py upam_top $(ECO_LEVEL)/1_eco.rpt $(ECO_LEVEL)/1_eco_drc.rpt signoff/pending
+	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault
 
 FORCE:

@@ -47,7 +47,8 @@ internal resets follow their ports directly.
      - 32 ``clk`` cycles
      - every core register: commands in flight, capture, map, clear,
        readout and BIST state, configuration registers (to their reset
-       values), sticky status, partitions (through a 3-cycle reset pipeline)
+       values), sticky status (saturation flags included), partitions
+       (through a 3-cycle reset pipeline)
      - RF bank and map bank contents, the register port handshake
        (``reg_ack`` and ``reg_rdata``)
    * - ``reg_rst_n`` alone
@@ -346,6 +347,17 @@ them. Writing 1 to bit 16 clears ``RANGE_COUNT``.
    * - 14
      - ``config_refused``
      - a configuration write during a map was refused
+   * - 17
+     - ``harmonic_saturated``
+     - an update of the harmonic map clipped at 2^32 - 1 (release 1.1)
+   * - 18
+     - ``ultraharmonic_saturated``
+     - the same for the ultraharmonic map (release 1.1)
+   * - 19
+     - ``broadband_saturated``
+     - the same for the broadband map (release 1.1)
+
+Bits 7, 15 and 20 to 31 read 0. In release 1.0 bits 17 to 19 also read 0.
 
 Commands that meet
 ------------------
@@ -397,6 +409,11 @@ Other requests that meet:
    * - BIST
      - RF bank and map bank contents
      - overwritten, so the maps must be cleared after it
+   * - write of 1 to a saturation flag in ``STATUS`` (release 1.1)
+     - an update that sets the same flag, reaching it in the same ``clk``
+       cycle
+     - the flag stays set, because the setting update wins. A flag cleared
+       in mid-map is set again by the next update of its band that clips
    * - read of ``ELEMENT_POSITION[e]``
      - a map, in a cycle in which the delay generator fetches an element
        position
@@ -457,6 +474,24 @@ Energies ``E = sum over t = 0..511 of h(t)^2`` (likewise for u and b),
 exact (below 2^62). Map update for each band:
 ``add = min(E >> OUTPUT_SHIFT, 2^32 - 1)`` and
 ``word_half = min(word_half + add, 2^32 - 1)``.
+
+Saturation flags (release 1.1). An update clips when ``E >> OUTPUT_SHIFT``
+is 2^32 or more, or when ``word_half + add`` is 2^32 or more. Either sets
+the band's flag in ``STATUS`` (bit 17 harmonic, 18 ultraharmonic, 19
+broadband). A sum of exactly 2^32 - 1 does not set it, and neither does a
+half-word already at 2^32 - 1 that gains an ``add`` of 0. A firmware that
+finds a flag set after a map knows that some half-word of that band is
+clipped, so it can raise ``OUTPUT_SHIFT`` and map again. The flag is set
+two ``clk`` cycles after the clipped half-word is written, which is no
+later than the cycle in which ``map_busy`` falls after the map's last
+pixel, so a ``STATUS`` read that sees ``map_busy`` at 0 sees every flag of
+that map.
+
+The flags are sticky. Only a write of 1 to the bit and the core reset
+(``rst_n``) clear them. The register port reset alone keeps them, and a
+clear, readout, arm, map or BIST command leaves them as they are (a BIST
+run writes the banks outside the map path and never sets them). A map
+that is stopped by the core reset sets no flag after the reset.
 
 The map takes 1,024/``LANES`` cycles a pixel (256 at 4 lanes), plus fill
 and drain of under 100 cycles. ``PROBE_DATA`` returns ``x(t)`` of the
