@@ -212,7 +212,7 @@ signoff: gds views eco
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
 	signoff run signoff/upam_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF) || status=1; \
 	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
-	        eco-flow-check eco-layout-checks eco-drop-maps; do \
+	        eco-flow-check eco-layout-checks eco-drop-maps eco-picture; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases netlist-checks-eco SIM_STAGE=final || status=1; \
@@ -522,6 +522,13 @@ eco-drop-maps:
 	        --def $(ECO_SIGNOFF)/layout/final.def -o doc/images/ir_upam_top_eco_$$net.png \
 	        | tee build/ir/upam_top_eco_$$net.txt; \
 	done
+
+# Picture of the block with the cells that the ECO added and removed
+.PHONY: eco-picture
+eco-picture: $(ECO_LEVEL)/final.gds scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py build/upam_top/final.def $(ECO_LEVEL)/final.def \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    build/upam_part/upam_part.lef -o doc/images/upam_top_eco_cells.png
 
 # Continuous integration: both levels to GDS
 ci: lint bench signoff-front flow-check place layout-checks layout-checks-top signoff-early \

@@ -514,12 +514,13 @@ def main():
     names = {}
     for index, instance in enumerate(sorted(patch_cells)):
         names[instance] = f"{arguments.prefix}_cell_{index}"
+    # Registers keep their names, with the brackets escaped as layout writes them
     for register in new_registers:
-        names[register] = register
+        names[register] = escape_brackets(register)
     net_names = {}
     for index, net in enumerate(sorted(patch_nets)):
         if new.driver[net][0] in new_registers:
-            net_names[net] = net.replace("[", "\\[").replace("]", "\\]")
+            net_names[net] = escape_brackets(net)
         else:
             net_names[net] = f"{arguments.prefix}_net_{index}"
 
@@ -619,6 +620,10 @@ def cone_reads(design, registers):
         return memo[net]
 
     return reads
+
+
+def escape_brackets(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def is_tie(design, driver):
