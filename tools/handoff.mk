@@ -10,6 +10,13 @@ HANDOFF_FLOW := flow/handoff.tcl flow/setup.tcl
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# The block's layout and its sign-off run: release 1.0's unless a call for
+# an ECO names its own
+HANDOFF_TOP_BUILD ?= build/upam_top
+HANDOFF_TOP_DB ?= $(HANDOFF_TOP_BUILD)/10_finish.odb
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/upam_top
+HANDOFF_TOP_CONFIG ?= signoff/upam_top.toml
+
 # TopMetal2 and its via belong to the chip
 HANDOFF_CHIP_LAYERS := TopVia2 TopMetal2
 
@@ -39,9 +46,9 @@ HANDOFF_VIEWS := $(HANDOFF)/upam_top.gds $(HANDOFF)/upam_top.lef \
 
 # Inputs from the flow and sign-off; a test against finished builds passes
 # them to make with -o
-HANDOFF_INPUTS := build/upam_top/10_finish.odb build/upam_part/10_finish.odb build/upam_top/final.gds \
+HANDOFF_INPUTS := $(HANDOFF_TOP_DB) build/upam_part/10_finish.odb $(HANDOFF_TOP_BUILD)/final.gds \
     build/upam_part/upam_part.lef $(HANDOFF_CORNERS:%=build/upam_part/upam_part_%.lib) \
-    $(HANDOFF_SIGNOFF)/upam_part/report.json $(HANDOFF_SIGNOFF)/upam_top/report.json
+    $(HANDOFF_SIGNOFF)/upam_part/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 
 .PHONY: handoff handoff-readback-fail handoff-inputs
 
@@ -59,24 +66,24 @@ handoff_run = mkdir -p $(HANDOFF_WORK) $(@D); \
     || { tail -n 30 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
 # Layout
-$(HANDOFF)/upam_top.gds: build/upam_top/final.gds
+$(HANDOFF)/upam_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # Abstract, with supply pins at the taps that sign-off feeds the block from
-$(HANDOFF_WORK)/taps.txt: signoff/upam_top.toml scripts/handoff_taps.py
+$(HANDOFF_WORK)/taps.txt: $(HANDOFF_TOP_CONFIG) scripts/handoff_taps.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_taps.py $< > $@
 
-$(HANDOFF)/upam_top.lef: build/upam_top/10_finish.odb $(HANDOFF_WORK)/taps.txt $(HANDOFF_FLOW) flow/upam_top.tcl
+$(HANDOFF)/upam_top.lef: $(HANDOFF_TOP_DB) $(HANDOFF_WORK)/taps.txt $(HANDOFF_FLOW) flow/upam_top.tcl
 	$(call handoff_run,upam_top,upam_top_lef,VIEW=lef IN_DB=$< TAPS=$(HANDOFF_WORK)/taps.txt OUT_VIEW=$@)
 	test -s $@
 
 # Wires of each corner
-$(HANDOFF)/spef/upam_top_%.spef: build/upam_top/10_finish.odb scripts/handoff_spef.py
+$(HANDOFF)/spef/upam_top_%.spef: $(HANDOFF_TOP_DB) scripts/handoff_spef.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_spef.py build/upam_top/final.spef $@ --scale $(handoff_c_scale_$*) \
-	    --note "derived from build/upam_top/final.spef (nominal rules) by scripts/handoff_spef.py, capacitance x $(handoff_c_scale_$*) for the $* corner"
+	$(PYTHON) scripts/handoff_spef.py $(HANDOFF_TOP_BUILD)/final.spef $@ --scale $(handoff_c_scale_$*) \
+	    --note "derived from $(HANDOFF_TOP_BUILD)/final.spef (nominal rules) by scripts/handoff_spef.py, capacitance x $(handoff_c_scale_$*) for the $* corner"
 
 $(HANDOFF)/spef/upam_part_%.spef: build/upam_part/10_finish.odb scripts/handoff_spef.py
 	mkdir -p $(@D)
@@ -85,17 +92,17 @@ $(HANDOFF)/spef/upam_part_%.spef: build/upam_part/10_finish.odb scripts/handoff_
 
 # Timing model of each corner, on that corner's wires, with the partition's
 # own model of the corner
-$(HANDOFF)/upam_top_%.lib: build/upam_top/10_finish.odb $(HANDOFF)/spef/upam_top_%.spef build/upam_part/upam_part_%.lib \
+$(HANDOFF)/upam_top_%.lib: $(HANDOFF_TOP_DB) $(HANDOFF)/spef/upam_top_%.spef build/upam_part/upam_part_%.lib \
         constraints/upam_top.sdc $(HANDOFF_FLOW) flow/upam_top.tcl
 	$(call handoff_run,upam_top,upam_top_$*,VIEW=$* IN_DB=$< IN_SPEF=$(HANDOFF)/spef/upam_top_$*.spef \
 	    SDC=constraints/upam_top.sdc OUT_VIEW=$@ LIBERTY="$(call handoff_libraries,$*) build/upam_part/upam_part_$*.lib")
 	test -s $@
 
 # Constraints of each mode, as the router reads them after the nominal wires
-$(HANDOFF)/sdc/upam_top_%.sdc: build/upam_top/10_finish.odb constraints/upam_top.sdc $(HANDOFF_FLOW) flow/upam_top.tcl \
+$(HANDOFF)/sdc/upam_top_%.sdc: $(HANDOFF_TOP_DB) constraints/upam_top.sdc $(HANDOFF_FLOW) flow/upam_top.tcl \
         build/upam_part/upam_part_slow.lib
 	mkdir -p $(@D)
-	$(call handoff_run,upam_top,upam_top_$*,VIEW=sdc MODE=$* IN_DB=$< IN_SPEF=build/upam_top/final.spef \
+	$(call handoff_run,upam_top,upam_top_$*,VIEW=sdc MODE=$* IN_DB=$< IN_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
 	    SDC=constraints/upam_top.sdc OUT_VIEW=$@ LIBERTY="$(call handoff_libraries,slow) build/upam_part/upam_part_slow.lib")
 	test -s $@
 
@@ -106,9 +113,9 @@ $(HANDOFF)/sdc/upam_part_%.sdc: build/upam_part/10_finish.odb constraints/upam_p
 	test -s $@
 
 # Netlists, and the partition's own views that the block's netlist refers to
-$(HANDOFF)/netlist/upam_top%: build/upam_top/10_finish.odb
+$(HANDOFF)/netlist/upam_top%: $(HANDOFF_TOP_DB)
 	mkdir -p $(@D)
-	cp build/upam_top/final$* $@
+	cp $(HANDOFF_TOP_BUILD)/final$* $@
 
 $(HANDOFF)/netlist/upam_part%: build/upam_part/10_finish.odb
 	mkdir -p $(@D)
@@ -128,12 +135,12 @@ $(HANDOFF_SIGNOFF)/upam_part/report.json: build/upam_part/final.gds build/upam_p
         $(HANDOFF_CORNERS:%=build/upam_part/upam_part_%.lib)
 	@echo "no sign-off run of upam_part on this layout in $(@D): run 'make signoff' first"; exit 1
 
-$(HANDOFF_SIGNOFF)/upam_top/report.json: build/upam_top/final.gds $(HANDOFF_SIGNOFF)/upam_part/report.json
+$(HANDOFF_TOP_SIGNOFF)/report.json: $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_SIGNOFF)/upam_part/report.json
 	@echo "no sign-off run of upam_top on this layout in $(@D): run 'make signoff' first"; exit 1
 
 # Virus activity and IR results of the block: drop per rail, maps, current
 # per tap. The partition's drop adds to the block's.
-HANDOFF_IR_RUN := $(HANDOFF_SIGNOFF)/upam_top
+HANDOFF_IR_RUN := $(HANDOFF_TOP_SIGNOFF)
 
 $(HANDOFF)/ir/taps.tsv: $(HANDOFF_IR_RUN)/report.json build/upam_part/upam_part.lef scripts/handoff_ir.py scripts/drop_map.py
 	rm -rf $(@D)
@@ -225,3 +232,17 @@ handoff-readback-fail: $(HANDOFF_VIEWS)
 	    openroad -exit -no_init -no_splash -threads $(THREADS) scripts/handoff_readback.tcl > $(HANDOFF_WORK)/fail/topmetal2.log 2>&1
 	grep -E "^(FAIL|READBACK)" $(HANDOFF_WORK)/fail/topmetal2.log
 	echo "PASS: the readback refused both bad views"
+
+# ECO 1's block has views of its own, in a folder beside those of release
+# 1.0, from its layout and its sign-off run; the partition's are those of 1.0
+HANDOFF_ECO ?= 1
+HANDOFF_ECO_FOLDER := build/handoff-eco1
+
+ifeq ($(HANDOFF_ECO),1)
+handoff: handoff-eco
+endif
+
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff HANDOFF_ECO=0 HANDOFF=$(HANDOFF_ECO_FOLDER) HANDOFF_TOP_BUILD=$(ECO_LEVEL) \
+	    HANDOFF_TOP_DB=$(ECO_LEVEL)/2_finish.odb HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_CONFIG=signoff/upam_top_eco.toml
