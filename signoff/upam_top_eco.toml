@@ -99,12 +99,14 @@ except = ["u_map_banks.map_saturated*", "u_map_banks.rmw_clipped*", "u_reg_file.
 reason = "the nine flops of the patch join the clock tree at leaves of their own clock; the nineteen gates that only fed read data bits 17 to 19 of release 1.0 are dead once those bits take the patch's cones"
 
 # Bounds from the patch's synthesized size (runs/11_eco_saturation_flags.rst):
-# 48 cells and 9 tie cells, with at most one repair buffer for each, and
-# the nets at their pins three times over for the router's neighbours
+# 41 gates and 9 flops from the patched netlist and a tie cell for each flop
+# make 59 cells, and repair may add at most one buffer for each. Each brings
+# about four nets with changed pins (236), and the router may reroute up to
+# one and a half times as many neighbours beside them.
 [[goal]]
 figure = "cells_added"
-max = 114
+max = 118
 
 [[goal]]
 figure = "nets_rerouted"
-max = 580
+max = 590
