@@ -413,7 +413,7 @@ $(ECO_TREE)/applied: $(ECO_BUILD)/tree.inputs
 	touch $@
 
 # The patched RTL, synthesized as release 1.0 was
-$(ECO_LEVEL)/synth.inputs: FORCE
+$(ECO_LEVEL)/synth.inputs: $(ECO_BUILD)/tree.inputs FORCE
 	@STAMP_TEXT="$(synth_run_copy) LANES=$(LANES)" scripts/content_stamp $@ tools/synth.tcl constraints/upam_top.sdc \
 	    $(ECO_BUILD)/tree.inputs
 
