@@ -216,7 +216,7 @@ signoff: gds views eco
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases netlist-checks-eco SIM_STAGE=final || status=1; \
-	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault || status=1; \
+	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal || status=1; \
 	exit $$status
 
 # Release runs of both levels, in which nothing may be open and every figure
@@ -523,6 +523,30 @@ eco-drop-maps:
 	        | tee build/ir/upam_top_eco_$$net.txt; \
 	done
 
+# Bounded proof of the saturation flags against their specification from a
+# reset (12 steps), on the patched register file; a copy in which the clear
+# wins over a setting update in the same cycle must fail it. The bench
+# cannot time a write into the cycle of an update from the ports.
+ECO_FORMAL := $(ECO_BUILD)/formal
+ECO_FORMAL_FILES = eco/$(ECO)/formal/flag_rules.sv eco/$(ECO)/formal/flag_rules.sby $(ECO_TREE)/tb/sim_models/sg13g2_slgcp_1.v \
+    $(ECO_TREE)/rtl/common/upam_clock_gate.v $(ECO_TREE)/rtl/top/upam_reg_file.v
+
+.PHONY: eco-formal
+eco-formal: $(ECO_TREE)/applied
+	rm -rf $(ECO_FORMAL)
+	mkdir -p $(ECO_FORMAL)/rules $(ECO_FORMAL)/clear_wins
+	cp $(ECO_FORMAL_FILES) $(ECO_FORMAL)/rules/
+	cp $(ECO_FORMAL_FILES) $(ECO_FORMAL)/clear_wins/
+	sed -i 's/saturated <= (saturated & ~saturated_clear) | map_saturated;/saturated <= (saturated | map_saturated) \& ~saturated_clear;/' \
+	    $(ECO_FORMAL)/clear_wins/upam_reg_file.v
+	! cmp -s $(ECO_FORMAL)/rules/upam_reg_file.v $(ECO_FORMAL)/clear_wins/upam_reg_file.v
+	cd $(ECO_FORMAL)/rules && sby -f flag_rules.sby > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
+	tail -n 1 $(ECO_FORMAL)/rules/sby.log
+	grep -q "DONE (PASS, rc=0)" $(ECO_FORMAL)/rules/sby.log
+	cd $(ECO_FORMAL)/clear_wins && ! sby -f flag_rules.sby > sby.log 2>&1
+	tail -n 1 $(ECO_FORMAL)/clear_wins/sby.log
+	grep -q "DONE (FAIL, rc=2)" $(ECO_FORMAL)/clear_wins/sby.log
+
 # Picture of the block with the cells that the ECO added and removed
 .PHONY: eco-picture
 eco-picture: $(ECO_LEVEL)/final.gds scripts/eco_picture.py
@@ -541,6 +565,6 @@ ci: lint bench signoff-front flow-check place layout-checks layout-checks-top si
 eco-ci: $(ECO_TREE)/applied $(ECO_LEVEL)/1_eco.odb
 	signoff run signoff/upam_top_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/upam_top_eco
 	$(PYTHON) scripts/flow_check.py upam_top $(ECO_LEVEL)/1_eco.rpt $(ECO_LEVEL)/1_eco_drc.rpt signoff/pending
-	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault
+	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal
 
 FORCE:
