@@ -1,5 +1,16 @@
 # Unity-PAM build
 
+# ECO 1's names, which the rules of tools/ use too
+ECO := 01_saturation_flags
+ECO_PATCH := eco/$(ECO)/saturation_flags.patch
+ECO_BUILD := build/eco/$(ECO)
+ECO_TREE := $(ECO_BUILD)/tree
+ECO_LEVEL := build/upam_top_eco
+ECO_COPIED := $(sort $(wildcard rtl/*/* tb/*.sv tb/*.svh tb/*.rst tb/sim_models/*.v model/*)) design.json
+ECO_RTL = $(filter %.v %.sv,$(addprefix $(ECO_TREE)/,$(RTL_upam_top)))
+ECO_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib build/upam_part/upam_part_slow.lib
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -22,17 +33,6 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL_upam_part := $(wildcard rtl/common/* rtl/part/*)
 RTL_upam_top := $(wildcard rtl/common/* rtl/part/* rtl/top/*)
 RTL_SOURCES := $(filter %.v %.sv,$(RTL_upam_top))
-
-# ECO 1's names, which the equivalence rules use too
-ECO := 01_saturation_flags
-ECO_PATCH := eco/$(ECO)/saturation_flags.patch
-ECO_BUILD := build/eco/$(ECO)
-ECO_TREE := $(ECO_BUILD)/tree
-ECO_LEVEL := build/upam_top_eco
-ECO_COPIED := $(sort $(wildcard rtl/*/* tb/*.sv tb/*.svh tb/*.rst tb/sim_models/*.v model/*)) design.json
-ECO_RTL = $(filter %.v %.sv,$(addprefix $(ECO_TREE)/,$(RTL_upam_top)))
-ECO_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib build/upam_part/upam_part_slow.lib
 
 include tools/equivalence.mk
 FLOW_SHARED := flow/setup.tcl
@@ -510,8 +510,8 @@ eco-layout-checks: $(ECO_LEVEL)/final.gds finish-upam_part utilization-final
 	    openroad -exit -no_init -no_splash scripts/utilization.tcl > $(ECO_LAY)/final/upam_top/utilization.log 2>&1 || failed=1; \
 	cat $(ECO_LAY)/final/upam_top/utilization.tsv; \
 	awk '!/^#/ { regions++; if ($$5 > $(UTILIZATION_MAX)) { print "FAIL utilization " $$1 " " $$5 "%"; failed = 1 } } \
-	    END { if (regions != 1) { print "FAIL utilization: " regions " regions read, 1 expected"; exit 1 } \
-	    if (failed) exit 1; print "PASS utilization of the ECO block region at most $(UTILIZATION_MAX)%" }' \
+	    END { if (regions != 2) { print "FAIL utilization: " regions " regions read, 2 expected"; exit 1 } \
+	    if (failed) exit 1; print "PASS utilization of the ECO block and its top region at most $(UTILIZATION_MAX)%" }' \
 	    $(ECO_LAY)/final/upam_top/utilization.tsv || failed=1; \
 	exit $$failed
 
