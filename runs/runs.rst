@@ -40,6 +40,11 @@ the router's own count of violations, or the sign-off's where it ran.
 10  release sequence          cd646f3 sign-off not read not read not read not read     0      part PASS; stopped in the block's DRC
 10  release 1.0, part         e710d92 sign-off +0.411   0.00     +0.082   not read     0      SIGNOFF PASS, release PASS
 10  release 1.0, block        e710d92 sign-off +0.184   0.00     +0.081   not read     0      SIGNOFF PASS, release PASS
+11  ECO 1, keys only          working patch    not run  not run  not run  not run      no run 3,214 changed end points (refused)
+11  ECO 1, signatures only    working ECO      +0.268   0.00     +0.101   not read     0      NOT-EQUIVALENT (reg_rdata[19], [18])
+11  ECO 1, flops by all pins  working ECO      -0.766   -0.77    +0.101   not read     0      map_saturated[0] far from its D logic
+11  ECO 1, clean make signoff d86d528 sign-off +0.087   0.00     +0.081   not read     0      three PASS; own check bugs, exit 2
+11  release 1.1, ECO block    a2b7647 sign-off +0.087   0.00     +0.081   not read     0      SIGNOFF PASS; release run failed without the partition's
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -50,6 +55,7 @@ partition.
 Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``03_mutants.rst``, ``04_slot_outline.rst``, ``05_partition_to_gds.rst``,
 ``06_block_to_gds.rst``, ``07_signoff_both_levels.rst``,
-``08_outline_62.rst``, ``09_power_virus_ir.rst`` and
-``10_release.rst``. Sign-off figures of each recorded run are in
+``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst`` and
+``11_eco_saturation_flags.rst``. Rows marked ``working`` ran on uncommitted
+versions of the ECO's scripts, which the record describes. Sign-off figures of each recorded run are in
 ``signoff.csv``, and the verdict lines in ``signoff/``.

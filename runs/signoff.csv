@@ -26,3 +26,17 @@ upam_top,setup_slack_ns,0.183618
 upam_top,synth_cells,37097
 upam_top,timed_endpoints,54095
 upam_top,wire_length_um,2.81195e+06
+upam_top_eco,bench_pixel_cycles,256
+upam_top_eco,cell_area_um2,879823
+upam_top_eco,core_area_um2,6.22574e+06
+upam_top_eco,die_area_um2,6.25494e+06
+upam_top_eco,excepted_endpoints,746
+upam_top_eco,exceptions,12
+upam_top_eco,hold_slack_ns,0.080665
+upam_top_eco,max_delays_ns,6.666
+upam_top_eco,period_ns,6.666
+upam_top_eco,power_mw,328.62
+upam_top_eco,setup_slack_ns,0.087268
+upam_top_eco,synth_cells,37065
+upam_top_eco,timed_endpoints,54149
+upam_top_eco,wire_length_um,2.82233e+06

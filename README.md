@@ -16,6 +16,18 @@ The routed partition is in `doc/images/upam_part_routed.png`, and the
 static IR drop maps of both levels in `doc/images/ir_upam_part_*.png` and
 `doc/images/ir_upam_top_*.png`.
 
+**Release 1.1 is commit `a2b7647`**: release 1.0 with three sticky
+saturation flags in `STATUS` (bits 17 to 19), made as a functional ECO on
+the routed 1.0 block (`eco/01_saturation_flags/`,
+`runs/11_eco_saturation_flags.rst`). In a clean clone of it, one `make
+signoff` rebuilt both 1.0 levels and the ECO and gave SIGNOFF PASS for
+`upam_part`, `upam_top` and `upam_top_eco` (31 checks, with its `[frozen]`
+table and goals) with every project check passing, and `make handoff`
+read back both sets of views. The release run of `upam_top_eco` is open
+(Open, below). The cells
+that the ECO added and removed are marked in
+`doc/images/upam_top_eco_cells.png`.
+
 Both levels are routed to GDS at full size in the 62% outline
 (4,679.04 x 1,336.8 um, 6.25 mm2) and signed off from a clean checkout.
 **Release 1.0 is commit `e710d92`**: in a clean clone of it, one `make
@@ -52,6 +64,25 @@ sign-off configuration.
 | equivalence | last netlist equal to the RTL | both final netlists of commit `e710d92` proved EQUIVALENT by `make equivalence` (scan enable held at 0), the fault case refused | met |
 | sign-off | SIGNOFF PASS at every level | `upam_part` and `upam_top` PASS, and PASS as release runs | met |
 
+## Release 1.1 (ECO 1)
+
+Figures from the `make signoff` in a clean clone of commit `a2b7647`
+(`runs/11_eco_saturation_flags.rst`, `runs/signoff/a2b7647_*.txt`). The
+same run gave SIGNOFF PASS for `upam_part` and `upam_top` of release 1.0
+again, with the figures of the table above (block setup +0.184 ns).
+
+| target | specification | measured | status |
+|---|---|---|---|
+| the change | `STATUS` bits 17 to 19, sticky, write 1 to clear (`doc/interface.rst`) | bench run `saturation` passes on the RTL and, in sign-off's gate simulation, on the synthesized and final netlists (11 of 11 runs, 22 of 22 gate runs); the bounded proof of the flags passes and refuses a copy where the clear wins | met |
+| frozen 1.0 design | ports, pins, pin order, outline, placement, clock tree of the routed 1.0 block | `[frozen]` 7 of 7; 19 swept gates and 9 new flops listed with the reason | met |
+| ECO size | goals: at most 118 cells added, 590 nets rerouted | 78 cells added, 19 removed, none moved or resized, 385 nets rerouted | met |
+| equivalence | ECO netlist equal to the patched RTL; with the flags masked, equal to the 1.0 RTL | both EQUIVALENT (eqcheck), and both refuse their bad input (1.0 netlist, unmasked ECO netlist) | met |
+| timing | every mode and corner, extracted wires | sign-off setup +0.087 ns (the new read data path of bit 19), hold +0.081 ns; flat timing passes, func slow +0.087 ns | met |
+| IR drop, virus power | 0.7% block | 0.45% VDD (5.34 mV), 0.45% VSS (5.40 mV), as in 1.0 | met |
+| DRC, LVS, antennas | clean | clean | met |
+| scan | full scan, every chain shifts | the 9 new flops in the block's chains; all 24 block chains shift on the final netlist | met |
+| sign-off | SIGNOFF PASS with the frozen table and goals, release run | PASS, 31 checks; release run open | open |
+
 ## Using the repository
 
 The project needs the installed `signoff` command (the sign-off), IHP
@@ -61,14 +92,15 @@ each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the bench, sign-off of sources, bench, mutants and coverage at both levels, both levels to GDS with their slack and router violations checked, the floorplan checks, early sign-off of both placed levels, the netlist simulations and the equivalence proofs with their fault cases |
+| `make ci` | the test command: lint, the bench, sign-off of sources, bench, mutants and coverage at both levels, both levels to GDS with their slack and router violations checked, the floorplan checks, early sign-off of both placed levels, the netlist simulations and the equivalence proofs with their fault cases; for ECO 1 the patched bench under sign-off, the ECO stage through detailed routing with its slack and router violations, both proofs and the flags' proof |
 | `make bench` | builds the bench once and runs every run of `design.json` (`LANES=2` for the second build) |
 | `make synth`, `make place`, `make gds` | synthesis, placement, and both levels to GDS |
 | `make views` | the partition's LEF and one Liberty view a corner |
 | `make cases` | regenerates the bench's expected values from the reference model |
-| `make signoff` | rebuilds both levels, runs the sign-off on the partition (with its IR also fed at the outer pair's tap) then on the block, records the figures in `runs/signoff.csv`, and runs the project's own checks (skew, flat timing, utilization, TopMetal2, drop maps, scan shift and reset simulations on the final netlists) |
-| `make handoff` | the views for chip integration under `build/handoff` (see `doc/integration.rst`) |
-| `make release` | release runs of the sign-off at both levels, compared with the record |
+| `make signoff` | rebuilds both levels and the ECO, runs the sign-off on the partition (with its IR also fed at the outer pair's tap), the block and the ECO block, records the figures in `runs/signoff.csv`, and runs the project's own checks on both blocks (skew, flat timing, utilization, TopMetal2, drop maps, scan shift and reset simulations on the final netlists, the ECO's proofs of equivalence and flags) |
+| `make handoff` | the views for chip integration under `build/handoff`, and those of the ECO block under `build/handoff-eco1` (see `doc/integration.rst`) |
+| `make release` | release runs of the sign-off at both levels and of the ECO block, compared with the record |
+| `make eco` | ECO 1: patches a copy of the tree, synthesizes it, and applies the patch to the routed 1.0 block through GDS (`make eco-bench`, `make eco-formal` and `make eco-checks` test it) |
 
 `build/` is made afresh by every step. Runs repeat exactly at a fixed
 `THREADS` (default 4); a different count rebuilds every layout stage.
@@ -84,7 +116,8 @@ each step.
 | `constraints/` | SDC by level, with the mode from `SIGNOFF_MODE` |
 | `flow/` | one Tcl script per layout stage, per-level settings and the hand-off views |
 | `scripts/` | utilization, floorplan check, flow check, GDS merge, skew, flat timing, drop maps, netlist simulations, pictures, hand-off helpers |
-| `signoff/` | sign-off configurations, locked limits, coverage exclusions and `pending` |
+| `signoff/` | sign-off configurations (`upam_top_eco.toml` for ECO 1), locked limits, coverage exclusions and `pending` |
+| `eco/` | ECO patches, one folder each, with their own proofs |
 | `doc/` | `plan.rst` (specification), `interface.rst`, `integration.rst`, `design_review.rst` |
 | `runs/` | the run table, a record of each run that decided something, `signoff.csv` and sign-off excerpts |
 | `tools/` | the team tools' commands, synthesis script, hand-off rules and versions |
@@ -103,7 +136,26 @@ every project check passing, release runs of both levels, the power-virus
 IR analysis with its three grid fixes (`runs/09_power_virus_ir.rst`), and
 the hand-off views with their readback (`doc/integration.rst`).
 
+Closed at release 1.1 (commit `a2b7647`): ECO 1, the saturation flags, on
+the routed 1.0 block, signed off with its frozen table and goals in the same
+clean `make signoff` as both 1.0 levels, both proofs of equivalence, the
+bounded proof of the flags and the ECO block's hand-off views.
+
 ## Open
+
+- ECO 1 changes base layers at its cells' sites, since release 1.0 has no
+  spare cells; after tape-out this change could not have been made metal
+  only. The ECO's worst setup path (+0.087 ns, core reset into
+  `read_data[19]`) runs through an existing read-multiplexer gate whose
+  net the patch lengthened (156 fF).
+- The release run of `upam_top_eco` on `a2b7647` has not passed yet. A
+  first one was started without the partition's release run beside it and
+  failed for that alone (`levels`, and LVS, DRC and power reading the
+  partition as unjudged); the partition's and the ECO block's release runs
+  were started again in the order of `make release`
+  (`runs/11_eco_saturation_flags.rst`). The 1.0 block's release run was
+  not repeated for 1.1; it passed at `e710d92` and its sign-off passed
+  again in the 1.1 run.
 
 - The partitions' scan ports take their port buffers from the channels,
   since the 9.24 um south strip keeps no rows over the partitions; the
