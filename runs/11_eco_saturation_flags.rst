@@ -16,8 +16,8 @@ The RTL change is 33 lines in three files: three ``rmw_clipped`` flops that
 keep the shift's saturation beside each energy, a one-cycle
 ``map_saturated`` pulse per band when a written half-word clips (in the
 shift or in the sum), and the sticky flags in the register file with their
-read data. Synthesis of the patched copy gives 37,072 cells (release 1.0:
-37,097); the two netlists differ far beyond the change, because synthesis
+read data. Synthesis of the patched copy gives 37,065 cells by sign-off's
+count (release 1.0: 37,097); the two netlists differ far beyond the change, because synthesis
 restructures the whole flat netlist.
 
 The patch of the routed netlist is found in three steps
@@ -52,7 +52,7 @@ Two earlier ways failed and are kept here. Structural keys (cell, pin and
 input keys, buffers and inverter pairs transparent) found 3,214 changed end
 points, since synthesis had restructured the combs, energies and delay
 generator. Signatures alone took nets that differ only in rare cases, such
-as the ``STATUS`` address decode; eqcheck refuted two such patches
+as the ``STATUS`` address decode; the equivalence proof refuted two such patches
 (``reg_rdata[19]`` through a false ``saturate`` net of band 1, then
 ``reg_rdata[18]``), which is why each net is now proved before it is used.
 

@@ -76,7 +76,7 @@ again, with the figures of the table above (block setup +0.184 ns).
 | the change | `STATUS` bits 17 to 19, sticky, write 1 to clear (`doc/interface.rst`) | bench run `saturation` passes on the RTL and, in sign-off's gate simulation, on the synthesized and final netlists (11 of 11 runs, 22 of 22 gate runs); the bounded proof of the flags passes and refuses a copy where the clear wins | met |
 | frozen 1.0 design | ports, pins, pin order, outline, placement, clock tree of the routed 1.0 block | `[frozen]` 7 of 7; 19 swept gates and 9 new flops listed with the reason | met |
 | ECO size | goals: at most 118 cells added, 590 nets rerouted | 78 cells added, 19 removed, none moved or resized, 385 nets rerouted | met |
-| equivalence | ECO netlist equal to the patched RTL; with the flags masked, equal to the 1.0 RTL | both EQUIVALENT (eqcheck), and both refuse their bad input (1.0 netlist, unmasked ECO netlist) | met |
+| equivalence | ECO netlist equal to the patched RTL; with the flags masked, equal to the 1.0 RTL | both EQUIVALENT (`make equivalence-eco`, `make equivalence-eco-masked`), and both refuse their bad input (1.0 netlist, unmasked ECO netlist) | met |
 | timing | every mode and corner, extracted wires | sign-off setup +0.087 ns (the new read data path of bit 19), hold +0.081 ns; flat timing passes, func slow +0.087 ns | met |
 | IR drop, virus power | 0.7% block | 0.45% VDD (5.34 mV), 0.45% VSS (5.40 mV), as in 1.0 | met |
 | DRC, LVS, antennas | clean | clean | met |
