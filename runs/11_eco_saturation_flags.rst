@@ -221,5 +221,11 @@ then reported Metal2 spacing and off-grid Metal1 pins inside the
 partition's cells) and its power left out the partitions (62.8 mW against
 the recorded 328.6 mW). Every other check passed, ``frozen`` and
 ``goals`` included. ``make release`` runs the partition's release run
-first for this reason; the partition's and the ECO block's release runs
-were started again in that order.
+first for this reason, and the two were run again in that order in the
+same clone: SIGNOFF PASS for ``upam_part`` (29 checks) and for
+``upam_top_eco`` (32 checks, 16 figures compared with the record, DRC and
+LVS with the partition judged by its own release run), exit status 0
+(``signoff/a2b7647_upam_part_release.txt``,
+``signoff/a2b7647_upam_top_eco_release.txt``). This is release 1.1. The
+1.0 block's release run was not repeated: its layout is that of release
+1.0, whose release run passed, and its sign-off passed again above.

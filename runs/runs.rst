@@ -44,7 +44,7 @@ the router's own count of violations, or the sign-off's where it ran.
 11  ECO 1, signatures only    working ECO      +0.268   0.00     +0.101   not read     0      NOT-EQUIVALENT (reg_rdata[19], [18])
 11  ECO 1, flops by all pins  working ECO      -0.766   -0.77    +0.101   not read     0      map_saturated[0] far from its D logic
 11  ECO 1, clean make signoff d86d528 sign-off +0.087   0.00     +0.081   not read     0      three PASS; own check bugs, exit 2
-11  release 1.1, ECO block    a2b7647 sign-off +0.087   0.00     +0.081   not read     0      SIGNOFF PASS; release run failed without the partition's
+11  release 1.1, ECO block    a2b7647 sign-off +0.087   0.00     +0.081   not read     0      SIGNOFF PASS, release PASS (a first try alone failed)
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing

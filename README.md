@@ -22,9 +22,9 @@ the routed 1.0 block (`eco/01_saturation_flags/`,
 `runs/11_eco_saturation_flags.rst`). In a clean clone of it, one `make
 signoff` rebuilt both 1.0 levels and the ECO and gave SIGNOFF PASS for
 `upam_part`, `upam_top` and `upam_top_eco` (31 checks, with its `[frozen]`
-table and goals) with every project check passing, and `make handoff`
-read back both sets of views. The release run of `upam_top_eco` is open
-(Open, below). The cells
+table and goals) with every project check passing, `make handoff` read
+back both sets of views, and the release runs of `upam_part` and
+`upam_top_eco` passed (32 checks, every figure compared with the record). The cells
 that the ECO added and removed are marked in
 `doc/images/upam_top_eco_cells.png`.
 
@@ -81,7 +81,7 @@ again, with the figures of the table above (block setup +0.184 ns).
 | IR drop, virus power | 0.7% block | 0.45% VDD (5.34 mV), 0.45% VSS (5.40 mV), as in 1.0 | met |
 | DRC, LVS, antennas | clean | clean | met |
 | scan | full scan, every chain shifts | the 9 new flops in the block's chains; all 24 block chains shift on the final netlist | met |
-| sign-off | SIGNOFF PASS with the frozen table and goals, release run | PASS, 31 checks; release run open | open |
+| sign-off | SIGNOFF PASS with the frozen table and goals, release run | PASS, 31 checks; release run PASS, 32 checks, 16 figures compared | met |
 
 ## Using the repository
 
@@ -138,8 +138,9 @@ the hand-off views with their readback (`doc/integration.rst`).
 
 Closed at release 1.1 (commit `a2b7647`): ECO 1, the saturation flags, on
 the routed 1.0 block, signed off with its frozen table and goals in the same
-clean `make signoff` as both 1.0 levels, both proofs of equivalence, the
-bounded proof of the flags and the ECO block's hand-off views.
+clean `make signoff` as both 1.0 levels, its release run, both proofs of
+equivalence, the bounded proof of the flags and the ECO block's hand-off
+views.
 
 ## Open
 
@@ -148,14 +149,11 @@ bounded proof of the flags and the ECO block's hand-off views.
   only. The ECO's worst setup path (+0.087 ns, core reset into
   `read_data[19]`) runs through an existing read-multiplexer gate whose
   net the patch lengthened (156 fF).
-- The release run of `upam_top_eco` on `a2b7647` has not passed yet. A
-  first one was started without the partition's release run beside it and
-  failed for that alone (`levels`, and LVS, DRC and power reading the
-  partition as unjudged); the partition's and the ECO block's release runs
-  were started again in the order of `make release`
-  (`runs/11_eco_saturation_flags.rst`). The 1.0 block's release run was
-  not repeated for 1.1; it passed at `e710d92` and its sign-off passed
-  again in the 1.1 run.
+- For release 1.1 the release runs of `upam_part` and `upam_top_eco` were
+  run; the 1.0 block's was not repeated, since it passed at `e710d92` and
+  its sign-off passed again in the 1.1 run. A first ECO release run,
+  started without the partition's beside it, failed for that alone
+  (`runs/11_eco_saturation_flags.rst`).
 
 - The partitions' scan ports take their port buffers from the channels,
   since the 9.24 um south strip keeps no rows over the partitions; the
