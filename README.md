@@ -154,7 +154,6 @@ views.
   its sign-off passed again in the 1.1 run. A first ECO release run,
   started without the partition's beside it, failed for that alone
   (`runs/11_eco_saturation_flags.rst`).
-
 - The partitions' scan ports take their port buffers from the channels,
   since the 9.24 um south strip keeps no rows over the partitions; the
   detour costs about 22 mm of wire on 32 test nets (`doc/design_review.rst`,
