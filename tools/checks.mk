@@ -1,7 +1,7 @@
 # Netlist simulations of each placed or routed level: the scan shift through
 # every chain (Verilator, two states) and the reset check (poppy, four states)
 
-SIM_STAGE ?= 6_place_detail
+SIM_STAGE ?= 7_place_detail
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_BUILD = build/sim/$(SIM_STAGE)
@@ -158,19 +158,3 @@ netlist-checks-cases: $(SCAN_CASES:%=$(SIM_CASES)/scan_shift/%/scan_obj/scan_shi
 	    fi; \
 	done; \
 	exit $$failed
-
-# ECO 1: the block's ECO netlist, with the partition of release 1.0
-$(call SIM_NETLIST,upam_top_eco): $(ECO_LEVEL)/final.def $(SIM_LEF_upam_top) scripts/scan_shift/write_netlist.tcl
-	mkdir -p $(@D)
-	DEF=$< NETLIST=$@ EXTRA_LEF="$(SIM_LEF_upam_top)" openroad -exit -no_init -no_splash -threads $(SIM_THREADS) \
-	    scripts/scan_shift/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
-
-SIM_NETLISTS_upam_top_eco = $(call SIM_NETLIST,upam_top_eco) $(call SIM_NETLIST,upam_part)
-$(eval $(call scan_shift_build,$(SIM_BUILD)/upam_top_eco,$(SIM_NETLISTS_upam_top_eco),$(SIM_DEFINES_upam_top),$(SCAN_CHAINS_upam_top)))
-
-.PHONY: netlist-checks-eco
-netlist-checks-eco: $(SIM_BUILD)/upam_top_eco/scan_obj/scan_shift $(SIM_NETLISTS_upam_top_eco)
-	@status=0; \
-	$(call scan_shift_check,$(SIM_BUILD)/upam_top_eco,upam_top,$(SIM_NETLISTS_upam_top_eco)) || status=1; \
-	$(call reset_x_check,$(SIM_BUILD)/upam_top_eco/reset,$(SIM_NETLISTS_upam_top_eco),$(SIM_DEFINES_upam_top)) || status=1; \
-	exit $$status

@@ -10,10 +10,9 @@ HANDOFF_FLOW := flow/handoff.tcl flow/setup.tcl
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-# The block's layout and its sign-off run: release 1.0's unless a call for
-# an ECO names its own
+# The block's layout and its sign-off run, which an ECO's call may name
 HANDOFF_TOP_BUILD ?= build/upam_top
-HANDOFF_TOP_DB ?= $(HANDOFF_TOP_BUILD)/10_finish.odb
+HANDOFF_TOP_DB ?= $(HANDOFF_TOP_BUILD)/11_finish.odb
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/upam_top
 HANDOFF_TOP_CONFIG ?= signoff/upam_top.toml
 
@@ -46,7 +45,7 @@ HANDOFF_VIEWS := $(HANDOFF)/upam_top.gds $(HANDOFF)/upam_top.lef \
 
 # Inputs from the flow and sign-off; a test against finished builds passes
 # them to make with -o
-HANDOFF_INPUTS := $(HANDOFF_TOP_DB) build/upam_part/10_finish.odb $(HANDOFF_TOP_BUILD)/final.gds \
+HANDOFF_INPUTS := $(HANDOFF_TOP_DB) build/upam_part/11_finish.odb $(HANDOFF_TOP_BUILD)/final.gds \
     build/upam_part/upam_part.lef $(HANDOFF_CORNERS:%=build/upam_part/upam_part_%.lib) \
     $(HANDOFF_SIGNOFF)/upam_part/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 
@@ -85,7 +84,7 @@ $(HANDOFF)/spef/upam_top_%.spef: $(HANDOFF_TOP_DB) scripts/handoff_spef.py
 	$(PYTHON) scripts/handoff_spef.py $(HANDOFF_TOP_BUILD)/final.spef $@ --scale $(handoff_c_scale_$*) \
 	    --note "derived from $(HANDOFF_TOP_BUILD)/final.spef (nominal rules) by scripts/handoff_spef.py, capacitance x $(handoff_c_scale_$*) for the $* corner"
 
-$(HANDOFF)/spef/upam_part_%.spef: build/upam_part/10_finish.odb scripts/handoff_spef.py
+$(HANDOFF)/spef/upam_part_%.spef: build/upam_part/11_finish.odb scripts/handoff_spef.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_spef.py build/upam_part/final.spef $@ --scale $(handoff_c_scale_$*) \
 	    --note "derived from build/upam_part/final.spef (nominal rules) by scripts/handoff_spef.py, capacitance x $(handoff_c_scale_$*) for the $* corner"
@@ -106,7 +105,7 @@ $(HANDOFF)/sdc/upam_top_%.sdc: $(HANDOFF_TOP_DB) constraints/upam_top.sdc $(HAND
 	    SDC=constraints/upam_top.sdc OUT_VIEW=$@ LIBERTY="$(call handoff_libraries,slow) build/upam_part/upam_part_slow.lib")
 	test -s $@
 
-$(HANDOFF)/sdc/upam_part_%.sdc: build/upam_part/10_finish.odb constraints/upam_part.sdc $(HANDOFF_FLOW) flow/upam_part.tcl
+$(HANDOFF)/sdc/upam_part_%.sdc: build/upam_part/11_finish.odb constraints/upam_part.sdc $(HANDOFF_FLOW) flow/upam_part.tcl
 	mkdir -p $(@D)
 	$(call handoff_run,upam_part,upam_part_$*,VIEW=sdc MODE=$* IN_DB=$< IN_SPEF=build/upam_part/final.spef \
 	    SDC=constraints/upam_part.sdc OUT_VIEW=$@ LIBERTY="$(call handoff_libraries,slow)")
@@ -117,7 +116,7 @@ $(HANDOFF)/netlist/upam_top%: $(HANDOFF_TOP_DB)
 	mkdir -p $(@D)
 	cp $(HANDOFF_TOP_BUILD)/final$* $@
 
-$(HANDOFF)/netlist/upam_part%: build/upam_part/10_finish.odb
+$(HANDOFF)/netlist/upam_part%: build/upam_part/11_finish.odb
 	mkdir -p $(@D)
 	cp build/upam_part/final$* $@
 
@@ -232,17 +231,3 @@ handoff-readback-fail: $(HANDOFF_VIEWS)
 	    openroad -exit -no_init -no_splash -threads $(THREADS) scripts/handoff_readback.tcl > $(HANDOFF_WORK)/fail/topmetal2.log 2>&1
 	grep -E "^(FAIL|READBACK)" $(HANDOFF_WORK)/fail/topmetal2.log
 	echo "PASS: the readback refused both bad views"
-
-# ECO 1's block has views of its own, in a folder beside those of release
-# 1.0, from its layout and its sign-off run; the partition's are those of 1.0
-HANDOFF_ECO ?= 1
-HANDOFF_ECO_FOLDER := build/handoff-eco1
-
-ifeq ($(HANDOFF_ECO),1)
-handoff: handoff-eco
-endif
-
-.PHONY: handoff-eco
-handoff-eco:
-	$(MAKE) handoff HANDOFF_ECO=0 HANDOFF=$(HANDOFF_ECO_FOLDER) HANDOFF_TOP_BUILD=$(ECO_LEVEL) \
-	    HANDOFF_TOP_DB=$(ECO_LEVEL)/2_finish.odb HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_CONFIG=signoff/upam_top_eco.toml
