@@ -1,16 +1,5 @@
 # Unity-PAM build
 
-# ECO 1's names, which the rules of tools/ use too
-ECO := 01_saturation_flags
-ECO_PATCH := eco/$(ECO)/saturation_flags.patch
-ECO_BUILD := build/eco/$(ECO)
-ECO_TREE := $(ECO_BUILD)/tree
-ECO_LEVEL := build/upam_top_eco
-ECO_COPIED := $(sort $(wildcard rtl/*/* tb/*.sv tb/*.svh tb/*.rst tb/sim_models/*.v model/*)) design.json
-ECO_RTL = $(filter %.v %.sv,$(addprefix $(ECO_TREE)/,$(RTL_upam_top)))
-ECO_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib build/upam_part/upam_part_slow.lib
-
 include tools/tools.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -26,7 +15,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 LANES ?= 4
 THREADS ?= 4
 LEVELS := upam_part upam_top
-STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco finish
+STAGES := floorplan scan_swap pdn place_global scan_stitch spares place_detail cts route eco finish
 TIME := /usr/bin/time -f "%e s elapsed, %U s user, %M KB peak"
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -95,11 +84,12 @@ $(foreach level,$(LEVELS), \
     $(call chain,$(level),pdn,3,2_scan_swap) \
     $(call chain,$(level),place_global,4,3_pdn) \
     $(call chain,$(level),scan_stitch,5,4_place_global) \
-    $(call chain,$(level),place_detail,6,5_scan_stitch) \
-    $(call chain,$(level),cts,7,6_place_detail) \
-    $(call chain,$(level),route,8,7_cts) \
-    $(call chain,$(level),eco,9,8_route) \
-    $(call chain,$(level),finish,10,9_eco))
+    $(call chain,$(level),spares,6,5_scan_stitch) \
+    $(call chain,$(level),place_detail,7,6_spares) \
+    $(call chain,$(level),cts,8,7_place_detail) \
+    $(call chain,$(level),route,9,8_cts) \
+    $(call chain,$(level),eco,10,9_route) \
+    $(call chain,$(level),finish,11,10_eco))
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 
@@ -109,14 +99,14 @@ place: $(LEVELS:%=place_detail-%)
 # each from the routed partition in a session of its own
 views: $(PART_VIEWS)
 
-build/upam_part/upam_part.lef: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) flow/upam_part.tcl constraints/upam_part.sdc
+build/upam_part/upam_part.lef: build/upam_part/11_finish.odb flow/views.tcl $(FLOW_SHARED) flow/upam_part.tcl constraints/upam_part.sdc
 	VIEW=lef LEVEL=upam_part IN_DB=$< IN_SPEF=build/upam_part/final.spef OUT_VIEW=$@ SDC=constraints/upam_part.sdc \
 	    THREADS=$(THREADS) BUILD=build/upam_part \
 	    $(call pnr_run,flow/views.tcl,build/upam_part/views_lef.log) > /dev/null \
 	    || { tail -n 30 build/upam_part/views_lef.log; exit 1; }
 	test -s $@
 
-build/upam_part/upam_part_%.lib: build/upam_part/10_finish.odb flow/views.tcl $(FLOW_SHARED) flow/upam_part.tcl constraints/upam_part.sdc
+build/upam_part/upam_part_%.lib: build/upam_part/11_finish.odb flow/views.tcl $(FLOW_SHARED) flow/upam_part.tcl constraints/upam_part.sdc
 	VIEW=$* LEVEL=upam_part IN_DB=$< IN_SPEF=build/upam_part/final.spef OUT_VIEW=$@ SDC=constraints/upam_part.sdc \
 	    THREADS=$(THREADS) BUILD=build/upam_part \
 	    $(call pnr_run,flow/views.tcl,build/upam_part/views_$*.log) > /dev/null \
@@ -124,7 +114,7 @@ build/upam_part/upam_part_%.lib: build/upam_part/10_finish.odb flow/views.tcl $(
 	test -s $@
 
 # The partition's mean clock insertion at its flops, written by its last stage
-build/upam_part/clock_insertion.txt: build/upam_part/10_finish.odb
+build/upam_part/clock_insertion.txt: build/upam_part/11_finish.odb
 	test -s $@
 
 # GDS of each routed level, the cells' and banks' layouts merged in; the
@@ -138,7 +128,7 @@ GDS_CELLS_upam_top := build/upam_part/final.gds
 
 gds: $(LEVELS:%=build/%/final.gds)
 
-build/%/final.gds: build/%/10_finish.odb scripts/gds_merge.py $$(GDS_CELLS_$$*)
+build/%/final.gds: build/%/11_finish.odb scripts/gds_merge.py $$(GDS_CELLS_$$*)
 	$(PYTHON_EXE) scripts/gds_merge.py $* build/$*/final.def $@ --technology $(PLATFORM)/sg13g2.lyt \
 	    --lef $(GDS_LEFS) $(GDS_LEFS_$*) --gds $(GDS_CELLS) $(GDS_CELLS_$*) > build/$*/gds.log 2>&1 \
 	    || { tail -n 20 build/$*/gds.log; exit 1; }
@@ -202,7 +192,7 @@ cases:
 # and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 
-signoff: gds views eco
+signoff: gds views
 	mkdir -p build/signoff-run
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
@@ -210,48 +200,86 @@ signoff: gds views eco
 	    2>&1 | tee build/signoff-run/upam_part_outer_tap.log || status=1; \
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
-	signoff run signoff/upam_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF) || status=1; \
 	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
-	        eco-flow-check eco-layout-checks eco-drop-maps eco-picture; do \
+	        spares-final scan-nets; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) netlist-checks netlist-checks-cases netlist-checks-eco SIM_STAGE=final || status=1; \
-	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal || status=1; \
+	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
+	$(MAKE) equivalence equivalence-fault formal || status=1; \
 	exit $$status
 
 # Release runs of both levels, in which nothing may be open and every figure
 # is compared with the record that make signoff wrote to runs/signoff.csv
 .PHONY: release
-release: gds views eco
+release: gds views
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_part || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top || status=1; \
-	signoff run signoff/upam_top_eco.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top_eco || status=1; \
 	exit $$status
 
 # Floorplan and scan targets, utilization by region and pictures of each
 # placed level
-PLACED_DEF = build/$(1)/6_place_detail.def
+PLACED_DEF = build/$(1)/7_place_detail.def
 
 layout-checks: place
 	for level in $(LEVELS); do \
-	    export LEVEL=$$level BUILD=build/$$level DEF=build/$$level/6_place_detail.def QT_QPA_PLATFORM=offscreen; \
+	    export LEVEL=$$level BUILD=build/$$level DEF=build/$$level/7_place_detail.def QT_QPA_PLATFORM=offscreen; \
 	    openroad -exit -no_init -no_splash scripts/utilization.tcl > build/$$level/utilization.log 2>&1 \
 	        || { tail -n 20 build/$$level/utilization.log; exit 1; }; \
 	    cat build/$$level/utilization.tsv; \
-	    IMAGE=build/$$level/6_place_detail.png openroad -exit -no_init -no_splash scripts/layout_picture.tcl \
+	    IMAGE=build/$$level/7_place_detail.png openroad -exit -no_init -no_splash scripts/layout_picture.tcl \
 	        > build/$$level/picture.log 2>&1 || { tail -n 20 build/$$level/picture.log; exit 1; }; \
 	done
-	export LEVEL=upam_part BUILD=build/upam_part DEF=build/upam_part/6_place_detail.def; \
+	export LEVEL=upam_part BUILD=build/upam_part DEF=build/upam_part/7_place_detail.def; \
 	openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > build/upam_part/floorplan_check.log 2>&1 \
 	    || { tail -n 40 build/upam_part/floorplan_check.log; exit 1; }; \
+	grep "^spares" build/upam_part/floorplan_check.log; \
 	tail -n 1 build/upam_part/floorplan_check.log
+	$(MAKE) spares-fail
+
+# The floorplan check must refuse the placed partition with one spare cluster
+# taken out
+.PHONY: spares-fail
+spares-fail: place_detail-upam_part
+	mkdir -p $(LAY)/fail
+	$(PYTHON) tests/cases/spares/drop_cluster.py build/upam_part/7_place_detail.def $(LAY)/fail/one_cluster_less.def
+	! LEVEL=upam_part BUILD=$(LAY)/fail DEF=$(LAY)/fail/one_cluster_less.def \
+	    openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > $(LAY)/fail/spares.log 2>&1
+	grep "^FAIL  spare_clusters" $(LAY)/fail/spares.log
 
 layout-checks-top: place
-	export LEVEL=upam_top BUILD=build/upam_top DEF=build/upam_top/6_place_detail.def; \
+	export LEVEL=upam_top BUILD=build/upam_top DEF=build/upam_top/7_place_detail.def; \
 	openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > build/upam_top/floorplan_check.log 2>&1 \
 	    || { grep "^FAIL" build/upam_top/floorplan_check.log; tail -n 5 build/upam_top/floorplan_check.log; exit 1; }; \
+	grep "^spares" build/upam_top/floorplan_check.log; \
 	tail -n 1 build/upam_top/floorplan_check.log
+
+# The spare clusters of both routed levels
+.PHONY: spares-final
+spares-final: finish-upam_part finish-upam_top build/upam_part/upam_part.lef
+	mkdir -p $(LAY)/spares/upam_part $(LAY)/spares/upam_top
+	cp build/upam_part/upam_part.lef $(LAY)/spares/upam_part/
+	failed=0; \
+	for level in $(LEVELS); do \
+	    LEVEL=$$level BUILD=$(LAY)/spares/$$level DEF=build/$$level/final.def \
+	        openroad -exit -no_init -no_splash scripts/spare_check.tcl > $(LAY)/spares/$$level.log 2>&1 || failed=1; \
+	    grep "^FAIL\|^spares" $(LAY)/spares/$$level.log || true; \
+	    tail -n 1 $(LAY)/spares/$$level.log; \
+	done; \
+	exit $$failed
+
+# Wire of the partitions' scan nets in the routed block, from each scan port
+# through its buffers to the partition's pin, against the plan's 3 mm
+SCAN_NETS_MAX := 3000
+
+.PHONY: scan-nets
+scan-nets: finish-upam_top
+	mkdir -p $(LAY)
+	$(PYTHON) scripts/scan_nets.py build/upam_top/final.def --max-total $(SCAN_NETS_MAX) --tsv $(LAY)/scan_nets.tsv
+	$(PYTHON) scripts/scan_nets.py tests/cases/scan_nets/straight.def --max-total $(SCAN_NETS_MAX) > /dev/null
+	! $(PYTHON) scripts/scan_nets.py tests/cases/scan_nets/straight.def --max-total 700 > /dev/null
+	! $(PYTHON) scripts/scan_nets.py tests/cases/scan_nets/ends_on_flop.def --max-total $(SCAN_NETS_MAX) > /dev/null
+	! $(PYTHON) scripts/scan_nets.py tests/cases/scan_nets/bad_routing.def --max-total $(SCAN_NETS_MAX) > /dev/null
 
 # Sign-off of sources, bench and mutants, and of constraints on each placed
 # level
@@ -271,7 +299,7 @@ ROUTED_LEVELS := upam_part upam_top
 flow-check: $(ROUTED_LEVELS:%=build/%/final.gds)
 	status=0; \
 	for level in $(ROUTED_LEVELS); do \
-	    $(PYTHON) scripts/flow_check.py $$level build/$$level/10_finish.rpt build/$$level/9_eco_drc.rpt \
+	    $(PYTHON) scripts/flow_check.py $$level build/$$level/11_finish.rpt build/$$level/10_eco_drc.rpt \
 	        signoff/pending || status=1; \
 	done; \
 	! $(PYTHON) scripts/flow_check.py upam_part tests/cases/flow_check/negative_setup.rpt \
@@ -391,180 +419,32 @@ drop-maps-fail:
 	done
 	echo "PASS: drop map refused every bad case"
 
-# ECO 1: STATUS saturation flags, as a functional ECO on the routed block of
-# release 1.0. The patch applies to a copy of the tree; the copy is
-# synthesized, its changed cones go into the 1.0 database, and the partitions
-# stay as they are.
-.PHONY: eco eco-tree eco-synth eco-route eco-bench
-eco: $(ECO_LEVEL)/final.gds
-eco-tree: $(ECO_TREE)/applied
-eco-synth: $(ECO_LEVEL)/synth.v
-eco-route: $(ECO_LEVEL)/1_eco.odb
-
-$(ECO_BUILD)/tree.inputs: FORCE
-	@scripts/content_stamp $@ $(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED)
-
-$(ECO_TREE)/applied: $(ECO_BUILD)/tree.inputs
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp --parents $(ECO_COPIED) $(ECO_TREE)
-	patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
-	$(PYTHON) scripts/eco_design.py $(ECO_TREE)/design.json $(ECO_TREE) -o $(ECO_BUILD)/design.json
-	touch $@
-
-# The patched RTL, synthesized as release 1.0 was
-$(ECO_LEVEL)/synth.inputs: $(ECO_BUILD)/tree.inputs FORCE
-	@STAMP_TEXT="$(synth_run_copy) LANES=$(LANES)" scripts/content_stamp $@ tools/synth.tcl constraints/upam_top.sdc \
-	    $(ECO_BUILD)/tree.inputs
-
-$(ECO_LEVEL)/synth.v: $(ECO_LEVEL)/synth.inputs $(ECO_TREE)/applied
-	mkdir -p $(@D)
-	cd $(ECO_TREE) && LEVEL=upam_top BUILD=$(CURDIR)/$(ECO_LEVEL) LANES=$(LANES) THREADS=$(THREADS) \
-	    SDC=$(CURDIR)/constraints/upam_top.sdc $(TIME) -o $(CURDIR)/$(ECO_LEVEL)/synth.time $(synth_run_copy) \
-	    > $(CURDIR)/$(ECO_LEVEL)/synth.log 2>&1 || { tail -n 30 $(CURDIR)/$(ECO_LEVEL)/synth.log; exit 1; }
-	cat $(ECO_LEVEL)/synth.time
-
-# The patch: changed end points and their new cones, against the routed netlist
-$(ECO_LEVEL)/patch.tcl: $(ECO_LEVEL)/synth.v build/upam_top/10_finish.odb scripts/eco_cones.py $(ECO_LIBERTY)
-	$(PYTHON) scripts/eco_cones.py --liberty $(ECO_LIBERTY) --old build/upam_top/final.v --new $(ECO_LEVEL)/synth.v \
-	    --scan-ports 'scan_out*' --tcl $@ --report $(ECO_LEVEL)/patch.json
-
-# The ECO on the routed 1.0 database, then extraction and the final views
-$(ECO_LEVEL)/1_eco.inputs: $(ECO_LEVEL)/patch.tcl build/upam_top/10_finish.odb $(VIEWS_upam_top) FORCE
-	@STAMP_TEXT="$(call pnr_run,flow/eco_functional.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
-	    flow/eco_functional.tcl $(FLOW_SHARED) flow/upam_top.tcl $(PNR_SETTINGS) constraints/upam_top.sdc \
-	    $(ECO_LEVEL)/patch.tcl build/upam_top/10_finish.odb $(VIEWS_upam_top)
-
-$(ECO_LEVEL)/1_eco.odb: $(ECO_LEVEL)/1_eco.inputs
-	LEVEL=upam_top IN_DB=build/upam_top/10_finish.odb OUT_DB=$@ ECO_PATCH=$(ECO_LEVEL)/patch.tcl \
-	    SDC=constraints/upam_top.sdc THREADS=$(THREADS) BUILD=$(ECO_LEVEL) \
-	    $(TIME) -o $(ECO_LEVEL)/1_eco.time $(call pnr_run,flow/eco_functional.tcl,$(ECO_LEVEL)/1_eco.log) > /dev/null \
-	    || { tail -n 30 $(ECO_LEVEL)/1_eco.log; exit 1; }
-	test -s $@
-	grep "^eco: " $(ECO_LEVEL)/1_eco.log
-	head -n 2 $(ECO_LEVEL)/1_eco.rpt
-
-$(ECO_LEVEL)/2_finish.inputs: $(ECO_LEVEL)/1_eco.odb FORCE
-	@STAMP_TEXT="$(call pnr_run,flow/finish.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
-	    flow/finish.tcl $(FLOW_SHARED) flow/upam_top.tcl $(PNR_SETTINGS) constraints/upam_top.sdc $(ECO_LEVEL)/1_eco.odb
-
-$(ECO_LEVEL)/2_finish.odb: $(ECO_LEVEL)/2_finish.inputs
-	LEVEL=upam_top IN_DB=$(ECO_LEVEL)/1_eco.odb OUT_DB=$@ SDC=constraints/upam_top.sdc THREADS=$(THREADS) BUILD=$(ECO_LEVEL) \
-	    $(TIME) -o $(ECO_LEVEL)/2_finish.time $(call pnr_run,flow/finish.tcl,$(ECO_LEVEL)/2_finish.log) > /dev/null \
-	    || { tail -n 30 $(ECO_LEVEL)/2_finish.log; exit 1; }
-	test -s $@
-
-$(ECO_LEVEL)/final.gds: $(ECO_LEVEL)/2_finish.odb scripts/gds_merge.py $(GDS_CELLS) $(GDS_CELLS_upam_top)
-	$(PYTHON_EXE) scripts/gds_merge.py upam_top $(ECO_LEVEL)/final.def $@ --technology $(PLATFORM)/sg13g2.lyt \
-	    --lef $(GDS_LEFS) $(GDS_LEFS_upam_top) --gds $(GDS_CELLS) $(GDS_CELLS_upam_top) > $(ECO_LEVEL)/gds.log 2>&1 \
-	    || { tail -n 20 $(ECO_LEVEL)/gds.log; exit 1; }
-	tail -n 1 $(ECO_LEVEL)/gds.log
-
-# The patched bench, every run of it, in the project's own build
-eco-bench: $(ECO_TREE)/applied
-	$(MAKE) bench BENCH=$(ECO_BUILD)/bench BENCH_CONFIG=$(ECO_TREE)/design.json \
-	    RTL_SOURCES="$(ECO_RTL)" BENCH_SOURCES="$(ECO_RTL) $(wildcard $(ECO_TREE)/tb/*.sv) $(ECO_TREE)/tb/sim_models/*.v" \
-	    BENCH_INCLUDES="$(ECO_TREE)/rtl/common $(ECO_TREE)"
-
-# Own checks of the ECO's layout, as those of release 1.0: router
-# violations and slack, no TopMetal2, skew, flat timing with the 1.0
-# partition on sign-off's wires, utilization, drop maps, scan shift and the
-# reset check on the final netlist, and both proofs of equivalence
-ECO_LAY := build/lay/eco
-ECO_SIGNOFF := build/signoff-run/upam_top_eco
-ECO_LAYOUT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/upam_part/final.spef \
-    TOP_NETLIST=$(ECO_LEVEL)/final.v TOP_SPEF=$(ECO_LEVEL)/final.spef
-ECO_FLAT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/signoff-run/upam_part/parasitics/CORNER.spef \
-    TOP_NETLIST=$(ECO_LEVEL)/final.v TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef
-
-.PHONY: eco-checks eco-flow-check eco-layout-checks eco-drop-maps
-eco-checks: eco-flow-check eco-layout-checks eco-drop-maps netlist-checks-eco \
-    equivalence-eco equivalence-eco-masked equivalence-eco-fault
-
-eco-flow-check: $(ECO_LEVEL)/final.gds
-	$(PYTHON) scripts/flow_check.py upam_top $(ECO_LEVEL)/2_finish.rpt $(ECO_LEVEL)/1_eco_drc.rpt signoff/pending
-
-eco-layout-checks: $(ECO_LEVEL)/final.gds finish-upam_part utilization-final
-	mkdir -p $(ECO_LAY)/final/upam_part $(ECO_LAY)/final/upam_top
-	failed=0; \
-	$(PYTHON_EXE) scripts/gds_no_topmetal2.py $(ECO_LEVEL)/final.gds || failed=1; \
-	for corner in slow fast; do \
-	    log=$(ECO_LAY)/skew_upam_top_$$corner.log; \
-	    LEVEL=upam_top CORNER=$$corner OUT=$(ECO_LAY)/skew_upam_top_$$corner.txt $(ECO_LAYOUT_FILES) \
-	        $(STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
-	    grep -E "^(clk|reg_clk) " $$log || true; \
-	    tail -n 1 $$log; \
-	    tail -n 1 $$log | grep -q "^PASS" || failed=1; \
-	done; \
-	for mode in func shift bist; do \
-	    for corner in slow fast; do \
-	        log=$(ECO_LAY)/flat_$${mode}_$$corner.log; \
-	        MODE=$$mode CORNER=$$corner OUT=$(ECO_LAY)/flat_$${mode}_$$corner.rpt $(ECO_FLAT_FILES) \
-	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	        tail -n 1 $$log; \
-	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
-	    done; \
-	done; \
-	cp $(LAY)/final/upam_part/upam_part.lef $(LAY)/final/upam_part/utilization.tsv $(ECO_LAY)/final/upam_part/; \
-	LEVEL=upam_top BUILD=$(ECO_LAY)/final/upam_top DEF=$(ECO_LEVEL)/final.def \
-	    openroad -exit -no_init -no_splash scripts/utilization.tcl > $(ECO_LAY)/final/upam_top/utilization.log 2>&1 || failed=1; \
-	cat $(ECO_LAY)/final/upam_top/utilization.tsv; \
-	awk '!/^#/ { regions++; if ($$5 > $(UTILIZATION_MAX)) { print "FAIL utilization " $$1 " " $$5 "%"; failed = 1 } } \
-	    END { if (regions != 2) { print "FAIL utilization: " regions " regions read, 2 expected"; exit 1 } \
-	    if (failed) exit 1; print "PASS utilization of the ECO block and its top region at most $(UTILIZATION_MAX)%" }' \
-	    $(ECO_LAY)/final/upam_top/utilization.tsv || failed=1; \
-	exit $$failed
-
-eco-drop-maps:
-	mkdir -p build/ir
-	for net in vdd vss; do \
-	    $(PYTHON) scripts/drop_map.py $(ECO_SIGNOFF)/ir/$${net^^}.voltage.csv --net $$net --supply 1.2 \
-	        --def $(ECO_SIGNOFF)/layout/final.def -o doc/images/ir_upam_top_eco_$$net.png \
-	        | tee build/ir/upam_top_eco_$$net.txt; \
-	done
-
 # Bounded proof of the saturation flags against their specification from a
-# reset (12 steps), on the patched register file; a copy in which the clear
-# wins over a setting update in the same cycle must fail it. The bench
-# cannot time a write into the cycle of an update from the ports.
-ECO_FORMAL := $(ECO_BUILD)/formal
-ECO_FORMAL_FILES = eco/$(ECO)/formal/flag_rules.sv eco/$(ECO)/formal/flag_rules.sby $(ECO_TREE)/tb/sim_models/sg13g2_slgcp_1.v \
-    $(ECO_TREE)/rtl/common/upam_clock_gate.v $(ECO_TREE)/rtl/top/upam_reg_file.v
+# reset (12 steps), on the register file; a copy in which the clear wins over
+# a setting update in the same cycle must fail it. The bench cannot time a
+# write into the cycle of an update from the ports.
+FORMAL := build/formal
+FORMAL_FILES := formal/saturation_flags/flag_rules.sv formal/saturation_flags/flag_rules.sby \
+    tb/sim_models/sg13g2_slgcp_1.v rtl/common/upam_clock_gate.v rtl/top/upam_reg_file.v
 
-.PHONY: eco-formal
-eco-formal: $(ECO_TREE)/applied
-	rm -rf $(ECO_FORMAL)
-	mkdir -p $(ECO_FORMAL)/rules $(ECO_FORMAL)/clear_wins
-	cp $(ECO_FORMAL_FILES) $(ECO_FORMAL)/rules/
-	cp $(ECO_FORMAL_FILES) $(ECO_FORMAL)/clear_wins/
+.PHONY: formal
+formal:
+	rm -rf $(FORMAL)
+	mkdir -p $(FORMAL)/rules $(FORMAL)/clear_wins
+	cp $(FORMAL_FILES) $(FORMAL)/rules/
+	cp $(FORMAL_FILES) $(FORMAL)/clear_wins/
 	sed -i 's/saturated <= (saturated & ~saturated_clear) | map_saturated;/saturated <= (saturated | map_saturated) \& ~saturated_clear;/' \
-	    $(ECO_FORMAL)/clear_wins/upam_reg_file.v
-	! cmp -s $(ECO_FORMAL)/rules/upam_reg_file.v $(ECO_FORMAL)/clear_wins/upam_reg_file.v
-	cd $(ECO_FORMAL)/rules && sby -f flag_rules.sby > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
-	tail -n 1 $(ECO_FORMAL)/rules/sby.log
-	grep -q "DONE (PASS, rc=0)" $(ECO_FORMAL)/rules/sby.log
-	cd $(ECO_FORMAL)/clear_wins && ! sby -f flag_rules.sby > sby.log 2>&1
-	tail -n 1 $(ECO_FORMAL)/clear_wins/sby.log
-	grep -q "DONE (FAIL, rc=2)" $(ECO_FORMAL)/clear_wins/sby.log
-
-# Picture of the block with the cells that the ECO added and removed
-.PHONY: eco-picture
-eco-picture: $(ECO_LEVEL)/final.gds scripts/eco_picture.py
-	$(PYTHON) scripts/eco_picture.py build/upam_top/final.def $(ECO_LEVEL)/final.def \
-	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-	    build/upam_part/upam_part.lef -o doc/images/upam_top_eco_cells.png
+	    $(FORMAL)/clear_wins/upam_reg_file.v
+	! cmp -s $(FORMAL)/rules/upam_reg_file.v $(FORMAL)/clear_wins/upam_reg_file.v
+	cd $(FORMAL)/rules && sby -f flag_rules.sby > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
+	tail -n 1 $(FORMAL)/rules/sby.log
+	grep -q "DONE (PASS, rc=0)" $(FORMAL)/rules/sby.log
+	cd $(FORMAL)/clear_wins && ! sby -f flag_rules.sby > sby.log 2>&1
+	tail -n 1 $(FORMAL)/clear_wins/sby.log
+	grep -q "DONE (FAIL, rc=2)" $(FORMAL)/clear_wins/sby.log
 
 # Continuous integration: both levels to GDS
-ci: lint bench signoff-front flow-check place layout-checks layout-checks-top signoff-early \
-    netlist-checks netlist-checks-cases equivalence equivalence-fault eco-ci
-
-# ECO 1 in continuous integration: the patched bench under sign-off, and the
-# ECO stage through detailed routing, held to the router's violations and
-# slack, with both proofs of equivalence on its netlist
-.PHONY: eco-ci
-eco-ci: $(ECO_TREE)/applied $(ECO_LEVEL)/1_eco.odb
-	signoff run signoff/upam_top_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/upam_top_eco
-	$(PYTHON) scripts/flow_check.py upam_top $(ECO_LEVEL)/1_eco.rpt $(ECO_LEVEL)/1_eco_drc.rpt signoff/pending
-	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal
+ci: lint bench formal signoff-front flow-check place layout-checks layout-checks-top signoff-early \
+    netlist-checks netlist-checks-cases equivalence equivalence-fault scan-nets
 
 FORCE:

@@ -83,7 +83,8 @@
       "+test=collisions +seed=3",
       "+test=align",
       "+test=range +seed=2",
-      "+test=accumulate +seed=4"
+      "+test=accumulate +seed=4",
+      "+test=saturation +seed=6"
     ],
     "timescale": "1ns/1ps"
   },

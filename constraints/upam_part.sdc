@@ -43,8 +43,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test mode
 if {$sdc_free_test} {
-    # Layout steps: test_mode held at 0, scan_en free
+    # Layout steps: test_mode held at 0, scan_en free. Every sign-off mode
+    # holds scan_en constant, so no mode times its setup paths; here they
+    # would only make repair buffer scan_en for the core period across the
+    # level.
     set_case_analysis 0 [get_ports test_mode]
+    set_false_path -setup -from [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
     # Scan shift: chains shift and internal resets follow their ports
     set_case_analysis 1 [get_ports scan_en]

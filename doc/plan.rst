@@ -736,9 +736,11 @@ edge, or 15.96 um in the north, where the core ends 2.46 um short of the die
 edge, to hold rows over the partitions. The north strip needs them: the 456
 ``afe_`` ports each get a port buffer between the port and the partition's
 pin below it. The south strip keeps no rows over the partitions. The
-partitions' south pins (clock, reset, ``part_id``, test and scan) take
+partitions' south pins (clock, reset, ``part_id`` and test) take
 their buffers from the channels and the top region, and 9.24 um leaves
-two Metal5 straps' worth of routing along it besides the edge strap.
+two Metal5 straps' worth of routing along it besides the edge strap. The
+scan pins sit on each partition's inner edge instead, beside the channel
+that holds their buffers (see Scan ports below).
 
 ================================== =============================================
 dimension                          value
@@ -953,12 +955,12 @@ inner   ``sum_out_*``                                   102    y 166.14 to 331.1
 inner   ``relay_out_*``, ``relay_out_status``           110    y 333.14 to 544.47
 inner   ``cmd_in_*``                                    30     y 2 to 30
 inner   ``status_out``                                  8      y 32 to 43.36
+inner   ``scan_in``, ``scan_out``                       8      y 46.36 to 56.36
 outer   ``relay_in_*``                                  102    y 166.14 to 331.14
 outer   ``cmd_out_*``                                   30     y 2 to 30
 outer   ``status_in``                                   8      y 32 to 43.36
-south   ``clk``, ``rst_n``, ``part_id``, ``test_mode``, 14     by their loads,
-        ``scan_en``, ``scan_in``, ``scan_out``                 scan pairs under
-                                                               each chain
+south   ``clk``, ``rst_n``, ``part_id``, ``test_mode``, 6      by their loads
+        ``scan_en``
 ======= =============================================== ====== ==================
 
 Counts are at 4 lanes, where a sum bus is 2 + 4 x 25 = 102 bits. Each
@@ -966,6 +968,229 @@ outer-edge pin sits at the height of its inner-edge twin, so the wires
 between neighbours run straight across the channel from an edge register to
 an edge register. The sums and the relay use strip B's height, whose rows run
 the full width, and the commands and status the south band.
+
+Scan ports
+~~~~~~~~~~
+
+Every port of the block has a port buffer, and the partitions' scan ports
+(chains 0 to 15) are no exception. Until release 2.0 their pins lay on the
+partition's south edge under each chain's quarter, and the block's ports
+in line below them. The 9.24 um south strip keeps no rows over a
+partition, so the buffers went to the nearest rows, in the channels, and
+the 32 nets ran to them and back along the strip: 22.1 mm of wire against
+0.4 mm straight, and ``scan_in[0]`` set the block's worst functional setup
+path (+0.184 ns).
+
+The pins now sit where rows are. Each partition spreads its eight scan
+pins over y = 46.36 to 56.36 um of its inner edge, on Metal3 at 0.84 um
+pitch, just above the south band where bank 3's column starts. The inner
+edge of every copy faces a channel of its own (``u_part0`` channel 0,
+``u_part1`` channel 1, ``u_part2`` channel 2 and ``u_part3`` channel 3,
+since the east pair is mirrored), and each channel keeps 15.36 um of rows.
+The block's eight ports of a partition's chains lie on the south edge under
+that channel, 2 um in from each side, so a port, its buffer in the
+channel's rows and the partition's pin stand within about 75 um of each
+other:
+
+======================== ==============================================
+ports                    place on the south edge, um
+======================== ==============================================
+chains 0 to 3            x 871.76 to 887.92, under channel 0
+chains 4 to 7            x 1,756.88 to 1,773.04, under channel 1
+chains 8 to 11           x 2,906.0 to 2,922.16, under channel 2
+chains 12 to 15          x 3,791.12 to 3,807.28, under channel 3
+======================== ==============================================
+
+The pins lie 55.6 to 65.6 um above the die's south edge and up to 18 um
+from their port across the channel, so a port's path takes about 75 um and
+the 32 nets about 2.4 mm, against the limit of 3 mm. The outline does not
+change. The die-area limit would still allow 1.08 um more height (0.57 um
+at exactly 3.5:1), which would not hold a row under the partitions, since
+the row builder keeps rows beside a macro only three at a time.
+
+Inside the partition each chain still runs up one column of flops and
+down the next, whose ends lie at the south band up to 760 um from the
+pins. The stitcher therefore starts each chain on the free flop nearest
+its ``scan_in`` pin and ends it on the one nearest its ``scan_out`` pin (not
+a synchronizer's first stage, and not a flop that drives a port). The
+ports' paths stay short, and the long hops run from flop to flop, where
+the partition's own repair buffers them and only shift, at 25 MHz, uses
+them. In ``func`` the scan enable is held at 0 by case analysis, and the
+scan ports are timed with half the period on each side, at the block and
+in the partition.
+
+Spare cells
+-----------
+
+A fix after tape-out must be made in the metal layers alone, so both levels
+carry spare cells: clusters of unused gates and flops, placed on a grid,
+with their inputs tied and their outputs open. A later change connects the
+ones it needs by rewiring, and sign-off's ``[frozen]`` table then holds
+``base_layers`` unchanged.
+
+The cluster
+~~~~~~~~~~~
+
+The mix follows the logic that changes here. ECO 1 (release 1.1) added 41
+gates and 9 flops in the register file, the map banks' update and the read
+multiplexer: 17 AND-OR and OR-AND gates (``a21oi``, ``a21o``, ``a22oi``,
+``a221oi``, ``o21ai``), 10 NANDs, 7 NORs, 6 inverters and one OR, all but
+one at the smallest drive. The read multiplexer of the register file and
+the readout is built from ``a22oi`` and NAND trees, and the map banks' and
+partitions' control from the same small gates around their counters and
+enables. A cluster therefore holds these:
+
+========================= ===== ============================================
+cell                      count use
+========================= ===== ============================================
+``sg13g2_inv_2``          2     inversion, or a repeater on a lengthened net
+``sg13g2_buf_4``          1     a net whose load the change has raised
+                                (ECO 1's worst path ran through a gate
+                                driving 156 fF)
+``sg13g2_nand2_1``        2     the most common gate of ECO 1
+``sg13g2_nor2_1``         1
+``sg13g2_nand3_1``        1     decodes of a register address or a state
+``sg13g2_a21oi_1``        2     enables, set and clear terms, and the
+                                synchronous reset of a spare flop
+``sg13g2_o21ai_1``        1
+``sg13g2_a22oi_1``        1     a term of a read multiplexer
+``sg13g2_mux2_1``         1     a register that holds its value, since a
+                                spare flop sits on an ungated clock
+``sg13g2_dlygate4sd3_1``  1     hold on a new path
+``sg13g2_sdfrbpq_1``      2     the reset flop with scan that every
+                                register of the design is made of
+``sg13g2_tielo``          5     the 33 inputs tied low, 6 or 7 each
+``sg13g2_tiehi``          1     the two flops' resets
+========================= ===== ============================================
+
+The cluster has 21 cells and 80.16 um of row, 303.0 um2 in three rows of
+about 27 um. Both flops are the scan flop with reset, because scan is full:
+a plain reset flop (``sg13g2_dfrbpq_1``) would leave its register out of
+the chains. The mix has no exclusive OR; a compare or a counter bit takes
+four of its NAND and AND-OR gates, which is why the cluster has more than
+one of each. The tie cells are counted in the mix because the kit's fanout
+limit of 8, which sign-off applies to every net, sets their number. Each
+drives 6 or 7 inputs, so it can give a change one or two constants more,
+and every spare gate that a change uses frees its inputs for more.
+
+Each input is tied through a tie cell of its own cluster, every output is
+left open, and the gates and tie cells are marked ``dont_touch`` so that
+repair neither sizes nor removes them. The flops are left free, because
+the tree builder stops at a flop that may not be touched. Their clock pins
+join a clock of the level before the tree is built, so each spare flop
+already sits on a leaf of the tree, balanced like any other register. At
+the block the cluster nearest the register port's flops is clocked by
+``reg_clk``, and every other cluster by ``clk``. The flops' scan enables
+join ``scan_en`` at insertion too, which case analysis holds at 0 in
+``func`` and ``bist``, so that a change touches only their data pins.
+
+A later metal-only change wires a spare flop as follows:
+
+* Clock: already on the tree of its clock, so nothing changes.
+* Reset: the core's registers reset synchronously (see Resets), so
+  ``RESET_B`` stays on its tie cell and the reset enters ``D`` through one
+  of the cluster's ``a21oi`` or ``nor2`` gates, from the same reset net as
+  the registers beside it. In the ``reg_clk`` cluster a register that the
+  register port reset clears takes ``RESET_B`` from that reset's net
+  instead, as the register port's own flops do.
+* Scan: ``SCD`` takes the net of the chain flop ahead, and that flop's
+  successor takes the spare's ``Q``, so the chain stays whole and one flop
+  longer, as ECO 1 stitched its new flops. A ``clk`` spare joins one of the
+  ``clk`` chains, the ``reg_clk`` spare chain 23.
+
+Spare flops are no target for the banks' input registers or ``A_DOUT``
+capture registers: those depend on the scheduled lead of the bank's clock
+and sit at the bank's pins.
+
+The grid
+~~~~~~~~
+
+We measure the distance from the centre of a logic cell to the centre of
+the nearest complete cluster, and aim at 150 um at most, so that a spare
+gate is never further from the logic it joins than a short Metal2 and
+Metal3 detour. On a rectangular grid of pitch p by q the farthest point of a
+cell of the grid lies half its diagonal from the nearest cluster.
+
+The partition takes 27 clusters. The two strips get two lines each, at a
+quarter and three quarters of their 382.33 um, and the south and input
+bands one line each at their middle, all with four clusters at the
+quarters of the width (pitch 216.24 um). Half the diagonal of a strip's
+cell is (108.12^2 + 95.58^2)^0.5 = 144.3 um. The inner column holds the
+only rows beside the banks, and its cells lie up to 239 um from the nearest
+strip cluster, so it gets one cluster beside bank 0, one between banks 1
+and 2, and one beside bank 3. The one between banks 1 and 2 sits in the
+column that the cut between the strips crosses, where global routing is
+tightest; the routed partition measures what it costs there.
+
+The block takes 41 clusters, in the top region: six columns (pitch
+188.16 um) on four lines over the south half (98.7, 288.4, 478.1 and
+667.8 um), five columns (pitch 245 um, from 1,850 um) on the two map strips
+between the banks (930.45 and 1,150.05 um), two beside the broadband and
+the harmonic bank in the region's side columns (822.15 and 1,259.35 um),
+and three (pitch 260 um) in the north strip over the harmonic bank, whose
+rows the tree builder uses. Placed on the cells of release 1.0, the
+farthest logic cell lay 142.8 um from a cluster in the partition and
+144.7 um in the top region and the two channels beside it. The rest of the
+block's cells (about 1,000) are the ``afe_`` port buffers and their hold
+delays in the north strip over the partitions, and the clock and port
+buffers of the outer channels. They lie up to 1.8 mm from a cluster.
+Covering them would take about 20 more clusters, 420 cells, which would
+lift the top's share from 1.9% to 2.8% of its cells, for buffers that a
+functional change does not touch. They are counted apart.
+
+============ ======== ====== ==============================================
+level        clusters cells  share of the level's cells
+============ ======== ====== ==============================================
+partition    27       567    1.9% of about 29,100
+top          41       861    1.9% of about 46,200
+block        149      3,129  1.9% of about 162,600, partitions included
+============ ======== ====== ==============================================
+
+Spares are counted apart from the design's cells and do not count toward
+its size.
+
+The cost
+~~~~~~~~
+
+Spare cells are cells, so the utilization check counts them:
+
+============ ============ ============= ================ =========
+region       spare, um2   free, um2     release 1.0      estimate
+============ ============ ============= ================ =========
+partition    8,181        753,394       63.7%            64.8%
+top region   12,423       1,229,652     69.0%            70.0%
+block        45,147       4,455,314     62.8%            63.8%
+============ ============ ============= ================ =========
+
+The top region is the tight one: the floorplan check fails a region above
+70%, and the saturation flags of release 1.1 add about 0.05 points there.
+These estimates add the spares to release 1.0's routed cells. A first
+routed run with a lighter cluster (19 cells, 264.9 um2, 36 clusters at the
+block) came to 64.3% in the partition and 69.6% in the top region, less
+than the sum, because fewer repair buffers were placed around the fixed
+clusters. The region gets the clusters that its coverage needs and no
+more. Wire and slack change little, since a cluster is a fixed block of 27
+by 11 um whose nets stay inside it, except the flops' clock and scan
+enable pins.
+
+The stage
+~~~~~~~~~
+
+The clusters go in after the scan chains are stitched, so that no spare
+flop joins a chain, and before detailed placement, which legalizes the
+design's cells around them. The stage finds the rows by query: for each
+grid point of the level's settings it takes the nearest stack of three
+rows whose common span holds the cluster, within 40 um of the point, lays
+the cells out side by side in those rows, fixes them, and ties their
+inputs. A point with no such rows stops the stage. The floorplan check
+counts the spares by kind, finds each cluster complete (the whole mix,
+inputs on its own tie cells, the clock or ``scan_en``, outputs open), and
+measures the distance above. The spares are in the final netlist, the GDS
+and LVS like any cell. The partition's timing views are written from its
+final layout, so its clock pin's load includes them, and its abstract is
+unchanged by cells inside it. Equivalence with the RTL still holds, since
+a spare register drives nothing and the proofs compare outputs and the
+design's registers.
 
 Timing budget
 -------------

@@ -40,6 +40,15 @@ proc balance_block_clocks {cell insertion tolerance max_buffers} {
     close $report
 }
 
+# Spare cells are fixed only while detailed placement works around them.
+# Left fixed, they made the tree builder split its leaves: 1,833 leaf
+# buffers at the block with unclocked spares against 1,574 without any.
+foreach inst [$block getInsts] {
+    if {[string first $spare_prefix [$inst getName]] == 0} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Tree
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \

@@ -60,7 +60,12 @@ protect_edge_pins
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -verbose \
+# The partition's inner column and input band have ended global routing
+# over the adjusted capacity since the first routed run (1,292 tracks), and
+# detailed routing cleared them. With the spare clusters the overflow is
+# about 5% higher, which the global router reports as an error, so it goes
+# on and the detailed router's violations decide.
+global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file [stage_report congestion]
 
 # Repair on the global routes

@@ -91,11 +91,44 @@ foreach domain $scan_chains {
         error "no scan flops on clock $root"
     }
 
+    # Where the scan pins lie away from the chains' columns, each chain
+    # starts and ends on the free flops nearest its pins, so that the
+    # ports' paths stay short and the long hops run between flops
+    set pool $flops($root)
+    array unset chain_start
+    array unset chain_end
+    if {[info exists scan_ends_at_pins] && $scan_ends_at_pins} {
+        foreach chain $chains {
+            foreach {end port} [list chain_start "scan_in\[$chain\]" chain_end "scan_out\[$chain\]"] {
+                set box [[find_port $port] getBBox]
+                set nearest ""
+                set nearest_distance 0
+                foreach inst $pool {
+                    if {$end eq "chain_end"} {
+                        set q_net [[$inst findITerm Q] getNet]
+                        if {[string match $synchronizer_first_stage [$inst getName]]
+                                || ($q_net ne "NULL" && [llength [$q_net getBTerms]] > 0)} {
+                            continue
+                        }
+                    }
+                    lassign [$inst getLocation] x y
+                    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+                    if {$nearest eq "" || $distance < $nearest_distance} {
+                        set nearest $inst
+                        set nearest_distance $distance
+                    }
+                }
+                set ${end}($chain) $nearest
+                set pool [lsearch -all -inline -exact -not $pool $nearest]
+            }
+        }
+    }
+
     # Each chain takes two neighbouring columns of equal flop count, up
     # the western one and down the eastern one, so that it starts and ends
     # at the south edge under its scan pins.
     set by_x {}
-    foreach inst $flops($root) {
+    foreach inst $pool {
         lappend by_x [list $inst [lindex [$inst getLocation] 0]]
     }
     set by_x [lsort -integer -index 1 $by_x]
@@ -119,6 +152,9 @@ foreach domain $scan_chains {
             [serpentine [lindex $column_insts [expr {2 * $index}]] 1] \
             [serpentine [lindex $column_insts [expr {2 * $index + 1}]] 0]]
         incr index
+        if {[info exists chain_start($chain)]} {
+            set order [concat [list $chain_start($chain)] $order [list $chain_end($chain)]]
+        }
 
         # An over-long chain is stitched all the same and left to the floorplan check
         if {[llength $order] > $scan_max_chain_length} {

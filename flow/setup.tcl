@@ -28,6 +28,57 @@ set scan_twins {
 set scan_data_pin SCD
 set scan_enable_pin SCE
 
+# Spare cells, one cluster's mix. Every input is tied low through the
+# cluster's own tie cells, at most eight loads each, but the flops' resets,
+# which are tied high, their scan enables, which join scan_en, and their
+# clocks, which join a clock of the level.
+set spare_mix {
+    sg13g2_inv_2 2
+    sg13g2_buf_4 1
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 1
+    sg13g2_nand3_1 1
+    sg13g2_a21oi_1 2
+    sg13g2_o21ai_1 1
+    sg13g2_a22oi_1 1
+    sg13g2_mux2_1 1
+    sg13g2_dlygate4sd3_1 1
+    sg13g2_sdfrbpq_1 2
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_loads 8
+set spare_high_pins {RESET_B}
+set spare_clock_pins {CLK}
+set spare_scan_enable_pins {SCE}
+set spare_prefix spare_
+
+# A cluster's cells by master, its tie cells included
+proc spare_cluster_mix {} {
+    set low_pins 0
+    set high_pins 0
+    foreach {master_name count} $::spare_mix {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "no cell $master_name"
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {[$mterm getName] in $::spare_high_pins} {
+                incr high_pins $count
+            } elseif {[$mterm getName] ni [concat $::spare_clock_pins $::spare_scan_enable_pins]} {
+                incr low_pins $count
+            }
+        }
+    }
+    set loads $::spare_tie_loads
+    return [concat $::spare_mix [list \
+        $::spare_tie_low [expr {($low_pins + $loads - 1) / $loads}] \
+        $::spare_tie_high [expr {($high_pins + $loads - 1) / $loads}]]]
+}
+
 # Clock domain of a flop, as the port at the root of its clock
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

@@ -66,15 +66,19 @@ set twin_groups [list \
     [list status_out status_in 32.0 [expr {$south_band_top - 2}]]]
 
 # Pins spread evenly over a stretch of an edge: afe_data in channel order
-# from the outer edge, then the strobes; the relayed sums beside strip B; a
-# scan pair under each chain's quarter of the width.
+# from the outer edge, then the strobes; the relayed sums beside strip B.
 set spread_pins [list \
     [list top 24 [expr {[lindex $die_area 2] - 24}] afe_data afe_valid afe_frame] \
     [list right [expr {$strip_b_y + 169}] [expr {$bank2_y - 2}] relay_out_]]
+
+# The scan pairs sit on the inner edge just above the south band, facing the
+# channel whose rows hold the block's scan port buffers. On the south edge
+# they had no rows of the block below them.
+set scan_pins {}
 foreach chain {0 1 2 3} {
-    set centre [expr {[lindex $die_area 2] * ($chain + 0.5) / 4}]
-    lappend spread_pins [list bottom [expr {$centre - 4}] [expr {$centre + 4}] "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+lappend spread_pins [list right [expr {$south_band_top + 1}] [expr {$south_band_top + 11}] {*}$scan_pins]
 
 # Pins that the pin placer puts by their loads
 set free_pins {bottom:* clk rst_n part_id test_mode scan_en}
@@ -127,6 +131,7 @@ set scan_max_chain_length 1500
 set scan_band_height 15.12
 set synchronizer_first_stage {*stage1*}
 set scan_enable_fanout_max 8
+set scan_ends_at_pins 1
 
 # Placement
 set port_buffer_cell sg13g2_buf_4
@@ -135,6 +140,29 @@ set port_buffer_cell sg13g2_buf_4
 # which face their own strip, keep each strip's logic beside its banks.
 set placement_density 0.75
 set soft_blockages {}
+
+# Spare cells
+# Clusters on lines of y, first x, last x and pitch: two lines in each strip
+# and one in each band, at the quarters of the width, and one beside each
+# bank in the inner column
+set spare_columns_pitch [expr {[lindex $die_area 2] / 4}]
+set spare_first_column [expr {$spare_columns_pitch / 2}]
+set spare_last_column [expr {$spare_first_column + 3 * $spare_columns_pitch}]
+set spare_inner_column [expr {([lindex $core_area 2] + 784.48 + $bank_halo) / 2}]
+set spare_grid {}
+foreach y [list \
+        [expr {$south_band_top / 2}] \
+        [expr {$strip_b_y + $strip_height / 4}] [expr {$strip_b_y + 3 * $strip_height / 4}] \
+        [expr {$strip_a_y + $strip_height / 4}] [expr {$strip_a_y + 3 * $strip_height / 4}] \
+        [expr {$bank0_y + $bank_height + $input_band_height / 2}]] {
+    lappend spare_grid [list $y $spare_first_column $spare_last_column $spare_columns_pitch]
+}
+foreach y [list [expr {$bank3_y + $bank_height / 2}] $bank1_y [expr {$bank0_y + $bank_height / 2}]] {
+    lappend spare_grid [list $y $spare_inner_column $spare_inner_column $spare_columns_pitch]
+}
+set spare_clock clk
+set spare_cluster_rows 3
+set spare_snap 40
 
 # Utilization, as the architecture defines it, over the core and the regions listed
 set utilization_target 62.0

@@ -71,16 +71,24 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # Ports wired straight to a partition sit in line with its pin: the sample
-# slices above their partitions, each partition's scan chains below it
+# slices above their partitions
 set aligned_pins {
     {top afe_data afe_valid afe_frame}
 }
-for {set chain 0} {$chain < 16} {incr chain} {
-    lappend aligned_pins [list bottom "scan_in\[$chain\]" "scan_out\[$chain\]"]
+
+# Each partition's scan ports under the channel that its inner edge faces,
+# where the channel's rows take their buffers a few microns from the
+# partition's scan pins
+set spread_pins {}
+foreach {first_chain channel_x} {0 869.76 4 1754.88 8 2904.0 12 3789.12} {
+    set ports {}
+    for {set chain $first_chain} {$chain < $first_chain + 4} {incr chain} {
+        lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    lappend spread_pins [list bottom [expr {$channel_x + 2}] [expr {$channel_x + $channel_width - 2}] {*}$ports]
 }
 
 # The top's own chains, 16 to 23, in pairs along the top region's south edge
-set spread_pins {}
 for {set chain 16} {$chain < 24} {incr chain} {
     set centre [expr {[lindex $top_region 0] + 60 + ($chain - 16) * 100}]
     lappend spread_pins [list bottom [expr {$centre - 4}] [expr {$centre + 4}] "scan_in\[$chain\]" "scan_out\[$chain\]"]
@@ -163,6 +171,32 @@ set soft_blockages [list \
     [list 869.76 0 889.92 [lindex $die_area 3]] \
     [list 3789.12 0 3809.28 [lindex $die_area 3]] \
     [list 4674.24 0 [lindex $die_area 2] [lindex $die_area 3]]]
+
+# Spare cells
+# Clusters on lines of y, first x, last x and pitch: six columns over the
+# south half of the region, five over the map strips between the banks,
+# whose outer two fall beside the banks, two beside each of the other
+# banks, and three in the north strip over the harmonic bank, where the
+# tree builder puts buffers
+set spare_grid {}
+foreach y {98.7 288.4 478.1 667.8} {
+    lappend spare_grid [list $y 1869.12 2809.92 188.16]
+}
+foreach y {930.45 1150.05} {
+    lappend spare_grid [list $y 1850.0 2830.0 245.0]
+}
+foreach y [list [expr {$map_bank_y2 + $bank_height / 2}] [expr {$map_bank_y0 + $bank_height / 2}]] {
+    lappend spare_grid [list $y 1850.0 2830.0 980.0]
+}
+lappend spare_grid {1328.67 2080.0 2600.0 260.0}
+# The register port's flops get a cluster of their own clock
+set spare_clock_clusters {reg_clk 1}
+# The port buffers and their hold delays in the edge strips and the outer
+# channels lie outside the area that the grid covers
+set spare_coverage_area [list $region_west 0 $region_east [lindex $die_area 3]]
+set spare_clock clk
+set spare_cluster_rows 3
+set spare_snap 40
 
 # Utilization, as the architecture defines it, over the block and the top region
 set utilization_target 62.0

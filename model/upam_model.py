@@ -19,6 +19,8 @@ BANDS = ("harmonic", "ultraharmonic", "broadband")
 DELAY_MAX = 8191
 HALF_MAX = (1 << 32) - 1
 RANGE_COUNT_MAX = 0xFFFF
+SATURATED_SHIFT = 17
+SATURATED_BIT = 1 << SATURATED_SHIFT
 
 # register addresses
 COMB_PERIOD = 0x04
@@ -214,12 +216,20 @@ def map_pixel(settings, padded, pixel):
     return PixelResult(delays, beam, combs, energies)
 
 
+def map_update(half, value, shift):
+    """New map half and whether the update clipped, for one band's energy."""
+    shifted = value >> shift
+    total = half + min(shifted, HALF_MAX)
+    return min(total, HALF_MAX), shifted > HALF_MAX or total > HALF_MAX
+
+
 class Engine:
-    """Map banks and RANGE_COUNT, starting from cleared maps after reset."""
+    """Map banks, RANGE_COUNT and the saturation flags, starting from reset."""
 
     def __init__(self):
         self.halves = [[0] * PIXELS for _ in BANDS]
         self.range_count = 0
+        self.saturated = [False] * len(BANDS)
 
     def run_map(self, settings, window):
         padded = padded_window(window)
@@ -229,10 +239,20 @@ class Engine:
             out_of_range = sum(1 for d in result.delays if not d.in_range)
             self.range_count = min(self.range_count + out_of_range, RANGE_COUNT_MAX)
             for band, value in enumerate(result.energies):
-                add = min(value >> settings.output_shift, HALF_MAX)
-                self.halves[band][pixel] = min(self.halves[band][pixel] + add, HALF_MAX)
+                half, clipped = map_update(self.halves[band][pixel], value, settings.output_shift)
+                self.halves[band][pixel] = half
+                self.saturated[band] |= clipped
             results.append(result)
         return results
+
+    def status_flags(self):
+        """STATUS bits 17 to 19 as the flags stand."""
+        return sum(SATURATED_BIT << band for band, flag in enumerate(self.saturated) if flag)
+
+    def write_status(self, data):
+        for band in range(len(BANDS)):
+            if data >> (SATURATED_SHIFT + band) & 1:
+                self.saturated[band] = False
 
     def words(self, band):
         halves = self.halves[band]
@@ -320,8 +340,20 @@ def self_test():
     check("full-scale energies", results[0].energies, (500 << 52, 1 << 54, 1 << 55))
     check("saturated add", [engine.halves[band][0] for band in range(3)],
           [HALF_MAX, 1 << 31, HALF_MAX])
+    check("flags after a shifted energy of 2^32", engine.status_flags(), 0xA0000)
+    engine.write_status(0xFFFD_FFFF)
+    check("flags after writing 1 beside bit 17", engine.status_flags(), 0x20000)
     engine.run_map(settings, window)
     check("saturated sum", [engine.halves[band][0] for band in range(3)], [HALF_MAX] * 3)
+    check("flags after a sum of 2^32", engine.status_flags(), 0xE0000)
+
+    # clip limits of one update
+    check("sum of 2^32 - 1", map_update(1 << 31, (1 << 31) - 1, 0), (HALF_MAX, False))
+    check("sum of 2^32", map_update(1 << 31, 1 << 31, 0), (HALF_MAX, True))
+    check("full half and an add of 0", map_update(HALF_MAX, 255, 8), (HALF_MAX, False))
+    check("full half and an add of 1", map_update(HALF_MAX, 256, 8), (HALF_MAX, True))
+    check("shifted energy of 2^32 - 1", map_update(0, (HALF_MAX << 5) + 31, 5), (HALF_MAX, False))
+    check("shifted energy of 2^32", map_update(0, 1 << 37, 5), (HALF_MAX, True))
 
     # vector and scalar forms agree on random delays and weights
     generator = random.Random(1)
@@ -413,7 +445,7 @@ def check_case(directory, pixel=None):
         print(f"  map halves {[engine.halves[band][pixel] for band in range(len(BANDS))]}")
     for mismatch in mismatches[:20]:
         print(f"mismatch: {mismatch}")
-    print(f"{directory.name}: range count {engine.range_count}, "
+    print(f"{directory.name}: range count {engine.range_count}, saturation flags {engine.status_flags():#07x}, "
           f"{'PASS' if not mismatches else f'FAIL ({len(mismatches)} mismatches)'}")
     return 1 if mismatches else 0
 

@@ -1,97 +1,11 @@
 # Placed level against the floorplan and scan targets of its settings
-#   LEVEL=upam_part BUILD=build/upam_part DEF=build/upam_part/6_place_detail.def \
+#   LEVEL=upam_part BUILD=build/upam_part DEF=build/upam_part/7_place_detail.def \
 #   openroad -exit scripts/floorplan_check.tcl
 # Exits 1 on any failure that signoff/pending (or PENDING) does not list, and
 # on any row of it that is stale.
 
 set root_dir [file normalize [file join [file dirname [file normalize [info script]]] ..]]
-source [file join $root_dir flow setup.tcl]
-foreach lef $lef_files {
-    read_lef $lef
-}
-read_def $::env(DEF)
-
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set passed 0
-set failed 0
-set pending_count 0
-
-# Known misses, from signoff/pending: lines of a key and its reason. A key
-# floorplan/LEVEL/ITEM names one item of this check.
-set pending_file [file join $root_dir signoff pending]
-if {[info exists ::env(PENDING)]} {
-    set pending_file $::env(PENDING)
-}
-array set pending {}
-if {[file exists $pending_file]} {
-    set channel [open $pending_file]
-    foreach line [split [read $channel] \n] {
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} {
-            continue
-        }
-        set key [lindex [split $line] 0]
-        if {[string first floorplan/$level/ $key] == 0} {
-            set pending([string range $key [string length floorplan/$level/] end]) \
-                [string trim [string range $line [string length $key] end]]
-        }
-    }
-    close $channel
-}
-array set seen {}
-
-# A failed item listed as pending is printed and not counted; a listed item
-# that passes is a stale row and fails.
-proc key {args} {
-    regsub -all {[^A-Za-z0-9]+} [join $args _] _ item
-    return [string trim $item _]
-}
-
-proc check {item text ok {detail ""}} {
-    set ::seen($item) 1
-    set listed [info exists ::pending($item)]
-    if {$ok && $listed} {
-        incr ::failed
-        puts "FAIL  $item: $text passes, but signoff/pending still lists floorplan/$::level/$item"
-    } elseif {$ok} {
-        incr ::passed
-        puts "pass  $item: $text"
-    } elseif {$listed} {
-        incr ::pending_count
-        puts "PEND  $item: $text: $detail (pending: $::pending($item))"
-    } else {
-        incr ::failed
-        puts "FAIL  $item: $text: $detail (key floorplan/$::level/$item)"
-    }
-}
-
-proc microns {value} {
-    return [expr {double($value) / $::dbu}]
-}
-
-proc near {a b} {
-    return [expr {abs($a - $b) < 0.01}]
-}
-
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
-
-proc ports_matching {prefix} {
-    set ports {}
-    foreach bterm [$::block getBTerms] {
-        if {[string first $prefix [plain [$bterm getName]]] == 0} {
-            lappend ports $bterm
-        }
-    }
-    return $ports
-}
-
-proc layer_number {name} {
-    return [[$::tech findLayer $name] getRoutingLevel]
-}
+source [file join $root_dir scripts floorplan_common.tcl]
 
 # Utilization
 source [file join $root_dir scripts utilization.tcl]
@@ -383,6 +297,9 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string first $spare_prefix [$inst getName]] == 0} {
+        continue
+    }
     if {$master in $scan_masters} {
         incr scan_flops
     } elseif {[info exists twin_of($master)]} {
@@ -391,26 +308,6 @@ foreach inst [$block getInsts] {
 }
 check scan_flops "every flop a scan flop" [expr {[llength $plain_flops] == 0}] \
     "[llength $plain_flops] left, such as [lindex $plain_flops 0]"
-
-proc passes_through {inst} {
-    set master [$inst getMaster]
-    if {[$master isSequential] || ![$master isCore]} {
-        return 0
-    }
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-            incr inputs
-        } elseif {[$mterm getIoType] eq "OUTPUT"} {
-            incr outputs
-        }
-    }
-    return [expr {$inputs == 1 && $outputs == 1}]
-}
 
 # Scan data pins and scan outputs reached from a net through buffers and inverters
 proc scan_sinks {net} {
@@ -519,6 +416,9 @@ if {$scan_en ne "NULL" && [$scan_en getNet] ne "NULL"} {
 }
 check scan_en_fanout "scan_en buffered, at most $scan_enable_fanout_max loads on its port" \
     [expr {$loads > 0 && $loads <= $scan_enable_fanout_max}] $loads
+
+# Spare cells
+source [file join $root_dir scripts floorplan_spares.tcl]
 
 # Rows of this level in signoff/pending that name no item of the check
 foreach item [array names pending] {

@@ -1210,3 +1210,435 @@ task automatic run_accumulate();
     run_case("comb64", 1'b1, READY_ALWAYS, 1'b1, elapsed);
     comb_period_sweep();
 endtask
+
+// saturation: STATUS bits 17 to 19
+
+// Stimuli at D = 8. Elements 0 and 1 sit at every in-range pixel
+// with weights 127 and 1, so x(t) = 127 S_0(t) + S_1(t). A pattern on the
+// first 400 samples favours one band (constant: harmonic, period 2D:
+// ultraharmonic, period 4D: broadband), and four impulses from sample 420 on
+// trim the energy. Their comb outputs never overlap, so each band's energy is
+// the pattern's times the scale squared plus twice the impulses squared.
+localparam int              SATURATION_PERIOD = 8;
+localparam int              PATTERN_LENGTH    = 400;
+localparam int              IMPULSE_FIRST     = 420;
+localparam int              IMPULSE_SPACING   = 20;
+localparam int              BOUNDARY_SHIFT    = 8;
+localparam int              TRACKED_PIXELS    = 8;
+localparam longint unsigned HALF_MAX          = 64'hFFFF_FFFF;
+localparam logic [31:0]     APODIZATION_PAIR  = 32'h0000_017F;
+
+longint          saturation_x [0:511];
+longint          impulse_height [0:3];
+longint unsigned band_energy [0:2];
+longint unsigned expected_half [0:2][0:TRACKED_PIXELS-1];
+logic [31:0]     expected_flags = '0;
+int              saturation_shift = 0;
+
+function automatic logic [31:0] band_flag(input int band);
+    return ST_HARMONIC_SATURATED << band;
+endfunction
+
+function automatic longint unsigned square_root(input longint unsigned value);
+    longint unsigned remainder;
+    longint unsigned root;
+    longint unsigned place;
+
+    remainder = value;
+    root = 0;
+    place = 64'h4000_0000_0000_0000;
+    while (place > remainder)
+        place = place >> 2;
+    while (place != 0) begin
+        if (remainder >= root + place) begin
+            remainder = remainder - root - place;
+            root = (root >> 1) + place;
+        end else begin
+            root = root >> 1;
+        end
+        place = place >> 2;
+    end
+    return root;
+endfunction
+
+function automatic longint band_pattern(input int band, input int t);
+    if (t >= PATTERN_LENGTH)
+        return 0;
+    if (band == 0)
+        return 1;
+    if (band == 1)
+        return (t / SATURATION_PERIOD) % 2 == 0 ? 1 : -1;
+    return (t / (2 * SATURATION_PERIOD)) % 2 == 0 ? 1 : -1;
+endfunction
+
+function automatic void comb_energies();
+    longint delayed;
+    longint delayed_twice;
+    longint h;
+    longint u;
+    longint b;
+
+    for (int band = 0; band < 3; band++)
+        band_energy[band] = 0;
+    for (int t = 0; t < 512; t++) begin
+        delayed = t >= SATURATION_PERIOD ? saturation_x[t - SATURATION_PERIOD] : 0;
+        delayed_twice = t >= 2 * SATURATION_PERIOD ? saturation_x[t - 2 * SATURATION_PERIOD] : 0;
+        h = saturation_x[t] + delayed;
+        u = saturation_x[t] - delayed;
+        b = saturation_x[t] - delayed_twice;
+        band_energy[0] = band_energy[0] + 64'(h * h);
+        band_energy[1] = band_energy[1] + 64'(u * u);
+        band_energy[2] = band_energy[2] + 64'(b * b);
+    end
+endfunction
+
+// burst[] and the energies for a pattern scale and impulse_height[]
+function automatic void saturation_burst(input int band, input longint scale);
+    longint coarse;
+    longint fine;
+
+    for (int t = 0; t < 512; t++)
+        saturation_x[t] = scale * band_pattern(band, t);
+    for (int i = 0; i < 4; i++)
+        saturation_x[IMPULSE_FIRST + IMPULSE_SPACING * i] = impulse_height[i];
+    for (int t = 0; t < 512; t++) begin
+        coarse = saturation_x[t] >= 0 ? (saturation_x[t] + 63) / 127 : -((63 - saturation_x[t]) / 127);
+        fine = saturation_x[t] - 127 * coarse;
+        if (coarse < -8192 || coarse > 8191)
+            abort_run($sformatf("x(%0d) = %0d is beyond two elements", t, saturation_x[t]));
+        burst[t] = '0;
+        burst[t][13:0] = 14'(coarse);
+        burst[t][27:14] = 14'(fine);
+    end
+    comb_energies();
+endfunction
+
+// The pattern alone at OUTPUT_SHIFT 0, scaled to about 1.25 x 2^32
+function automatic void saturating_burst(input int band);
+    impulse_height = '{default: 0};
+    saturation_burst(band, 1);
+    saturation_burst(band, longint'(square_root(64'h1_4000_0000 / band_energy[band])));
+endfunction
+
+// Scale and impulses that put the band's energy >> shift at exactly the
+// target. The greedy search aims at the middle of the target's window.
+function automatic void exact_burst(input int band, input longint unsigned target, input int shift);
+    longint unsigned pattern_energy;
+    longint unsigned aim;
+    longint unsigned scale;
+    longint unsigned remainder;
+    longint unsigned height;
+
+    impulse_height = '{default: 0};
+    saturation_burst(band, 1);
+    pattern_energy = band_energy[band];
+    aim = (target << shift) + ((64'h1 << shift) >> 1);
+    scale = square_root(aim / pattern_energy);
+    remainder = aim - pattern_energy * scale * scale;
+    for (int i = 0; i < 4; i++) begin
+        height = square_root(remainder / 2);
+        impulse_height[i] = longint'(height);
+        remainder = remainder - 2 * height * height;
+    end
+    saturation_burst(band, longint'(scale));
+    if ((band_energy[band] >> shift) != target)
+        abort_run($sformatf("band %0d energy %0d misses %0d at shift %0d", band, band_energy[band], target, shift));
+endfunction
+
+// The bench's own map update. Pixels from first on get the stimulus'
+// energies and the pixels before it none.
+function automatic void expect_map(input int pixels, input int first);
+    longint unsigned shifted;
+    longint unsigned total;
+
+    for (int p = 0; p < pixels; p++) begin
+        for (int band = 0; band < 3; band++) begin
+            shifted = p >= first ? band_energy[band] >> saturation_shift : 0;
+            total = expected_half[band][p] + (shifted > HALF_MAX ? HALF_MAX : shifted);
+            if (shifted > HALF_MAX || total > HALF_MAX)
+                expected_flags = expected_flags | band_flag(band);
+            expected_half[band][p] = total > HALF_MAX ? HALF_MAX : total;
+        end
+    end
+endfunction
+
+function automatic void check_flags(input logic [31:0] status, input string what);
+    if ((status & (ST_SATURATED | ST_UNUSED)) !== expected_flags)
+        report_error($sformatf("%s: STATUS %08h, flags %05h expected", what, status, expected_flags));
+endfunction
+
+// Every element at (0, 0). With last_only, pixel p lies 16 p sixteenths
+// along x and REFERENCE_OFFSET is that of the last pixel, so every pixel
+// before it has all its delays below 0 and energies of 0.
+task automatic saturation_setup(input int shift, input int pixels, input bit last_only);
+    reg_write(REG_COMB_PERIOD, SATURATION_PERIOD);
+    reg_write(REG_APODIZATION, APODIZATION_PAIR);
+    reg_write(REG_OUTPUT_SHIFT, shift);
+    reg_write(REG_GRID_STEP, last_only ? 32'd16 : 32'd0);
+    reg_write(REG_REFERENCE_OFFSET, last_only ? 16 * (pixels - 1) : 0);
+    reg_write(REG_MAP_PIXELS, pixels);
+    saturation_shift = shift;
+endtask
+
+task automatic saturation_clear();
+    clear_maps();
+    for (int band = 0; band < 3; band++)
+        for (int p = 0; p < TRACKED_PIXELS; p++)
+            expected_half[band][p] = 0;
+    status_expect(ST_SATURATED | ST_UNUSED, expected_flags, "flags after a clear");
+endtask
+
+task automatic clear_flags(input logic [31:0] bits, input string what);
+    reg_write(REG_STATUS, bits);
+    expected_flags = expected_flags & ~bits;
+    status_expect(ST_SATURATED | ST_UNUSED, expected_flags, what);
+endtask
+
+// A map, then STATUS read back to back until map_busy falls. The first read
+// that shows it low must show every flag of the map.
+task automatic saturation_map(input int pixels, input int first, input logic [31:0] intended, input string what);
+    logic [31:0] status;
+    longint unsigned start;
+
+    expect_map(pixels, first);
+    if (expected_flags !== intended)
+        abort_run($sformatf("%s: the stimulus gives flags %05h, not %05h", what, expected_flags, intended));
+    reg_write(REG_COMMAND, CMD_MAP);
+    start = host_ack_edge;
+    reg_read(REG_STATUS, status);
+    if (!(status & ST_MAP_BUSY) || (status & ST_MAP_REFUSED))
+        report_error($sformatf("%s: map not running after its command, STATUS %08h", what, status));
+    while (status & ST_MAP_BUSY) begin
+        reg_read(REG_STATUS, status);
+        if (host_ack_edge - start > longint'(pixels) * 2048 / lanes + 4000)
+            abort_run($sformatf("%s: map still running", what));
+    end
+    check_flags(status, what);
+endtask
+
+// Polls STATUS in a map until the flag shows
+task automatic wait_flag_in_map(input logic [31:0] flag, input string what, output logic [31:0] status);
+    do
+        reg_read(REG_STATUS, status);
+    while (!(status & flag) && (status & ST_MAP_BUSY));
+    if (!(status & ST_MAP_BUSY))
+        abort_run($sformatf("%s: the map ended before the flag showed, STATUS %08h", what, status));
+endtask
+
+task automatic saturation_compare(input string what);
+    logic [63:0] expected;
+    int mismatches;
+
+    readout(READY_ALWAYS);
+    status_expect(ST_SATURATED | ST_UNUSED, expected_flags, {what, ", flags after a readout"});
+    mismatches = 0;
+    for (int i = 0; i < BEATS; i++) begin
+        expected = '0;
+        if (i % 256 < TRACKED_PIXELS / 2)
+            expected = {32'(expected_half[i / 256][2 * (i % 256) + 1]), 32'(expected_half[i / 256][2 * (i % 256)])};
+        if (beats[i] !== expected) begin
+            mismatches = mismatches + 1;
+            if (mismatches <= 4)
+                note($sformatf("%s: beat %0d is %016h, expected %016h", what, i, beats[i], expected));
+        end
+    end
+    if (mismatches != 0)
+        report_error($sformatf("%s: %0d map words differ", what, mismatches));
+endtask
+
+// One band saturated at OUTPUT_SHIFT 0, first by the last pixel of a map
+// alone, then by every pixel of a map in which a write of 1 clears the flag
+task automatic band_alone(input int band);
+    logic [31:0] flag;
+    logic [31:0] status;
+    bit cleared;
+
+    flag = band_flag(band);
+    saturating_burst(band);
+    note($sformatf("band %0d alone: energies %0d %0d %0d", band, band_energy[0], band_energy[1], band_energy[2]));
+    capture_burst(1'b0);
+    saturation_setup(0, 3, 1'b1);
+    saturation_clear();
+    saturation_map(3, 2, flag, $sformatf("band %0d saturated in the last pixel", band));
+    saturation_compare($sformatf("band %0d saturated in the last pixel", band));
+    clear_flags(flag, "flag after its write of 1");
+
+    // A pixel may set the flag again between the write and the read, so a
+    // few writes are allowed
+    saturation_setup(0, TRACKED_PIXELS, 1'b0);
+    saturation_clear();
+    expect_map(TRACKED_PIXELS, 0);
+    reg_write(REG_COMMAND, CMD_MAP);
+    wait_flag_in_map(flag, "flag in a map", status);
+    check_flags(status, "first flag in a map");
+    cleared = 1'b0;
+    for (int i = 0; i < 4 && !cleared; i++) begin
+        reg_write(REG_STATUS, flag);
+        reg_read(REG_STATUS, status);
+        cleared = (status & (ST_SATURATED | ST_MAP_BUSY)) == ST_MAP_BUSY;
+    end
+    if (!cleared)
+        report_error($sformatf("band %0d: a write of 1 in mid-map left STATUS %08h", band, status));
+    while (status & ST_MAP_BUSY)
+        reg_read(REG_STATUS, status);
+    check_flags(status, $sformatf("band %0d set again after a write of 1 in mid-map", band));
+    saturation_compare($sformatf("band %0d in every pixel", band));
+    clear_flags(flag, "flag after its write of 1");
+endtask
+
+// One band saturated only through three maps into the same half
+task automatic band_accumulated(input int band);
+    exact_burst(band, 64'h6000_0000, BOUNDARY_SHIFT);
+    capture_burst(1'b0);
+    saturation_setup(BOUNDARY_SHIFT, 1, 1'b0);
+    saturation_clear();
+    for (int k = 0; k < 3; k++) begin
+        saturation_map(1, 0, k == 2 ? band_flag(band) : 32'h0, $sformatf("band %0d, map %0d of 3", band, k + 1));
+        saturation_compare($sformatf("band %0d, map %0d of 3", band, k + 1));
+    end
+    clear_flags(band_flag(band), "flag after its write of 1");
+endtask
+
+// Sums and shifted energies just below and at 2^32, in pixel 1 of a map
+// whose pixel 0 has no energy, so that the odd half is updated
+task automatic band_limits(input int band);
+    logic [31:0] flag;
+
+    flag = band_flag(band);
+    saturation_setup(BOUNDARY_SHIFT, 2, 1'b1);
+    saturation_clear();
+    exact_burst(band, 64'h8000_0000, BOUNDARY_SHIFT);
+    capture_burst(1'b0);
+    saturation_map(2, 1, 32'h0, $sformatf("band %0d, add of 2^31", band));
+    exact_burst(band, 64'h7FFF_FFFF, BOUNDARY_SHIFT);
+    capture_burst(1'b0);
+    saturation_map(2, 1, 32'h0, $sformatf("band %0d, sum of 2^32 - 1", band));
+    exact_burst(band, 0, BOUNDARY_SHIFT);
+    capture_burst(1'b0);
+    saturation_map(2, 1, 32'h0, $sformatf("band %0d, add of 0 to a full half", band));
+    saturation_compare($sformatf("band %0d, full half", band));
+    exact_burst(band, 1, BOUNDARY_SHIFT);
+    capture_burst(1'b0);
+    saturation_map(2, 1, flag, $sformatf("band %0d, sum of 2^32", band));
+    saturation_compare($sformatf("band %0d, sum of 2^32", band));
+    clear_flags(flag, "flag after its write of 1");
+
+    saturation_clear();
+    exact_burst(band, HALF_MAX, BOUNDARY_SHIFT);
+    capture_burst(1'b0);
+    saturation_map(2, 1, 32'h0, $sformatf("band %0d, shifted energy of 2^32 - 1", band));
+    saturation_clear();
+    exact_burst(band, 64'h1_0000_0000, BOUNDARY_SHIFT);
+    capture_burst(1'b0);
+    saturation_map(2, 1, flag, $sformatf("band %0d, shifted energy of 2^32", band));
+    saturation_compare($sformatf("band %0d, shifted energy of 2^32", band));
+    clear_flags(flag, "flag after its write of 1");
+endtask
+
+// One-pixel maps whose polls start at every reg_clk phase of a back-to-back
+// STATUS read, so that in one of them the first read that shows map_busy
+// low samples STATUS within a reg_clk period of the end of the map
+task automatic flags_at_map_end();
+    logic [31:0] status;
+    int read_cycles;
+
+    reg_read(REG_STATUS, status);
+    read_cycles = int'(host_done_reg_cycle - host_req_reg_cycle) + 1;
+    for (int delay = 0; delay <= read_cycles + 1; delay++) begin
+        clear_flags(ST_SATURATED, "flags after a write of 1 to all three");
+        expect_map(1, 0);
+        reg_write(REG_COMMAND, CMD_MAP);
+        repeat (delay) @(posedge reg_clk);
+        do
+            reg_read(REG_STATUS, status);
+        while (status & ST_MAP_BUSY);
+        check_flags(status, $sformatf("first read after the map, polls %0d reg_clk cycles late", delay));
+    end
+endtask
+
+// An impulse of 50,000 gives 5 x 10^9 in every band. Only a write of 1 to a
+// flag clears it, and clear, readout and map commands keep them.
+task automatic sticky_flags();
+    impulse_height = '{50000, 0, 0, 0};
+    saturation_burst(0, 0);
+    capture_burst(1'b0);
+    saturation_setup(0, 1, 1'b0);
+    saturation_clear();
+    for (int band = 0; band < 3; band++) begin
+        saturation_map(1, 0, ST_SATURATED, "every band");
+        reg_write(REG_STATUS, 32'h0);
+        status_expect(ST_SATURATED | ST_UNUSED, ST_SATURATED, "flags after a write of 0");
+        clear_flags(~band_flag(band), $sformatf("flags after a write of 1 to every bit but %0d", 17 + band));
+        clear_flags(band_flag(band), $sformatf("flags after a write of 1 to bit %0d", 17 + band));
+    end
+    flags_at_map_end();
+
+    saturation_map(1, 0, ST_SATURATED, "every band");
+    saturation_clear();
+    saturation_compare("readout of cleared maps");
+    saturation_setup(40, 1, 1'b0);
+    saturation_map(1, 0, ST_SATURATED, "map that does not clip");
+endtask
+
+// reg_rst_n alone in a map keeps the flags and the map completes. rst_n
+// alone clears them, and the map that it stops sets none after it.
+task automatic resets_in_map();
+    logic [31:0] status;
+
+    clear_flags(ST_ULTRAHARMONIC_SATURATED | ST_BROADBAND_SATURATED, "harmonic flag alone");
+    saturating_burst(2);
+    capture_burst(1'b0);
+    status_expect(ST_SATURATED | ST_UNUSED, expected_flags, "flags after an arm and a capture");
+    saturation_setup(0, TRACKED_PIXELS, 1'b0);
+    saturation_clear();
+
+    expect_map(TRACKED_PIXELS, 0);
+    reg_write(REG_COMMAND, CMD_MAP);
+    wait_flag_in_map(ST_BROADBAND_SATURATED, "broadband flag before reg_rst_n", status);
+    reg_reset();
+    status_expect(ST_SATURATED | ST_UNUSED | ST_MAP_BUSY, ST_HARMONIC_SATURATED | ST_BROADBAND_SATURATED | ST_MAP_BUSY,
+                  "flags after reg_rst_n in a map");
+    while (status & ST_MAP_BUSY)
+        reg_read(REG_STATUS, status);
+    check_flags(status, "map with reg_rst_n in it");
+    saturation_compare("map with reg_rst_n in it");
+
+    clear_flags(ST_BROADBAND_SATURATED, "harmonic flag alone");
+    saturation_clear();
+    reg_write(REG_COMMAND, CMD_MAP);
+    wait_flag_in_map(ST_BROADBAND_SATURATED, "broadband flag before rst_n", status);
+    clocks(random_below(int'(pixel_period())));
+    core_reset();
+    expected_flags = '0;
+    for (int i = 0; i < 8; i++) begin
+        status_expect(32'hFFFF_FFFF, 32'h0, "STATUS after rst_n in a saturating map");
+        clocks(int'(pixel_period()) / 2);
+    end
+endtask
+
+// BIST keeps the flags and sets none
+task automatic flags_through_bist();
+    logic [31:0] status;
+
+    saturation_setup(0, 1, 1'b0);
+    saturation_clear();
+    saturation_map(1, 0, ST_BROADBAND_SATURATED, "broadband from the RF banks kept through rst_n");
+    reg_write(REG_COMMAND, CMD_BIST);
+    status_wait(ST_BIST_BUSY, 32'h0, 40000, "BIST", status);
+    check_flags(status, "flags after BIST");
+    reg_expect(REG_BIST_RESULT, BIST_DONE_FLAG, "BIST_RESULT");
+    clear_flags(ST_SATURATED, "flags at the end");
+endtask
+
+task automatic run_saturation();
+    set_budget(150000 + 100 * pixel_period() * 2);
+    for (int band = 0; band < 3; band++)
+        band_alone(band);
+    for (int band = 0; band < 3; band++)
+        band_accumulated(band);
+    for (int band = 0; band < 3; band++)
+        band_limits(band);
+    sticky_flags();
+    resets_in_map();
+    flags_through_bist();
+endtask

@@ -2,6 +2,8 @@
 // Each pixel's energies are shifted and saturated to 32 bits as they arrive,
 // and added to the pixel's half of word p/2 by read-modify-write: the sum is
 // saturated on the read data and written back under a half-word mask.
+// An update that clips, in its shift or in its sum, raises its band's bit of
+// map_saturated for one cycle.
 // A clear writes zeros to all words of the three banks, and the readout reads
 // one bank at a time. The BIST pattern units sit beside their banks.
 module upam_map_banks (
@@ -17,6 +19,7 @@ module upam_map_banks (
     input  wire [63:0]  energy_ultraharmonic,
     input  wire [63:0]  energy_broadband,
     output reg          map_written,
+    output reg  [2:0]   map_saturated,
 
     input  wire         clear_start,
     output reg          clear_busy,
@@ -42,6 +45,7 @@ module upam_map_banks (
     // saturates when a bit at or above 32 plus the shift is set, so the
     // upper words are masked by a thermometer code of the shift.
     reg [95:0] rmw_add;
+    reg [2:0]  rmw_clipped;
     reg [31:0] upper_mask;
 
     integer bit_index;
@@ -73,6 +77,7 @@ module upam_map_banks (
 
             always @(posedge scale_clk) begin
                 rmw_add[32*i +: 32] <= saturate ? 32'hFFFF_FFFF : shifted;
+                rmw_clipped[i]      <= saturate;
             end
         end
     endgenerate
@@ -103,6 +108,7 @@ module upam_map_banks (
 
     // Saturated sum of the pixel's half of the word and its energy
     wire [95:0] rmw_result;
+    wire [2:0]  rmw_clip;
 
     generate
         for (i = 0; i < 3; i = i + 1) begin : g_update
@@ -110,8 +116,16 @@ module upam_map_banks (
             wire [32:0] total = {1'b0, half} + {1'b0, rmw_add[32*i +: 32]};
 
             assign rmw_result[32*i +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
+            assign rmw_clip[i]            = rmw_write & (rmw_clipped[i] | total[32]);
         end
     endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            map_saturated <= 3'd0;
+        else
+            map_saturated <= rmw_clip;
+    end
 
     // Clear
     reg [7:0] clear_address;

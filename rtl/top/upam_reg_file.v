@@ -25,6 +25,7 @@ module upam_reg_file #(
     input  wire          bist_done,
     input  wire [18:0]   bist_fail,
     input  wire          range_increment,
+    input  wire [2:0]    map_saturated,
     input  wire [26:0]   probe_data,
 
     output reg           arm_start,
@@ -151,6 +152,18 @@ module upam_reg_file #(
             sticky <= (sticky & ~sticky_clear) | sticky_set;
     end
 
+    // Sticky map saturation, one bit a band
+    reg [19:17] saturated;
+
+    wire [19:17] saturated_clear = status_write ? access_wdata[19:17] : 3'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            saturated <= 3'd0;
+        else
+            saturated <= (saturated & ~saturated_clear) | map_saturated;
+    end
+
     // Range count, saturating
     reg [15:0] range_count;
 
@@ -256,8 +269,9 @@ module upam_reg_file #(
         access_rdata = 32'd0;
         case (access_addr)
             ADDR_ID:               access_rdata = ID_VALUE;
-            ADDR_STATUS:           access_rdata = {17'd0, sticky, 1'b0, bist_done, bist_busy, readout_busy,
-                                                   clear_busy, map_busy, capture_done, capture_busy};
+            ADDR_STATUS:           access_rdata = {12'd0, saturated, 2'd0, sticky, 1'b0, bist_done, bist_busy,
+                                                   readout_busy, clear_busy, map_busy, capture_done,
+                                                   capture_busy};
             ADDR_COMB_PERIOD:      access_rdata = {25'd0, comb_period};
             ADDR_OUTPUT_SHIFT:     access_rdata = {26'd0, output_shift};
             ADDR_REFERENCE_OFFSET: access_rdata = {15'd0, reference_offset};

@@ -110,6 +110,7 @@ module upam_top #(
     wire [31:0]   element_word;
     wire          element_busy;
     wire [255:0]  apodization;
+    wire [2:0]    map_saturated;
 
     upam_reg_file #(
         .LANES(LANES)
@@ -131,6 +132,7 @@ module upam_top #(
         .bist_done       (bist_done),
         .bist_fail       (bist_fail),
         .range_increment (range_increment),
+        .map_saturated   (map_saturated),
         .probe_data      (probe_data),
         .arm_start       (arm_start),
         .map_start       (map_start),
@@ -570,6 +572,7 @@ module upam_top #(
         .energy_ultraharmonic(energy_ultraharmonic),
         .energy_broadband    (energy_broadband),
         .map_written         (map_written),
+        .map_saturated       (map_saturated),
         .clear_start         (clear_start),
         .clear_busy          (clear_busy),
         .read_valid          (read_valid),
