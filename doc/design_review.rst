@@ -8,7 +8,9 @@ below was shown with a failing case and has been fixed in ``plan.rst`` or
 first review, rows 11 to 13 from a second review of the plan, rows 14 to
 17 from synthesis, placement, reading the RTL and the locked limits, and
 rows 18 to 24 from a review of the floorplan for the 62% outline. Rows
-16, 17 and 18 to 24 were fixed after design work had begun.
+16, 17 and 18 to 24 were fixed after design work had begun. Rows 25 to 39
+come from a review of the plan's spare cells and scan ports for release
+2.0, made before those layouts were built.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -363,6 +365,141 @@ measure.
        and the diodes' reason now rests on the partition's own rows.
      - Reading the plan against the floorplan check's output on the placed
        layout.
+   * - 25
+     - The scan pins moved to the inner edge, but each chain still started
+       and ended at the south end of its columns, up to 760 um from the
+       pins, so ``scan_in[0]``'s path to its first flop stayed about as long
+       as before and could stay among the block's ten worst setup paths.
+     - high
+     - The stitcher starts each chain on the free flop nearest its
+       ``scan_in`` pin and ends it on the one nearest its ``scan_out`` pin,
+       so the long hops run from flop to flop and only shift uses them.
+     - ``make scan-nets`` (the 32 nets at most 3 mm) and the block's ten
+       worst ``func`` setup paths in the release 2.0 run record.
+   * - 26
+     - The plan wired a spare flop's reset by moving ``RESET_B`` onto the
+       core reset's tree. Core registers reset synchronously, so such a
+       register would clear asynchronously, one edge early, and its proof
+       against the changed RTL would fail.
+     - high
+     - ``RESET_B`` stays on the cluster's tie cell and the reset enters
+       ``D`` through a spare ``a21oi`` or ``nor2``. Only a register of the
+       register port reset, in the ``reg_clk`` cluster, takes ``RESET_B``
+       from that reset.
+     - The spare check holds every spare ``RESET_B`` on its cluster's tie
+       cell. A change that uses a spare flop is proved against its own RTL
+       by ``make equivalence``; no change has used one yet.
+   * - 27
+     - The top region came to 69.8% by the plan's sum, 0.2 points under the
+       floorplan check's 70%, and the plan's utilization figures of release
+       1.0 disagreed between its tables.
+     - high
+     - Measured on routed runs: a first run with the full cluster came to
+       70.27%. Two causes were found and fixed. Fixed spares made the tree
+       builder split its leaves (1,833 leaf buffers with unclocked spares
+       against 1,574 without), so the spares are released before the tree
+       is built, and layout no longer repairs ``scan_en`` for setup, which
+       no sign-off mode times. The plan's tables now give release 2.0's
+       measured figures.
+     - ``make utilization-final`` and the floorplan check on the routed
+       levels of the release 2.0 run.
+   * - 28
+     - Every spare flop was on ``clk``, so a fix in the register port's
+       ``reg_clk`` domain found no flop, and chain 23 takes only
+       ``reg_clk`` flops.
+     - medium
+     - The cluster nearest the register port's flops is clocked by
+       ``reg_clk``.
+     - The spare check's count of spare flops on each clock (2 on
+       ``reg_clk``).
+   * - 29
+     - The cluster's plain reset flop (``dfrbpq_1``) has no scan input, so a
+       register made from it would leave the chains, against full scan.
+     - medium
+     - Both spare flops are the scan flop with reset (``sdfrbpq_1``), the
+       cell of every register of the design. Spare flops stay off the
+       chains until used, and the scan checks count them apart.
+     - The spare check (the mix), the floorplan check's chain items and the
+       scan shift simulation, which lists spare flops apart.
+   * - 30
+     - A metal-only change that moves a spare's ``SCE`` onto the nearest
+       ``scan_en`` buffer can find that buffer at its fanout limit of 8, and
+       no buffer can be added.
+     - medium
+     - The spare flops' ``SCE`` joins ``scan_en`` at insertion, so the tree
+       is built with them. The tie cells drive 6 or 7 inputs, below the
+       limit.
+     - Sign-off's electrical check (fanout) and the spare check (tie loads
+       and ``SCE`` on ``scan_en``).
+   * - 31
+     - The mix had nothing to fix hold with, so a new path from a spare
+       flop could not be mended at the fast corner.
+     - medium
+     - A ``dlygate4sd3_1`` in each cluster. Bank input and ``A_DOUT``
+       registers are no spare-flop targets.
+     - The spare check (the mix).
+   * - 32
+     - Over the harmonic bank the region's rows run up to 1,334.3 um with
+       no cluster line near them: a cell at (region x 172, y 1,300) lay
+       179 um from the nearest cluster.
+     - medium
+     - Two clusters beside the harmonic bank, and three in the north strip
+       over it, where the tree builder put clock buffers 202 um from a
+       cluster in the first routed run. The check fails above 150 um.
+     - The spare check's distance on the placed and routed block.
+   * - 33
+     - The cluster between banks 1 and 2 stands in the inner column, the
+       tightest cut of the partition.
+     - medium
+     - Kept, since the column's cells have no other cluster within
+       239 um. The routed partition measured it: global routing ended
+       1,353 tracks over the adjusted capacity against release 1.0's 1,292,
+       in the same places, and detailed routing finished clean.
+     - The partition's route stage, held to no violation by
+       ``make flow-check``.
+   * - 34
+     - The plan did not say how spares pass the equivalence proofs, the
+       timing views and LVS.
+     - medium
+     - The plan now says it. A spare register drives nothing, the views are
+       written from the final layout, and spares are cells like any other
+       in the netlist, the GDS and LVS.
+     - ``make equivalence`` on both final netlists, sign-off's ``equiv``
+       and ``lvs``, and ``make handoff``.
+   * - 35
+     - The mix has no exclusive OR, and the control's counters need it.
+     - low
+     - Not added: the top region has no area for it. A compare or counter
+       bit takes four of the cluster's NAND and AND-OR gates, and the plan
+       says so.
+     - None; the plan's reason stands.
+   * - 36
+     - The plan's cost of covering the port buffers (0.9% more cells) was
+       wrong.
+     - low
+     - Corrected: 20 clusters of 21 cells would lift the top's share from
+       1.9% to 2.8%.
+     - Reading the plan.
+   * - 37
+     - Every ``tielo`` drove 8 inputs, so a change could not take a
+       constant from one without first freeing a load.
+     - low
+     - Five ``tielo`` for 33 inputs, 6 or 7 loads each.
+     - The spare check (tie loads at most 8).
+   * - 38
+     - The plan's estimate of 2 mm for the scan nets ignored the pins'
+       height over the die edge and their distance across the channel.
+     - low
+     - Restated as about 2.4 mm.
+     - ``make scan-nets`` on the routed block.
+   * - 39
+     - Figures in the new sections: the pins' span, the channels' 15.36 um
+       of rows, eight ports for a partition's chains, 239 um for the column
+       beside banks 1 and 2, and the height that the area limit leaves at
+       exactly 3.5:1.
+     - low
+     - Corrected in the plan.
+     - Reading the plan against the floorplan check's output.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the

@@ -6,6 +6,8 @@ import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
+# Spare cells stay off the chains until a change uses them
+SPARE_PREFIX = "spare_"
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)")
 INVERTER = re.compile(r"sg13g2_inv_\d+")
@@ -303,9 +305,11 @@ def main():
     # Every scan flop of the level and its blocks on a chain
     for module in modules.values():
         flops = {instance for cell, instance, pins in module.instances if SCAN_FLOP.fullmatch(cell)}
-        unchained = flops - tracer.chained.get(module.name, set())
+        spares = {instance for instance in flops if instance.startswith(SPARE_PREFIX)}
+        unchained = flops - spares - tracer.chained.get(module.name, set())
         if flops and (module is top or module.name in {cell for cell, _, _ in top.instances}):
-            print(f"trace {module.name}: {len(flops)} scan flops, {len(unchained)} on no chain")
+            print(f"trace {module.name}: {len(flops) - len(spares)} scan flops, {len(unchained)} on no chain, "
+                  f"{len(spares)} spare flops apart")
             if unchained:
                 print(f"trace {module.name}: FAIL on no chain: {', '.join(sorted(unchained)[:5])}")
                 failures += 1
