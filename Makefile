@@ -201,7 +201,7 @@ signoff: gds views
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
 	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
-	        spares-final scan-nets; do \
+	        spares-final scan-nets pictures; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
@@ -267,6 +267,21 @@ spares-final: finish-upam_part finish-upam_top build/upam_part/upam_part.lef
 	    tail -n 1 $(LAY)/spares/$$level.log; \
 	done; \
 	exit $$failed
+
+# Pictures of both routed levels, and of their spare clusters
+.PHONY: pictures
+pictures: finish-upam_part finish-upam_top build/upam_part/upam_part.lef
+	for level in $(LEVELS); do \
+	    width=$$([ $$level = upam_part ] && echo 480 || echo 1600); \
+	    LEVEL=$$level BUILD=build/$$level DEF=build/$$level/final.def IMAGE=doc/images/$${level}_routed.png WIDTH=$$width \
+	        QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl \
+	        > build/$$level/picture_routed.log 2>&1 || { tail -n 20 build/$$level/picture_routed.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/spare_picture.py build/upam_part/final.def --width 800 -o doc/images/upam_part_spares.png \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+	$(PYTHON) scripts/spare_picture.py build/upam_top/final.def -o doc/images/upam_top_spares.png \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    build/upam_part/upam_part.lef
 
 # Wire of the partitions' scan nets in the routed block, from each scan port
 # through its buffers to the partition's pin, against the plan's 3 mm
@@ -377,8 +392,9 @@ utilization-final: finish-upam_part finish-upam_top build/upam_part/upam_part.le
 
 # Each check must fail on its bad input: a GDS with a TopMetal2 shape and a
 # cut-off copy of it, a skew target that the partition cannot meet,
-# constraints that leave the register port clock out, and constraints whose
-# port budgets count from a register inside a partition
+# constraints that leave the register port clock out, constraints whose
+# port budgets count from a register inside a partition, and constraints
+# that make scan inputs late
 layout-checks-fail: finish-upam_part finish-upam_top
 	mkdir -p $(LAY)/fail
 	$(PYTHON_EXE) tests/cases/layout_checks/topmetal2_gds.py $(LAY)/fail/topmetal2.gds
@@ -396,6 +412,10 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat_reference.log 2>&1
 	tail -n 1 $(LAY)/fail/flat_reference.log
 	grep -q "inside a partition" $(LAY)/fail/flat_reference.log
+	! MODE=func CORNER=slow SDC=tests/cases/layout_checks/flat_scan_ports_late.sdc OUT=$(LAY)/fail/flat_scan.rpt \
+	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat_scan.log 2>&1
+	tail -n 1 $(LAY)/fail/flat_scan.log
+	grep -q "scan ports among the ten worst" $(LAY)/fail/flat_scan.log
 
 # Pictures of the static IR drop of each level from its last sign-off run
 drop-maps:

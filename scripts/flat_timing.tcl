@@ -225,12 +225,16 @@ proc path_class {from to} {
 set classes {port->top top->port port->partition partition->port top partition top->partition partition->top
     partition->partition}
 set worst {}
+set setup_ends {}
 foreach side {min max} {
     foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
         set to [$end pin]
         set from [sta::get_property $end startpoint]
         set class [path_class [owner $from] [owner $to]]
         set slack [$end slack]
+        if {$side eq "max"} {
+            lappend setup_ends [list $slack [get_full_name $from] [get_full_name $to]]
+        }
         if {![dict exists $worst $side $class] || $slack < [lindex [dict get $worst $side $class] 0]} {
             dict set worst $side $class [list $slack [get_full_name $from] [get_full_name $to]]
         }
@@ -261,10 +265,27 @@ foreach class $classes {
     append class_table \n [format "%-22s %9s %9s  %s" $class {*}$columns $path]
 }
 
+# Ten worst setup end points. The partitions' scan ports sat among them
+# while their wires ran along the south strip, so in func none may.
+set ten_worst [lrange [lsort -real -index 0 $setup_ends] 0 9]
+set worst_table [format "%9s  %s" "setup ns" "start point -> end point"]
+set scan_ports 0
+foreach end $ten_worst {
+    lassign $end slack from to
+    append worst_table \n [format "%9.3f  %s -> %s" [expr {$slack * 1e9}] $from $to]
+    if {[regexp {^scan_(in|out)\[} $from] || [regexp {^scan_(in|out)\[} $to]} {
+        incr scan_ports
+    }
+}
+if {$mode eq "func" && $scan_ports > 0} {
+    lappend failures "$scan_ports scan ports among the ten worst setup paths"
+}
+
 set report [open $out w]
 puts $report "Libraries: $cell_library $sram_library"
 puts $report "Port references: [expr {[llength $port_references] ? [join $port_references {; }] : {none}}]"
 puts $report \n$class_table\n
+puts $report "Ten worst setup end points\n$worst_table\n"
 puts $report $annotation
 puts $report "Unloaded drivers, not counted: [llength $unloaded]"
 puts $report $setup_issues
@@ -274,6 +295,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $out
 
 puts $class_table
+puts $worst_table
 set line [format "flat %-5s %-4s setup WNS %8.3f TNS %10.3f hold WNS %8.3f TNS %10.3f" $mode $corner \
     [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] [expr {$hold_wns * 1e9}] [expr {$hold_tns * 1e9}]]
 if {[llength $failures]} {
