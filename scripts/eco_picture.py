@@ -43,6 +43,43 @@ def read_sizes(paths):
     return sizes
 
 
+# Cell density in grey and macros in green, with the pixel of a point
+def base_image(die, cells, sizes, width, left_out=lambda name: False):
+    scale = width / (die[2] - die[0])
+    height = int(round((die[3] - die[1]) * scale))
+    density = np.zeros((height, width))
+    image = np.full((height, width, 3), 255, dtype=np.uint8)
+
+    def pixel(x, y):
+        column = min(width - 1, max(0, int((x - die[0]) * scale)))
+        row = min(height - 1, max(0, height - 1 - int((y - die[1]) * scale)))
+        return row, column
+
+    macros = []
+    for name, (master, x, y, orientation) in cells.items():
+        if FILL.match(master):
+            continue
+        cell_width, tall = sizes.get(master, (0.0, 0.0))
+        if cell_width > 20 and tall > 20:
+            macros.append((x, y, cell_width, tall))
+            continue
+        if left_out(name):
+            continue
+        row, column = pixel(x, y)
+        density[row, column] += 1
+
+    peak = np.percentile(density[density > 0], 99) if np.any(density > 0) else 1
+    shade = 255 - np.minimum(density / peak, 1.0) * 150
+    image[:, :, 0] = image[:, :, 1] = image[:, :, 2] = shade.astype(np.uint8)
+    for x, y, cell_width, tall in macros:
+        top, left = pixel(x, y + tall)
+        bottom, right = pixel(x + cell_width, y)
+        image[top:bottom + 1, left:right + 1] = (170, 200, 150)
+        image[top:bottom + 1, [left, right]] = (60, 90, 50)
+        image[[top, bottom], left:right + 1] = (60, 90, 50)
+    return image, pixel
+
+
 def main():
     parser = argparse.ArgumentParser(description="picture of an ECO's added and removed cells")
     parser.add_argument("start", help="DEF before the ECO")
@@ -56,36 +93,7 @@ def main():
     die, start = read_def(arguments.start)
     _, final = read_def(arguments.final)
     sizes = read_sizes(arguments.lef)
-    scale = arguments.width / (die[2] - die[0])
-    height = int(round((die[3] - die[1]) * scale))
-    density = np.zeros((height, arguments.width))
-    image = np.full((height, arguments.width, 3), 255, dtype=np.uint8)
-
-    def pixel(x, y):
-        column = min(arguments.width - 1, max(0, int((x - die[0]) * scale)))
-        row = min(height - 1, max(0, height - 1 - int((y - die[1]) * scale)))
-        return row, column
-
-    macros = []
-    for name, (master, x, y, orientation) in final.items():
-        if FILL.match(master):
-            continue
-        width, tall = sizes.get(master, (0.0, 0.0))
-        if width > 20 and tall > 20:
-            macros.append((x, y, width, tall))
-            continue
-        row, column = pixel(x, y)
-        density[row, column] += 1
-
-    peak = np.percentile(density[density > 0], 99) if np.any(density > 0) else 1
-    shade = 255 - np.minimum(density / peak, 1.0) * 150
-    image[:, :, 0] = image[:, :, 1] = image[:, :, 2] = shade.astype(np.uint8)
-    for x, y, width, tall in macros:
-        top, left = pixel(x, y + tall)
-        bottom, right = pixel(x + width, y)
-        image[top:bottom + 1, left:right + 1] = (170, 200, 150)
-        image[top:bottom + 1, [left, right]] = (60, 90, 50)
-        image[[top, bottom], left:right + 1] = (60, 90, 50)
+    image, pixel = base_image(die, final, sizes, arguments.width)
 
     added = [name for name in final if name not in start and not FILL.match(final[name][0])]
     removed = [name for name in start if name not in final and not FILL.match(start[name][0])]
