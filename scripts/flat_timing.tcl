@@ -266,7 +266,9 @@ foreach class $classes {
 }
 
 # Ten worst setup end points. The partitions' scan ports sat among them
-# while their wires ran along the south strip, so in func none may.
+# while their wires ran along the south strip, so in func at slow, where
+# setup is closed, none may. At fast the half-period port budgets leave the
+# ports as the worst of large slacks.
 set ten_worst [lrange [lsort -real -index 0 $setup_ends] 0 9]
 set worst_table [format "%9s  %s" "setup ns" "start point -> end point"]
 set scan_ports 0
@@ -277,7 +279,7 @@ foreach end $ten_worst {
         incr scan_ports
     }
 }
-if {$mode eq "func" && $scan_ports > 0} {
+if {$mode eq "func" && $corner eq "slow" && $scan_ports > 0} {
     lappend failures "$scan_ports scan ports among the ten worst setup paths"
 }
 
