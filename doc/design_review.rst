@@ -10,7 +10,8 @@ first review, rows 11 to 13 from a second review of the plan, rows 14 to
 rows 18 to 24 from a review of the floorplan for the 62% outline. Rows
 16, 17 and 18 to 24 were fixed after design work had begun. Rows 25 to 39
 come from a review of the plan's spare cells and scan ports for release
-2.0, made before those layouts were built.
+2.0, made before those layouts were built. Row 35 is answered with a
+reason in the plan rather than a change.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -453,8 +454,9 @@ measure.
      - medium
      - Kept, since the column's cells have no other cluster within
        239 um. The routed partition measured it: global routing ended
-       1,353 tracks over the adjusted capacity against release 1.0's 1,292,
-       in the same places, and detailed routing finished clean.
+       1,353 tracks over the adjusted capacity in the first run with spares
+       and 1,552 in release 2.0, against release 1.0's 1,292, in the same
+       places, and detailed routing finished clean.
      - The partition's route stage, held to no violation by
        ``make flow-check``.
    * - 34

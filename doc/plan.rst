@@ -826,18 +826,19 @@ four banks at 62% of the whole core need about 1.41 mm2 per partition, and
 the die about 7.4 mm2. The target is 62%, and the floorplan check fails a
 region above 70%.
 
-Measured on the routed layouts of commit ``320d8ed`` (``make
-utilization-final``; clock trees, hold buffers and port buffers included):
+Measured on the routed layouts (``make utilization-final``; clock trees,
+hold buffers, port buffers and, from release 2.0, spare cells included):
 
-============ ============ ============ ============ ===========
-region       macros, um2  free, um2    cells, um2   utilization
-============ ============ ============ ============ ===========
-partition    372,722      753,394      478,935      63.6%
-top region   279,542      1,229,652    844,924      68.7%
-block        1,770,430    4,455,314    2,782,404    62.4%
-============ ============ ============ ============ ===========
+============ ============ ============ ============ ============ ============
+region       macros, um2  free, um2    cells, 1.0   1.0          2.0
+============ ============ ============ ============ ============ ============
+partition    372,722      753,394      480,177      63.74%       63.87%
+top region   279,542      1,229,652    848,335      68.99%       69.68%
+block        1,770,430    4,455,314    2,799,561    62.84%       63.13%
+============ ============ ============ ============ ============ ============
 
-The block's figures count each partition with its own cells and banks. The
+Release 1.0 is commit ``e710d92``; an earlier routed layout (commit
+``320d8ed``) measured 63.6%, 68.7% and 62.4%. The block's figures count each partition with its own cells and banks. The
 top's own logic comes to about 0.88 mm2 of cells, 0.84 mm2 of them inside
 its region. The rest are port buffers, antenna diodes beside the gates that
 partitions drive, and clock buffers in the channels. In the slot outline
@@ -849,8 +850,12 @@ overflowed.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``af509a1``, its last change. Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit ``af509a1``. Later RTL changes need a reason
+from a report, a review or a failing test. The one change since is release
+1.1's saturation flags, made first as ECO 1 on the routed block and taken
+into the RTL for release 2.0, whose ``rtl/``, ``tb/``, ``model/`` and
+``design.json`` equal the tree that ECO 1's patch gave at commit
+``a2b7647``.
 
 At 62% of the free core area, the measured cell area of 2,780,998 um2 needs
 4,485,481 um2 free beside the 1,770,430 um2 of the 19 banks, so a core of
@@ -1003,7 +1008,8 @@ chains 12 to 15          x 3,791.12 to 3,807.28, under channel 3
 
 The pins lie 55.6 to 65.6 um above the die's south edge and up to 18 um
 from their port across the channel, so a port's path takes about 75 um and
-the 32 nets about 2.4 mm, against the limit of 3 mm. The outline does not
+the 32 nets about 2.4 mm, against the limit of 3 mm. On the routed block
+of release 2.0 they take 2.63 mm (``make scan-nets``). The outline does not
 change. The die-area limit would still allow 1.08 um more height (0.57 um
 at exactly 3.5:1), which would not hold a row under the partitions, since
 the row builder keeps rows beside a macro only three at a time.
@@ -1139,12 +1145,16 @@ lift the top's share from 1.9% to 2.8% of its cells, for buffers that a
 functional change does not touch. They are counted apart.
 
 ============ ======== ====== ==============================================
-level        clusters cells  share of the level's cells
+level        clusters cells  share of the level's cells (routed, 2.0)
 ============ ======== ====== ==============================================
-partition    27       567    1.9% of about 29,100
-top          41       861    1.9% of about 46,200
-block        149      3,129  1.9% of about 162,600, partitions included
+partition    27       567    2.0% of 28,392
+top          41       861    1.9% of 45,699
+block        149      3,129  2.0% of 159,267, partitions included
 ============ ======== ====== ==============================================
+
+On the routed layouts of release 2.0 the farthest logic cell lies 144.0 um
+from a complete cluster in the partition and 146.1 um in the top region and
+its channels (``make spares-final``).
 
 Spares are counted apart from the design's cells and do not count toward
 its size.
@@ -1154,24 +1164,29 @@ The cost
 
 Spare cells are cells, so the utilization check counts them:
 
-============ ============ ============= ================ =========
-region       spare, um2   free, um2     release 1.0      estimate
-============ ============ ============= ================ =========
-partition    8,181        753,394       63.7%            64.8%
-top region   12,423       1,229,652     69.0%            70.0%
-block        45,147       4,455,314     62.8%            63.8%
-============ ============ ============= ================ =========
+============ ============ ============= ============= ============= ============
+region       spare, um2   free, um2     release 1.0   sum           release 2.0
+============ ============ ============= ============= ============= ============
+partition    8,181        753,394       63.74%        64.83%        63.87%
+top region   12,423       1,229,652     68.99%        70.00%        69.68%
+block        45,147       4,455,314     62.84%        63.85%        63.13%
+============ ============ ============= ============= ============= ============
 
-The top region is the tight one: the floorplan check fails a region above
-70%, and the saturation flags of release 1.1 add about 0.05 points there.
-These estimates add the spares to release 1.0's routed cells. A first
-routed run with a lighter cluster (19 cells, 264.9 um2, 36 clusters at the
-block) came to 64.3% in the partition and 69.6% in the top region, less
-than the sum, because fewer repair buffers were placed around the fixed
-clusters. The region gets the clusters that its coverage needs and no
-more. Wire and slack change little, since a cluster is a fixed block of 27
-by 11 um whose nets stay inside it, except the flops' clock and scan
-enable pins.
+The sum adds the spares to release 1.0's routed cells, and the last column
+is measured on the routed layouts of release 2.0 (``make
+utilization-final``). The top region is the tight one, since the floorplan
+check fails a region above 70%. Two effects of the first routed runs were
+found and removed on the way. With the spares fixed through the tree, the
+tree builder split its leaves around them (1,833 leaf buffers at the block
+with unclocked spares, 1,574 without any), and the region came to 70.27%;
+the stage now leaves them fixed only for detailed placement. Repair also
+buffered ``scan_en`` for setup against the core period, though every
+sign-off mode holds it constant; layout now leaves those paths out, which
+took 1.1 points of cells out of the partition. The region keeps 0.32 points
+to the limit and gets the clusters that its coverage needs and no more.
+Wire and slack change little, since a cluster is a fixed block of 27 by
+11 um whose nets stay inside it, except the flops' clock and scan enable
+pins.
 
 The stage
 ~~~~~~~~~
@@ -1182,7 +1197,9 @@ design's cells around them. The stage finds the rows by query: for each
 grid point of the level's settings it takes the nearest stack of three
 rows whose common span holds the cluster, within 40 um of the point, lays
 the cells out side by side in those rows, fixes them, and ties their
-inputs. A point with no such rows stops the stage. The floorplan check
+inputs. A point with no such rows stops the stage. The clock tree stage
+releases them again before it builds the tree, since the tree builder
+split its leaves around fixed cells. The floorplan check
 counts the spares by kind, finds each cluster complete (the whole mix,
 inputs on its own tie cells, the clock or ``scan_en``, outputs open), and
 measures the distance above. The spares are in the final netlist, the GDS

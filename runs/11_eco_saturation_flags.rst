@@ -7,7 +7,9 @@ bright pixel. Release 1.1 adds one sticky flag per band in ``STATUS`` (bits
 release 1.0 (commit ``e710d92``). The 1.0 RTL, constraints, flow and
 sign-off configurations are unchanged, so ``make`` still rebuilds the 1.0
 databases, and the partitions are those of 1.0. The change is the patch in
-``eco/01_saturation_flags/``.
+``eco/01_saturation_flags/``. Those files, ``signoff/upam_top_eco.toml`` and
+the ECO's make targets are at commit ``a2b7647``, which rebuilds release
+1.1; release 2.0 took the change into the RTL (``12_release_2_0.rst``).
 
 The patch
 ---------

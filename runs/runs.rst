@@ -45,6 +45,13 @@ the router's own count of violations, or the sign-off's where it ran.
 11  ECO 1, flops by all pins  working ECO      -0.766   -0.77    +0.101   not read     0      map_saturated[0] far from its D logic
 11  ECO 1, clean make signoff d86d528 sign-off +0.087   0.00     +0.081   not read     0      three PASS; own check bugs, exit 2
 11  release 1.1, ECO block    a2b7647 sign-off +0.087   0.00     +0.081   not read     0      SIGNOFF PASS, release PASS (a first try alone failed)
+12  spares 19 cells, part     working GDS      +0.430   0.00     +0.090   1,353 tracks 0      64.27%, farthest cell 143.1 um
+12  spares 19 cells, block    working GDS      +0.356   0.00     +0.102   not read     0      69.56% top region, farthest cell 202.1 um
+12  spares 21 cells, block    working GDS      +0.365   0.00     +0.096   not read     0      70.07% top region
+12  scan_en setup left out    working GDS      +0.428   0.00     +0.093   not read     0      70.27% top region, partition 64.36%
+12  spares free for the tree  0ef9fbd sign-off +0.188   0.00     +0.0805  not read     0      part 63.87%, top region 69.68%, both PASS
+12  clean run, flat rule      7b9c1f1 sign-off +0.188   0.00     +0.0805  1,552 tracks 0      both PASS; flat timing failed at fast (10 scan ports)
+12  release 2.0               709f804 sign-off +0.188   0.00     +0.0805  1,552 tracks 0      both SIGNOFF PASS, release PASS
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -55,7 +62,9 @@ partition.
 Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``03_mutants.rst``, ``04_slot_outline.rst``, ``05_partition_to_gds.rst``,
 ``06_block_to_gds.rst``, ``07_signoff_both_levels.rst``,
-``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst`` and
-``11_eco_saturation_flags.rst``. Rows marked ``working`` ran on uncommitted
-versions of the ECO's scripts, which the record describes. Sign-off figures of each recorded run are in
-``signoff.csv``, and the verdict lines in ``signoff/``.
+``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst``,
+``11_eco_saturation_flags.rst`` and ``12_release_2_0.rst``. Rows marked
+``working`` ran on uncommitted versions of the scripts, which the record of
+their run describes. Sign-off figures of the last recorded run are in
+``signoff.csv`` (those of ECO 1's block stay in it at commit ``a2b7647``),
+and the verdict lines of each in ``signoff/``.
