@@ -156,4 +156,14 @@ maps, spares (27 and 41 complete clusters), scan nets, scan shift through
 every chain (4 and 24 chains, spare flops counted apart), reset check,
 equivalence of both final netlists (EQUIVALENT, the fault case refused) and
 the flags' bounded proof. DRC, LVS and antennas are clean at both levels.
-Verdict lines are in ``signoff/709f804_*.txt``.
+The run took 3,732 s and ended with exit status 0.
+
+In the same clone ``make release`` then passed the release runs of both
+levels: ``upam_part`` 29 checks with 15 figures compared with the record,
+``upam_top`` 31 checks with 16 figures compared (1,344 s). ``make
+handoff`` built the 2.0 views and read every one back (READBACK PASS,
+10 steps, 101 s); the integration notes give its tap currents and clock
+latencies. Verdict lines are in ``signoff/709f804_*.txt``.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on commit ``5eb7b43`` in
+1,064 s.
