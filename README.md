@@ -29,7 +29,8 @@ IR drop maps of both levels in `doc/images/ir_upam_part_*.png` and
 signoff` built both levels from the RTL and gave SIGNOFF PASS for
 `upam_part` (28 checks) and `upam_top` (30 checks) with every project check
 passing (exit status 0), `make release` passed the release runs of both
-levels, and `make handoff` built and read back the 2.0 views. `make ci` in
+levels (29 and 31 checks, every recorded figure compared), and `make
+handoff` built and read back the 2.0 views. `make ci` in
 a clean clone of `a2b7647` still passes (986 s), so that commit rebuilds
 release 1.1.
 
