@@ -50,8 +50,10 @@ if {$sdc_free_test} {
     set_case_analysis 0 [get_ports test_mode]
     set_false_path -setup -from [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
-    # Scan shift: chains shift and internal resets follow their ports
-    set_case_analysis 1 [get_ports scan_en]
+    # Scan test: internal resets follow their ports. The tester switches
+    # scan_en between the last shift edge and the capture edge, so it stays
+    # free with the shift port budget below, which times it at every scan
+    # enable and times the capture cycle with test_mode at 1.
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # Functional and BIST modes: scan off, resets through their synchronizers

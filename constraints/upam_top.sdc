@@ -22,7 +22,9 @@ if {[info exists ::FREE_TEST_INPUTS]} {
     set sdc_free_test $::env(FREE_TEST_INPUTS)
 }
 
-# Clocks
+# Clocks. In scan test the tester drives clk and reg_clk from one timing
+# set, with the same period and edges, in shift and in capture: the two
+# clocks are related there and timed together (see the crossings below).
 if {$sdc_mode eq "shift"} {
     set clk_period 40.0
     set reg_clk_period 40.0
@@ -53,11 +55,13 @@ if {$sdc_free_test} {
     set_case_analysis 0 [get_ports test_mode]
     set_false_path -setup -from [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
-    # Scan shift: chains shift and internal resets follow their ports
-    set_case_analysis 1 [get_ports scan_en]
+    # Scan test: internal resets follow their ports. The tester switches
+    # scan_en between the last shift edge and the capture edge, so it stays
+    # free with the shift port budget below, which times it at every scan
+    # enable and times the capture cycle with test_mode at 1.
     set_case_analysis 1 [get_ports test_mode]
-    # Both resets are held inactive while the chains shift, so their paths
-    # through the test-mode bypass to every register carry nothing
+    # Both resets are held inactive through shift and capture, so their
+    # paths through the test-mode bypass to every register carry nothing
     set_case_analysis 1 [get_ports rst_n]
     set_case_analysis 1 [get_ports reg_rst_n]
 } else {
@@ -130,10 +134,14 @@ if {$sdc_mode eq "shift"} {
 # The two clocks are asynchronous. Every path between them ends in a
 # synchronizer or in data that the handshake holds stable, so it gets one core
 # period at most, without the tree latencies, and no hold check.
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# In scan test the tester gives both clocks the same edges, so these paths
+# are timed as any other at the shift period, setup and hold.
+if {$sdc_mode ne "shift"} {
+    set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_max_delay 6.666 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+}
 
 # In the layout steps scan_en is left free with its input delay on clk, so
 # its paths into the reg_clk registers would take the crossing bound above.

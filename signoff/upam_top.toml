@@ -1,6 +1,9 @@
 # Block sign-off, with the four partitions as hardened macros
 include = ["signoff/upam_top.limits.toml", "signoff/upam_top.coverage.toml"]
 design = "design.json"
+# In scan test the tester drives clk and reg_clk from one timing set; the
+# SDC times them together in shift only, and apart in func and bist
+related_clocks = [["clk", "reg_clk"]]
 
 [files]
 synth = "build/upam_top/synth.v"
@@ -38,13 +41,13 @@ output_ns = [0.0, 3.333]
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
-modes = ["func", "bist"]
+modes = ["func", "shift", "bist"]
 reason = "four-phase request from the register port, synchronized into clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["reg_we", "reg_addr", "reg_wdata"]
-modes = ["func", "bist"]
+modes = ["func", "shift", "bist"]
 reason = "held stable by the four-phase protocol while the synchronized request is high"
 
 [[crossing]]
