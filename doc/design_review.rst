@@ -11,7 +11,11 @@ rows 18 to 24 from a review of the floorplan for the 62% outline. Rows
 16, 17 and 18 to 24 were fixed after design work had begun. Rows 25 to 39
 come from a review of the plan's spare cells and scan ports for release
 2.0, made before those layouts were built. Row 35 is answered with a
-reason in the plan rather than a change.
+reason in the plan rather than a change. Rows 40 to 55 come from a review
+of the plan of ECO 2 (release 2.1, ``map_done`` in metal), made by a
+reviewer with only the requirements, the plan and the interface, after the
+first layout of the change; rows 40, 52 and 55 stay open with their
+reasons.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -502,6 +506,135 @@ measure.
      - low
      - Corrected in the plan.
      - Reading the plan against the floorplan check's output.
+   * - 40
+     - A net that gains or loses a pin is routed again whole, so the old
+       wires of ``access_wdata[15]`` on Metal5 and Via4 go, and any changed
+       net with TopMetal1 wires in 2.0 would change a held mask.
+     - medium
+     - None of the 14 changed nets of 2.0 has a TopMetal1 or TopVia1 shape
+       (read from the 2.0 DEF), and the new wires stay on Metal2 to Metal5.
+       Metal5 and Via4 change; holding them would take routing a branch
+       from a net's old wires, which the stage does not do. Open.
+     - Sign-off ``frozen`` with TopVia1, TopMetal1, TopVia2 and TopMetal2
+       held; the record lists the masks changed.
+   * - 41
+     - A fill step after the change would redraw base layers and the top
+       metals, which a check of the database alone would miss.
+     - high
+     - The flow has no metal or active fill: the filler cells are cells
+       and keep their places, and the GDS is merged from the ECO's DEF by
+       the same step as 2.0's. The stage adds, moves and removes no cell.
+     - Sign-off ``frozen`` (placement, base layers, held layers) and
+       ``drc``, which finds the GDS to be the database's.
+   * - 42
+     - Antenna repair or timing repair in the change would add cells.
+     - medium
+     - The ECO stages run no repair: pin moves, routing of the changed nets
+       and extraction only. The first step stops if any cell differs from
+       the start.
+     - Goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` at 0; sign-off ``antenna``.
+   * - 43
+     - The cycle in which the flag rises could be read as one after
+       ``map_busy`` falls.
+     - medium
+     - ``map_written`` is 1 in the cycle before ``map_busy`` falls; both
+       registers change at the next edge, so the flag rises in the cycle
+       in which ``map_busy`` reads 0 first, as ``interface.rst`` says.
+     - Bench run ``map_done``: reads of STATUS swept across every phase
+       of a map's end; a copy that sets the flag one cycle late fails it.
+   * - 44
+     - The scan hops to and from the spare flop might be long, or so short
+       that shift hold fails.
+     - medium
+     - ``u_reducer.west_outer_edge[79]`` (2,033.8, 468.7) and ``[85]``
+       (2,044.8, 487.6) lie 10 and 15 um from the spare, and ``[85]``'s
+       scan input was on ``[79]``'s output directly in 2.0.
+     - Sign-off slack in ``shift`` at slow and fast; scan shift through
+       every chain on the ECO netlist.
+   * - 45
+     - The chain that grows is not named, and checks that expect chain
+       lengths would fail.
+     - medium
+     - Named in the record with its new length. The scan shift check
+       traces chains from the netlist, so it needs no length table.
+     - Scan shift through every chain on the ECO netlist.
+   * - 46
+     - Equivalence must pair the spare flop with ``map_done`` of the RTL.
+     - medium
+     - The proofs take registers free (not paired by name).
+     - ``make equivalence-eco`` (EQUIVALENT against the patched RTL) and
+       sign-off ``equiv`` and ``rtl`` on ``upam_top_eco2``.
+   * - 47
+     - The spare check fails a cluster whose cells are in use.
+     - medium
+     - The check takes the ECO's pin moves, lists the used spares by cell
+       and cluster, keeps the rest of a partly used cluster to the spare
+       rules, counts it as placed for the grid's reach, and gives the
+       coverage by complete clusters alone beside it.
+     - ``make eco-spares``, which also refuses the ECO block with one
+       cluster removed and the ECO block read without its list.
+   * - 48
+     - The decode and reset buffers of bits 8 to 14 (``net4269``,
+       ``net4386``) drive 8 loads already, the library's fanout limit.
+     - medium
+     - Found true on the 2.0 netlist: the patch takes the same signals
+       from ``net7855`` and ``net8651``, leaves of the same trees with 4
+       and 2 loads.
+     - Sign-off ``electrical`` on ``upam_top_eco2``.
+   * - 49
+     - The slack budget names only the new paths, not the old paths on
+       rerouted nets, and leaves out ``bist``.
+     - medium
+     - Every mode and corner is timed on the ECO's extracted wires; the
+       record compares the worst paths with 2.0's.
+     - Sign-off ``slack`` (func, shift, bist at slow, typical and fast)
+       and the flat timing of the ECO block.
+   * - 50
+     - The clock domains of ``access_wdata[15]``, ``status_write`` and
+       ``read_data[15]`` are not stated.
+     - medium
+     - All three are ``clk`` registers or their logic: the register port
+       captures the host's request into ``clk`` before the register file
+       sees it. The new paths are ``clk`` to ``clk``.
+     - Sign-off ``crossings`` on ``upam_top_eco2``.
+   * - 51
+     - The plan lists no verification cases; a partial decode or a
+       ``map_written`` pulse at a clear or BIST would set or clear the
+       flag wrongly.
+     - medium
+     - The bench run covers the specification's list, and the proofs show
+       the netlist equal to the patched RTL, whose decode is exact.
+     - Bench run ``map_done`` on the RTL and in gate simulation; the
+       proofs of equivalence.
+   * - 52
+     - The replaced ``nand2`` ``_31206_`` stays with its output open: its
+       stuck-at faults cannot be seen and it loads two nets.
+     - low
+     - Kept: moving its inputs would change two more nets for no
+       function. Open for the next full revision, which removes it.
+     - Sign-off ``structure`` (no unlisted unread output).
+   * - 53
+     - ``status_write`` must be high for one cycle of an access.
+     - low
+     - It is: the register port presents one access a cycle, for one
+       cycle.
+     - The ``map_done`` proof and bench run.
+   * - 54
+     - The ECO configuration's own goals and the counts of a hold fix
+       with the delay cell are not stated.
+     - low
+     - The goals are in ``signoff/upam_top_eco2.toml`` with the bound of
+       19 rerouted nets derived from the patch; a delay cell in series
+       would add one net and two pin moves.
+     - The sign-off run of ``upam_top_eco2``.
+   * - 55
+     - ``ID`` does not change, so firmware cannot tell release 2.1 from
+       2.0 by a register, and on 2.0 bit 15 stays 0.
+     - low
+     - Open: the specification gives ``ID`` no release field. Firmware
+       learns the release from the part's marking.
+     - None yet.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the

@@ -47,7 +47,8 @@ internal resets follow their ports directly.
      - 32 ``clk`` cycles
      - every core register: commands in flight, capture, map, clear,
        readout and BIST state, configuration registers (to their reset
-       values), sticky status (saturation flags included), partitions
+       values), sticky status (saturation flags and, from release 2.1,
+       ``map_done`` included), partitions
        (through a 3-cycle reset pipeline)
      - RF bank and map bank contents, the register port handshake
        (``reg_ack`` and ``reg_rdata``)
@@ -178,6 +179,13 @@ Top ports
 
 The AFE strobes arrive on ``clk``. A slice may assert ``afe_valid`` in any
 cycle, including every cycle.
+
+Scan test. The tester holds ``test_mode`` at 1 and both resets inactive,
+and drives ``clk`` and ``reg_clk`` from one timing set: the same period
+(40 ns at most) and the same edges, in shift and in capture. It changes
+``scan_en`` (1 to shift, 0 to capture) and the ``scan_in`` ports within
+10 ns of a clock edge, and samples ``scan_out`` 10 ns before the next one,
+so ``scan_en`` may switch between the last shift edge and the capture edge.
 
 Register port
 -------------
@@ -347,6 +355,12 @@ them. Writing 1 to bit 16 clears ``RANGE_COUNT``.
    * - 14
      - ``config_refused``
      - a configuration write during a map was refused
+   * - 15
+     - ``map_done``
+     - a map has ended since the bit was last cleared (release 2.1): set in
+       the ``clk`` cycle in which ``map_busy`` falls, that is after the
+       update of the map's last pixel has been written to all three map
+       banks
    * - 17
      - ``harmonic_saturated``
      - an update of the harmonic map clipped at 2^32 - 1 (release 1.1)
@@ -357,7 +371,20 @@ them. Writing 1 to bit 16 clears ``RANGE_COUNT``.
      - ``broadband_saturated``
      - the same for the broadband map (release 1.1)
 
-Bits 7, 15 and 20 to 31 read 0. In release 1.0 bits 17 to 19 also read 0.
+Bits 7 and 20 to 31 read 0. In release 1.0 bits 17 to 19 also read 0, and
+before release 2.1 bit 15 reads 0.
+
+``map_done`` (bit 15, release 2.1) is sticky like bits 8 to 14 and 17 to 19
+and is cleared by writing 1 to bit 15. A write of 1 to bit 15 in the same
+``clk`` cycle as the setting leaves the bit set, as for bits 17 to 19; a
+write of 1 in any earlier cycle of a map clears it, and the map's end sets
+it again. ``rst_n`` clears it. ``reg_rst_n`` alone, an arm, a clear, a
+readout, BIST and a refused map start neither set nor clear it. A map
+started and ended before the bit was cleared leaves it set: the bit says
+that at least one map has ended, not how many. Firmware that starts a map
+clears the bit first (or in the same write sequence before the map command)
+and then reads ``STATUS`` once at any later time to learn whether that map
+has ended.
 
 Commands that meet
 ------------------

@@ -1209,6 +1209,132 @@ unchanged by cells inside it. Equivalence with the RTL still holds, since
 a spare register drives nothing and the proofs compare outputs and the
 design's registers.
 
+ECO 2: the map-end flag in metal (release 2.1)
+-----------------------------------------------
+
+Release 2.1 adds ``STATUS`` bit 15, ``map_done`` (see ``interface.rst``),
+to the routed block of release 2.0 in the metal and via layers alone: the
+same cells in the same places, only spare cells connected. The partitions
+do not change. The RTL, model and bench change is one patch,
+``eco/02_map_done/map_done.patch``, which make applies to a copy of the
+tree; the layout change is the list of pin moves in
+``eco/02_map_done/metal_patch.tcl``.
+
+The logic
+~~~~~~~~~
+
+One register and one more term in the read data of bit 15::
+
+    map_done' = rst_n_core & (map_written | map_done & ~(status_write & wdata[15]))
+    rdata[15] = ... | (addr == STATUS) & map_done
+
+``map_written`` is the map banks' register that pulses in the cycle after
+the last pixel's update is written, the one on which ``map_busy`` falls;
+the flag rises with ``map_busy``'s fall. Synthesis of the patched RTL
+gives the same cone, but it rebuilds the whole read multiplexer of bit 15
+and the decode of ``status_write``. Mapped by hand onto nets that release
+2.0 already has, the change takes one flop and four gates:
+
+================ ======================= ==========================================================
+patch cell       spare cell              inputs
+================ ======================= ==========================================================
+clear_n          ``nand2_1`` 0           ``net7939`` (``status_write``: a buffer of the decode that
+                                         clears bits 8 to 14), ``u_reg_port.access_wdata[15]``
+next_n           ``a21oi_1`` 0           A1 ``map_done``, A2 clear_n, B1 ``u_map_banks.map_written``
+next             ``nor2_1`` 0            A ``net8651`` (the core reset, active high: a leaf of the
+                                         tree that resets the sticky bits), B next_n
+map_done         ``sdfrbpq_1`` 0         D next; ``RESET_B`` stays on the cluster's tie-high cell
+read term        ``a22oi_1`` 0           A1 ``_01592_``, A2 ``_02399_`` (the inputs of ``_31206_``),
+                                         B1 ``net7855`` (``addr == STATUS``: a copy of the decode
+                                         that reads bits 8 to 14), B2 ``map_done``
+================ ======================= ==========================================================
+
+The read term replaces ``_31206_`` (a ``nand2``, one of the four inputs of
+bit 15's ``nand4`` ``_31210_``) by an ``a22oi`` that keeps its two inputs
+and adds ``addr == STATUS & map_done``. The ``nand4`` ORs its inputs'
+terms, and the access that loads ``u_reg_port.read_data[15]`` qualifies
+them with a read, as for every other bit, so STATUS reads show the flag and
+no other address changes. ``_31206_`` stays in place with its output open.
+Every cell kind is in the cluster mix; the synthesized cone would need an
+``and2``, an ``or`` and a second decode, which no cluster has.
+
+Each tapped net stays within the library's fanout limit of 8. The decode
+and reset buffers that feed bits 8 to 14 (``net4269``, ``net4386``) drive 8
+loads already, so the patch takes the same signals from other leaves of
+their trees: ``net7855`` (4 loads, 5 after) and ``net8651`` (2, 3 after).
+The other tapped nets go from 4 to 5 (``net7939``), 6 to 7
+(``access_wdata[15]``), 2 to 3 (``map_written``), 5 to 6 (``_01592_``) and 1
+to 2 (``_02399_``) loads.
+
+The cluster
+~~~~~~~~~~~
+
+All five cells come from cluster 13 at (2,043.8, 472.5) um, which leaves it
+with both ``inv_2``, ``buf_4``, one ``nand2_1``, ``nand3_1``, one
+``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dlygate4sd3_1``, one spare flop and
+its tie cells. The nets it joins lie around it: the drivers of the decodes and the
+reset leaf 30 to 80 um west (x 1,968 to 2,016 um, y 529 to 544 um), the
+read gate ``_31210_`` 84 um west, the map banks' ``map_written`` register
+181 um north and ``access_wdata[15]`` 242 um south. Cluster 12 (1,855.7,
+472.5) is 105 um further from ``map_written``, and cluster 19 (2,043.8,
+661.5) is beside ``map_written`` but 190 um from the decodes, which carry
+four of the new connections. Release 2.0's global route overflowed on 139 edges of
+the block, none within x 1,850 to 2,250 um and y 200 to 700 um
+(``build/upam_top/9_route_congestion.rpt``), so the region of the new wires
+has room, and the changed nets are the only ones routed.
+
+The flop
+~~~~~~~~
+
+* Clock: ``CLK`` is on ``clknet_leaf_49_clk`` already, a leaf of the
+  ``clk`` tree, so the tree does not change.
+* Reset: synchronous, through ``D`` by the ``nor2`` with ``net8651``, the
+  core reset as the sticky bits beside it take it; ``RESET_B`` stays tied
+  high.
+* Scan: ``SCE`` is on ``scan_en`` already. The nearest pair of ``clk``
+  chain flops is ``u_reducer.west_outer_edge[79]`` and ``[85]``, 16 um
+  away: the spare's ``SCD`` takes ``u_reducer.west_outer_edge[79]``, and
+  ``[85]``'s ``SCD`` takes the spare's ``Q``. That chain is one flop longer.
+
+The nets and the masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Twenty pins move and 19 nets change: the five new ones, the seven that gain
+a load (``net7939``, ``u_reg_port.access_wdata[15]``,
+``u_map_banks.map_written``, ``net8651``, ``_01592_``, ``_02399_``,
+``net7855``), the cluster's five tie-low nets, which lose the pins now
+used, ``_02400_``, which loses ``_31210_``'s input, and
+``u_reducer.west_outer_edge[79]``, which trades ``[85]``'s scan input for
+the spare's. A net that gains or loses a pin is routed again whole, and
+nothing else is: a routing session from the edited layout holds every
+other net as fixed shapes, routes the 19 below TopMetal1 (Metal2 to
+Metal5), and its wires are spliced into the edited layout.
+
+The new wires and vias use Metal1 (pin vias) to Metal5 and Via1 to Via4,
+and ``access_wdata[15]`` ran on Metal5 in release 2.0, so those nine masks
+change. TopVia1, TopMetal1, TopVia2 and TopMetal2, where the grid's straps
+lie, and every base layer are held; ``signoff/upam_top_eco2.toml``
+freezes them, with ports, pins, pin order, outline, placement and the
+clock tree, against the routed block of release 2.0.
+
+The slack budget
+~~~~~~~~~~~~~~~~
+
+The new paths are short against the 6.666 ns period:
+
+* read: ``map_done`` to ``u_reg_port.read_data[15]`` through the
+  ``a22oi``, the ``nand4`` and the three gates of the read-data enable,
+  about 0.2 mm of wire; setup at most the 2.0 path through ``_31206_``
+  plus a spare's slower input.
+* set and clear: ``map_written``, ``status_write`` and ``wdata[15]`` to the
+  spare's ``D`` through two or three spare gates and up to 0.25 mm.
+* reset: ``net8651`` to ``D`` through the ``nor2``.
+
+Each must keep release 2.0's margins, +0.188 ns setup and +0.0805 ns hold
+at the block; a hold miss would take the cluster's ``dlygate4sd3_1`` in
+series. The spare flop's scan paths are timed in ``shift`` like the chain
+beside it.
+
 Timing budget
 -------------
 
