@@ -38,6 +38,23 @@ proc source_port {net} {
     }
     return ""
 }
+# Spares that a change has put to use: the spare cells named in the pin
+# moves of a metal-only change (SPARE_PATCH). A cluster with any of them is
+# partly used: its other cells stay spares and are checked as before, it
+# still counts as placed for the grid and for the reach below, and the
+# coverage by complete clusters alone is given beside it.
+set spares_used {}
+if {[info exists ::env(SPARE_PATCH)] && $::env(SPARE_PATCH) ne ""} {
+    source $::env(SPARE_PATCH)
+    foreach {inst_name pin_name old_name new_name} $eco_pins {
+        if {[string first $spare_prefix $inst_name] == 0 && [lsearch -exact $spares_used $inst_name] < 0} {
+            lappend spares_used $inst_name
+        }
+    }
+    if {![llength $spares_used]} {
+        error "spares: $::env(SPARE_PATCH) names no spare cell"
+    }
+}
 array set clusters {}
 foreach inst [$block getInsts] {
     if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> index]} {
@@ -50,6 +67,7 @@ foreach inst [$block getInsts] {
 array set kinds {}
 array set flops_on {}
 set centres {}
+set partial_centres {}
 set broken {}
 foreach index [lsort [array names clusters]] {
     array unset count
@@ -57,9 +75,13 @@ foreach index [lsort [array names clusters]] {
     set fault ""
     set x_min {}
     set ties {}
+    set used_here {}
     foreach inst $clusters($index) {
         set master [[$inst getMaster] getName]
         incr count($master)
+        if {[lsearch -exact $::spares_used [$inst getName]] >= 0} {
+            lappend used_here $inst
+        }
         set box [$inst getBBox]
         if {$x_min eq ""} {
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
@@ -68,6 +90,21 @@ foreach index [lsort [array names clusters]] {
         set y_min [expr {min($y_min, [$box yMin])}]
         set x_max [expr {max($x_max, [$box xMax])}]
         set y_max [expr {max($y_max, [$box yMax])}]
+        if {[lsearch -exact $used_here $inst] >= 0} {
+            # A used cell must have left its spare state: an output in use
+            set in_use 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL"
+                        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    set in_use 1
+                }
+            }
+            if {!$in_use} {
+                set fault "[plain [$inst getName]] is listed as used and drives nothing"
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -77,7 +114,9 @@ foreach index [lsort [array names clusters]] {
             set pin "[plain [$inst getName]]/[$mterm getName]"
             if {[$mterm getIoType] eq "OUTPUT"} {
                 if {$master in [list $spare_tie_low $spare_tie_high]} {
-                    if {$net eq "NULL"} {
+                    if {$net eq "NULL" && [llength $used_here]} {
+                        # its loads went to the change
+                    } elseif {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength $used_here])} {
                         set fault "$pin drives nothing"
                     } elseif {[llength [$net getITerms]] - 1 > $spare_tie_loads} {
                         set fault "$pin drives [expr {[llength [$net getITerms]] - 1}] loads"
@@ -128,10 +167,57 @@ foreach index [lsort [array names clusters]] {
         lappend broken "${spare_prefix}$index: $fault"
         continue
     }
-    foreach master [array names count] {
-        incr kinds($master) $count($master)
+    foreach inst $used_here {
+        set master [[$inst getMaster] getName]
+        incr count($master) -1
+        puts [format "spares  used %-28s %-20s cluster %s" [plain [$inst getName]] $master $index]
     }
-    lappend centres [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+    set left {}
+    foreach master [lsort [array names count]] {
+        incr kinds($master) $count($master)
+        set left_kinds($index,$master) $count($master)
+    }
+    set centre [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+    if {[llength $used_here]} {
+        lappend partial_centres [list $index $centre]
+    } else {
+        lappend centres $centre
+    }
+}
+set used_found 0
+foreach entry $partial_centres {
+    foreach inst $clusters([lindex $entry 0]) {
+        if {[lsearch -exact $spares_used [$inst getName]] >= 0} {
+            incr used_found
+        }
+    }
+}
+if {$used_found != [llength $spares_used]} {
+    lappend broken "$used_found of the [llength $spares_used] spare cells listed as used are in use"
+}
+# For each kind that a partly used cluster has no more, the nearest cluster
+# that still has one
+foreach entry $partial_centres {
+    lassign $entry index centre
+    foreach master [lsort [array names expected]] {
+        if {$left_kinds($index,$master) > 0} {
+            continue
+        }
+        set nearest -1
+        foreach other [array names clusters] {
+            if {$other eq $index || ![info exists left_kinds($other,$master)] || $left_kinds($other,$master) == 0} {
+                continue
+            }
+            set box [[lindex $clusters($other) 0] getBBox]
+            set distance [expr {hypot([$box xMin] - [lindex $centre 0], [$box yMin] - [lindex $centre 1])}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
+                set nearest_index $other
+            }
+        }
+        puts [format "spares  cluster %s has no %s left; the nearest is in cluster %s, %.1f um away" \
+            $index $master $nearest_index [microns $nearest]]
+    }
 }
 foreach master [lsort [array names expected]] {
     puts [format "spares  %-20s %5d" $master [expr {[info exists kinds($master)] ? $kinds($master) : 0}]]
@@ -154,9 +240,11 @@ if {[info exists spare_clock_clusters]} {
             [expr {$found == $clusters_on_clock * $flops_per_cluster}] $found
     }
 }
-check spare_clusters "$grid_points complete spare clusters, one a grid point" \
-    [expr {[llength $centres] == $grid_points && [llength $broken] == 0}] \
-    "[llength $centres] complete of [array size clusters] found, [lindex $broken 0]"
+puts [format "spares  %d clusters complete, %d partly used, %d spare cells in use" \
+    [llength $centres] [llength $partial_centres] [llength $spares_used]]
+check spare_clusters "$grid_points spare clusters, complete or partly used as listed, one a grid point" \
+    [expr {[llength $centres] + [llength $partial_centres] == $grid_points && [llength $broken] == 0}] \
+    "[llength $centres] complete and [llength $partial_centres] partly used of [array size clusters] found, [lindex $broken 0]"
 
 # Distance from each logic cell to the nearest complete cluster. At the block
 # the port buffers in the edge strips and outer channels lie outside the area
@@ -166,11 +254,24 @@ if {[info exists spare_coverage_area]} {
 } else {
     lassign $die_area area_x_min area_y_min area_x_max area_y_max
 }
+set placed_centres [concat $centres [lmap entry $partial_centres {lindex $entry 1}]]
 set farthest 0
 set farthest_cell ""
+set farthest_complete 0
+set farthest_complete_cell ""
 set outside 0
 set outside_farthest 0
 set covered 0
+proc nearest_of {x y points} {
+    set nearest -1
+    foreach point $points {
+        set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+        if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
@@ -180,14 +281,10 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest -1
-    foreach centre $centres {
-        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
-        if {$nearest < 0 || $distance < $nearest} {
-            set nearest $distance
-        }
-    }
+    set nearest [nearest_of $x $y $placed_centres]
+    set nearest_complete [expr {[llength $partial_centres] ? [nearest_of $x $y $centres] : $nearest}]
     set nearest [microns $nearest]
+    set nearest_complete [microns $nearest_complete]
     set x [microns $x]
     set y [microns $y]
     if {$x < $area_x_min || $x > $area_x_max || $y < $area_y_min || $y > $area_y_max} {
@@ -200,10 +297,19 @@ foreach inst [$block getInsts] {
         set farthest $nearest
         set farthest_cell "[plain [$inst getName]] at [format "%.1f %.1f" $x $y]"
     }
+    if {$nearest_complete > $farthest_complete || $nearest_complete < 0} {
+        set farthest_complete $nearest_complete
+        set farthest_complete_cell "[plain [$inst getName]] at [format "%.1f %.1f" $x $y]"
+    }
 }
-puts [format "spares  %d logic cells covered, the farthest %.1f um from a complete cluster (%s)" $covered $farthest $farthest_cell]
+if {[llength $partial_centres]} {
+    puts [format "spares  %d logic cells covered, the farthest %.1f um from a placed cluster, complete or partly used (%s)" \
+        $covered $farthest $farthest_cell]
+    puts [format "spares  by complete clusters alone, the farthest %.1f um (%s)" $farthest_complete $farthest_complete_cell]
+} else {
+    puts [format "spares  %d logic cells covered, the farthest %.1f um from a complete cluster (%s)" $covered $farthest $farthest_cell]
+}
 puts [format "spares  %d cells outside the covered area, up to %.1f um from one" $outside $outside_farthest]
-check spare_coverage [format "every logic cell within %.0f um of a complete spare cluster" $spare_coverage_max] \
-    [expr {$covered > 0 && [llength $centres] > 0 && $farthest >= 0 && $farthest <= $spare_coverage_max}] \
+check spare_coverage [format "every logic cell within %.0f um of a placed spare cluster" $spare_coverage_max] \
+    [expr {$covered > 0 && [llength $placed_centres] > 0 && $farthest >= 0 && $farthest <= $spare_coverage_max}] \
     [format "%.1f um at %s" $farthest $farthest_cell]
-

@@ -17,7 +17,8 @@ def main():
         text = handle.read()
 
     for net in arguments.nets:
-        escaped = re.escape("\\" + net + " ")
+        # An escaped name ends in a space; a plain one runs up to the bracket
+        escaped = "(?:" + re.escape("\\" + net + " ") + "|" + re.escape(net) + r"(?=\)))"
         if not re.search(r"\.Q\(" + escaped + r"\)", text):
             sys.exit(f"mask_registers: no register drives {net}")
         text, count = re.subn(r"\.(?!Q\()(\w+)\(" + escaped + r"\)", r".\1(1'b0)", text)

@@ -305,11 +305,15 @@ def main():
     # Every scan flop of the level and its blocks on a chain
     for module in modules.values():
         flops = {instance for cell, instance, pins in module.instances if SCAN_FLOP.fullmatch(cell)}
-        spares = {instance for instance in flops if instance.startswith(SPARE_PREFIX)}
-        unchained = flops - spares - tracer.chained.get(module.name, set())
+        chained = tracer.chained.get(module.name, set())
+        # A spare flop that a change has stitched into a chain counts as a
+        # scan flop; the others are apart
+        spares = {instance for instance in flops if instance.startswith(SPARE_PREFIX) and instance not in chained}
+        used = {instance for instance in flops if instance.startswith(SPARE_PREFIX) and instance in chained}
+        unchained = flops - spares - chained
         if flops and (module is top or module.name in {cell for cell, _, _ in top.instances}):
             print(f"trace {module.name}: {len(flops) - len(spares)} scan flops, {len(unchained)} on no chain, "
-                  f"{len(spares)} spare flops apart")
+                  f"{len(spares)} spare flops apart" + (f", {len(used)} spare flops in use on a chain" if used else ""))
             if unchained:
                 print(f"trace {module.name}: FAIL on no chain: {', '.join(sorted(unchained)[:5])}")
                 failures += 1
