@@ -626,6 +626,10 @@ ECO_LAYOUT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/upam_pa
 ECO_FLAT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/signoff-run/upam_part/parasitics/CORNER.spef \
     TOP_NETLIST=$(ECO_LEVEL)/final.v TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef
 
+# End points of the ECO's new paths, whose slack flat timing reports
+ECO_REPORT_PINS := spare_13_sdfrbpq_1_0/D spare_13_sdfrbpq_1_0/SCD u_reg_port.read_data[15]$$_DFFE_PP_/D \
+    u_reducer.west_outer_edge[85]$$_DFF_P_/SCD
+
 .PHONY: eco-checks eco-flow-check eco-layout-checks eco-drop-maps eco-spares eco-picture eco-formal
 eco-checks: eco-flow-check eco-layout-checks eco-spares eco-drop-maps netlist-checks-eco \
     equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal
@@ -649,11 +653,18 @@ eco-layout-checks: $(ECO_LEVEL)/final.gds finish-upam_part build/upam_part/upam_
 	    for corner in slow fast; do \
 	        log=$(ECO_LAY)/flat_$${mode}_$$corner.log; \
 	        MODE=$$mode CORNER=$$corner OUT=$(ECO_LAY)/flat_$${mode}_$$corner.rpt $(ECO_FLAT_FILES) \
+	            REPORT_PINS='$(ECO_REPORT_PINS)' \
 	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	        tail -n 1 $$log; \
 	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
 	    done; \
 	done; \
+	if MODE=func CORNER=slow OUT=$(ECO_LAY)/flat_unknown_pin.rpt $(ECO_FLAT_FILES) REPORT_PINS='spare_99_sdfrbpq_1_0/D' \
+	        $(STA) scripts/flat_timing.tcl > $(ECO_LAY)/flat_unknown_pin.log 2>&1; then \
+	    echo "FAIL flat timing passed an end point that the design lacks"; failed=1; \
+	else \
+	    tail -n 1 $(ECO_LAY)/flat_unknown_pin.log; \
+	fi; \
 	cp build/upam_part/upam_part.lef $(ECO_LAY)/final/upam_part/; \
 	LEVEL=upam_top BUILD=$(ECO_LAY)/final/upam_top DEF=$(ECO_LEVEL)/final.def \
 	    openroad -exit -no_init -no_splash scripts/utilization.tcl > $(ECO_LAY)/final/upam_top/utilization.log 2>&1 || failed=1; \

@@ -283,6 +283,31 @@ if {$mode eq "func" && $corner eq "slow" && $scan_ports > 0} {
     lappend failures "$scan_ports scan ports among the ten worst setup paths"
 }
 
+# Named end points (REPORT_PINS, INSTANCE/PIN of the top), for the paths
+# that a change made: worst setup and hold slack to each, and the path
+set named_table ""
+if {[info exists ::env(REPORT_PINS)] && $::env(REPORT_PINS) ne ""} {
+    set named_table [format "%-48s %9s %9s" "end point" "setup ns" "hold ns"]
+    foreach name $::env(REPORT_PINS) {
+        set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+        if {[llength $pin] != 1} {
+            lappend failures "no pin $name"
+            continue
+        }
+        set columns {}
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -to $pin -path_delay $side -group_path_count 1] 0]
+            if {$path eq ""} {
+                lappend failures "no $side path to $name"
+                lappend columns -
+            } else {
+                lappend columns [format %.3f [get_property $path slack]]
+            }
+        }
+        append named_table \n [format "%-48s %9s %9s" $name {*}$columns]
+    }
+}
+
 set report [open $out w]
 puts $report "Libraries: $cell_library $sram_library"
 puts $report "Port references: [expr {[llength $port_references] ? [join $port_references {; }] : {none}}]"
@@ -292,12 +317,26 @@ puts $report $annotation
 puts $report "Unloaded drivers, not counted: [llength $unloaded]"
 puts $report $setup_issues
 puts $report $pulse_issues
+if {$named_table ne ""} {
+    puts $report "Named end points\n$named_table\n"
+}
 close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 >> $out
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $out
+if {$named_table ne ""} {
+    foreach name $::env(REPORT_PINS) {
+        set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+        if {[llength $pin] == 1} {
+            report_checks -to $pin -path_delay min_max -format full_clock_expanded -digits 3 >> $out
+        }
+    }
+}
 
 puts $class_table
 puts $worst_table
+if {$named_table ne ""} {
+    puts $named_table
+}
 set line [format "flat %-5s %-4s setup WNS %8.3f TNS %10.3f hold WNS %8.3f TNS %10.3f" $mode $corner \
     [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] [expr {$hold_wns * 1e9}] [expr {$hold_tns * 1e9}]]
 if {[llength $failures]} {
