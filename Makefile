@@ -406,8 +406,8 @@ utilization-final: finish-upam_part finish-upam_top build/upam_part/upam_part.le
 # Each check must fail on its bad input: a GDS with a TopMetal2 shape and a
 # cut-off copy of it, a skew target that the partition cannot meet,
 # constraints that leave the register port clock out, constraints whose
-# port budgets count from a register inside a partition, and constraints
-# that make scan inputs late
+# port budgets count from a register inside a partition, constraints
+# that make scan inputs late, and constraints that hold scan_en in shift
 layout-checks-fail: finish-upam_part finish-upam_top
 	mkdir -p $(LAY)/fail
 	$(PYTHON_EXE) tests/cases/layout_checks/topmetal2_gds.py $(LAY)/fail/topmetal2.gds
@@ -429,6 +429,10 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat_scan.log 2>&1
 	tail -n 1 $(LAY)/fail/flat_scan.log
 	grep -q "scan ports among the ten worst" $(LAY)/fail/flat_scan.log
+	! MODE=shift CORNER=fast SDC=tests/cases/layout_checks/flat_shift_scan_en_held.sdc OUT=$(LAY)/fail/flat_scan_en.rpt \
+	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat_scan_en.log 2>&1
+	tail -n 1 $(LAY)/fail/flat_scan_en.log
+	grep -q "no hold path from scan_en is timed" $(LAY)/fail/flat_scan_en.log
 
 # Pictures of the static IR drop of each level from its last sign-off run
 drop-maps:

@@ -308,6 +308,23 @@ if {[info exists ::env(REPORT_PINS)] && $::env(REPORT_PINS) ne ""} {
     }
 }
 
+# In shift the tester switches scan_en between the last shift edge and the
+# capture edge, so its paths to the scan enables must be timed there
+set scan_en_line ""
+if {$mode eq "shift"} {
+    set columns {}
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1] 0]
+        if {$path eq ""} {
+            lappend failures "no [expr {$side eq "max" ? "setup" : "hold"}] path from scan_en is timed"
+            lappend columns - -
+        } else {
+            lappend columns [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+        }
+    }
+    set scan_en_line [format "scan_en: worst setup %s ns at %s, worst hold %s ns at %s" {*}$columns]
+}
+
 set report [open $out w]
 puts $report "Libraries: $cell_library $sram_library"
 puts $report "Port references: [expr {[llength $port_references] ? [join $port_references {; }] : {none}}]"
@@ -319,6 +336,9 @@ puts $report $setup_issues
 puts $report $pulse_issues
 if {$named_table ne ""} {
     puts $report "Named end points\n$named_table\n"
+}
+if {$scan_en_line ne ""} {
+    puts $report "$scan_en_line\n"
 }
 close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 >> $out
@@ -336,6 +356,9 @@ puts $class_table
 puts $worst_table
 if {$named_table ne ""} {
     puts $named_table
+}
+if {$scan_en_line ne ""} {
+    puts $scan_en_line
 }
 set line [format "flat %-5s %-4s setup WNS %8.3f TNS %10.3f hold WNS %8.3f TNS %10.3f" $mode $corner \
     [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] [expr {$hold_wns * 1e9}] [expr {$hold_tns * 1e9}]]
