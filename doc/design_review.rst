@@ -513,8 +513,10 @@ measure.
      - medium
      - None of the 14 changed nets of 2.0 has a TopMetal1 or TopVia1 shape
        (read from the 2.0 DEF), and the new wires stay on Metal2 to Metal5.
-       Metal5 and Via4 change; holding them would take routing a branch
-       from a net's old wires, which the stage does not do. Open.
+       Metal5 and Via4 change. Two sessions that kept the old wires
+       (router adding branches; then Metal5 and Via4 blocked) still
+       changed Metal5: the branch ran on it, or the net was routed again
+       whole (``doc/plan.rst``, ECO 2). Open.
      - Sign-off ``frozen`` with TopVia1, TopMetal1, TopVia2 and TopMetal2
        held; the record lists the masks changed.
    * - 41

@@ -1312,7 +1312,19 @@ Metal5), and its wires are spliced into the edited layout.
 
 The new wires and vias use Metal1 (pin vias) to Metal5 and Via1 to Via4,
 and ``access_wdata[15]`` ran on Metal5 in release 2.0, so those nine masks
-change. TopVia1, TopMetal1, TopVia2 and TopMetal2, where the grid's straps
+change. A sign-off run of the frozen check with every metal and via layer
+held lists the changes by layer: 16 nets on Metal1 and Via1, 19 on Metal2,
+Via2 and Metal3, 9 on Via3 and Metal4, and 5 on Via4 and Metal5
+(``access_wdata[15]`` and four short nets for which the router took
+Metal5). Two routing sessions that would have held Metal5 and Via4 were
+tried on the same edited layout: one kept the tapped nets' old wires and
+let the router add only branches, which it did, but it joined
+``access_wdata[15]``'s branch to that net on Metal5 with a new 138 um
+segment; the other blocked Metal5 and Via4 outside the old shapes as well,
+and the router then took the net up and routed it again whole below
+Metal5, so that its old Metal5 wires went. Holding the two masks would
+need that net's branch joined below Metal5 with its old wires kept, which
+this router did not do in either session. TopVia1, TopMetal1, TopVia2 and TopMetal2, where the grid's straps
 lie, and every base layer are held; ``signoff/upam_top_eco2.toml``
 freezes them, with ports, pins, pin order, outline, placement and the
 clock tree, against the routed block of release 2.0.

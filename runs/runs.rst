@@ -52,6 +52,10 @@ the router's own count of violations, or the sign-off's where it ran.
 12  spares free for the tree  0ef9fbd sign-off +0.188   0.00     +0.0805  not read     0      part 63.87%, top region 69.68%, both PASS
 12  clean run, flat rule      7b9c1f1 sign-off +0.188   0.00     +0.0805  1,552 tracks 0      both PASS; flat timing failed at fast (10 scan ports)
 12  release 2.0               709f804 sign-off +0.188   0.00     +0.0805  1,552 tracks 0      both SIGNOFF PASS, release PASS
+13  shift, clocks apart, 2.0  working sign-off +0.188   0.00     +0.0805  not read     -      block constrained FAIL: scan_en across clocks
+13  shift, clocks related     working sign-off +0.188   0.00     +0.0805  not read     -      timing and crossings PASS at both levels
+13  ECO 2 first, 4 taps       working sign-off +0.188   0.00     +0.0805  not read     -      frozen, equiv, rtl PASS; two taps at fanout 9
+13  release 2.1, ECO block    f079080 sign-off +0.188   0.00     +0.0805  not read     0      three SIGNOFF PASS, release PASS
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -63,7 +67,8 @@ Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``03_mutants.rst``, ``04_slot_outline.rst``, ``05_partition_to_gds.rst``,
 ``06_block_to_gds.rst``, ``07_signoff_both_levels.rst``,
 ``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst``,
-``11_eco_saturation_flags.rst`` and ``12_release_2_0.rst``. Rows marked
+``11_eco_saturation_flags.rst``, ``12_release_2_0.rst`` and
+``13_release_2_1.rst``. Rows marked
 ``working`` ran on uncommitted versions of the scripts, which the record of
 their run describes. Sign-off figures of the last recorded run are in
 ``signoff.csv`` (those of ECO 1's block stay in it at commit ``a2b7647``),

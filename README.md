@@ -13,19 +13,33 @@ banks, register port, readout and BIST sequencer), 19 SRAMs in all.
 ![Routed block](doc/images/upam_top_routed.png)
 
 The routed partition is in `doc/images/upam_part_routed.png`, the spare
-clusters of both levels in `doc/images/upam_*_spares.png`, and the static
-IR drop maps of both levels in `doc/images/ir_upam_part_*.png` and
-`doc/images/ir_upam_top_*.png`.
+clusters of both levels in `doc/images/upam_*_spares.png`, release 2.1's
+metal-only change (used spares and rerouted nets) in
+`doc/images/upam_top_eco2*.png`, and the static IR drop maps in
+`doc/images/ir_upam_*.png`.
 
 ## Releases
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
+| 2.1 | `f079080` | release 2.0 with `STATUS` bit 15 `map_done`, made as a metal-only ECO on the routed 2.0 block from spare cells (same cells in the same places; Metal1 to Metal5 and Via1 to Via4 change, the top masks and base layers are held), and `scan_en` and the capture cycle timed in `shift` at both levels (`runs/13_release_2_1.rst`) | `git checkout f079080`, then `make signoff` (both 2.0 levels and the ECO block), `make release`, `make handoff` (the ECO block's views in `build/handoff-eco2`) |
 | 2.0 | `709f804` | the base revision for the next tape-out: release 1.1's function in the RTL, spare cells in both levels, the partitions' scan ports wired short (`runs/12_release_2_0.rst`) | `make signoff`, `make release`, `make handoff` at `709f804` |
 | 1.1 | `a2b7647` | release 1.0 with three sticky saturation flags in `STATUS`, made as a functional ECO on the routed 1.0 block (`runs/11_eco_saturation_flags.rst`) | `git checkout a2b7647`, then `make signoff` (both 1.0 levels and the ECO), `make release`, `make handoff` (its views in `build/handoff-eco1`) |
 | 1.0 | `e710d92` | both levels at full size in the 62% outline (`runs/10_release.rst`) | `git checkout e710d92`, then `make signoff`, `make release`, `make handoff` |
 
-**Release 2.0 is commit `709f804`**. In a clean clone of it, one `make
+**Release 2.1 is commit `f079080`**. In a clean clone of it, one `make
+signoff` rebuilt both 2.0 levels (their DEF and GDS the same as the build
+of `709f804`) and the ECO block, and gave SIGNOFF PASS for `upam_part` (28
+checks), `upam_top` (30) and `upam_top_eco2` (31, with its frozen table and
+goals) with every project check passing (exit status 0, 6,163 s). The
+three release runs of `make release`, run one by one in the same clone,
+passed (29, 31 and 32 checks, every recorded figure compared), and `make
+handoff` built and read back the 2.0 and the ECO block's views (READBACK
+PASS, 10 steps each, 189 s). `.ci/run` with an empty `HOME` passed on
+`9ddd58e` (1,104 s), which differs from `f079080` only in the flat timing's
+scan enable report and its refused input.
+
+Release 2.0 is commit `709f804`. In a clean clone of it, one `make
 signoff` built both levels from the RTL and gave SIGNOFF PASS for
 `upam_part` (28 checks) and `upam_top` (30 checks) with every project check
 passing (exit status 0), `make release` passed the release runs of both
@@ -39,7 +53,9 @@ release 1.1.
 Release 2.0's figures come from the `make signoff` in a clean clone of
 commit `709f804`, release 1.0's from the one of commit `e710d92`
 (`runs/10_release.rst`, `runs/12_release_2_0.rst`; `runs/runs.rst` for
-every run). The commits after `709f804` change only records and documents.
+every run). Release 2.1 rebuilds both 2.0 levels file for file, so their
+figures below hold for it too; its own follow the table. The commits after
+`f079080` change only records and documents.
 
 | target | specification | release 1.0 | release 2.0 | status |
 |---|---|---|---|---|
@@ -66,6 +82,24 @@ every run). The commits after `709f804` change only records and documents.
 Where a release 2.0 figure is below 1.0's, `runs/12_release_2_0.rst` names
 the path or the region and its cause.
 
+Release 2.1 beside 2.0, from the `make signoff` in a clean clone of
+`f079080` (`runs/13_release_2_1.rst`). The partition is release 2.0's; the
+block is the ECO block `upam_top_eco2`:
+
+| target | specification | release 2.0 | release 2.1 | status |
+|---|---|---|---|---|
+| the change | `STATUS` bit 15 `map_done` as specified in `doc/interface.rst`, metal layers only | - | one flop and four gates of spare cluster 13; cells added, removed, moved, resized 0; 19 nets rerouted (bound 19); frozen ports, pins, pin order, outline, placement, base layers, clock tree, TopVia1 to TopMetal2 | met |
+| masks | as few as the fix allows | - | Metal1 to Metal5 and Via1 to Via4 change (Via4 and Metal5 by 5 nets), TopVia1, TopMetal1, TopVia2, TopMetal2 and the base layers held | met, with the open item below |
+| clock | 150 MHz, every mode and corner | block +0.188 ns setup, +0.0805 ns hold | +0.187955 ns (0.15 ps under 2.0, on 2.0's worst path, by the new wires' coupling to the clock trunk), +0.0805 ns; new paths at least +1.025 ns setup and +0.188 ns hold | met |
+| scan enable and capture | timed in `shift` | held by case analysis, not timed | timed at both levels: partition shift setup +19.537 ns, hold +0.084 ns; block +4.795 ns, +0.0805 ns; flat: `scan_en` +23.362 ns setup, +0.127 ns hold | met |
+| flat timing | the hierarchy as one | every mode passes | every mode passes on the ECO block | met |
+| equivalence | final netlist equal to the RTL | EQUIVALENT | ECO netlist EQUIVALENT to the patched RTL, and with bit 15 masked to the 2.0 RTL; both refused inputs NOT-EQUIVALENT | met |
+| bench | every run passes | 11 of 11 | 12 of 12 at 4 and 2 lanes with `map_done`; 24 of 24 in gate simulation of the ECO netlist | met |
+| spare cells | the check lists what a change used | 41 complete clusters at the block | 40 complete, cluster 13 partly used (5 cells); farthest logic cell 146.1 um from a placed cluster, 181.5 um from a complete one | met |
+| scan chains | every chain shifts | top at most 1,167 | chain 17 at 1,168 with the spare flop; every chain shifts on the ECO netlist | met |
+| clock skew, IR, power | as 2.0 | block 0.426 / 0.239 ns, 0.46%, 332.2 mW | unchanged | met |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels | PASS for `upam_part`, `upam_top` and `upam_top_eco2`, and as release runs | met |
+
 ## Using the repository
 
 The project needs the installed `signoff` command (the sign-off), IHP
@@ -75,15 +109,16 @@ each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the bench, the flags' bounded proof, sign-off of sources, bench, mutants and coverage at both levels, both levels to GDS with their slack and router violations checked, the floorplan checks with the spare clusters and their bad case, early sign-off of both placed levels, the netlist simulations, the equivalence proofs with their fault cases, and the scan nets' wire |
+| `make ci` | the test command: lint, the bench, the flags' bounded proof, sign-off of sources, bench, mutants and coverage at both levels, both levels to GDS with their slack and router violations checked, the floorplan checks with the spare clusters and their bad case, early sign-off of both placed levels, the netlist simulations, the equivalence proofs with their fault cases, the scan nets' wire, and ECO 2: its patched bench under sign-off, its stage through detailed routing and the splice with the router's violations on the changed nets checked, both proofs of its netlist with their refused inputs, and the `map_done` proof |
 | `make bench` | builds the bench once and runs every run of `design.json` (`LANES=2` for the second build) |
 | `make synth`, `make place`, `make gds` | synthesis, placement, and both levels to GDS |
 | `make views` | the partition's LEF and one Liberty view a corner |
 | `make cases` | regenerates the bench's expected values from the reference model |
 | `make formal` | the bounded proof of the saturation flags on the register file, and the copy where the clear wins, which must fail |
-| `make signoff` | rebuilds both levels, runs the sign-off on the partition (with its IR also fed at the outer pair's tap) and the block, records the figures in `runs/signoff.csv`, and runs the project's own checks on both (skew, flat timing, utilization, TopMetal2, drop maps, spare clusters, scan nets, pictures, scan shift and reset simulations on the final netlists, equivalence, the flags' proof) |
-| `make handoff` | the views for chip integration under `build/handoff` (see `doc/integration.rst`) |
-| `make release` | release runs of the sign-off at both levels, compared with the record |
+| `make eco`, `make eco-bench`, `make eco-formal` | ECO 2 (release 2.1): the patched copy of the tree and the metal-only change on the routed 2.0 block through GDS (`build/upam_top_eco2`), the patched bench, and the `map_done` proof with its clear-wins copy |
+| `make signoff` | rebuilds both levels and the ECO block, runs the sign-off on the partition (with its IR also fed at the outer pair's tap), the block and the ECO block, records the figures in `runs/signoff.csv`, and runs the project's own checks on all (skew, flat timing, utilization, TopMetal2, drop maps, spare clusters with the used ones, scan nets, pictures, scan shift and reset simulations on the final netlists, equivalence, both proofs) |
+| `make handoff` | the views for chip integration under `build/handoff`, and the ECO block's under `build/handoff-eco2` (see `doc/integration.rst`) |
+| `make release` | release runs of the sign-off at both levels and of the ECO block, compared with the record |
 
 `build/` is made afresh by every step. Runs repeat exactly at a fixed
 `THREADS` (default 4); a different count rebuilds every layout stage.
@@ -98,7 +133,8 @@ each step.
 | `tests/cases/` | generated stimuli and expected values, and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level, with the mode from `SIGNOFF_MODE` |
 | `flow/` | one Tcl script per layout stage, per-level settings and the hand-off views |
-| `scripts/` | utilization, floorplan and spare checks, flow check, scan nets, GDS merge, skew, flat timing, drop maps, netlist simulations, pictures, hand-off helpers, and the scripts of a functional ECO (`eco_cones.py`, with `flow/eco_functional.tcl`), kept for the next one |
+| `scripts/` | utilization, floorplan and spare checks, flow check, scan nets, GDS merge and compare, skew, flat timing, drop maps, netlist simulations, pictures, hand-off helpers, the scripts of a functional ECO (`eco_cones.py`, with `flow/eco_functional.tcl`), kept for the next one, and those of a metal-only ECO (`eco_hold_nets.py`, `def_splice.py`, with `flow/eco_metal*.tcl`) |
+| `eco/` | ECO 2's patch of the RTL, model and bench, its pin moves onto spare cells, and its bounded proof |
 | `signoff/` | sign-off configurations, locked limits, coverage exclusions and `pending` |
 | `formal/` | bounded proofs of register rules that the bench cannot reach from the ports |
 | `doc/` | `plan.rst` (specification), `interface.rst`, `integration.rst`, `design_review.rst` |
@@ -111,8 +147,10 @@ The RTL was frozen at commit `af509a1`. Later RTL changes need a reason from
 a report, a review or a failing test. The one change since is release 1.1's
 saturation flags, made first as ECO 1 and taken into the RTL for release
 2.0: `rtl/`, `tb/`, `model/` and `design.json` equal the tree that ECO 1's
-patch gave at commit `a2b7647` (`diff -r` empty). The outline that 62%
-gives is in `doc/plan.rst` (Floorplan, RTL freeze).
+patch gave at commit `a2b7647` (`diff -r` empty). Release 2.1's flag is a
+patch under `eco/02_map_done/`, applied to a copy of the tree, so that
+`rtl/` stays release 2.0's and rebuilds its layouts exactly. The outline
+that 62% gives is in `doc/plan.rst` (Floorplan, RTL freeze).
 
 ## Closed and open
 
@@ -134,8 +172,28 @@ clusters in both levels (designed in `doc/plan.rst` and reviewed,
 clean `make signoff` with every project check passing, release runs of both
 levels and the 2.0 hand-off views.
 
+Closed at release 2.1 (commit `f079080`): ECO 2, `STATUS.map_done`, as a
+metal-only change on spare cells of the routed 2.0 block (planned in
+`doc/plan.rst` and reviewed, `doc/design_review.rst` rows 40 to 55),
+signed off with its frozen table (base layers and top masks held) and
+goals, with both proofs of equivalence and their refused inputs, the new
+bench run on the RTL and in gate simulation, and its release run and
+hand-off views; `scan_en` and the capture cycle timed in `shift` at both
+levels, with no violation.
+
 ## Open
 
+- Release 2.1 changes nine masks, Metal5 and Via4 among them: the tapped
+  net `access_wdata[15]` ran on Metal5 in 2.0 and is routed again whole,
+  and the router took Metal5 for four short nets. Two sessions that kept
+  the old wires still changed Metal5 (`runs/13_release_2_1.rst`).
+- The gate that the read term replaced (`_31206_`) stays in place with its
+  output open; its stuck-at faults cannot be seen until a full revision
+  removes it (`doc/design_review.rst` row 52).
+- `ID` names no release, so firmware cannot tell release 2.1 from 2.0 by a
+  register; on 2.0 bit 15 reads 0 (row 55).
+- ECO 2's block setup is 0.15 ps under 2.0's (+0.187955 against +0.1881 ns)
+  by the new wires' coupling to the clock trunk (`runs/13_release_2_1.rst`).
 - Block hold at sign-off is +0.0805 ns, 0.2 ps under release 1.0's
   +0.0807 ns, and the drops rose slightly (partition 0.75% against 0.73%,
   at the spare cluster and clock buffer beside bank 3; block 0.46% against
@@ -147,9 +205,6 @@ levels and the 2.0 hand-off views.
   from 1.9% to 2.8% of its cells.
 - The top region is at 69.68%, 0.32 points under the floorplan check's
   70%, with the spares in it.
-- No change has used a spare cell yet. The way a spare flop takes its
-  reset and scan connection in a metal-only change (`doc/plan.rst`, Spare
-  cells) is designed but not exercised.
 - Sign-off's equivalence check passes, but by its own note 592 of 12,646
   compare points at the partition (the apodization products) and 505 of
   26,616 at the block (the delay generator's remainders) rest on 20,000
