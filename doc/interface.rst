@@ -378,8 +378,10 @@ before release 2.1 bit 15 reads 0.
 and is cleared by writing 1 to bit 15. A write of 1 to bit 15 in the same
 ``clk`` cycle as the setting leaves the bit set, as for bits 17 to 19; a
 write of 1 in any earlier cycle of a map clears it, and the map's end sets
-it again. ``rst_n`` clears it. ``reg_rst_n`` alone, an arm, a clear, a
-readout, BIST and a refused map start neither set nor clear it. A map
+it again. ``rst_n`` clears it, and a map that ``rst_n`` cuts does not set it
+afterwards, since its last pixel is never written. ``reg_rst_n`` alone, an
+arm, a clear, a readout, BIST, a map start (taken or refused) neither set
+nor clear it. A map
 started and ended before the bit was cleared leaves it set: the bit says
 that at least one map has ended, not how many. Firmware that starts a map
 clears the bit first (or in the same write sequence before the map command)
