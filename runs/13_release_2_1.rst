@@ -253,8 +253,8 @@ Runs
   ECO block's in ``build/handoff-eco2`` (189 s); both bad views refused.
   What changed for the integrator is in ``doc/integration.rst``, Release
   2.1.
-* CI (``.ci/run`` with an empty ``HOME``) on ``9ddd58e``, which differs
-  from ``f079080`` by the flat timing's scan enable report: passed in
-  18 min 24 s.
+* CI (``.ci/run`` with an empty ``HOME``, clean clones): ``28a9eaf``, this
+  record's first commit after ``f079080``, passed in 916 s; ``9ddd58e``,
+  which lacks only the flat timing's scan enable report, in 1,104 s.
 
 Verdict excerpts are in ``runs/signoff/f079080_*.txt``.

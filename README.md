@@ -35,9 +35,9 @@ goals) with every project check passing (exit status 0, 6,163 s). The
 three release runs of `make release`, run one by one in the same clone,
 passed (29, 31 and 32 checks, every recorded figure compared), and `make
 handoff` built and read back the 2.0 and the ECO block's views (READBACK
-PASS, 10 steps each, 189 s). `.ci/run` with an empty `HOME` passed on
-`9ddd58e` (1,104 s), which differs from `f079080` only in the flat timing's
-scan enable report and its refused input.
+PASS, 10 steps each, 189 s). `.ci/run` with an empty `HOME` passed in a
+clean clone of `28a9eaf` (the records after `f079080`) in 916 s, and
+earlier on `9ddd58e` in 1,104 s.
 
 Release 2.0 is commit `709f804`. In a clean clone of it, one `make
 signoff` built both levels from the RTL and gave SIGNOFF PASS for
