@@ -42,8 +42,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "reg_clk",
@@ -84,7 +84,8 @@
       "+test=align",
       "+test=range +seed=2",
       "+test=accumulate +seed=4",
-      "+test=saturation +seed=6"
+      "+test=saturation +seed=6",
+      "+test=map_done +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

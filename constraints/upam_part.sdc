@@ -26,7 +26,7 @@ if {[info exists ::FREE_TEST_INPUTS]} {
 if {$sdc_mode eq "shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 6.666
+    set clk_period 6.25
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]

@@ -29,7 +29,7 @@ if {$sdc_mode eq "shift"} {
     set clk_period 40.0
     set reg_clk_period 40.0
 } else {
-    set clk_period 6.666
+    set clk_period 6.25
     set reg_clk_period 20.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -137,8 +137,8 @@ if {$sdc_mode eq "shift"} {
 # In scan test the tester gives both clocks the same edges, so these paths
 # are timed as any other at the shift period, setup and hold.
 if {$sdc_mode ne "shift"} {
-    set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-    set_max_delay 6.666 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+    set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_max_delay 6.25 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
     set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 }
@@ -162,5 +162,5 @@ set reg_async_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst
 set_input_delay {*}$reg_outside 0.0 $reg_async_inputs
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set async_inputs [concat $reg_async_inputs [get_ports rst_n]]
-set_max_delay 6.666 -ignore_clock_latency -from $async_inputs
+set_max_delay 6.25 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

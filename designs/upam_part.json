@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
+      "period_ns": 6.25,
+      "target_ns": 6.25
     }
   ],
   "reset": {

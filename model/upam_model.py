@@ -21,6 +21,7 @@ HALF_MAX = (1 << 32) - 1
 RANGE_COUNT_MAX = 0xFFFF
 SATURATED_SHIFT = 17
 SATURATED_BIT = 1 << SATURATED_SHIFT
+MAP_DONE_BIT = 1 << 15
 
 # register addresses
 COMB_PERIOD = 0x04
@@ -224,12 +225,13 @@ def map_update(half, value, shift):
 
 
 class Engine:
-    """Map banks, RANGE_COUNT and the saturation flags, starting from reset."""
+    """Map banks, RANGE_COUNT and the sticky map flags, starting from reset."""
 
     def __init__(self):
         self.halves = [[0] * PIXELS for _ in BANDS]
         self.range_count = 0
         self.saturated = [False] * len(BANDS)
+        self.map_done = False
 
     def run_map(self, settings, window):
         padded = padded_window(window)
@@ -243,16 +245,34 @@ class Engine:
                 self.halves[band][pixel] = half
                 self.saturated[band] |= clipped
             results.append(result)
+
+        # set once the last pixel's update is in all three banks
+        self.map_done = True
         return results
 
     def status_flags(self):
-        """STATUS bits 17 to 19 as the flags stand."""
-        return sum(SATURATED_BIT << band for band, flag in enumerate(self.saturated) if flag)
+        """STATUS bits 15 and 17 to 19 as the flags stand."""
+        flags = sum(SATURATED_BIT << band for band, flag in enumerate(self.saturated) if flag)
+        return flags | (MAP_DONE_BIT if self.map_done else 0)
 
-    def write_status(self, data):
+    def write_status(self, data, at_map_end=False):
+        """A STATUS write. With at_map_end, the write reaches map_done in the
+        same clk cycle as the end of a map, and the setting wins."""
         for band in range(len(BANDS)):
             if data >> (SATURATED_SHIFT + band) & 1:
                 self.saturated[band] = False
+        if data & MAP_DONE_BIT and not at_map_end:
+            self.map_done = False
+
+    def clear(self):
+        """Clear command: every map word to 0, flags kept."""
+        self.halves = [[0] * PIXELS for _ in BANDS]
+
+    def core_reset(self):
+        """rst_n: RANGE_COUNT and the flags cleared, map banks kept."""
+        self.range_count = 0
+        self.saturated = [False] * len(BANDS)
+        self.map_done = False
 
     def words(self, band):
         halves = self.halves[band]
@@ -340,12 +360,34 @@ def self_test():
     check("full-scale energies", results[0].energies, (500 << 52, 1 << 54, 1 << 55))
     check("saturated add", [engine.halves[band][0] for band in range(3)],
           [HALF_MAX, 1 << 31, HALF_MAX])
-    check("flags after a shifted energy of 2^32", engine.status_flags(), 0xA0000)
+    check("flags after a shifted energy of 2^32", engine.status_flags(), 0xA0000 | MAP_DONE_BIT)
     engine.write_status(0xFFFD_FFFF)
     check("flags after writing 1 beside bit 17", engine.status_flags(), 0x20000)
     engine.run_map(settings, window)
     check("saturated sum", [engine.halves[band][0] for band in range(3)], [HALF_MAX] * 3)
-    check("flags after a sum of 2^32", engine.status_flags(), 0xE0000)
+    check("flags after a sum of 2^32", engine.status_flags(), 0xE0000 | MAP_DONE_BIT)
+
+    # map_done: set at the end of each map, kept by a clear and a readout,
+    # cleared by a write of 1 unless that meets the map's end
+    settings = Settings(map_pixels=1)
+    window = np.zeros((ELEMENTS, SAMPLES), dtype=np.int64)
+    engine = Engine()
+    check("map_done from reset", engine.status_flags(), 0)
+    engine.run_map(settings, window)
+    check("map_done after a one-pixel map", engine.status_flags(), MAP_DONE_BIT)
+    engine.write_status(0xFFFF_7FFF)
+    engine.clear()
+    engine.readout()
+    check("map_done after other bits, a clear and a readout", engine.status_flags(), MAP_DONE_BIT)
+    engine.write_status(MAP_DONE_BIT)
+    check("map_done after its write of 1", engine.status_flags(), 0)
+    settings.map_pixels = 5
+    engine.run_map(settings, window)
+    engine.write_status(MAP_DONE_BIT, at_map_end=True)
+    check("map_done after a write of 1 at a map's end", engine.status_flags(), MAP_DONE_BIT)
+    engine.range_count = 7
+    engine.core_reset()
+    check("flags and RANGE_COUNT after rst_n", (engine.status_flags(), engine.range_count), (0, 0))
 
     # clip limits of one update
     check("sum of 2^32 - 1", map_update(1 << 31, (1 << 31) - 1, 0), (HALF_MAX, False))
@@ -445,7 +487,7 @@ def check_case(directory, pixel=None):
         print(f"  map halves {[engine.halves[band][pixel] for band in range(len(BANDS))]}")
     for mismatch in mismatches[:20]:
         print(f"mismatch: {mismatch}")
-    print(f"{directory.name}: range count {engine.range_count}, saturation flags {engine.status_flags():#07x}, "
+    print(f"{directory.name}: range count {engine.range_count}, status flags {engine.status_flags():#07x}, "
           f"{'PASS' if not mismatches else f'FAIL ({len(mismatches)} mismatches)'}")
     return 1 if mismatches else 0
 

@@ -38,8 +38,8 @@ input_ns = [0.0, 3.3]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 3.333]
-output_ns = [0.0, 3.333]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]
 
 [[timing.port]]
 name = ["*"]

@@ -6,7 +6,7 @@ cells = 54000                  # twice the planned 27,000
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "bist"]
-period_ns = 6.666              # 150 MHz at slow_1p08V_125C
+period_ns = 6.25               # 160 MHz at slow_1p08V_125C, the speed grade of release 3.0
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

@@ -4,12 +4,12 @@ kit = "ihp-sg13g2"
 cells = 56000                  # the top's own logic, twice its planned 28,000
 
 [timing]
-max_delay_ns = 6.666           # crossings and asynchronous inputs: one core period at most
+max_delay_ns = 6.25            # crossings and asynchronous inputs: one core period at most
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "bist"]
-period_ns = 6.666              # 150 MHz at slow_1p08V_125C
+period_ns = 6.25               # 160 MHz at slow_1p08V_125C, the speed grade of release 3.0
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

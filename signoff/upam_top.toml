@@ -35,8 +35,8 @@ sdc = ["constraints/upam_top.sdc"]
 [[timing.port]]
 name = ["scan_in", "scan_out", "scan_en", "test_mode"]
 modes = ["func", "bist"]
-input_ns = [0.0, 3.333]
-output_ns = [0.0, 3.333]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]
 
 [[crossing]]
 scheme = "synchroniser"

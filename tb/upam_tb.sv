@@ -45,13 +45,14 @@ module upam_tb;
     localparam logic [31:0] ST_VALUE_REFUSED   = 32'h2000;
     localparam logic [31:0] ST_CONFIG_REFUSED  = 32'h4000;
     localparam logic [31:0] ST_STICKY          = 32'h7F00;
+    localparam logic [31:0] ST_MAP_DONE        = 32'h8000;
     localparam logic [31:0] ST_BUSY            = 32'h003D;
     localparam logic [31:0] ST_RANGE_CLEAR     = 32'h1_0000;
     localparam logic [31:0] ST_HARMONIC_SATURATED      = 32'h2_0000;
     localparam logic [31:0] ST_ULTRAHARMONIC_SATURATED = 32'h4_0000;
     localparam logic [31:0] ST_BROADBAND_SATURATED     = 32'h8_0000;
     localparam logic [31:0] ST_SATURATED               = 32'hE_0000;
-    localparam logic [31:0] ST_UNUSED                  = 32'hFFF0_8000;
+    localparam logic [31:0] ST_UNUSED                  = 32'hFFF0_0000;
 
     localparam logic [27:0] ID_PREFIX = 28'h5041_4D0;
     localparam logic [31:0] BIST_DONE_FLAG = 32'h8000_0000;
@@ -296,6 +297,12 @@ module upam_tb;
         run_done = 1'b1;
     end
 
+    initial begin : map_done
+        wait (run_selected == 12);
+        run_map_done();
+        run_done = 1'b1;
+    end
+
     // Run selection
     initial begin : main
         logic [31:0] id;
@@ -338,6 +345,7 @@ module upam_tb;
             "range":      run_selected = 9;
             "accumulate": run_selected = 10;
             "saturation": run_selected = 11;
+            "map_done":   run_selected = 12;
             default:      abort_run($sformatf("unknown run %s", test_name));
         endcase
         wait (run_done);

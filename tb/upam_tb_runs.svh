@@ -1642,3 +1642,222 @@ task automatic run_saturation();
     resets_in_map();
     flags_through_bist();
 endtask
+
+// map_done: STATUS bit 15 of release 2.1
+
+// A map command that must be taken. The first read after it shows the map
+// running and map_done as it was before.
+task automatic done_map_start(input logic [31:0] done_before, input string what, output longint unsigned start);
+    logic [31:0] status;
+
+    reg_write(REG_COMMAND, CMD_MAP);
+    start = host_ack_edge;
+    reg_read(REG_STATUS, status);
+    if ((status & (ST_MAP_BUSY | ST_MAP_REFUSED | ST_MAP_DONE)) !== (ST_MAP_BUSY | done_before))
+        report_error($sformatf("%s: STATUS %08h after the map command", what, status));
+endtask
+
+// STATUS read back to back until map_busy falls. Every read that shows the
+// map running shows map_done as it was before, and the first read that
+// shows it ended shows map_done set.
+task automatic done_map_end(input int pixels, input longint unsigned start, input logic [31:0] done_before,
+                            input string what);
+    logic [31:0] status;
+    bit reported;
+
+    reported = 1'b0;
+    do begin
+        reg_read(REG_STATUS, status);
+        if ((status & ST_MAP_BUSY) && (status & ST_MAP_DONE) !== done_before && !reported) begin
+            report_error($sformatf("%s: STATUS %08h while the map runs", what, status));
+            reported = 1'b1;
+        end
+        if (host_ack_edge - start > longint'(pixels) * 2048 / lanes + 4000)
+            abort_run($sformatf("%s: map still running", what));
+    end while (status & ST_MAP_BUSY);
+    if (!(status & ST_MAP_DONE))
+        report_error($sformatf("%s: STATUS %08h in the first read after the map", what, status));
+endtask
+
+task automatic done_map(input int pixels, input logic [31:0] done_before, input string what);
+    longint unsigned start;
+    done_map_start(done_before, what, start);
+    done_map_end(pixels, start, done_before, what);
+endtask
+
+// Arm, clear, readout and BIST, and a map start refused by each of them,
+// leave map_done as it is. BIST leaves zeros in the RF banks.
+task automatic done_kept_by_commands(input logic [31:0] done, input string when);
+    logic [31:0] status;
+    longint unsigned start;
+
+    reg_write(REG_COMMAND, CMD_ARM);
+    status_wait(ST_CAPTURE_BUSY, ST_CAPTURE_BUSY, 2000, "arm", status);
+    reg_write(REG_COMMAND, CMD_MAP);
+    status_expect(ST_MAP_DONE | ST_MAP_BUSY | ST_MAP_REFUSED, done | ST_MAP_REFUSED,
+                  {when, ", map start refused in a capture"});
+    capture_burst(1'b0);
+    status_expect(ST_MAP_DONE, done, {when, ", after an arm and a capture"});
+    reg_write(REG_STATUS, ST_STICKY);
+
+    reg_write(REG_COMMAND, CMD_CLEAR);
+    reg_write(REG_COMMAND, CMD_MAP);
+    status_expect(ST_MAP_DONE | ST_MAP_BUSY | ST_MAP_REFUSED, done | ST_MAP_REFUSED,
+                  {when, ", map start refused in a clear"});
+    status_wait(ST_CLEAR_BUSY, 32'h0, 2000, "clear", status);
+    if ((status & ST_MAP_DONE) !== done)
+        report_error($sformatf("%s, after a clear: STATUS %08h", when, status));
+    reg_write(REG_STATUS, ST_STICKY);
+
+    open_readout(READY_STALL);
+    reg_write(REG_COMMAND, CMD_READOUT);
+    start = cycle;
+    while (!valid_seen) begin
+        @(posedge clk);
+        if (cycle - start > 2000)
+            abort_run("no beat after the readout command");
+    end
+    reg_write(REG_COMMAND, CMD_MAP);
+    status_expect(ST_MAP_DONE | ST_MAP_BUSY | ST_MAP_REFUSED | ST_READOUT_BUSY, done | ST_MAP_REFUSED | ST_READOUT_BUSY,
+                  {when, ", map start refused in a stalled readout"});
+    ready_mode = READY_RANDOM;
+    wait_readout();
+    status_expect(ST_MAP_DONE | ST_READOUT_BUSY, done, {when, ", after a readout"});
+    compare_zero_maps({when, ", readout of cleared maps"});
+    reg_write(REG_STATUS, ST_STICKY);
+
+    reg_write(REG_COMMAND, CMD_BIST);
+    reg_write(REG_COMMAND, CMD_MAP);
+    status_expect(ST_MAP_DONE | ST_MAP_BUSY | ST_MAP_REFUSED | ST_BIST_BUSY, done | ST_MAP_REFUSED | ST_BIST_BUSY,
+                  {when, ", map start refused in BIST"});
+    status_wait(ST_BIST_BUSY, 32'h0, 40000, "BIST", status);
+    if ((status & ST_MAP_DONE) !== done)
+        report_error($sformatf("%s, after BIST: STATUS %08h", when, status));
+    reg_expect(REG_BIST_RESULT, BIST_DONE_FLAG, {when, ", BIST_RESULT"});
+    reg_write(REG_STATUS, ST_STICKY);
+    status_expect(ST_MAP_DONE | ST_STICKY, done, {when, ", after a write of 1 to bits 8 to 14"});
+endtask
+
+// A write of 1 in mid-map clears map_done, a map start that the running map
+// refuses sets nothing, and the end of the map sets it again
+task automatic done_cleared_in_map(input int pixels);
+    longint unsigned start;
+
+    reg_write(REG_MAP_PIXELS, pixels);
+    done_map_start(ST_MAP_DONE, "map with a write of 1 in it", start);
+    clocks(random_below(pixels * int'(pixel_period()) / 2));
+    reg_write(REG_STATUS, ST_MAP_DONE);
+    status_expect(ST_MAP_DONE | ST_MAP_BUSY, ST_MAP_BUSY, "after a write of 1 in mid-map");
+    reg_write(REG_COMMAND, CMD_MAP);
+    status_expect(ST_MAP_DONE | ST_MAP_BUSY | ST_MAP_REFUSED, ST_MAP_BUSY | ST_MAP_REFUSED,
+                  "map start refused by a running map");
+    done_map_end(pixels, start, 32'h0, "map with a write of 1 in it");
+    reg_write(REG_STATUS, ST_MAP_REFUSED);
+endtask
+
+// Maps of 1 to 6 pixels whose polls start at every reg_clk phase of a
+// back-to-back STATUS read. A reg_clk period is about three clk periods and
+// a pixel 1,024/LANES, which is not a multiple of three, so some read
+// samples STATUS in the very cycle in which map_busy falls. Three pixel
+// counts would do if the clocks kept their phase, but they drift against
+// each other, so six are taken.
+task automatic done_at_map_end();
+    logic [31:0] status;
+    longint unsigned start;
+    int read_cycles;
+
+    reg_read(REG_STATUS, status);
+    read_cycles = int'(host_done_reg_cycle - host_req_reg_cycle) + 1;
+    for (int pixels = 1; pixels <= 6; pixels++) begin
+        reg_write(REG_MAP_PIXELS, pixels);
+        for (int delay = 0; delay <= read_cycles + 1; delay++) begin
+            reg_write(REG_STATUS, ST_MAP_DONE);
+            reg_write(REG_COMMAND, CMD_MAP);
+            start = host_ack_edge;
+            repeat (delay) @(posedge reg_clk);
+            done_map_end(pixels, start, 32'h0, $sformatf("%0d-pixel map, polls %0d reg_clk cycles late", pixels, delay));
+        end
+    end
+endtask
+
+// reg_rst_n alone keeps map_done, idle and in a map, and the map still sets
+// it at its end. rst_n alone clears it, idle and in a map, and the map that
+// it stops sets nothing after it.
+task automatic done_through_resets(input int pixels);
+    longint unsigned start;
+
+    status_expect(ST_MAP_DONE, ST_MAP_DONE, "before reg_rst_n");
+    reg_reset();
+    status_expect(ST_MAP_DONE, ST_MAP_DONE, "after reg_rst_n");
+
+    reg_write(REG_MAP_PIXELS, pixels);
+    for (int k = 0; k < 2; k++) begin
+        if (k == 1)
+            reg_write(REG_STATUS, ST_MAP_DONE);
+        done_map_start(k == 0 ? ST_MAP_DONE : 32'h0, "map with reg_rst_n in it", start);
+        clocks(random_below(pixels * int'(pixel_period()) / 2));
+        reg_reset();
+        status_expect(ST_MAP_DONE | ST_MAP_BUSY, (k == 0 ? ST_MAP_DONE : 32'h0) | ST_MAP_BUSY,
+                      "after reg_rst_n in a map");
+        done_map_end(pixels, start, k == 0 ? ST_MAP_DONE : 32'h0, "map with reg_rst_n in it");
+    end
+
+    core_reset();
+    reg_expect(REG_STATUS, 32'h0, "STATUS after rst_n");
+
+    for (int k = 0; k < 2; k++) begin
+        if (k == 0) begin
+            reg_write(REG_MAP_PIXELS, 1);
+            done_map(1, 32'h0, "one-pixel map after rst_n");
+        end
+        reg_write(REG_MAP_PIXELS, pixels);
+        done_map_start(k == 0 ? ST_MAP_DONE : 32'h0, "map with rst_n in it", start);
+        clocks(random_below(pixels * int'(pixel_period()) / 2));
+        core_reset();
+        for (int i = 0; i < pixels; i++) begin
+            reg_expect(REG_STATUS, 32'h0, "STATUS after rst_n in a map");
+            clocks(int'(pixel_period()));
+        end
+    end
+
+    reg_write(REG_MAP_PIXELS, 1);
+    done_map(1, 32'h0, "one-pixel map after rst_n in a map");
+endtask
+
+task automatic run_map_done();
+    set_budget(100000 + 300 * pixel_period() * 2);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the power-up reset");
+
+    // The range case, compared with the model
+    load_case("range");
+    setup_case();
+    status_expect(ST_MAP_DONE, 32'h0, "after a clear");
+    capture(0, 1'b0);
+    status_expect(ST_MAP_DONE, 32'h0, "after an arm and a capture");
+    done_map(case_pixels, 32'h0, "map of the range case");
+    readout(READY_RANDOM);
+    compare_maps("range case");
+    check_range_count();
+    status_expect(ST_MAP_DONE, ST_MAP_DONE, "after a readout");
+
+    // One-pixel maps. A second map leaves the bit set throughout.
+    reg_write(REG_STATUS, ST_MAP_DONE);
+    status_expect(ST_MAP_DONE, 32'h0, "after its write of 1");
+    reg_write(REG_MAP_PIXELS, 32'd1);
+    done_map(1, 32'h0, "one-pixel map");
+    done_map(1, ST_MAP_DONE, "one-pixel map with map_done set");
+    reg_write(REG_STATUS, 32'h0);
+    status_expect(ST_MAP_DONE, ST_MAP_DONE, "after a write of 0");
+    reg_write(REG_STATUS, ~ST_MAP_DONE);
+    status_expect(ST_MAP_DONE, ST_MAP_DONE, "after a write of 1 to every other bit");
+
+    // Other commands, with the bit clear and then set
+    reg_write(REG_STATUS, ST_MAP_DONE);
+    done_kept_by_commands(32'h0, "map_done clear");
+    done_map(1, 32'h0, "one-pixel map after BIST");
+    done_kept_by_commands(ST_MAP_DONE, "map_done set");
+
+    done_cleared_in_map(case_pixels);
+    done_at_map_end();
+    done_through_resets(case_pixels);
+endtask

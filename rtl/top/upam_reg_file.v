@@ -26,6 +26,7 @@ module upam_reg_file #(
     input  wire [18:0]   bist_fail,
     input  wire          range_increment,
     input  wire [2:0]    map_saturated,
+    input  wire          map_written,
     input  wire [26:0]   probe_data,
 
     output reg           arm_start,
@@ -164,6 +165,19 @@ module upam_reg_file #(
             saturated <= (saturated & ~saturated_clear) | map_saturated;
     end
 
+    // Sticky map end (release 2.1): set in the cycle map_busy falls, when the
+    // last pixel's update has been written; the setting wins over a clear
+    reg map_done;
+
+    wire map_done_clear = status_write & access_wdata[15];
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            map_done <= 1'b0;
+        else
+            map_done <= (map_done & ~map_done_clear) | map_written;
+    end
+
     // Range count, saturating
     reg [15:0] range_count;
 
@@ -269,7 +283,7 @@ module upam_reg_file #(
         access_rdata = 32'd0;
         case (access_addr)
             ADDR_ID:               access_rdata = ID_VALUE;
-            ADDR_STATUS:           access_rdata = {12'd0, saturated, 2'd0, sticky, 1'b0, bist_done, bist_busy,
+            ADDR_STATUS:           access_rdata = {12'd0, saturated, 1'b0, map_done, sticky, 1'b0, bist_done, bist_busy,
                                                    readout_busy, clear_busy, map_busy, capture_done,
                                                    capture_busy};
             ADDR_COMB_PERIOD:      access_rdata = {25'd0, comb_period};

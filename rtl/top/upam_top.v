@@ -133,6 +133,7 @@ module upam_top #(
         .bist_fail       (bist_fail),
         .range_increment (range_increment),
         .map_saturated   (map_saturated),
+        .map_written     (map_written),
         .probe_data      (probe_data),
         .arm_start       (arm_start),
         .map_start       (map_start),

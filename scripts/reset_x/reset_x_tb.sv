@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-    localparam real CLK_PERIOD_NS = 6.666;
+    localparam real CLK_PERIOD_NS = 6.25;
     localparam real REG_CLK_PERIOD_NS = 20.0;
     localparam int RESET_CYCLES = 32;
     localparam int REG_RESET_CYCLES = 4;
