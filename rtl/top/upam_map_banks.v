@@ -1,7 +1,8 @@
 // The three map banks and their functional access.
 // Each pixel's energies are shifted and saturated to 32 bits as they arrive,
 // and added to the pixel's half of word p/2 by read-modify-write: the sum is
-// saturated on the read data and written back under a half-word mask.
+// saturated on the read data, registered in the same register that held the
+// energy, and written back under a half-word mask in the next cycle.
 // An update that clips, in its shift or in its sum, raises its band's bit of
 // map_saturated for one cycle.
 // A clear writes zeros to all words of the three banks, and the readout reads
@@ -47,6 +48,11 @@ module upam_map_banks (
     reg [95:0] rmw_add;
     reg [2:0]  rmw_clipped;
     reg [31:0] upper_mask;
+    reg [4:0]  rmw_stage;
+    reg [8:0]  rmw_pixel;
+
+    wire [95:0] rmw_result;
+    wire [2:0]  rmw_total_carry;
 
     integer bit_index;
 
@@ -59,9 +65,13 @@ module upam_map_banks (
 
     wire scale_clk;
 
+    // The register is idle between a pixel's sum and the next pixel's
+    // energies (at least 256 cycles), so it takes the sum as well
+    wire rmw_sum = rmw_stage[3];
+
     upam_clock_gate u_scale_gate (
         .clk        (clk),
-        .enable     (energy_valid),
+        .enable     (energy_valid | rmw_sum),
         .test_enable(scan_en),
         .gated_clk  (scale_clk)
     );
@@ -76,28 +86,31 @@ module upam_map_banks (
             assign {unused_shifted, shifted} = energy[64*i +: 64] >> output_shift;
 
             always @(posedge scale_clk) begin
-                rmw_add[32*i +: 32] <= saturate ? 32'hFFFF_FFFF : shifted;
-                rmw_clipped[i]      <= saturate;
+                if (rmw_sum) begin
+                    rmw_add[32*i +: 32] <= rmw_result[32*i +: 32];
+                    rmw_clipped[i]      <= rmw_clipped[i] | rmw_total_carry[i];
+                end else begin
+                    rmw_add[32*i +: 32] <= saturate ? 32'hFFFF_FFFF : shifted;
+                    rmw_clipped[i]      <= saturate;
+                end
             end
         end
     endgenerate
 
     // Read-modify-write: the word is read in the cycle after the energies,
-    // and its pixel's half is written back three cycles later
-    reg [3:0] rmw_stage;
-    reg [8:0] rmw_pixel;
-
+    // summed three cycles later and its pixel's half written back in the
+    // cycle after the sum
     wire rmw_read  = rmw_stage[0];
-    wire rmw_write = rmw_stage[3];
+    wire rmw_write = rmw_stage[4];
     wire rmw_last  = ({1'b0, rmw_pixel} == map_pixels - 10'd1);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rmw_stage   <= 4'd0;
+            rmw_stage   <= 5'd0;
             rmw_pixel   <= 9'd0;
             map_written <= 1'b0;
         end else begin
-            rmw_stage   <= {rmw_stage[2:0], energy_valid};
+            rmw_stage   <= {rmw_stage[3:0], energy_valid};
             map_written <= rmw_write & rmw_last;
             if (map_start)
                 rmw_pixel <= 9'd0;
@@ -107,8 +120,7 @@ module upam_map_banks (
     end
 
     // Saturated sum of the pixel's half of the word and its energy
-    wire [95:0] rmw_result;
-    wire [2:0]  rmw_clip;
+    wire [2:0] rmw_clip;
 
     generate
         for (i = 0; i < 3; i = i + 1) begin : g_update
@@ -116,7 +128,8 @@ module upam_map_banks (
             wire [32:0] total = {1'b0, half} + {1'b0, rmw_add[32*i +: 32]};
 
             assign rmw_result[32*i +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
-            assign rmw_clip[i]            = rmw_write & (rmw_clipped[i] | total[32]);
+            assign rmw_total_carry[i]     = total[32];
+            assign rmw_clip[i]            = rmw_write & rmw_clipped[i];
         end
     endgenerate
 
@@ -157,7 +170,7 @@ module upam_map_banks (
             wire        men       = rmw_read | rmw_write | clear_busy | read_here;
             wire        wen       = rmw_write | clear_busy;
             wire        ren       = rmw_read | read_here;
-            wire [31:0] result    = rmw_result[32*i +: 32];
+            wire [31:0] result    = rmw_add[32*i +: 32];
             wire [63:0] din       = clear_busy ? 64'd0 : {result, result};
             wire [1:0]  halves    = clear_busy ? 2'b11 : half_select;
 
