@@ -19,7 +19,7 @@ Clocks and resets
    * - port
      - meaning
    * - ``clk``
-     - core clock, 150 MHz (6.666 ns)
+     - core clock, 160 MHz (6.25 ns)
    * - ``reg_clk``
      - register port clock, 50 MHz, asynchronous to ``clk``
    * - ``rst_n``

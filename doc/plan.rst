@@ -2,7 +2,7 @@ Unity-PAM plan
 ==============
 
 Unity-PAM is a passive cavitation mapping engine for 32 receive elements,
-built in IHP SG13G2 for a 150 MHz core clock. It sits in the receive ASIC of
+built in IHP SG13G2 for a 160 MHz core clock. It sits in the receive ASIC of
 a focused-ultrasound therapy guidance system, with the AFE digital block on
 its north edge and the system interconnect on its south edge. After each
 therapy burst it captures the last 512 samples of every element (14 bits at
@@ -11,7 +11,8 @@ grid of up to 512 pixels, filters that series with three combs tuned to the
 therapy period, and adds the three energies into three maps (harmonic,
 ultraharmonic and broadband) that accumulate over many bursts. The host
 reads the maps as a 64-bit stream and controls everything through a small
-register port.
+register port. Release 3.0 is the 160 MHz speed grade of release 2.1's
+function, a drop-in replacement of the 150 MHz block.
 
 What is seen at the ports and registers, the commands and the exact
 arithmetic of a map word are specified in ``interface.rst``, and this page
@@ -57,26 +58,30 @@ A pixel produces 512 samples, ``LANES`` per two-cycle group, so it takes
 1,024/``LANES`` cycles. The last group of every pixel reads nothing from the
 banks (see the priming read below), so the next pixel starts without a gap.
 A map of 512 pixels takes 512 x 256 = 131,072 cycles at 4 lanes, plus 47
-cycles before the first pixel (the delay generator's fill) and 29 after the
-last one (the tail of the pipeline and the last map write), 76 in all. We
-count from the clock edge that takes the command to the edge that clears
-``map_busy``.
+cycles before the first pixel (the delay generator's fill) and 30 after the
+last one (the tail of the pipeline, the map update's sum and the last map
+write), 77 in all. We count from the clock edge that takes the command to
+the edge that clears ``map_busy``. The testbench's workload run sees both
+ends through the register port, so its count can differ from ours by up to
+a register access. At 4 lanes and 6.25 ns it measured 131,155 cycles, 256 a
+pixel.
 
 =============================== ============= =============
                                 4 lanes       2 lanes
 =============================== ============= =============
 cycles a pixel                  256           512
-cycles a 512-pixel map          131,148       262,220
-map time at 6.666 ns            874 us        1,748 us
+cycles a 512-pixel map          131,149       262,221
+map time at 6.25 ns             819.7 us      1,638.9 us
 capture, 512 samples at 20 MS/s 25.6 us       25.6 us
-capture and map                 900 us        1,774 us
+capture and map                 845.3 us      1,664.5 us
 burst period                    1,250 us      2,000 us
                                 (800 Hz)      (500 Hz)
-margin                          350 us        226 us
+margin                          404.7 us      335.5 us
 =============================== ============= =============
 
-A clear (256 cycles) or a readout (768 beats, 5.1 us when the receiver never
-stalls) is done between bursts when the host wants it, and fits the margin.
+A clear (256 cycles, 1.6 us) or a readout (768 beats, 4.8 us when the
+receiver never stalls) is done between bursts when the host wants it, and
+fits the margin.
 
 Following one sample
 ~~~~~~~~~~~~~~~~~~~~
@@ -366,7 +371,7 @@ Map banks
   Three ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in ``upam_sram`` wrappers, one
   per band, two 32-bit pixels a word. Each band's energy is shifted and
   saturated to 32 bits as it arrives, and each pixel then updates its half
-  of a word by a read-modify-write of four cycles (see Map accumulation). A
+  of a word by a read-modify-write of five cycles (see Map accumulation). A
   clear writes zeros to all three banks at once in 256 cycles.
 
 Readout
@@ -412,11 +417,35 @@ cycle    unit                          held during the cycle
 
 The last group of the pixel reaches the reducer output in cycle 275, and
 the three energies are complete in cycle 279, that is 256 + 23 (512 + 23 at
-2 lanes). At the end of that cycle each is shifted and saturated into the
-map logic. The map update then takes cycles 280 (read request) to 283
-(write request), and the macro writes at the end of cycle 284. The next
-pixel's energies come 256 cycles after this pixel's, so the updates of the
-two pixels that share a word never overlap.
+2 lanes). The map update follows, 256 cycles later at 2 lanes:
+
+===== ============================ ==========================================
+cycle unit                         held during the cycle
+===== ============================ ==========================================
+279   integrators                  the three energies
+280   map logic                    shifted and saturated energies in the
+                                   energy register, read request
+281   map bank wrapper             request in the pin registers, macro reads
+                                   at the end of the cycle
+282   map bank wrapper             macro output, into the ``A_DOUT`` register
+                                   at the end of the cycle
+283   map logic                    word in the ``A_DOUT`` register, saturated
+                                   sum into the energy register
+284   map logic                    sum in the energy register, write request
+285   map bank wrapper             write in the pin registers, macro writes
+                                   at the end of the cycle
+===== ============================ ==========================================
+
+In release 2.1 the write request came in cycle 283, and the sum was formed
+on the way from the ``A_DOUT`` register into the bank's pin registers. At
+6.25 ns that path missed setup by 0.23 ns on release 2.1's layout, so the
+sum now takes a cycle of its own. It goes into the energy register
+(``rmw_add``), which is idle from the sum until the next pixel's energies,
+so the only flop added is one more bit of the update's stage shift
+register. The next pixel's energies come 256 cycles after this pixel's, so
+the updates of the two pixels that share a word never overlap. After the
+last pixel, ``map_written`` is high in cycle 285 and ``map_busy`` falls at
+the end of it, one cycle later than in release 2.1.
 
 Widths
 ------
@@ -522,10 +551,11 @@ band's energy is shifted right by ``OUTPUT_SHIFT`` and saturated to 32 bits
 into a register that loads only then, one shifter per band. The next cycle
 reads the word in the three banks. Three cycles after the read, when the
 word is on the wrapper's output, each shifted energy is added to its half
-with saturation at 2^32 - 1 and written back with ``A_BM`` limiting the
-write to that half. A half that has saturated stays at 2^32 - 1 until the
-maps are cleared. Maps are cleared only by the clear command. A reset never
-touches them.
+with saturation at 2^32 - 1, and the sum replaces the energy in the same
+register. In the next cycle the sum is written back with ``A_BM`` limiting
+the write to that half (see Pipeline under Top for its cycles). A half
+that has saturated stays at 2^32 - 1 until the maps are cleared. Maps are
+cleared only by the clear command. A reset never touches them.
 
 Resets
 ------
@@ -613,7 +643,7 @@ the reset and is not repeated.
 Everything that this reset clears is cleared asynchronously, so its length
 needs to cover only the reset pins' minimum pulse width (well under 1 ns)
 and let both synchronizers see a clean release. The minimum of 4
-``reg_clk`` cycles (80 ns, 12 core cycles) covers both with a wide margin.
+``reg_clk`` cycles (80 ns, 12.8 core cycles) covers both with a wide margin.
 
 Test and clocking
 -----------------
@@ -624,7 +654,7 @@ Clocks
 =========== ======== =========================================================
 clock       period   reaches
 =========== ======== =========================================================
-``clk``     6.666 ns all core logic, the 19 banks and their BIST ports
+``clk``     6.25 ns  all core logic, the 19 banks and their BIST ports
 ``reg_clk`` 20 ns    the register port's side of the handshake (top, south
                      edge), 37 flops
 =========== ======== =========================================================
@@ -634,8 +664,8 @@ request, acknowledge, access fields and read data, and the release of the
 register port reset. The request and acknowledge pass two-flop
 synchronizers (``upam_sync2``). The access fields and the read data are held
 stable by the four-phase protocol and are timed with a maximum delay of one
-core period, without clock latencies and with no hold check. Both resets
-are bounded the same way.
+core period (6.25 ns), without clock latencies and with no hold check.
+Both resets are bounded the same way.
 
 Each partition builds its own clock tree from its ``clk`` pin on the south
 edge. The top's tree drives the four partitions' ``clk`` pins through a
@@ -649,8 +679,9 @@ test enable driven by ``scan_en`` so that every gated flop shifts. The gates
 sit on wide registers that load only under an enable: the packers' four
 sample slots, the gathers' windows and pixel settings, the shadow and active
 settings in bank control, the comb history and its high-lane output
-registers, the integrators, the map logic's shifted energies, and the
-element-position and apodization words.
+registers, the integrators, the map logic's energy registers (which load
+the shifted energies and then the sums), and the element-position and
+apodization words.
 
 Scan
 ~~~~
@@ -664,8 +695,8 @@ partition, chains 16 to 22 are the top's ``clk`` logic, and chain 23 is its
 ``reg_clk`` logic. Shift runs at 25 MHz (the ``shift`` mode times both
 clocks at 40 ns), so a chain of 1,500 flops loads in 60 us. At the first
 synthesis a partition has 4,704 flops, about 1,180 a chain. The top had
-11,635, more than the 10,500 that seven chains of 1,500 hold. Since the area
-rework of its logic (commit ``af509a1``) it synthesizes to 8,196, about
+11,635, more than the 10,500 that seven chains of 1,500 hold. After the area
+rework of its logic (commit ``af509a1``) it synthesized to 8,196, about
 1,170 a chain.
 
 In ``test_mode`` the internal resets follow ``rst_n`` and ``reg_rst_n``
@@ -681,11 +712,11 @@ engine its three map banks. Each bank has its own pattern generator and
 comparator beside it (``upam_bist_bank``), so only the engine's broadcast
 (15 bits) and one fail flag per bank travel through a partition's inner
 column. The March has 10 operations per word, 2,560 accesses, plus 12 guard
-and drain cycles, about 17 us.
+and drain cycles, about 16 us.
 
 The BIST ports run on ``clk`` and are timed at speed, in the ``func`` mode
 and in the ``bist`` mode. No case analysis holds ``A_BIST_EN``, because it
-switches at 150 MHz and a constant would leave that switch untimed.
+switches at 160 MHz and a constant would leave that switch untimed.
 
 The macro's datasheet (RM_IHPSG13_1P_256x64_c2_bm_bist datasheet, Operation
 Tables) allows no read or write in the cycle before and the cycle after a
@@ -804,8 +835,9 @@ partitions' command pins in their south bands.
 In the slot outline the region's cells came to 809,694 um2 routed (commit
 ``a135e45``). Here the region has 1,128.96 x 1,330.56 um of rows less the
 three banks (279,542 um2), 1,222,611 um2 free, so those cells would come to
-66%. Placed, the region measures 66.1%, and routed, with the clock tree and
-the repair buffers, 68.7%, 1.3 points under the floorplan check's 70%.
+66%. In run 8 the region measured 66.1% placed and, with the clock tree and
+the repair buffers, 68.7% routed, 1.3 points under the floorplan check's
+70%. Release 2.0, with its spare cells, measured 69.68% (see Utilization).
 The top routes Metal2 to TopMetal1. Its supply of tracks over the region,
 after the router's adjustments (0.3 on Metal2, 0.2 on Metal3, 0.1 above) and
 with Metal1 to Metal4 closed over the banks, is about 10 million um of
@@ -851,11 +883,13 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL was frozen at commit ``af509a1``. Later RTL changes need a reason
-from a report, a review or a failing test. The one change since is release
-1.1's saturation flags, made first as ECO 1 on the routed block and taken
-into the RTL for release 2.0, whose ``rtl/``, ``tb/``, ``model/`` and
+from a report, a review or a failing test. The first change since was
+release 1.1's saturation flags, made first as ECO 1 on the routed block and
+taken into the RTL for release 2.0, whose ``rtl/``, ``tb/``, ``model/`` and
 ``design.json`` equal the tree that ECO 1's patch gave at commit
-``a2b7647``.
+``a2b7647``. Release 3.0 takes release 2.1's ``map_done`` into the RTL in
+the same way (it was ECO 2), and adds the map update's registered sum,
+which the timing report at 6.25 ns asked for (see Pipeline under Top).
 
 At 62% of the free core area, the measured cell area of 2,780,998 um2 needs
 4,485,481 um2 free beside the 1,770,430 um2 of the 19 banks, so a core of
@@ -1182,11 +1216,11 @@ with unclocked spares, 1,574 without any), and the region came to 70.27%;
 the stage now leaves them fixed only for detailed placement. Repair also
 buffered ``scan_en`` for setup against the core period, though every
 sign-off mode holds it constant; layout now leaves those paths out, which
-took 1.1 points of cells out of the partition. The region keeps 0.32 points
-to the limit and gets the clusters that its coverage needs and no more.
-Wire and slack change little, since a cluster is a fixed block of 27 by
-11 um whose nets stay inside it, except the flops' clock and scan enable
-pins.
+took 1.1 points of cells out of the partition. The region gets the clusters
+that its coverage needs and no more, and in release 2.0 it kept 0.32 points
+to the limit. Wire and slack change little, since a cluster is a fixed
+block of 27 by 11 um whose nets stay inside it, except the flops' clock and
+scan enable pins.
 
 The stage
 ~~~~~~~~~
@@ -1212,13 +1246,15 @@ design's registers.
 ECO 2: the map-end flag in metal (release 2.1)
 -----------------------------------------------
 
-Release 2.1 adds ``STATUS`` bit 15, ``map_done`` (see ``interface.rst``),
-to the routed block of release 2.0 in the metal and via layers alone: the
-same cells in the same places, only spare cells connected. The partitions
-do not change. The RTL, model and bench change is one patch,
-``eco/02_map_done/map_done.patch``, which make applies to a copy of the
-tree; the layout change is the list of pin moves in
-``eco/02_map_done/metal_patch.tcl``.
+Release 2.1 added ``STATUS`` bit 15, ``map_done`` (see ``interface.rst``),
+to the routed block of release 2.0 in the metal and via layers alone, with
+the same cells in the same places and only spare cells connected. The
+partitions did not change. In release 2.1's tree the RTL, model and bench
+change was one patch, ``eco/02_map_done/map_done.patch``, which make
+applied to a copy of the tree, and the layout change was the list of pin
+moves in ``eco/02_map_done/metal_patch.tcl``. Release 3.0 has the flag in
+its RTL and builds the block again from it, so this section records the
+change as release 2.1 made it, on release 2.0's netlist and at 150 MHz.
 
 The logic
 ~~~~~~~~~
@@ -1325,14 +1361,14 @@ and the router then took the net up and routed it again whole below
 Metal5, so that its old Metal5 wires went. Holding the two masks would
 need that net's branch joined below Metal5 with its old wires kept, which
 this router did not do in either session. TopVia1, TopMetal1, TopVia2 and TopMetal2, where the grid's straps
-lie, and every base layer are held; ``signoff/upam_top_eco2.toml``
-freezes them, with ports, pins, pin order, outline, placement and the
+lie, and every base layer were held; ``signoff/upam_top_eco2.toml``
+froze them, with ports, pins, pin order, outline, placement and the
 clock tree, against the routed block of release 2.0.
 
 The slack budget
 ~~~~~~~~~~~~~~~~
 
-The new paths are short against the 6.666 ns period:
+The new paths are short against release 2.1's 6.666 ns period:
 
 * read: ``map_done`` to ``u_reg_port.read_data[15]`` through the
   ``a22oi``, the ``nand4`` and the three gates of the read-data enable,
@@ -1353,21 +1389,35 @@ Timing budget
 Bank read
 ~~~~~~~~~
 
-The read from a bank into its ``A_DOUT`` register is the tightest path.
+The read from a bank into its ``A_DOUT`` register is the tightest path,
+and it sets the clock period.
 
 ================================================= =============
 item                                              ns
 ================================================= =============
-period                                            6.666
+period                                            6.25
 setup uncertainty                                 -0.20
 capture flop setup (scan flop, slow corner)       -0.30
-macro clock to ``A_DOUT``, slow corner            5.15 to 5.40
-the same with the 5% late derate                  5.41 to 5.67
-slack with a balanced clock                       0.76 to 0.50
+left for the read                                 5.75
+macro clock to ``A_DOUT``, slow corner            5.15 to 5.46
+the same with the 5% late derate                  5.41 to 5.73
+slack with a balanced clock                       0.34 to 0.02
 ================================================= =============
 
-Half a nanosecond at worst leaves no room for logic or wire, so the capture
-flops take no logic and sit within a few microns of the pins.
+The macro's clock-to-output grows with the slew at its clock pin and the
+load on ``A_DOUT``. The capture flops take no logic and sit within a few
+microns of the pins, but 0.02 ns still leaves nothing for their wire, for a
+clock edge slower than the characterized one or for the derate of the clock
+paths below their common point. The read therefore needs the bank's clock
+pin to lead its capture flops, and the lead adds to its slack one for one.
+With a lead of L ns the worst bank keeps 0.02 + L ns for what the layout
+adds, and since the partition's skew target bounds the lead at 0.6 ns, that
+is at most 0.62 ns. Release 2.0's partition, with its banks leading by
+about 0.4 ns, used 6.05 ns of the period on its worst path, which leaves
+about +0.2 ns at 6.25 ns. An earlier layout with a lead of 0.41 ns left its
+read at +0.11 ns of 6.666 ns, which would be -0.31 ns here. The lead moves
+in whole levels of the tree, so what decides is each bank's read slack at
+every corner, measured on all 19 banks, and not the lead.
 
 Bank inputs
 ~~~~~~~~~~~
@@ -1376,14 +1426,16 @@ The macro's inputs have the opposite problem. At the slow corner their hold
 time is about 1.05 ns on data and mask and 0.85 ns on the address, against a
 flop clock-to-output of about 0.3 ns. With a balanced clock every input pin
 (139 functional and 140 BIST inputs a bank) misses hold by about 0.75 ns,
-0.8 ns with the hold uncertainty. The bank's clock pin is therefore scheduled to lead
-the flops that drive it, by as much as the 0.6 ns skew target allows, and
-delay cells cover the remaining 0.2 ns or so. The lead costs the input paths
-nothing that matters, since their setup is negative on the address and data
-and at most about 1.0 ns on the enables, against 6.4 ns. It adds directly to
-the read path's slack. At the fast corner the hold time drops to about 0.35
-to 0.41 ns and the lead shrinks with the tree's delay, so hold is checked at
-both corners in the first routed run.
+0.8 ns with the hold uncertainty. The bank's clock pin is therefore
+scheduled to lead the flops that drive it, by as much as the 0.6 ns skew
+target allows, and delay cells cover the remaining 0.2 ns or so. The lead
+costs the input paths nothing that matters, since their setup is negative
+on the address and data and at most about 1.0 ns on the enables, against
+6.05 ns less the lead. On the read path it adds to the slack (see Bank
+read). Hold does not depend on the period, so none of this changes with
+the clock. At the fast corner the hold time drops to about 0.35 to 0.41 ns
+and the lead shrinks with the tree's delay, so hold is checked at both
+corners in the first routed run.
 
 Crossing the block
 ~~~~~~~~~~~~~~~~~~
@@ -1421,18 +1473,18 @@ flops).
 ports                         clock    outside     inside, after 0.2 ns
                                                    uncertainty
 ============================= ======== =========== ===========================
-``afe_*`` (block)             ``clk``  3.0 ns in   3.47 ns to the AFE
+``afe_*`` (block)             ``clk``  3.0 ns in   3.05 ns to the AFE
                                                    input registers
-``afe_*`` (partition)         ``clk``  3.3 ns in   3.17 ns, after the top's
+``afe_*`` (partition)         ``clk``  3.3 ns in   2.75 ns, after the top's
                                                    0.3 ns of strip and buffer
-``map_*``                     ``clk``  2.7 ns      3.77 ns from the readout's
+``map_*``                     ``clk``  2.7 ns      3.35 ns from the readout's
                                        each way    output register, or from
                                                    ``map_ready`` through the
                                                    readout's take or drop
                                                    choice to its registers
 ``reg_*``                     reg_clk  9.0 ns      10.8 ns from or to the
                                        each way    register port's flops
-partition inner, outer and    ``clk``  3.33 ns     3.13 ns, half the period
+partition inner, outer and    ``clk``  3.125 ns    2.925 ns, half the period
 south edges                            each way    on each side of the channel
 ============================= ======== =========== ===========================
 
@@ -1494,19 +1546,20 @@ times, over the limit.
 The measured drops, at the virus power and scaled by 1.15, are given with
 the IR sign-off in the run records and the README.
 
-A first estimate of the virus load is 0.35 to 0.42 W at the typical corner.
-The RF banks' reads alone are 16 x 49.6 pJ x 150 MHz = 119 mW (the typical
-read energy in the macro's Liberty). At 1.15 times 0.42 W and 1.2 V the
-block draws 0.40 A, of which about 75 mA reaches each partition's tap and
-about 100 mA the top region's two taps.
+A first estimate of the virus load, made at 150 MHz and scaled with the
+clock, is 0.37 to 0.45 W at the typical corner. The RF banks' reads alone
+are 16 x 49.6 pJ x 160 MHz = 127 mW (the typical read energy in the
+macro's Liberty). At 1.15 times 0.45 W and 1.2 V the block draws 0.43 A, of
+which about 80 mA reaches each partition's tap and about 105 mA the top
+region's two taps.
 
 For a first estimate we modelled each grid as a sheet with the straps'
 effective resistance in each direction, a uniform load, and a tap as wide
 as its landing strap. Sheet resistances are 0.103 ohm/sq for Metal5, 0.135
 for Metal1 and 0.021 for TopMetal1. As a check by hand, a strip fed along
 one edge with a uniform current density j drops ``R x j x b^2 / 2`` over a
-width b. With 0.82 ohm/sq, j = 75 mA / 1.13 mm2 and b = 585 um (the outer
-pair's tap to the far edge) that is 9.3 mV.
+width b. With 0.82 ohm/sq, j = 80 mA / 1.13 mm2 and b = 585 um (the outer
+pair's tap to the far edge) that is 9.9 mV.
 
 The grid as built follows one pattern at both levels:
 
@@ -1570,7 +1623,7 @@ sixteenths, or if fewer than 90% of the delays change from one pixel to the
 next.
 
 It is the heaviest load because the RF bank reads are the largest single
-current (119 mW typical with every bank reading every cycle), and the virus
+current (127 mW typical with every bank reading every cycle), and the virus
 keeps all of them busy together with every multiplier, adder, comb and
 integrator on random data. A real echo does less: its amplitude is lower,
 neighbouring elements are correlated, and its delays spread over a wider
