@@ -1,15 +1,5 @@
 # Unity-PAM build
 
-# ECO 2's names, which the rules of tools/ use too
-ECO := 02_map_done
-ECO_PATCH := eco/$(ECO)/map_done.patch
-ECO_BUILD := build/eco/$(ECO)
-ECO_TREE := $(ECO_BUILD)/tree
-ECO_LEVEL := build/upam_top_eco2
-ECO_SIGNOFF := build/signoff-run/upam_top_eco2
-ECO_COPIED := $(sort $(wildcard rtl/*/* tb/*.sv tb/*.svh tb/*.rst tb/sim_models/*.v model/*)) design.json
-ECO_RTL = $(filter %.v %.sv,$(addprefix $(ECO_TREE)/,$(RTL_upam_top)))
-
 include tools/tools.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -153,7 +143,9 @@ lint:
 	$(call synth_lint,upam_part,$(filter %.v %.sv,$(RTL_upam_part)))
 	$(call synth_lint,upam_top,$(RTL_SOURCES))
 
-# Testbench: one build, then every run that the design's bench lists. The
+# Testbench: one build, then every run that the design's bench lists, at the
+# period of the design's first clock. The bench's own default is the older
+# 6.666 ns, so each run gets +period_ns last, as sign-off adds it. The
 # simulator's own closing lines begin with "- " and are not the bench's.
 BENCH := build/bench
 BENCH_CONFIG ?= design.json
@@ -174,8 +166,8 @@ $(BENCH)/obj/Vupam_tb: $(BENCH)/build.inputs
 	    || { tail -n 30 $(BENCH)/build.log; exit 1; }
 
 bench: $(BENCH)/obj/Vupam_tb
-	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	    $(BENCH_CONFIG) > $(BENCH)/runs.txt
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); period = design["clocks"][0]["period_ns"]; \
+	    print("\n".join(f"{run} +period_ns={period}" for run in design["bench"]["plusargs"]))' $(BENCH_CONFIG) > $(BENCH)/runs.txt
 	test -s $(BENCH)/runs.txt
 	failed=0; \
 	while read -r run; do \
@@ -202,7 +194,7 @@ cases:
 # and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 
-signoff: gds views eco eco-tree eco-synth
+signoff: gds views
 	mkdir -p build/signoff-run
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
@@ -210,24 +202,21 @@ signoff: gds views eco eco-tree eco-synth
 	    2>&1 | tee build/signoff-run/upam_part_outer_tap.log || status=1; \
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
-	signoff run signoff/upam_top_eco2.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF) || status=1; \
 	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
-	        spares-final scan-nets pictures eco-flow-check eco-layout-checks eco-spares eco-drop-maps eco-picture; do \
+	        spares-final scan-nets pictures; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) netlist-checks netlist-checks-cases netlist-checks-eco SIM_STAGE=final || status=1; \
-	$(MAKE) equivalence equivalence-fault formal equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal \
-	    || status=1; \
+	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
+	$(MAKE) equivalence equivalence-fault formal || status=1; \
 	exit $$status
 
 # Release runs of both levels, in which nothing may be open and every figure
 # is compared with the record that make signoff wrote to runs/signoff.csv
 .PHONY: release
-release: gds views eco eco-tree eco-synth
+release: gds views
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_part || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top || status=1; \
-	signoff run signoff/upam_top_eco2.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top_eco2 || status=1; \
 	exit $$status
 
 # Floorplan and scan targets, utilization by region and pictures of each
@@ -456,289 +445,42 @@ drop-maps-fail:
 	done
 	echo "PASS: drop map refused every bad case"
 
-# Bounded proof of the saturation flags against their specification from a
-# reset (12 steps), on the register file; a copy in which the clear wins over
-# a setting update in the same cycle must fail it. The bench cannot time a
-# write into the cycle of an update from the ports.
+# Bounded proofs of the STATUS flags against their specification from a
+# reset (12 steps), on the register file: the saturation flags and map_done.
+# Each proof must fail on a copy in which the clear wins over a setting in the
+# same cycle. The bench cannot time a write into that cycle from the ports.
 FORMAL := build/formal
-FORMAL_FILES := formal/saturation_flags/flag_rules.sv formal/saturation_flags/flag_rules.sby \
-    tb/sim_models/sg13g2_slgcp_1.v rtl/common/upam_clock_gate.v rtl/top/upam_reg_file.v
+FORMAL_PROOFS := saturation_flags map_done
+FORMAL_SOURCES := tb/sim_models/sg13g2_slgcp_1.v rtl/common/upam_clock_gate.v rtl/top/upam_reg_file.v
+formal_clear_wins_saturation_flags := s/saturated <= (saturated & ~saturated_clear) | map_saturated;/saturated <= (saturated | map_saturated) \& ~saturated_clear;/
+formal_clear_wins_map_done := s/map_done <= (map_done & ~map_done_clear) | map_written;/map_done <= (map_done | map_written) \& ~map_done_clear;/
+
+# One proof and its clear-wins copy; $(1) folder under formal/, which holds
+# the proof's rules and its one .sby file
+define formal_proof
+.PHONY: formal-$(1)
+formal-$(1):
+	rm -rf $(FORMAL)/$(1)
+	mkdir -p $(FORMAL)/$(1)/rules $(FORMAL)/$(1)/clear_wins
+	cp formal/$(1)/* $(FORMAL_SOURCES) $(FORMAL)/$(1)/rules/
+	cp formal/$(1)/* $(FORMAL_SOURCES) $(FORMAL)/$(1)/clear_wins/
+	sed -i '$(formal_clear_wins_$(1))' $(FORMAL)/$(1)/clear_wins/upam_reg_file.v
+	! cmp -s $(FORMAL)/$(1)/rules/upam_reg_file.v $(FORMAL)/$(1)/clear_wins/upam_reg_file.v
+	cd $(FORMAL)/$(1)/rules && sby -f $(notdir $(wildcard formal/$(1)/*.sby)) > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
+	tail -n 1 $(FORMAL)/$(1)/rules/sby.log
+	grep -q "DONE (PASS, rc=0)" $(FORMAL)/$(1)/rules/sby.log
+	cd $(FORMAL)/$(1)/clear_wins && ! sby -f $(notdir $(wildcard formal/$(1)/*.sby)) > sby.log 2>&1
+	tail -n 1 $(FORMAL)/$(1)/clear_wins/sby.log
+	grep -q "DONE (FAIL, rc=2)" $(FORMAL)/$(1)/clear_wins/sby.log
+endef
+
+$(foreach proof,$(FORMAL_PROOFS),$(eval $(call formal_proof,$(proof))))
 
 .PHONY: formal
-formal:
-	rm -rf $(FORMAL)
-	mkdir -p $(FORMAL)/rules $(FORMAL)/clear_wins
-	cp $(FORMAL_FILES) $(FORMAL)/rules/
-	cp $(FORMAL_FILES) $(FORMAL)/clear_wins/
-	sed -i 's/saturated <= (saturated & ~saturated_clear) | map_saturated;/saturated <= (saturated | map_saturated) \& ~saturated_clear;/' \
-	    $(FORMAL)/clear_wins/upam_reg_file.v
-	! cmp -s $(FORMAL)/rules/upam_reg_file.v $(FORMAL)/clear_wins/upam_reg_file.v
-	cd $(FORMAL)/rules && sby -f flag_rules.sby > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
-	tail -n 1 $(FORMAL)/rules/sby.log
-	grep -q "DONE (PASS, rc=0)" $(FORMAL)/rules/sby.log
-	cd $(FORMAL)/clear_wins && ! sby -f flag_rules.sby > sby.log 2>&1
-	tail -n 1 $(FORMAL)/clear_wins/sby.log
-	grep -q "DONE (FAIL, rc=2)" $(FORMAL)/clear_wins/sby.log
+formal: $(FORMAL_PROOFS:%=formal-%)
 
 # Continuous integration: both levels to GDS
 ci: lint bench formal signoff-front flow-check place layout-checks layout-checks-top signoff-early \
-    netlist-checks netlist-checks-cases equivalence equivalence-fault scan-nets eco-ci
-
-# ECO 2 in continuous integration: the patched bench under sign-off, and the
-# ECO stage through detailed routing and the splice, held to the router's
-# violations on the changed nets, with both proofs of equivalence on its
-# netlist and the map_done proof
-.PHONY: eco-ci
-eco-ci: $(ECO_TREE)/applied $(ECO_LEVEL)/4_finish.odb $(ECO_LEVEL)/synth.v
-	signoff run signoff/upam_top_eco2.toml --only lock,design,bench --out $(SIGNOFF_CI)/upam_top_eco2
-	$(PYTHON) scripts/flow_check.py upam_top $(ECO_LEVEL)/4_finish.rpt $(ECO_LEVEL)/3_spliced_drc.rpt signoff/pending
-	$(MAKE) equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal
-
-# ECO 2: STATUS bit 15 (map_done) as a metal-only change on the routed block
-# of release 2.0. The patch applies to a copy of the tree, which is
-# synthesized for the proofs and sign-off. On the layout, spare cells of
-# one cluster are connected and nothing else changes: the pin moves of
-# eco/02_map_done/metal_patch.tcl, the changed nets routed alone with every
-# other net held, the splice, extraction and GDS. The partitions are 2.0's.
-.PHONY: eco eco-tree eco-synth eco-route eco-bench
-eco: $(ECO_LEVEL)/final.gds
-eco-tree: $(ECO_TREE)/applied
-eco-synth: $(ECO_LEVEL)/synth.v
-eco-route: $(ECO_LEVEL)/3_eco.odb
-
-$(ECO_BUILD)/tree.inputs: FORCE
-	@mkdir -p $(@D)
-	@scripts/content_stamp $@ $(ECO_PATCH) scripts/eco_design.py $(ECO_COPIED)
-
-$(ECO_TREE)/applied: $(ECO_BUILD)/tree.inputs
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp --parents $(ECO_COPIED) $(ECO_TREE)
-	patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
-	$(PYTHON) scripts/eco_design.py $(ECO_TREE)/design.json $(ECO_TREE) -o $(ECO_BUILD)/design.json
-	touch $@
-
-# The patched RTL, synthesized as release 2.0 was, for the proofs of
-# equivalence and sign-off's
-$(ECO_LEVEL)/synth.inputs: $(ECO_TREE)/applied FORCE
-	@mkdir -p $(@D)
-	@STAMP_TEXT="$(synth_run_copy) LANES=$(LANES)" scripts/content_stamp $@ tools/synth.tcl constraints/upam_top.sdc \
-	    $(ECO_RTL)
-
-$(ECO_LEVEL)/synth.v: $(ECO_LEVEL)/synth.inputs $(ECO_TREE)/applied
-	mkdir -p $(@D)
-	cd $(ECO_TREE) && LEVEL=upam_top BUILD=$(CURDIR)/$(ECO_LEVEL) LANES=$(LANES) THREADS=$(THREADS) \
-	    SDC=$(CURDIR)/constraints/upam_top.sdc $(TIME) -o $(CURDIR)/$(ECO_LEVEL)/synth.time $(synth_run_copy) \
-	    > $(CURDIR)/$(ECO_LEVEL)/synth.log 2>&1 || { tail -n 30 $(CURDIR)/$(ECO_LEVEL)/synth.log; exit 1; }
-	cat $(ECO_LEVEL)/synth.time
-
-ECO_LEFS := $(GDS_LEFS) $(GDS_LEFS_upam_top)
-ECO_START := build/upam_top/11_finish.odb
-
-# Pin moves on the routed 2.0 database
-$(ECO_LEVEL)/1_edit.inputs: FORCE
-	@mkdir -p $(@D)
-	@STAMP_TEXT="$(call pnr_run,flow/eco_metal.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
-	    flow/eco_metal.tcl $(FLOW_SHARED) flow/upam_top.tcl $(PNR_SETTINGS) constraints/upam_top.sdc \
-	    eco/$(ECO)/metal_patch.tcl $(ECO_START) $(VIEWS_upam_top)
-
-$(ECO_LEVEL)/1_edit.odb: $(ECO_LEVEL)/1_edit.inputs
-	LEVEL=upam_top IN_DB=$(ECO_START) OUT_DB=$@ ECO_PATCH=eco/$(ECO)/metal_patch.tcl \
-	    SDC=constraints/upam_top.sdc THREADS=$(THREADS) BUILD=$(ECO_LEVEL) \
-	    $(TIME) -o $(ECO_LEVEL)/1_edit.time $(call pnr_run,flow/eco_metal.tcl,$(ECO_LEVEL)/1_edit.log) > /dev/null \
-	    || { tail -n 30 $(ECO_LEVEL)/1_edit.log; exit 1; }
-	test -s $@
-	grep "^eco: " $(ECO_LEVEL)/1_edit.log
-
-# Every other net held as special shapes, for the routing session
-$(ECO_LEVEL)/2_held.inputs: $(ECO_LEVEL)/1_edit.odb FORCE
-	@scripts/content_stamp $@ scripts/eco_hold_nets.py $(ECO_LEVEL)/1_edit.def $(ECO_LEVEL)/eco_nets.txt $(ECO_LEFS)
-
-$(ECO_LEVEL)/2_held.def: $(ECO_LEVEL)/2_held.inputs
-	openroad -python -exit -no_splash scripts/eco_hold_nets.py --lef $(ECO_LEFS) --def $(ECO_LEVEL)/1_edit.def \
-	    --changed $(ECO_LEVEL)/eco_nets.txt --out $@ > $(ECO_LEVEL)/2_held.log 2>&1 \
-	    || { tail -n 20 $(ECO_LEVEL)/2_held.log; exit 1; }
-	grep "^eco_hold_nets: " $(ECO_LEVEL)/2_held.log
-
-# The changed nets routed alone
-$(ECO_LEVEL)/2_routed.inputs: $(ECO_LEVEL)/2_held.def FORCE
-	@STAMP_TEXT="$(call pnr_run,flow/eco_metal_route.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
-	    flow/eco_metal_route.tcl $(FLOW_SHARED) flow/upam_top.tcl $(PNR_SETTINGS) $(ECO_LEVEL)/2_held.def \
-	    $(ECO_LEVEL)/eco_nets.txt
-
-$(ECO_LEVEL)/2_routed.def: $(ECO_LEVEL)/2_routed.inputs
-	LEVEL=upam_top BUILD=$(ECO_LEVEL) THREADS=$(THREADS) IN_DEF=$(ECO_LEVEL)/2_held.def ECO_NETS=$(ECO_LEVEL)/eco_nets.txt \
-	    OUT_DEF=$@ OUT_DRC=$(ECO_LEVEL)/2_routed_drc.rpt \
-	    $(TIME) -o $(ECO_LEVEL)/2_routed.time $(call pnr_run,flow/eco_metal_route.tcl,$(ECO_LEVEL)/2_routed.log) > /dev/null \
-	    || { tail -n 30 $(ECO_LEVEL)/2_routed.log; exit 1; }
-	test -s $@
-	grep "^eco route: " $(ECO_LEVEL)/2_routed.log
-
-# Their wires into the edited DEF, then the ECO's database from it
-$(ECO_LEVEL)/3_spliced.inputs: $(ECO_LEVEL)/2_routed.def FORCE
-	@scripts/content_stamp $@ scripts/def_splice.py $(ECO_LEVEL)/1_edit.def $(ECO_LEVEL)/2_routed.def \
-	    $(ECO_LEVEL)/2_routed_drc.rpt $(ECO_LEVEL)/eco_nets.txt
-
-$(ECO_LEVEL)/3_spliced.def: $(ECO_LEVEL)/3_spliced.inputs
-	$(PYTHON) scripts/def_splice.py $(ECO_LEVEL)/1_edit.def $(ECO_LEVEL)/2_routed.def --changed $(ECO_LEVEL)/eco_nets.txt \
-	    --drc $(ECO_LEVEL)/2_routed_drc.rpt --changed-drc $(ECO_LEVEL)/3_spliced_drc.rpt -o $@
-
-$(ECO_LEVEL)/3_eco.inputs: $(ECO_LEVEL)/3_spliced.def FORCE
-	@STAMP_TEXT="$(call pnr_run,flow/eco_metal_load.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
-	    flow/eco_metal_load.tcl $(FLOW_SHARED) flow/upam_top.tcl $(ECO_LEVEL)/3_spliced.def
-
-$(ECO_LEVEL)/3_eco.odb: $(ECO_LEVEL)/3_eco.inputs
-	LEVEL=upam_top BUILD=$(ECO_LEVEL) THREADS=$(THREADS) IN_DEF=$(ECO_LEVEL)/3_spliced.def OUT_DB=$@ \
-	    $(call pnr_run,flow/eco_metal_load.tcl,$(ECO_LEVEL)/3_eco.log) > /dev/null \
-	    || { tail -n 30 $(ECO_LEVEL)/3_eco.log; exit 1; }
-	test -s $@
-	grep "^eco load: " $(ECO_LEVEL)/3_eco.log
-
-# Extraction, timing and the final views, as release 2.0's finish step
-$(ECO_LEVEL)/4_finish.inputs: $(ECO_LEVEL)/3_eco.odb FORCE
-	@STAMP_TEXT="$(call pnr_run,flow/finish.tcl,log) LEVEL=upam_top" scripts/content_stamp $@ \
-	    flow/finish.tcl $(FLOW_SHARED) flow/upam_top.tcl $(PNR_SETTINGS) constraints/upam_top.sdc $(ECO_LEVEL)/3_eco.odb \
-	    $(VIEWS_upam_top)
-
-$(ECO_LEVEL)/4_finish.odb: $(ECO_LEVEL)/4_finish.inputs
-	LEVEL=upam_top IN_DB=$(ECO_LEVEL)/3_eco.odb OUT_DB=$@ SDC=constraints/upam_top.sdc THREADS=$(THREADS) BUILD=$(ECO_LEVEL) \
-	    $(TIME) -o $(ECO_LEVEL)/4_finish.time $(call pnr_run,flow/finish.tcl,$(ECO_LEVEL)/4_finish.log) > /dev/null \
-	    || { tail -n 30 $(ECO_LEVEL)/4_finish.log; exit 1; }
-	test -s $@
-	head -n 2 $(ECO_LEVEL)/4_finish.rpt
-
-$(ECO_LEVEL)/final.gds: $(ECO_LEVEL)/4_finish.odb scripts/gds_merge.py $(GDS_CELLS) $(GDS_CELLS_upam_top)
-	$(PYTHON_EXE) scripts/gds_merge.py upam_top $(ECO_LEVEL)/final.def $@ --technology $(PLATFORM)/sg13g2.lyt \
-	    --lef $(GDS_LEFS) $(GDS_LEFS_upam_top) --gds $(GDS_CELLS) $(GDS_CELLS_upam_top) > $(ECO_LEVEL)/gds.log 2>&1 \
-	    || { tail -n 20 $(ECO_LEVEL)/gds.log; exit 1; }
-	tail -n 1 $(ECO_LEVEL)/gds.log
-
-# The patched bench, every run of it, in the project's own build
-eco-bench: $(ECO_TREE)/applied
-	$(MAKE) bench BENCH=$(ECO_BUILD)/bench BENCH_CONFIG=$(ECO_TREE)/design.json \
-	    RTL_SOURCES="$(ECO_RTL)" BENCH_SOURCES="$(ECO_RTL) $(wildcard $(ECO_TREE)/tb/*.sv) $(ECO_TREE)/tb/sim_models/*.v" \
-	    BENCH_INCLUDES="$(ECO_TREE)/rtl/common $(ECO_TREE) $(ECO_TREE)/tb"
-
-# Own checks of the ECO's layout, as those of release 2.0: router
-# violations on the changed nets and slack, no TopMetal2, skew, flat timing
-# with the 2.0 partition on sign-off's wires, utilization, drop maps, the
-# spares with the used ones listed, scan shift and the reset check on the
-# final netlist, and both proofs of equivalence
-ECO_LAY := build/lay/eco2
-ECO_LAYOUT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/upam_part/final.spef \
-    TOP_NETLIST=$(ECO_LEVEL)/final.v TOP_SPEF=$(ECO_LEVEL)/final.spef
-ECO_FLAT_FILES := PART_NETLIST=build/upam_part/final.v PART_SPEF=build/signoff-run/upam_part/parasitics/CORNER.spef \
-    TOP_NETLIST=$(ECO_LEVEL)/final.v TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef
-
-# End points of the ECO's new paths, whose slack flat timing reports
-ECO_REPORT_PINS := spare_13_sdfrbpq_1_0/D spare_13_sdfrbpq_1_0/SCD u_reg_port.read_data[15]$$_DFFE_PP_/D \
-    u_reducer.west_outer_edge[85]$$_DFF_P_/SCD
-
-.PHONY: eco-checks eco-flow-check eco-layout-checks eco-drop-maps eco-spares eco-picture eco-formal
-eco-checks: eco-flow-check eco-layout-checks eco-spares eco-drop-maps netlist-checks-eco \
-    equivalence-eco equivalence-eco-masked equivalence-eco-fault eco-formal
-
-eco-flow-check: $(ECO_LEVEL)/final.gds
-	$(PYTHON) scripts/flow_check.py upam_top $(ECO_LEVEL)/4_finish.rpt $(ECO_LEVEL)/3_spliced_drc.rpt signoff/pending
-
-eco-layout-checks: $(ECO_LEVEL)/final.gds finish-upam_part build/upam_part/upam_part.lef
-	mkdir -p $(ECO_LAY)/final/upam_part $(ECO_LAY)/final/upam_top
-	failed=0; \
-	$(PYTHON_EXE) scripts/gds_no_topmetal2.py $(ECO_LEVEL)/final.gds || failed=1; \
-	for corner in slow fast; do \
-	    log=$(ECO_LAY)/skew_upam_top_$$corner.log; \
-	    LEVEL=upam_top CORNER=$$corner OUT=$(ECO_LAY)/skew_upam_top_$$corner.txt $(ECO_LAYOUT_FILES) \
-	        $(STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
-	    grep -E "^(clk|reg_clk) " $$log || true; \
-	    tail -n 1 $$log; \
-	    tail -n 1 $$log | grep -q "^PASS" || failed=1; \
-	done; \
-	for mode in func shift bist; do \
-	    for corner in slow fast; do \
-	        log=$(ECO_LAY)/flat_$${mode}_$$corner.log; \
-	        MODE=$$mode CORNER=$$corner OUT=$(ECO_LAY)/flat_$${mode}_$$corner.rpt $(ECO_FLAT_FILES) \
-	            REPORT_PINS='$(ECO_REPORT_PINS)' \
-	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	        tail -n 1 $$log; \
-	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
-	    done; \
-	done; \
-	if MODE=func CORNER=slow OUT=$(ECO_LAY)/flat_unknown_pin.rpt $(ECO_FLAT_FILES) REPORT_PINS='spare_99_sdfrbpq_1_0/D' \
-	        $(STA) scripts/flat_timing.tcl > $(ECO_LAY)/flat_unknown_pin.log 2>&1; then \
-	    echo "FAIL flat timing passed an end point that the design lacks"; failed=1; \
-	else \
-	    tail -n 1 $(ECO_LAY)/flat_unknown_pin.log; \
-	fi; \
-	cp build/upam_part/upam_part.lef $(ECO_LAY)/final/upam_part/; \
-	LEVEL=upam_top BUILD=$(ECO_LAY)/final/upam_top DEF=$(ECO_LEVEL)/final.def \
-	    openroad -exit -no_init -no_splash scripts/utilization.tcl > $(ECO_LAY)/final/upam_top/utilization.log 2>&1 || failed=1; \
-	cat $(ECO_LAY)/final/upam_top/utilization.tsv; \
-	awk '!/^#/ { regions++; if ($$5 > $(UTILIZATION_MAX)) { print "FAIL utilization " $$1 " " $$5 "%"; failed = 1 } } \
-	    END { if (regions != 2) { print "FAIL utilization: " regions " regions read, 2 expected"; exit 1 } \
-	    if (failed) exit 1; print "PASS utilization of the ECO block and its top region at most $(UTILIZATION_MAX)%" }' \
-	    $(ECO_LAY)/final/upam_top/utilization.tsv || failed=1; \
-	exit $$failed
-
-# The spares of the ECO block: the five used ones listed by cluster, the
-# kinds left, coverage by complete clusters beside the placed grid's; the
-# check must refuse the ECO block with one cluster removed, and the ECO
-# block read without the list of used spares
-eco-spares: $(ECO_LEVEL)/final.gds build/upam_part/upam_part.lef
-	mkdir -p $(ECO_LAY)/spares/upam_top $(ECO_LAY)/spares/upam_part $(ECO_LAY)/spares/fail
-	cp build/upam_part/upam_part.lef $(ECO_LAY)/spares/upam_part/
-	SPARE_PATCH=eco/$(ECO)/metal_patch.tcl LEVEL=upam_top BUILD=$(ECO_LAY)/spares/upam_top DEF=$(ECO_LEVEL)/final.def \
-	    openroad -exit -no_init -no_splash scripts/spare_check.tcl > $(ECO_LAY)/spares/upam_top.log 2>&1 \
-	    || { grep "^FAIL" $(ECO_LAY)/spares/upam_top.log; tail -n 3 $(ECO_LAY)/spares/upam_top.log; exit 1; }
-	grep "^spares" $(ECO_LAY)/spares/upam_top.log
-	tail -n 1 $(ECO_LAY)/spares/upam_top.log
-	$(PYTHON) tests/cases/spares/drop_cluster.py $(ECO_LEVEL)/final.def $(ECO_LAY)/spares/fail/one_cluster_less.def --cluster spare_20_
-	! SPARE_PATCH=eco/$(ECO)/metal_patch.tcl LEVEL=upam_top BUILD=$(ECO_LAY)/spares/upam_top \
-	    DEF=$(ECO_LAY)/spares/fail/one_cluster_less.def \
-	    openroad -exit -no_init -no_splash scripts/spare_check.tcl > $(ECO_LAY)/spares/fail/one_cluster_less.log 2>&1
-	grep "^FAIL  spare_clusters" $(ECO_LAY)/spares/fail/one_cluster_less.log
-	! LEVEL=upam_top BUILD=$(ECO_LAY)/spares/upam_top DEF=$(ECO_LEVEL)/final.def \
-	    openroad -exit -no_init -no_splash scripts/spare_check.tcl > $(ECO_LAY)/spares/fail/unlisted.log 2>&1
-	grep "^FAIL  spare_clusters" $(ECO_LAY)/spares/fail/unlisted.log
-
-eco-drop-maps:
-	mkdir -p build/ir
-	for net in vdd vss; do \
-	    $(PYTHON) scripts/drop_map.py $(ECO_SIGNOFF)/ir/$${net^^}.voltage.csv --net $$net --supply 1.2 \
-	        --def $(ECO_SIGNOFF)/layout/final.def -o doc/images/ir_upam_top_eco2_$$net.png \
-	        | tee build/ir/upam_top_eco2_$$net.txt; \
-	done
-
-# Bounded proof of map_done against its specification from a reset, on the
-# patched register file; a copy in which the clear wins over the setting in
-# the same cycle must fail it. The bench cannot time a write into the cycle
-# of the setting from the ports.
-ECO_FORMAL := $(ECO_BUILD)/formal
-ECO_FORMAL_FILES = eco/$(ECO)/formal/map_done_rules.sv eco/$(ECO)/formal/map_done_rules.sby \
-    $(ECO_TREE)/tb/sim_models/sg13g2_slgcp_1.v $(ECO_TREE)/rtl/common/upam_clock_gate.v $(ECO_TREE)/rtl/top/upam_reg_file.v
-
-eco-formal: $(ECO_TREE)/applied
-	rm -rf $(ECO_FORMAL)
-	mkdir -p $(ECO_FORMAL)/rules $(ECO_FORMAL)/clear_wins
-	cp $(ECO_FORMAL_FILES) $(ECO_FORMAL)/rules/
-	cp $(ECO_FORMAL_FILES) $(ECO_FORMAL)/clear_wins/
-	sed -i '$(ECO_FORMAL_CLEAR_WINS)' $(ECO_FORMAL)/clear_wins/upam_reg_file.v
-	! cmp -s $(ECO_FORMAL)/rules/upam_reg_file.v $(ECO_FORMAL)/clear_wins/upam_reg_file.v
-	cd $(ECO_FORMAL)/rules && sby -f map_done_rules.sby > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
-	tail -n 1 $(ECO_FORMAL)/rules/sby.log
-	grep -q "DONE (PASS, rc=0)" $(ECO_FORMAL)/rules/sby.log
-	cd $(ECO_FORMAL)/clear_wins && ! sby -f map_done_rules.sby > sby.log 2>&1
-	tail -n 1 $(ECO_FORMAL)/clear_wins/sby.log
-	grep -q "DONE (FAIL, rc=2)" $(ECO_FORMAL)/clear_wins/sby.log
-ECO_FORMAL_CLEAR_WINS := s/map_done <= (map_done \& ~map_done_clear) | map_written;/map_done <= (map_done | map_written) \& ~map_done_clear;/
-
-# Picture of the block with the used spares and the rerouted nets marked
-ECO_PICTURE = $(PYTHON) scripts/eco_picture.py build/upam_top/final.def $(ECO_LEVEL)/final.def \
-    --nets $(ECO_LEVEL)/eco_nets.txt --used eco/$(ECO)/metal_patch.tcl \
-    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-    build/upam_part/upam_part.lef
-
-eco-picture: $(ECO_LEVEL)/final.gds scripts/eco_picture.py
-	$(ECO_PICTURE) -o doc/images/upam_top_eco2.png
-	$(ECO_PICTURE) --window 1700 150 2300 750 --width 900 --marker 3 -o doc/images/upam_top_eco2_window.png
+    netlist-checks netlist-checks-cases equivalence equivalence-fault scan-nets
 
 FORCE:
