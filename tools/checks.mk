@@ -158,19 +158,3 @@ netlist-checks-cases: $(SCAN_CASES:%=$(SIM_CASES)/scan_shift/%/scan_obj/scan_shi
 	    fi; \
 	done; \
 	exit $$failed
-
-# ECO 2: the block's ECO netlist, with the partition of release 2.0
-$(call SIM_NETLIST,upam_top_eco2): $(ECO_LEVEL)/final.def $(SIM_LEF_upam_top) scripts/scan_shift/write_netlist.tcl
-	mkdir -p $(@D)
-	DEF=$< NETLIST=$@ EXTRA_LEF="$(SIM_LEF_upam_top)" openroad -exit -no_init -no_splash -threads $(SIM_THREADS) \
-	    scripts/scan_shift/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
-
-SIM_NETLISTS_upam_top_eco2 = $(call SIM_NETLIST,upam_top_eco2) $(call SIM_NETLIST,upam_part)
-$(eval $(call scan_shift_build,$(SIM_BUILD)/upam_top_eco2,$(SIM_NETLISTS_upam_top_eco2),$(SIM_DEFINES_upam_top),$(SCAN_CHAINS_upam_top)))
-
-.PHONY: netlist-checks-eco
-netlist-checks-eco: $(SIM_BUILD)/upam_top_eco2/scan_obj/scan_shift $(SIM_NETLISTS_upam_top_eco2)
-	@status=0; \
-	$(call scan_shift_check,$(SIM_BUILD)/upam_top_eco2,upam_top,$(SIM_NETLISTS_upam_top_eco2)) || status=1; \
-	$(call reset_x_check,$(SIM_BUILD)/upam_top_eco2/reset,$(SIM_NETLISTS_upam_top_eco2),$(SIM_DEFINES_upam_top)) || status=1; \
-	exit $$status

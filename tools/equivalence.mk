@@ -85,39 +85,3 @@ equivalence-fault: build/upam_part/$(EQUIVALENCE_STAGE_upam_part).odb
 	! ( $(call equivalence_run,$(EQUIVALENCE_BUILD)/fault) )
 	grep -q "NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_BUILD)/fault/check.log
 
-# ECO 2. The ECO's final netlist against the patched RTL, and, with the
-# spare flop's output (map_done) read as 0 wherever it is loaded, which
-# masks STATUS bit 15 at the register read data, against the RTL of release
-# 2.0. Each proof must fail on the input that it exists to refuse: the 2.0
-# netlist against the patched RTL, and the unmasked ECO netlist against the
-# 2.0 RTL.
-EQUIVALENCE_ECO := $(EQUIVALENCE_BUILD)/eco2
-ECO_MASKED_NETS := eco2_map_done
-ECO_FINAL_DEF := $(ECO_LEVEL)/4_finish.def
-
-.PHONY: equivalence-eco equivalence-eco-masked equivalence-eco-fault
-equivalence-eco: export EQUIVALENCE_JOB = $(call equivalence_job,upam_top)
-equivalence-eco: $(ECO_LEVEL)/4_finish.odb $(ECO_LEVEL)/synth.v
-	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/patched,$(ECO_RTL),$(ECO_TREE)/rtl/common,$(ECO_FINAL_DEF),$(ECO_LEVEL)/synth_stages)
-	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/patched/job.yaml
-	$(call equivalence_run,$(EQUIVALENCE_ECO)/patched)
-
-equivalence-eco-masked: export EQUIVALENCE_JOB = $(call equivalence_job,upam_top)
-equivalence-eco-masked: $(ECO_LEVEL)/4_finish.odb
-	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/masked,$(filter %.v %.sv,$(RTL_upam_top)),rtl/common,$(ECO_FINAL_DEF),build/upam_top/synth_stages)
-	mv $(EQUIVALENCE_ECO)/masked/in/netlist.v $(EQUIVALENCE_ECO)/masked/netlist_unmasked.v
-	$(PYTHON) scripts/equivalence/mask_registers.py $(EQUIVALENCE_ECO)/masked/netlist_unmasked.v \
-	    $(EQUIVALENCE_ECO)/masked/in/netlist.v --nets $(ECO_MASKED_NETS)
-	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/masked/job.yaml
-	$(call equivalence_run,$(EQUIVALENCE_ECO)/masked)
-
-equivalence-eco-fault: export EQUIVALENCE_JOB = $(call equivalence_job,upam_top)
-equivalence-eco-fault: $(ECO_LEVEL)/4_finish.odb $(ECO_LEVEL)/synth.v build/upam_top/11_finish.odb
-	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/old_netlist,$(ECO_RTL),$(ECO_TREE)/rtl/common,build/upam_top/11_finish.def,$(ECO_LEVEL)/synth_stages)
-	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/old_netlist/job.yaml
-	! ( $(call equivalence_run,$(EQUIVALENCE_ECO)/old_netlist) )
-	grep -q "NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_ECO)/old_netlist/check.log
-	$(call equivalence_prepare_from,upam_top,$(EQUIVALENCE_ECO)/unmasked,$(filter %.v %.sv,$(RTL_upam_top)),rtl/common,$(ECO_FINAL_DEF),build/upam_top/synth_stages)
-	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_ECO)/unmasked/job.yaml
-	! ( $(call equivalence_run,$(EQUIVALENCE_ECO)/unmasked) )
-	grep -q "NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_ECO)/unmasked/check.log

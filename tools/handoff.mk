@@ -232,16 +232,3 @@ handoff-readback-fail: $(HANDOFF_VIEWS)
 	grep -E "^(FAIL|READBACK)" $(HANDOFF_WORK)/fail/topmetal2.log
 	echo "PASS: the readback refused both bad views"
 
-# ECO 2's block has views of its own, in a folder beside those of release
-# 2.0, from its layout and its sign-off run; the partition's are those of 2.0
-HANDOFF_ECO ?= 1
-HANDOFF_ECO_FOLDER := build/handoff-eco2
-
-ifeq ($(HANDOFF_ECO),1)
-handoff: handoff-eco
-endif
-
-.PHONY: handoff-eco
-handoff-eco:
-	$(MAKE) handoff HANDOFF_ECO=0 HANDOFF=$(HANDOFF_ECO_FOLDER) HANDOFF_TOP_BUILD=$(ECO_LEVEL) \
-	    HANDOFF_TOP_DB=$(ECO_LEVEL)/4_finish.odb HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_TOP_CONFIG=signoff/upam_top_eco2.toml
