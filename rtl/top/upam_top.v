@@ -84,6 +84,7 @@ module upam_top #(
     wire          capture_busy;
     wire          capture_done;
     wire          map_busy;
+    wire          map_written;
     wire          clear_busy;
     wire          readout_busy;
     wire          bist_busy;
@@ -163,7 +164,6 @@ module upam_top #(
     wire [4:0]  set_element;
     wire [12:0] set_delay;
     wire [7:0]  set_weight;
-    wire        map_written;
     wire        arm_pending;
 
     upam_delay_gen u_delay_gen (
