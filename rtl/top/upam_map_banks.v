@@ -54,11 +54,23 @@ module upam_map_banks (
     wire [95:0] rmw_result;
     wire [2:0]  rmw_total_carry;
 
+    // The shift is registered beside the shifters, since the register file
+    // sits by the register port at the south edge. A write to it is refused
+    // while a map runs, so no update ever sees the extra cycle.
+    reg [5:0] shift_amount;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            shift_amount <= 6'd0;
+        else
+            shift_amount <= output_shift;
+    end
+
     integer bit_index;
 
     always @(*) begin
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
-            upper_mask[bit_index] = ~output_shift[5] & (bit_index[4:0] >= output_shift[4:0]);
+            upper_mask[bit_index] = ~shift_amount[5] & (bit_index[4:0] >= shift_amount[4:0]);
     end
 
     wire [191:0] energy = {energy_broadband, energy_ultraharmonic, energy_harmonic};
@@ -83,7 +95,7 @@ module upam_map_banks (
             wire [31:0] unused_shifted;
             wire        saturate = |(energy[64*i + 32 +: 32] & upper_mask);
 
-            assign {unused_shifted, shifted} = energy[64*i +: 64] >> output_shift;
+            assign {unused_shifted, shifted} = energy[64*i +: 64] >> shift_amount;
 
             always @(posedge scale_clk) begin
                 if (rmw_sum) begin
