@@ -33,6 +33,96 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# A cell that the placer left on one side of banks 1 and 2, while most of
+# its nets reach only the other side, is moved there. The placer measures
+# a wire straight across the banks, but it must go round them through the
+# inner column: a bank input's driver left in strip A gave it 360 fF of wire
+# and made the sample feeding it cross the column twice.
+proc strip_side {x y} {
+    if {$x > $::bank_bands_right} {
+        return column
+    }
+    foreach side {a b} {
+        lassign [dict get $::strip_spans $side] low high
+        if {$y >= $low && $y <= $high} {
+            return $side
+        }
+    }
+    return band
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {[$box xCenter] / $::units}] [expr {[$box yCenter] / $::units}]]
+}
+
+proc move_across_banks {} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isSequential] || [$inst getPlacementStatus] ne "PLACED"
+                || [string first $::spare_prefix [$inst getName]] == 0} {
+            continue
+        }
+        set side [strip_side {*}[center $inst]]
+        if {$side ni {a b}} {
+            continue
+        }
+        set other [expr {$side eq "a" ? "b" : "a"}]
+        set votes [dict create a 0 b 0]
+        set x 0.0
+        set y 0.0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+                continue
+            }
+            set sides {}
+            set places {}
+            foreach pin [$net getITerms] {
+                if {[$pin getInst] eq $inst} {
+                    continue
+                }
+                set place [center [$pin getInst]]
+                dict set sides [strip_side {*}$place] 1
+                lappend places $place
+            }
+            if {[dict size $sides] != 1 || [lindex [dict keys $sides] 0] ni {a b}} {
+                continue
+            }
+            set net_side [lindex [dict keys $sides] 0]
+            dict incr votes $net_side
+            if {$net_side eq $other} {
+                foreach place $places {
+                    set x [expr {$x + [lindex $place 0]}]
+                    set y [expr {$y + [lindex $place 1]}]
+                    incr pins
+                }
+            }
+        }
+        if {[dict get $votes $other] <= [dict get $votes $side]} {
+            continue
+        }
+        lassign [dict get $::strip_spans $other] low high
+        set target_y [expr {min(max($y / $pins, $low + 2.0), $high - 6.0)}]
+        $inst setLocation [expr {round($x / $pins * $::units)}] [expr {round($target_y * $::units)}]
+        incr moved
+    }
+    return $moved
+}
+
+if {[info exists strip_spans]} {
+    set units [$block getDbUnitsPerMicron]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set moved [move_across_banks]
+        puts "strip sides: pass $pass moved $moved cells to the strip that most of their nets reach"
+        if {!$moved} {
+            break
+        }
+    }
+}
+
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -26,6 +26,7 @@ set signal_layers Metal2-Metal5
 # placed) and shares the rest equally:
 # (1311.6 - 4 * 118.78 - 45.36 - 26.46) / 2 = 382.33 um each.
 set bank_height 118.78
+set bank_width 784.48
 set south_band_top 45.36
 set input_band_height 26.46
 set strip_height [expr {([lindex $die_area 3] - 4 * $bank_height - $south_band_top - $input_band_height) / 2.0}]
@@ -139,7 +140,16 @@ set port_buffer_cell sg13g2_buf_4
 # outside its group, repair and tree buffers included. The banks' pins,
 # which face their own strip, keep each strip's logic beside its banks.
 set placement_density 0.75
-set soft_blockages {}
+# The inner column beside banks 1 and 2 is the only north-south way past
+# them, so its rows are kept free of logic at global placement. With logic
+# there the column's global route overflowed by 2,852 tracks at 6.25 ns.
+set soft_blockages [list [list [expr {$bank_width + $bank_halo}] $bank2_y [lindex $core_area 2] \
+    [expr {$bank1_y + $bank_height}]]]
+
+# The strips' rows (y from, y to), and the x beyond which the inner column
+# joins them
+set strip_spans [dict create a [list $strip_a_y $bank0_y] b [list $strip_b_y $bank2_y]]
+set bank_bands_right [expr {$bank_width + $bank_halo}]
 
 # Spare cells
 # Clusters on lines of y, first x, last x and pitch: two lines in each strip
@@ -148,7 +158,7 @@ set soft_blockages {}
 set spare_columns_pitch [expr {[lindex $die_area 2] / 4}]
 set spare_first_column [expr {$spare_columns_pitch / 2}]
 set spare_last_column [expr {$spare_first_column + 3 * $spare_columns_pitch}]
-set spare_inner_column [expr {([lindex $core_area 2] + 784.48 + $bank_halo) / 2}]
+set spare_inner_column [expr {([lindex $core_area 2] + $bank_width + $bank_halo) / 2}]
 set spare_grid {}
 foreach y [list \
         [expr {$south_band_top / 2}] \
@@ -197,5 +207,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # block 0.27 ns on a map bank's read-modify-write path.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
-# The partition's loads stayed inside their limits at sign-off
+# The partition's loads and slews stayed inside their limits at sign-off
 set eco_cap_margin 0
+set eco_slew_margin 0

@@ -239,3 +239,5 @@ set eco_hold_margin 0.05
 # Sign-off's slow extraction has 12% more capacitance than these wires, and
 # took one repair buffer's load to 309 fF against the 300 fF limit
 set eco_cap_margin 12
+# and took a map bank's input slew to 2.59 ns against its 2.51 ns limit at 6.25 ns
+set eco_slew_margin 12
