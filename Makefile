@@ -284,6 +284,11 @@ pictures: finish-upam_part finish-upam_top build/upam_part/upam_part.lef
 	$(PYTHON) scripts/spare_picture.py build/upam_top/final.def -o doc/images/upam_top_spares.png \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	    build/upam_part/upam_part.lef
+	for level in $(LEVELS); do \
+	    $(PYTHON) scripts/congestion_map.py build/$$level/9_route_congestion.rpt --def build/$$level/final.def \
+	        --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/upam_part/upam_part.lef \
+	        --width $$([ $$level = upam_part ] && echo 480 || echo 1600) -o doc/images/congestion_$$level.png; \
+	done
 
 # Wire of the partitions' scan nets in the routed block, from each scan port
 # through its buffers to the partition's pin, against the plan's 3 mm
@@ -366,12 +371,20 @@ flat-timing: finish-upam_part finish-upam_top
 	    for corner in slow fast; do \
 	        log=$(LAY)/flat_$${mode}_$$corner.log; \
 	        MODE=$$mode CORNER=$$corner OUT=$(LAY)/flat_$${mode}_$$corner.rpt $(FLAT_FILES) \
+	            ENDPOINTS_JSON=$(LAY)/ends_$${mode}_$$corner.json ENDPOINTS_BELOW=$(ENDPOINTS_BELOW) \
 	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	        tail -n 1 $$log; \
 	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
 	    done; \
 	done; \
+	sed -n '/^bank /,/^ *$$/p' $(LAY)/flat_func_slow.log $(LAY)/flat_func_fast.log; \
+	$(PYTHON) scripts/endpoint_classes.py $(LAY)/ends_func_slow.json --below $(ENDPOINTS_BELOW) \
+	    | tee $(LAY)/classes_func_slow.txt | tail -n 1 || failed=1; \
 	exit $$failed
+
+# Setup end points under the 0.416 ns that release 3.0's period took from
+# release 2.1's, grouped by class of path
+ENDPOINTS_BELOW := 0.416
 
 # Utilization of each routed level and region, clock trees and repair
 # buffers included, against the floorplan's limit of 70%
@@ -399,6 +412,9 @@ utilization-final: finish-upam_part finish-upam_top build/upam_part/upam_part.le
 # that make scan inputs late, and constraints that hold scan_en in shift
 layout-checks-fail: finish-upam_part finish-upam_top
 	mkdir -p $(LAY)/fail
+	! $(PYTHON) scripts/congestion_map.py tests/cases/layout_checks/congestion_cut.rpt --def build/upam_part/final.def \
+	    -o $(LAY)/fail/congestion.png
+	! $(PYTHON) scripts/endpoint_classes.py tests/cases/layout_checks/endpoints_none.json --below $(ENDPOINTS_BELOW)
 	$(PYTHON_EXE) tests/cases/layout_checks/topmetal2_gds.py $(LAY)/fail/topmetal2.gds
 	! $(PYTHON_EXE) scripts/gds_no_topmetal2.py $(LAY)/fail/topmetal2.gds
 	head -c 300 $(LAY)/fail/topmetal2.gds > $(LAY)/fail/cut.gds

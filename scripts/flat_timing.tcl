@@ -325,10 +325,58 @@ if {$mode eq "shift"} {
     set scan_en_line [format "scan_en: worst setup %s ns at %s, worst hold %s ns at %s" {*}$columns]
 }
 
+# Every bank: its read slack (macro to its output registers), the hold
+# slack into its pins, and the lead of its clock pin on the mean of the
+# flops that capture its output
+proc rise_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [get_property $path arrival]
+}
+
+set bank_table [format "%-46s %9s %9s %8s %8s" bank "read ns" "hold ns" "clock ns" "lead ns"]
+set banks [get_cells -hierarchical * -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"]
+foreach bank [lsort [lmap cell $banks {get_full_name $cell}]] {
+    # A search frees the paths of the one before, so each slack is read at once
+    set read [lindex [find_timing_paths -from [get_cells $bank] -path_delay max -group_path_count 1] 0]
+    if {$read ne ""} {
+        set read [get_property $read slack]
+    }
+    set hold [lindex [find_timing_paths -to [get_pins $bank/*] -path_delay min -group_path_count 1] 0]
+    if {$hold ne ""} {
+        set hold [get_property $hold slack]
+    }
+    set clock [rise_arrival [get_pins $bank/A_CLK]]
+    set sum 0.0
+    set flops 0
+    foreach output [get_pins $bank/A_DOUT*] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "is_clock"] {
+                set arrival [rise_arrival $pin]
+                if {$arrival ne ""} {
+                    set sum [expr {$sum + $arrival}]
+                    incr flops
+                }
+            }
+        }
+    }
+    if {$read eq "" || $hold eq "" || $clock eq "" || !$flops} {
+        lappend failures "bank $bank: no read path, hold path or capture flop"
+        continue
+    }
+    append bank_table \n [format "%-46s %9.3f %9.3f %8.3f %8.3f" $bank $read $hold $clock [expr {$sum / $flops - $clock}]]
+}
+if {[llength $banks] != 19} {
+    lappend failures "[llength $banks] banks found, 19 expected"
+}
+
 set report [open $out w]
 puts $report "Libraries: $cell_library $sram_library"
 puts $report "Port references: [expr {[llength $port_references] ? [join $port_references {; }] : {none}}]"
 puts $report \n$class_table\n
+puts $report "Banks\n$bank_table\n"
 puts $report "Ten worst setup end points\n$worst_table\n"
 puts $report $annotation
 puts $report "Unloaded drivers, not counted: [llength $unloaded]"
@@ -352,7 +400,20 @@ if {$named_table ne ""} {
     }
 }
 
+# Every setup end point under ENDPOINTS_BELOW ns, its worst path each, for
+# the table of path classes (scripts/endpoint_classes.py)
+if {[info exists ::env(ENDPOINTS_JSON)]} {
+    sta::with_output_to_variable endpoint_paths {
+        report_checks -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+            -slack_max $::env(ENDPOINTS_BELOW) -format json
+    }
+    set file [open $::env(ENDPOINTS_JSON) w]
+    puts $file $endpoint_paths
+    close $file
+}
+
 puts $class_table
+puts $bank_table
 puts $worst_table
 if {$named_table ne ""} {
     puts $named_table
