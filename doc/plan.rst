@@ -440,8 +440,8 @@ In release 2.1 the write request came in cycle 283, and the sum was formed
 on the way from the ``A_DOUT`` register into the bank's pin registers. At
 6.25 ns that path missed setup by 0.23 ns on release 2.1's layout, so the
 sum now takes a cycle of its own. It goes into the energy register
-(``rmw_add``), which is idle from the sum until the next pixel's energies,
-so the only flop added is one more bit of the update's stage shift
+(``rmw_add``), which is idle from the sum until the next pixel's energies
+(251 cycles at 4 lanes and 507 at 2), so the only flop added is one more bit of the update's stage shift
 register. The next pixel's energies come 256 cycles after this pixel's, so
 the updates of the two pixels that share a word never overlap. After the
 last pixel, ``map_written`` is high in cycle 285 and ``map_busy`` falls at
@@ -1628,3 +1628,152 @@ keeps all of them busy together with every multiplier, adder, comb and
 integrator on random data. A real echo does less: its amplitude is lower,
 neighbouring elements are correlated, and its delays spread over a wider
 range, which idles part of the bank reads.
+
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 runs ``clk`` at 160 MHz (6.25 ns) at the slow corner in
+``func`` and ``bist``, in release 2.1's outline, with its units, banks,
+lanes and pins. The period loses 0.416 ns against release 2.1, so we
+re-timed release 2.1's routed layouts at 6.25 ns before changing anything,
+listed every end point that comes out under +0.416 ns there, and fixed each
+class of them at its cause. A register stage comes first where the logic is
+deeper than the period allows, placement and the clock next where the wire
+or the skew is the cause, and sizing last. Run 14 records the re-timing and
+each fix with its figures.
+
+Release 2.1 at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition passes at 6.25 ns as it stands (setup +0.198 ns, hold
++0.084 ns at sign-off). The block fails on four end points, all in the map
+update, by up to 0.228 ns. Flat timing of the block with the four
+partitions' netlists and sign-off's wires finds 1,393 setup end points
+under +0.416 ns in 38 classes of start and end register. The main classes,
+each with its worst path (depth in cells, the slowest stage with its load,
+and the clock skew from launch to capture):
+
+===================================== ===== ======== ===== ============== ========
+class (start to end)                  ends  worst ns depth slowest stage  skew ns
+===================================== ===== ======== ===== ============== ========
+map bank read register to bank input  41    -0.228   16    1.37 ns,       -0.26
+                                                           133 fF
+map bank read register to saturation  1     -0.019   18    0.91 ns,       -0.28
+flag                                                       107 fF
+comb delay line to harmonic comb      4     +0.095   14    1.75 ns,       -0.36
+                                                           160 fF
+core reset synchronizer to map bank   7     +0.119   10    1.15 ns,       -0.33
+BIST pins                                                  189 fF
+combs to squarers (three bands)       65    +0.135   27-29 0.72 ns,       -0.24
+                                                           148 fF
+delay generator square root           6     +0.189   27    0.46 ns        -0.23
+partition pair accumulator            36    +0.198   30    0.42 ns        -0.23
+partition bank reads                  912   +0.208   0     5.55 ns        -0.11
+output shift to map update            41    +0.214   16-17 0.80 ns,       -0.25
+                                                           97 fF
+``map_ready`` to readout              46    +0.235   10-14 0.48 ns        port
+``afe_`` ports to partition input     35    +0.291   3     1.14 ns,       port
+registers                                                  215 fF
+map bank reads                        18    +0.380   0     5.48 ns        -0.02
+===================================== ===== ======== ===== ============== ========
+
+Every multiplier and adder class keeps its register before and after and
+its depth of 27 to 30 cells fits the period, so none of them needs another
+stage. What the failing paths share is wire: a stage of 0.9 to 1.8 ns on a
+load of 100 to 200 fF, and a capture clock 0.2 to 0.36 ns earlier than the
+launch clock.
+
+The fixes
+~~~~~~~~~
+
+Map update
+  The sum from the read register into the bank's input registers missed by
+  0.228 ns. It is a 33-bit add with saturation behind a half-word select,
+  and its last gate drives both halves of the bank input and the
+  saturation flag. We give it a cycle of its own (see Pipeline under Top):
+  the sum is registered in the energy register, which is idle between a
+  pixel's sum and the next pixel's energies (251 cycles at 4 lanes, 507
+  at 2 lanes), and the
+  half-word is written one cycle later. No flop is added but one bit of the
+  update's stage register, and ``map_busy`` falls one cycle later after the
+  last pixel, inside the map's fill and drain.
+
+Output shift
+  The first 6.25 ns layout of the block, with the registered sum, missed by
+  0.090 ns from ``output_shift`` in the register file, at the south edge,
+  through the shifters to the energy register, with three wires of 110 to
+  180 fF on the way. The shift is now registered beside the shifters. A
+  write to it is refused while a map runs, so no update sees the extra
+  cycle (6 flops).
+
+Combs, reset fanout, ports
+  These are wire and fanout: a delay-line tap, the synchronized reset and
+  ``map_ready`` each drive long nets. The flow repairs them at the new
+  period, on placement and again on the extracted wires, and no RTL change
+  is made.
+
+Partition bank inputs
+  The first 6.25 ns partition missed by 0.116 ns at sign-off from the
+  packer's ``pending`` register to a bank input of strip B, because the
+  input's multiplexer sat in strip A with 360 fF of wire round banks 1
+  and 2. The placer measures that wire straight across the banks, where no
+  wire can run. Before legalization the flow now moves each cell that the
+  placer left in one strip while most of its nets reach only the other
+  strip (23 cells), and keeps the inner column beside banks 1 and 2 free of
+  logic, since every net between the strips passes there. The same two
+  steps cut the partition's global-route overflow (see Routing below).
+
+Bank reads
+  The 16 RF banks read with +0.208 to +0.346 ns and the three map banks
+  with +0.380 ns at 6.25 ns on release 2.1's layouts. The banks' clock pins
+  keep their lead on the capture flops, scheduled by the flow as before, and
+  flat timing lists each bank's read slack, its input hold slack and its
+  lead at both corners (see run 14).
+
+``afe_`` inputs
+  The block's north strip takes 0.146 ns from the ``afe_`` port to the
+  partition's pin (a port buffer), within the 0.3 ns that the partition's
+  3.3 ns budget assumes, so that budget stays. The rest of the path is the
+  partition's own input buffer and the wire to its input register.
+
+Area of the top region
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 left the top region at 69.68%, 3,926 um2 under the floorplan
+check's 70% (1,229,652 um2 free). Every addition and recovery of release
+3.0, as synthesized and then as routed:
+
+======================================= ============ =============================
+item                                    um2          note
+======================================= ============ =============================
+release 2.0, routed                     856,830      69.68%
+map update: one stage bit, the sum's    +49          synthesis, ``u_map_banks``
+select into the energy register                      flops; the select is in the
+                                                     logic below
+output shift register, 6 scan flops     +380         about 63 um2 a flop
+logic synthesized at 6.25 ns            +8,947       synthesis estimate, before
+                                                     layout and its own repair
+first 6.25 ns block, routed             859,539      69.90%, measured
+======================================= ============ =============================
+
+Synthesis at 6.25 ns adds 1.3% to the top's logic, but most of it is
+sizing that layout would otherwise add in repair, and the routed region
+came out 2,709 um2 above release 2.0. The 41 spare clusters (12,423 um2)
+stay. The release's routed figure is in run 14.
+
+Routing
+~~~~~~~
+
+The partition's global route overflowed by 1,552 tracks in release 2.0, in
+the inner column beside banks 1 and 2 and at the inner end of the input
+band. At 6.25 ns the first layout overflowed by 2,852 tracks, 1,563 of them
+on Metal2, with 265 nets crossing the column beside banks 1 and 2 against
+206 in release 2.0. The cause was placement: the column held 540 cells of
+the tree and of repairs, whose own wires took its tracks, and drivers left
+in the wrong strip made their inputs and outputs both cross. With the column
+kept free and those cells moved, the overflow is 1,744 tracks. What remains
+is the crossing itself (about 280 nets in a 77 um column, on Metal2 and
+Metal4 at the router's adjustment of 0.3 on Metal2) and the 112 samples
+turning from the input band into the column, and detailed routing clears
+both. The layer adjustments are unchanged from release 2.0 (Metal2 0.3,
+Metal3 0.2, Metal4 and Metal5 0.1).

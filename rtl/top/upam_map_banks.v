@@ -78,7 +78,7 @@ module upam_map_banks (
     wire scale_clk;
 
     // The register is idle between a pixel's sum and the next pixel's
-    // energies (at least 256 cycles), so it takes the sum as well
+    // energies (251 cycles at 4 lanes), so it takes the sum as well
     wire rmw_sum = rmw_stage[3];
 
     upam_clock_gate u_scale_gate (
