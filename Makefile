@@ -415,6 +415,7 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	! $(PYTHON) scripts/congestion_map.py tests/cases/layout_checks/congestion_cut.rpt --def build/upam_part/final.def \
 	    -o $(LAY)/fail/congestion.png
 	! $(PYTHON) scripts/endpoint_classes.py tests/cases/layout_checks/endpoints_none.json --below $(ENDPOINTS_BELOW)
+	! $(PYTHON) scripts/scale_spef.py tests/cases/layout_checks/spef_bad_cap.spef --factor 1.12 -o $(LAY)/fail/scaled.spef
 	$(PYTHON_EXE) tests/cases/layout_checks/topmetal2_gds.py $(LAY)/fail/topmetal2.gds
 	! $(PYTHON_EXE) scripts/gds_no_topmetal2.py $(LAY)/fail/topmetal2.gds
 	head -c 300 $(LAY)/fail/topmetal2.gds > $(LAY)/fail/cut.gds

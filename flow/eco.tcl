@@ -9,8 +9,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source_tool_settings eco
 
-# Extracted wires of the routed stage
-read_spef [file rootname $::env(IN_DB)].spef
+# Extracted wires of the routed stage, as sign-off reads them. On the
+# nominal wires a map update path of the block read +0.11 ns and repair
+# left it, where sign-off found -0.17 ns.
+read_signoff_wires [file rootname $::env(IN_DB)].spef
 report_worst_slack -max
 report_worst_slack -min
 

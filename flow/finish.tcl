@@ -18,11 +18,14 @@ write_sdc $final.sdc
 # Extraction drops the router's patches, so it comes after the saves
 save_extracted_wires
 file copy -force [file rootname $::env(OUT_DB)].spef $final.spef
-report_stage_timing
 
-# A partition's mean clock insertion at its flops, for the block's tree
+# A partition's mean clock insertion at its flops, for the block's tree, on
+# the nominal wires that its timing views are written from
 if {![info exists partition_cell]} {
     set channel [open [file join $build clock_insertion.txt] w]
     puts $channel [format "%.4f" [register_clock_mean]]
     close $channel
 }
+
+read_signoff_wires $final.spef
+report_stage_timing

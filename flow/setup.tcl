@@ -4,6 +4,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_cell RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# Sign-off's extraction of the slow and fast corners against the nominal
+# rules that the flow extracts with: capacitance times these factors
+set extraction_scale {slow 1.12 fast 0.88}
+set scale_spef_script [file join [file dirname [file normalize [info script]]] .. scripts scale_spef.py]
+
 set lef_files [list \
     $platform_dir/lef/sg13g2_tech.lef \
     $platform_dir/lef/sg13g2_stdcell.lef \
@@ -156,6 +161,15 @@ proc connect_supplies {} {
 
 # Extracted wires of the saved stage, beside its database. The timer takes
 # them only through a SPEF.
+# Extracted wires scaled per corner as sign-off's extraction reads them
+proc read_signoff_wires {spef} {
+    foreach {corner factor} $::extraction_scale {
+        set scaled [file rootname $::env(OUT_DB)]_$corner.spef
+        exec python3 $::scale_spef_script $spef --factor $factor -o $scaled
+        read_spef -corner $corner $scaled
+    }
+}
+
 proc save_extracted_wires {} {
     set spef [file rootname $::env(OUT_DB)].spef
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules

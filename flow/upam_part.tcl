@@ -202,10 +202,8 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Repair on extracted wires. Sign-off extracts the slow corner with 12% more
-# capacitance than the nominal rules that the flow uses, which cost the
-# block 0.27 ns on a map bank's read-modify-write path.
-set eco_setup_margin 0.3
+# Repair on extracted wires, scaled as sign-off reads them
+set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 # The partition's loads and slews stayed inside their limits at sign-off
 set eco_cap_margin 0
