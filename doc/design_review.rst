@@ -15,7 +15,11 @@ reason in the plan rather than a change. Rows 40 to 55 come from a review
 of the plan of ECO 2 (release 2.1, ``map_done`` in metal), made by a
 reviewer with only the requirements, the plan and the interface, after the
 first layout of the change; rows 40, 52 and 55 stay open with their
-reasons.
+reasons. Rows 56 to 59 come from a review of the plan's speed grade as
+first written for 166.7 MHz (6.0 ns), which moved the grade to 160 MHz, and
+rows 60 to 65 from a review of its section for 160 MHz (``Speed grade``
+in ``plan.rst``) by a reviewer with only the requirements and that
+section.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -637,6 +641,122 @@ measure.
      - Open: the specification gives ``ID`` no release field. Firmware
        learns the release from the part's marking.
      - None yet.
+
+   * - 56
+     - At 6.0 ns the bank read has no room. An earlier layout with the
+       banks leading by 0.41 ns left the read at +0.11 ns of 6.666 ns, and
+       every recorded worst partition slack (+0.11 to +0.614 ns) is below
+       the 0.666 ns that 6.0 ns takes. The floor assumed a 0.2 ns capture
+       setup where the capture flops are scan flops of about 0.30 ns, and a
+       lead that moves finely where it moves by tree levels.
+     - high
+     - The grade is 160 MHz (6.25 ns), where release 2.0's worst partition
+       path keeps about +0.2 ns. The criterion is each bank's read slack at
+       both corners on all 19 banks, not a lead figure.
+     - Flat timing's bank table (read and input hold slack, clock and lead
+       of each of the 19 banks) at slow and fast, run 14.
+   * - 57
+     - The top region had about 3,900 um2 under the 70% bound. One more
+       cycle in the map update as new flops (96 scan flops, 6,096 um2) takes
+       it to 70.18%, a register stage in a comb (165 flops) to 71.0%, and a
+       faster clock frees no hold buffers.
+     - high
+     - An area budget of the top region in the plan, each addition and
+       recovery against 70% before layout. The map update's extra cycle
+       reuses the idle energy register. The 41 spare clusters stay.
+     - ``make utilization-final`` per region on every routed layout of
+       release 3.0, against the plan's budget (run 14).
+   * - 58
+     - No routed layout had reached zero global-route overflow (the
+       partition 330 to 1,552 tracks, the block 64 to 182), so a gate of
+       zero before detailed routing would stop both levels while every
+       detailed route was clean.
+     - medium
+     - Overflow recorded at both levels with the congestion map and the
+       layer adjustment, and the partition's reduced at its cause (the
+       inner column kept free of logic, cells moved to the strip their nets
+       reach), with what remains explained in the plan.
+     - Global-route overflow in the run table and ``congestion_*.png``
+       from ``make pictures``, run 14; the router's violation count in CI.
+   * - 59
+     - The partition times ``afe_`` at 3.3 ns, assuming 0.3 ns at the top,
+       while the north strip adds a port buffer and hold delays, so a path
+       can pass the partition and fail the block once the period shrinks.
+       The failing classes came only from the ten worst block paths.
+     - medium
+     - The block's ``afe_`` paths measured 0.146 ns from the port to the
+       partition's pin on release 2.1's layout, inside the 0.3 ns, so the
+       3.3 ns budget stays. Every end point under +0.416 ns is classed,
+       not only the ten worst.
+     - Flat timing with the ``afe_`` class in ``endpoint_classes.py``'s
+       table, on release 2.1's layouts and on release 3.0's, run 14.
+   * - 60
+     - The skew column of the plan's class table reads negative for the
+       bank reads while the text says the banks lead. Read as a plain
+       clock difference it has the map banks' input registers 0.28 ns
+       ahead of their bank, which the hold budget does not allow.
+     - medium
+     - The column is the launch clock's late arrival against the capture
+       clock's early one, so it carries the 5% derates of both (about
+       0.17 ns over a 1.7 ns tree). Each bank's lead is measured without
+       them in flat timing's bank table, with its read and input hold
+       slack.
+     - Flat timing's bank table at slow and fast on release 2.1's and
+       release 3.0's layouts, run 14.
+   * - 61
+     - The area table put the 6 output-shift flops above the first
+       6.25 ns routed block, which did not hold them, and costed one stage
+       flop at 49 um2 where the shift flops take 63 um2. With them that
+       layout would be 69.93%, and the release's own figure was missing.
+     - medium
+     - The table lists the items in the order they were built, at the scan
+       flop's area, and gives the release layout's measured figure.
+     - ``make utilization-final`` on the release layout, run 14.
+   * - 62
+     - Power rises with the clock by about 6.7% in the same grid, so a
+       rail above 22.5 mV at 1.15 times the virus power in release 2.1
+       would fail 24 mV at 160 MHz. The section did not mention IR drop.
+     - medium
+     - Release 2.1 was at 16.7 mV (VDD) and 16.0 mV (VSS) at 1.15 times,
+       so about 17.8 mV is expected. The grid is unchanged and the drop is
+       measured again on the virus run at 6.25 ns.
+     - Sign-off ``power`` and ``ir`` at both levels on the ``virus`` run at
+       6.25 ns, and the drop maps of ``make signoff``, run 14.
+   * - 63
+     - The count of nets crossing the column rose from 206 (release 2.0) to
+       265 and then about 280 after the cells were moved, with no
+       explanation, though the partition's RTL did not change.
+     - low
+     - The count is of nets with pins both north of bank 1 and south of
+       bank 2. With 540 cells in the column beside the banks, many nets
+       ended there and were not counted, while their cells' own wiring
+       took the column's tracks. With the column kept free those nets run
+       through it whole, so the count rises while the local demand falls.
+       Synthesis at 6.25 ns also mapped the packer's bank inputs to other
+       gates. The plan says so.
+     - Global-route report of the column at each step, run 14.
+   * - 64
+     - The energy register is said to be idle "at least 256 cycles" after
+       the sum, but it holds the energy and the sum until cycle 284 and
+       the next pixel's energies arrive at the end of cycle 535, 251
+       cycles later at 4 lanes.
+     - low
+     - The plan and the RTL comment give 251 cycles at 4 lanes and 507 at
+       2 lanes.
+     - The bench's ``workload``, ``virus`` and ``accumulate`` runs at 4 and
+       2 lanes, which compare every map word with the model.
+   * - 65
+     - The registered sum comes with timing runs only. With the write
+       left at release 2.1's stage it would write the shifted energy and
+       not the sum, so each burst would overwrite the map.
+     - low
+     - The bench covers it: ``accumulate`` maps several bursts into the
+       same words and ``saturation`` clips sums, both against the model,
+       at 4 and 2 lanes. A copy of the RTL with the write at the old stage
+       fails ``accumulate`` and ``saturation`` (``workload``, one map from
+       cleared banks, passes, as it must).
+     - Bench runs ``accumulate`` and ``saturation`` at 4 and 2 lanes; the
+       copy with the old write stage, run 14.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the

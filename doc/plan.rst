@@ -1747,19 +1747,21 @@ check's 70% (1,229,652 um2 free). Every addition and recovery of release
 item                                    um2          note
 ======================================= ============ =============================
 release 2.0, routed                     856,830      69.68%
-map update: one stage bit, the sum's    +49          synthesis, ``u_map_banks``
-select into the energy register                      flops; the select is in the
+map update: one stage flop              +64          a scan flop; its select into
+                                                     the energy register is in the
                                                      logic below
-output shift register, 6 scan flops     +380         about 63 um2 a flop
 logic synthesized at 6.25 ns            +8,947       synthesis estimate, before
                                                      layout and its own repair
-first 6.25 ns block, routed             859,539      69.90%, measured
+first 6.25 ns block, routed             859,539      69.90%, measured, without the
+                                                     output shift register
+output shift register, 6 scan flops     +381         63.5 um2 a flop
 ======================================= ============ =============================
 
 Synthesis at 6.25 ns adds 1.3% to the top's logic, but most of it is
 sizing that layout would otherwise add in repair, and the routed region
-came out 2,709 um2 above release 2.0. The 41 spare clusters (12,423 um2)
-stay. The release's routed figure is in run 14.
+came out 2,709 um2 above release 2.0. With the output shift register it
+would come to about 69.93%. The 41 spare clusters (12,423 um2) stay. The
+release's routed figure is in run 14.
 
 Routing
 ~~~~~~~
@@ -1771,7 +1773,11 @@ on Metal2, with 265 nets crossing the column beside banks 1 and 2 against
 206 in release 2.0. The cause was placement: the column held 540 cells of
 the tree and of repairs, whose own wires took its tracks, and drivers left
 in the wrong strip made their inputs and outputs both cross. With the column
-kept free and those cells moved, the overflow is 1,744 tracks. What remains
+kept free and those cells moved, the overflow is 1,744 tracks. The count of
+crossing nets then rises to about 280, because it takes only nets with pins
+both north of bank 1 and south of bank 2: nets that ended on a cell in the
+column were not counted before, though the cell's own wiring took the
+column's tracks, and now run through it whole. What remains
 is the crossing itself (about 280 nets in a 77 um column, on Metal2 and
 Metal4 at the router's adjustment of 0.3 on Metal2) and the 112 samples
 turning from the input band into the column, and detailed routing clears
