@@ -56,6 +56,15 @@ the router's own count of violations, or the sign-off's where it ran.
 13  shift, clocks related     working sign-off +0.188   0.00     +0.0805  not read     -      timing and crossings PASS at both levels
 13  ECO 2 first, 4 taps       working sign-off +0.188   0.00     +0.0805  not read     -      frozen, equiv, rtl PASS; two taps at fanout 9
 13  release 2.1, ECO block    f079080 sign-off +0.188   0.00     +0.0805  not read     0      three SIGNOFF PASS, release PASS
+14  2.1 at 6.25 ns, part      f079080 sign-off +0.198   0.00     +0.084   1,552 tracks 0      re-timed only; timing PASS
+14  2.1 at 6.25 ns, block     f079080 sign-off -0.228   -0.446   +0.0805  not read     0      ECO block re-timed; 4 end points fail
+14  first 6.25 ns, part       2308b2d sign-off -0.116   -0.116   +0.086   2,852 tracks 0      64.4%; bank input driver in strip A
+14  first 6.25 ns, block      2308b2d sign-off -0.090   -0.239   not read 225 tracks   0      69.90% top region; slew 2.59 ns
+14  column free, part         working global   -0.055   -0.144   +0.077   1,665 tracks no run flow's route stage, nominal wires
+14  column free, moves, part  fbff125 sign-off +0.020   0.00     +0.086   1,744 tracks 0      64.6%
+14  output shift reg, block   07c2811 sign-off -0.167   -0.511   not read 432 tracks   0      shift_amount to rmw_add; flow +0.11
+14  scaled wires, part        02e62fc sign-off +0.145   0.00     +0.090   1,744 tracks 0      64.67%
+14  scaled wires, block       02e62fc sign-off +0.136   0.00     +0.0749  414 tracks   0      69.72% top region; flat +0.136
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -67,8 +76,8 @@ Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``03_mutants.rst``, ``04_slot_outline.rst``, ``05_partition_to_gds.rst``,
 ``06_block_to_gds.rst``, ``07_signoff_both_levels.rst``,
 ``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst``,
-``11_eco_saturation_flags.rst``, ``12_release_2_0.rst`` and
-``13_release_2_1.rst``. Rows marked
+``11_eco_saturation_flags.rst``, ``12_release_2_0.rst``,
+``13_release_2_1.rst`` and ``14_release_3_0.rst``. Rows marked
 ``working`` ran on uncommitted versions of the scripts, which the record of
 their run describes. Sign-off figures of the last recorded run are in
 ``signoff.csv`` (those of ECO 1's block stay in it at commit ``a2b7647``),
