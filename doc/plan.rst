@@ -1755,13 +1755,18 @@ logic synthesized at 6.25 ns            +8,947       synthesis estimate, before
 first 6.25 ns block, routed             859,539      69.90%, measured, without the
                                                      output shift register
 output shift register, 6 scan flops     +381         63.5 um2 a flop
+release layout, routed                  857,308      69.72%, measured, with repair
+                                                     on wires scaled as sign-off
+                                                     reads them
 ======================================= ============ =============================
 
 Synthesis at 6.25 ns adds 1.3% to the top's logic, but most of it is
 sizing that layout would otherwise add in repair, and the routed region
 came out 2,709 um2 above release 2.0. With the output shift register it
-would come to about 69.93%. The 41 spare clusters (12,423 um2) stay. The
-release's routed figure is in run 14.
+would have come to about 69.93%. The release layout, whose repair reads the
+wires as sign-off does and so sizes where sign-off needs it rather than by a
+flat margin, came to 69.72%, 478 um2 above release 2.0. The 41 spare
+clusters (12,423 um2) stay.
 
 Routing
 ~~~~~~~
@@ -1782,4 +1787,7 @@ is the crossing itself (about 280 nets in a 77 um column, on Metal2 and
 Metal4 at the router's adjustment of 0.3 on Metal2) and the 112 samples
 turning from the input band into the column, and detailed routing clears
 both. The layer adjustments are unchanged from release 2.0 (Metal2 0.3,
-Metal3 0.2, Metal4 and Metal5 0.1).
+Metal3 0.2, Metal4 and Metal5 0.1). The block's global route overflows by
+414 tracks (182 in release 2.0), spread thinly over the map logic between
+map banks 1 and 2, where the sum and the shift logic gained sizing at
+6.25 ns, and detailed routing clears it too.
