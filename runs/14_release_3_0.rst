@@ -190,3 +190,55 @@ leading the registers by 0.175 ns on average at slow in a partition and
 overflow: partition 1,744 tracks, block 414 tracks around the map logic
 between map banks 1 and 2 (182 in release 2.0), with 0 router violations at
 both levels.
+
+Sign-off
+--------
+
+One ``make signoff`` in a clean clone of commit ``02e62fc`` (its build
+folder empty at the start) rebuilt both levels, whose DEFs came out equal
+byte for byte to the working build's, and passed with exit status 0 in
+4,012 s. Verdict lines are in ``signoff/02e62fc_upam_part.txt`` and
+``signoff/02e62fc_upam_top.txt`` beside this record::
+
+   SIGNOFF PASS upam_part: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS upam_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The clone sits outside the checkout's folder, so no lock was compared
+there; ``signoff lock`` in the working checkout passes (8 locked files).
+
+============================= =================== ===================
+figure                        partition           block
+============================= =================== ===================
+setup, hold at sign-off       +0.145, +0.090 ns   +0.136, +0.0749 ns
+power, virus run (typical)    71.4 mW             353.3 mW
+static drop, VDD and VSS      9.71, 9.04 mV       5.91, 5.98 mV
+                              (0.81%, 0.75%)      (0.49%, 0.50%)
+drop at the outer pair's tap  9.28 mV (0.77%)
+cells at synthesis            23,419              37,486
+coverage, lines and branches  100%, 100%          100%, 100%
+mutants caught, all, control  90%, 85%            96.7%, 90%
+DRC, LVS, antenna             pass                pass
+============================= =================== ===================
+
+At 1.15 times the virus power the two levels' drops add to 18.0 mV on VDD
+and 17.3 mV on VSS, against 24 mV (16.7 and 16.0 mV in release 2.1). The
+project's checks in the same run::
+
+   PASS skew upam_part slow / fast, PASS skew upam_top slow / fast
+   PASS flat func  slow setup WNS    0.136 TNS      0.000 hold WNS    0.251 TNS      0.000
+   PASS flat func  fast setup WNS    2.089 TNS      0.000 hold WNS    0.075 TNS      0.000
+   PASS flat shift fast setup WNS    5.637 TNS      0.000 hold WNS    0.075 TNS      0.000
+   PASS utilization of every routed region at most 70.0%
+   spares  27 clusters complete, farthest logic cell 144.0 um (partition)
+   spares  41 clusters complete, farthest logic cell 144.8 um (block)
+   PASS scan nets: 2339.1 um, at most 3000 um
+   SCAN SHIFT PASS: 4 chains, 3820 cycles / 24 chains, 4736 cycles
+   RESET X PASS: no control output unknown in 256 cycles after reset
+   Verdict: EQUIVALENT (exit 0), both levels; the fault case NOT-EQUIVALENT
+   flag_rules and map_done_rules DONE (PASS, rc=0); clear-wins copies DONE (FAIL, rc=2)
+
+Every bad input that ``make signoff`` feeds the project's checks was refused,
+including the three new ones (a cut congestion report, a path file without
+checks, a SPEF with an unread capacitance line). The top's chains hold at
+most 1,168 flops, the partition's 939. The mutant draws found the nine
+survivors that ``tb/README.rst`` already lists, and no new one.

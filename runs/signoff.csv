@@ -1,31 +1,31 @@
 name,figure,value
 upam_part,bench_pixel_cycles,256
-upam_part,cell_area_um2,481202
+upam_part,cell_area_um2,487235
 upam_part,core_area_um2,1.12612e+06
 upam_part,die_area_um2,1.13448e+06
 upam_part,excepted_endpoints,0
 upam_part,exceptions,3
-upam_part,hold_slack_ns,0.084408
-upam_part,period_ns,6.666
-upam_part,power_mw,66.9485
-upam_part,setup_slack_ns,0.614285
-upam_part,synth_cells,23312
+upam_part,hold_slack_ns,0.089802
+upam_part,period_ns,6.25
+upam_part,power_mw,71.4166
+upam_part,setup_slack_ns,0.144948
+upam_part,synth_cells,23419
 upam_part,timed_endpoints,29700
-upam_part,wire_length_um,1.71048e+06
+upam_part,wire_length_um,1.76238e+06
 upam_top,bench_pixel_cycles,256
-upam_top,cell_area_um2,887810
+upam_top,cell_area_um2,889319
 upam_top,core_area_um2,6.22574e+06
 upam_top,die_area_um2,6.25494e+06
 upam_top,excepted_endpoints,596
 upam_top,exceptions,11
-upam_top,hold_slack_ns,0.080494
-upam_top,max_delays_ns,6.666
-upam_top,period_ns,6.666
-upam_top,power_mw,332.216
-upam_top,setup_slack_ns,0.1881
-upam_top,synth_cells,37065
-upam_top,timed_endpoints,62479
-upam_top,wire_length_um,2.73632e+06
+upam_top,hold_slack_ns,0.07488
+upam_top,max_delays_ns,6.25
+upam_top,period_ns,6.25
+upam_top,power_mw,353.298
+upam_top,setup_slack_ns,0.135989
+upam_top,synth_cells,37486
+upam_top,timed_endpoints,62535
+upam_top,wire_length_um,2.9541e+06
 upam_top_eco2,bench_pixel_cycles,256
 upam_top_eco2,cell_area_um2,887810
 upam_top_eco2,core_area_um2,6.22574e+06
