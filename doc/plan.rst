@@ -1791,3 +1791,14 @@ Metal3 0.2, Metal4 and Metal5 0.1). The block's global route overflows by
 414 tracks (182 in release 2.0), spread thinly over the map logic between
 map banks 1 and 2, where the sum and the shift logic gained sizing at
 6.25 ns, and detailed routing clears it too.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The grid is release 2.0's. The virus run at 6.25 ns draws 71.4 mW in a
+partition and 353.3 mW over the block (typical corner), 6.7% and 6.3% above
+release 2.0, and the static drop at that power is 0.81% (VDD) in a
+partition, 0.77% at the outer pair's tap, and 0.50% (VSS) at the block,
+inside the shares of 1.0% and 0.7%. At 1.15 times the virus power the two
+levels add to 18.0 mV on VDD and 17.3 mV on VSS, against 24 mV, so no strap
+is added and none takes tracks from the bank buses.
