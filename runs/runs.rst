@@ -65,6 +65,7 @@ the router's own count of violations, or the sign-off's where it ran.
 14  output shift reg, block   07c2811 sign-off -0.167   -0.511   not read 432 tracks   0      shift_amount to rmw_add; flow +0.11
 14  scaled wires, part        02e62fc sign-off +0.145   0.00     +0.090   1,744 tracks 0      64.67%
 14  scaled wires, block       02e62fc sign-off +0.136   0.00     +0.0749  414 tracks   0      69.72% top region; flat +0.136
+14  release 3.0, clean run    02e62fc sign-off +0.136   0.00     +0.0749  1,744 / 414  0      both SIGNOFF PASS at 6.25 ns, every own check
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
