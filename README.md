@@ -71,7 +71,7 @@ project's own checks in the same run (`runs/14_release_3_0.rst`).
 | static IR drop at 1.15x virus power | 24 mV per rail, both levels added | 16.7 mV | VDD 18.0 mV, VSS 17.3 mV (partition 9.71 and 9.04 mV, block 5.91 and 5.98 mV, times 1.15) | met |
 | power, virus run | recorded | partition 66.9 mW, block 332.2 mW | partition 71.4 mW, block 353.3 mW (typical, virus run at 6.25 ns) | recorded |
 | global-route overflow | recorded; the partition's reduced at its cause | partition 1,552 tracks, block 182 | partition 1,744 tracks (2,852 before the fix), block 414; 0 router violations at both levels | recorded; the partition's remains above release 2.1's, cause in the plan |
-| bench | the locked bench passes | 12 of 12 at 4 and 2 lanes | 12 of 12 at 4 and 2 lanes at 6.25 ns | met |
+| bench | the locked bench passes | 12 of 12 at 4 and 2 lanes | 12 of 12 at 4 lanes (sign-off, CI) and at 2 lanes (`make bench LANES=2` on the release RTL) at 6.25 ns | met |
 | coverage, mutants | 90% of lines and branches; 85% and 70% caught | pass | partition 100% / 100%, 90% and 85% caught; block 100% / 100%, 96.7% and 90% caught | met |
 | equivalence | last netlist equal to the RTL | EQUIVALENT | both final netlists EQUIVALENT to the RTL by `make equivalence`, the fault case refused; sign-off's equivalence passes at both levels | met |
 | sign-off | SIGNOFF PASS at every level | PASS at both levels and the ECO block | `upam_part` SIGNOFF PASS (27 checks); `upam_top` SIGNOFF PASS (29 checks) | met |
@@ -85,7 +85,7 @@ each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the bench at both lane counts, the bounded proofs, sign-off of sources, bench, mutants and coverage at both levels, both levels to GDS with their slack and router violations checked, the floorplan checks with the spare clusters and their bad case, early sign-off of both placed levels, the netlist simulations, the equivalence proofs with their fault cases, and the scan nets' wire |
+| `make ci` | the test command: lint, the bench at 4 lanes, the bounded proofs, sign-off of sources, bench, mutants and coverage at both levels, both levels to GDS with their slack and router violations checked, the floorplan checks with the spare clusters and their bad case, early sign-off of both placed levels, the netlist simulations, the equivalence proofs with their fault cases, and the scan nets' wire |
 | `make bench` | builds the bench once and runs every run of `design.json` at its `clk` period (`LANES=2` for the second build) |
 | `make synth`, `make place`, `make gds` | synthesis, placement, and both levels to GDS |
 | `make views` | the partition's LEF and one Liberty view a corner |
