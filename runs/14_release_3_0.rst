@@ -242,3 +242,10 @@ including the three new ones (a cut congestion report, a path file without
 checks, a SPEF with an unread capacitance line). The top's chains hold at
 most 1,168 flops, the partition's 939. The mutant draws found the nine
 survivors that ``tb/README.rst`` already lists, and no new one.
+
+The locked bench runs at 4 lanes in sign-off and CI. ``make bench LANES=2``
+on the release RTL passed 12 of 12 runs at 6.25 ns as well. The release runs
+of ``make release`` in the same clone passed (``upam_part`` 28 checks,
+``upam_top`` 30, every recorded figure compared; ``signoff/02e62fc_*_release.txt``),
+and ``make handoff`` built and read back every view (READBACK PASS, 10
+steps, 88 s), with the tap currents that ``doc/integration.rst`` gives.
