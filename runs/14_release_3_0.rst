@@ -249,3 +249,19 @@ of ``make release`` in the same clone passed (``upam_part`` 28 checks,
 ``upam_top`` 30, every recorded figure compared; ``signoff/02e62fc_*_release.txt``),
 and ``make handoff`` built and read back every view (READBACK PASS, 10
 steps, 88 s), with the tap currents that ``doc/integration.rst`` gives.
+
+After the release: a taller input band
+--------------------------------------
+
+A working copy with the partition's input band at 7 rows in place of 5
+(34.02 um, the strips 3.78 um shorter each) was built to both levels after
+the release runs. The partition's global route fell to 1,166 tracks (Metal2
+535, Metal3 285, Metal4 255, Metal5 91), below release 2.1's 1,552, its
+detailed route needed 23 s and its final setup on scaled wires was
++0.171 ns (utilization 64.90%). But the partition's mean clock insertion
+fell from 2.115 to 1.935 ns, the block's tree was built again against it,
+and the block then ended at -0.056 ns in the flow on a read of map bank 2
+(``A_DOUT`` into ``dout_reg[27]``), a path that sizing cannot mend. It was
+not taken into release 3.0, whose block would need its map banks' lead
+scheduled again, with a full sign-off, for it. It is the next step for the
+partition's overflow.

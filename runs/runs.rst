@@ -66,6 +66,7 @@ the router's own count of violations, or the sign-off's where it ran.
 14  scaled wires, part        02e62fc sign-off +0.145   0.00     +0.090   1,744 tracks 0      64.67%
 14  scaled wires, block       02e62fc sign-off +0.136   0.00     +0.0749  414 tracks   0      69.72% top region; flat +0.136
 14  release 3.0, clean run    02e62fc sign-off +0.136   0.00     +0.0749  1,744 / 414  0      both SIGNOFF PASS at 6.25 ns, every own check
+14  input band 7 rows         working GDS      -0.056   -0.065   +0.095   1,166 / 282  0      not taken: block map bank 2 read
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing

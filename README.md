@@ -158,7 +158,10 @@ check passing, with the virus IR at the new power inside both shares and
   remains is the crossing of about 280 nets through the 77 um inner column
   beside banks 1 and 2 and the turn of the samples out of the input band
   (`doc/plan.rst`, Speed grade, Routing). The block's is 414 tracks (182 in
-  release 2.1). Detailed routing is clean at both levels.
+  release 2.1). Detailed routing is clean at both levels. An input band of
+  7 rows took the partition to 1,166 tracks, but moved its clock insertion
+  and left a map bank read of the block at -0.056 ns, so it waits for the
+  map banks' lead to be scheduled again (`runs/14_release_3_0.rst`).
 - 146 of the block's 652 signal pins and 6 of the partition's moved along
   the south edge against release 2.1 (pin placement by load); every pin
   keeps its edge, and `doc/integration.rst` lists them.
