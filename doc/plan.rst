@@ -1651,7 +1651,8 @@ update, by up to 0.228 ns. Flat timing of the block with the four
 partitions' netlists and sign-off's wires finds 1,393 setup end points
 under +0.416 ns in 38 classes of start and end register. The main classes,
 each with its worst path (depth in cells, the slowest stage with its load,
-and the clock skew from launch to capture):
+and the skew, the capture clock's early arrival less the launch clock's
+late arrival, which carries both 5% derates):
 
 ===================================== ===== ======== ===== ============== ========
 class (start to end)                  ends  worst ns depth slowest stage  skew ns
