@@ -44,8 +44,8 @@ so its runs compared no lock; `signoff lock` in the working checkout passes
 (8 locked files, `tb/` equal to the locked bench). The two release runs of `make release`, run next in
 the same clone, passed (28 and 30 checks, every recorded figure compared), and
 `make handoff` built and read back the 3.0 views (READBACK PASS, 10 steps).
-`.ci/run` with an empty `HOME` passed in a clean clone of `2069847` (the
-records after `02e62fc`) in 1,178 s. The commits after `02e62fc` change only
+`.ci/run` with an empty `HOME` passed in clean clones of `2069847` (1,178 s)
+and `039dcf9` (924 s), both records after `02e62fc`. The commits after `02e62fc` change only
 records and documents.
 
 ## Targets and results
