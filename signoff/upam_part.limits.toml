@@ -21,6 +21,11 @@ uncertainty_ns = [0.05, 0.2]
 # must add to at most 2% / 1.15 = 1.74% (1.0% here, 0.7% at the block).
 ir_drop_pct = 1.0              # the partition's share, fed at its tap
 
+# Power and IR take the virus run's activity, in func at the typical corner.
+[power]
+workload = "test=virus"
+mode = "func"
+
 [routing]
 top_layer = "Metal5"           # partitions route Metal1 to Metal5
 top_supply_layer = "TopMetal1" # grid on Metal5 and TopMetal1

@@ -58,6 +58,11 @@ load_ff = 20.0
 # must add to at most 2% / 1.15 = 1.74% (0.7% here, 1.0% in a partition).
 ir_drop_pct = 0.7              # the top's share, fed at the six taps
 
+# Power and IR take the virus run's activity, in func at the typical corner.
+[power]
+workload = "test=virus"
+mode = "func"
+
 [routing]
 top_layer = "TopMetal1"        # TopMetal2 belongs to the chip
 top_supply_layer = "TopMetal1"
