@@ -51,8 +51,8 @@ build/%/synth.v: build/%/synth.inputs
 
 # Layout stages, each a script of the router run on the previous database.
 # A stage is redone when the content of its script, constraints, netlist,
-# input database or the partition's views (at the top) changes, as its
-# .inputs stamp records.
+# input database, pin file (the floorplan) or the partition's views (at the
+# top) changes, as its .inputs stamp records.
 # Placement times the functional mode with scan_en and test_mode held by case
 # analysis, so that the static test inputs are not buffered for the core
 # period across the partition. The clock-tree stage and those after it leave
@@ -79,7 +79,7 @@ endef
 chain = $(eval $(call stage_rules,$(1),$(2),$(3),build/$(1)/$(4).odb,build/$(1)/$(4).odb))
 
 $(foreach level,$(LEVELS), \
-    $(eval $(call stage_rules,$(level),floorplan,1,build/$(level)/synth.v,)) \
+    $(eval $(call stage_rules,$(level),floorplan,1,build/$(level)/synth.v flow/pins/$(level).pins,)) \
     $(call chain,$(level),scan_swap,2,1_floorplan) \
     $(call chain,$(level),pdn,3,2_scan_swap) \
     $(call chain,$(level),place_global,4,3_pdn) \
@@ -202,7 +202,7 @@ signoff: gds views
 	    2>&1 | tee build/signoff-run/upam_part_outer_tap.log || status=1; \
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
-	for check in flow-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
+	for check in flow-check pin-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
 	        spares-final scan-nets pictures; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
@@ -302,6 +302,39 @@ scan-nets: finish-upam_top
 	! $(PYTHON) scripts/scan_nets.py tests/cases/scan_nets/straight.def --max-total 700 > /dev/null
 	! $(PYTHON) scripts/scan_nets.py tests/cases/scan_nets/ends_on_flop.def --max-total $(SCAN_NETS_MAX) > /dev/null
 	! $(PYTHON) scripts/scan_nets.py tests/cases/scan_nets/bad_routing.def --max-total $(SCAN_NETS_MAX) > /dev/null
+
+# Every pin of both routed levels where its level's pin file puts it. The
+# check must refuse the routed partition with pins moved, resized, put on
+# another layer and renamed, the same layout cut short, and a pin file with
+# a line that it can't read. The floorplan must refuse a pin file without
+# the clk port.
+PIN_CASES = $(LAY)/pins
+
+.PHONY: pin-check
+pin-check: finish-upam_part finish-upam_top
+	mkdir -p $(PIN_CASES)
+	$(PYTHON) tests/cases/pin_check/change_pins.py build/upam_part/final.def $(PIN_CASES)
+	sed '0,/^[^#]/s/$$/ extra/' flow/pins/upam_part.pins > $(PIN_CASES)/bad_line.pins
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(PYTHON) scripts/pin_check.py build/$$level/final.def flow/pins/$$level.pins || status=1; \
+	done; \
+	! $(PYTHON) scripts/pin_check.py $(PIN_CASES)/changed.def flow/pins/upam_part.pins > $(PIN_CASES)/changed.log || status=1; \
+	for kind in moved resized layer missing extra; do \
+	    grep -q "^$$kind " $(PIN_CASES)/changed.log || { echo "FAIL pin_check: no $$kind pin in $(PIN_CASES)/changed.log"; status=1; }; \
+	done; \
+	tail -n 1 $(PIN_CASES)/changed.log; \
+	! $(PYTHON) scripts/pin_check.py $(PIN_CASES)/cut.def flow/pins/upam_part.pins > $(PIN_CASES)/cut.log || status=1; \
+	grep "cannot compare" $(PIN_CASES)/cut.log || status=1; \
+	! $(PYTHON) scripts/pin_check.py build/upam_part/final.def $(PIN_CASES)/bad_line.pins > $(PIN_CASES)/bad_line.log || status=1; \
+	grep "is not read" $(PIN_CASES)/bad_line.log || status=1; \
+	exit $$status
+	rm -rf $(PIN_CASES)/flow
+	cp -r flow $(PIN_CASES)/flow
+	grep -v "^clk " flow/pins/upam_part.pins > $(PIN_CASES)/flow/pins/upam_part.pins
+	! LEVEL=upam_part OUT_DB=$(PIN_CASES)/floorplan.odb NETLIST=build/upam_part/synth.v SDC=constraints/upam_part.sdc \
+	    THREADS=$(THREADS) BUILD=$(PIN_CASES) $(call pnr_run,$(PIN_CASES)/flow/floorplan.tcl,$(PIN_CASES)/floorplan.log) > /dev/null
+	grep "has no place for clk" $(PIN_CASES)/floorplan.log
 
 # Sign-off of sources, bench and mutants, and of constraints on each placed
 # level
@@ -497,7 +530,7 @@ $(foreach proof,$(FORMAL_PROOFS),$(eval $(call formal_proof,$(proof))))
 formal: $(FORMAL_PROOFS:%=formal-%)
 
 # Continuous integration: both levels to GDS
-ci: lint bench formal signoff-front flow-check place layout-checks layout-checks-top signoff-early \
+ci: lint bench formal signoff-front flow-check pin-check place layout-checks layout-checks-top signoff-early \
     netlist-checks netlist-checks-cases equivalence equivalence-fault scan-nets
 
 FORCE:

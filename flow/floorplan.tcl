@@ -15,7 +15,6 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Die, core and rows
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
@@ -96,113 +95,41 @@ foreach bank [instances_of $sram_cell] {
     }
 }
 
-# Pins
-# Ports whose names start with a prefix, in bit order. Escaped names of
-# split buses compare as their plain form.
-proc ports_matching {prefix} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        set plain [string map {\\ {}} $name]
-        if {[string first $prefix $plain] == 0} {
-            lappend names [list $plain $name]
-        }
-    }
-    set ports {}
-    foreach entry [lsort -dictionary -index 0 $names] {
-        lappend ports [lindex $entry 1]
-    }
-    return $ports
-}
-
-proc pin_layer {edge} {
-    if {$edge eq "left" || $edge eq "right"} {
-        return $::pin_layer_horizontal
-    }
-    return $::pin_layer_vertical
-}
-
-proc edge_location {edge position} {
-    lassign $::die_area x0 y0 x1 y1
-    switch $edge {
-        left   { return [list $x0 $position] }
-        right  { return [list $x1 $position] }
-        bottom { return [list $position $y0] }
-        top    { return [list $position $y1] }
+# Pins at release 3.0's places, from the level's pin file
+set ports [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        dict set ports [string map {\\ {}} [$bterm getName]] $bterm
     }
 }
 
-# Spreads ports evenly over a stretch of one edge, on the cells' track grid
-proc place_on_edge {ports edge from to} {
-    set count [llength $ports]
-    if {$count == 0} {
-        return
-    }
-    if {$edge eq "left" || $edge eq "right"} {
-        set pitch 0.42
-    } else {
-        set pitch 0.48
-    }
-    set step [expr {max($pitch, floor(double($to - $from) / $count / $pitch) * $pitch)}]
-    set position [expr {round(($from + ($to - $from - ($count - 1) * $step) / 2.0) / $pitch) * $pitch}]
-    foreach port $ports {
-        place_pin -pin_name $port -layer [pin_layer $edge] \
-            -location [edge_location $edge $position] -force_to_die_boundary
-        set position [expr {$position + $step}]
-    }
-}
+set pin_file [file join $flow_dir pins $level.pins]
+set channel [open $pin_file]
+set pin_lines [split [read $channel] \n]
+close $channel
 
-lassign $twin_edges inner_edge outer_edge
-foreach group $twin_groups {
-    lassign $group inner_prefix outer_prefix from to
-    set inner_ports [ports_matching $inner_prefix]
-    set outer_ports {}
-    foreach port $inner_ports {
-        set plain [string map {\\ {}} $port]
-        set twin $outer_prefix[string range $plain [string length $inner_prefix] end]
-        set outer_port [lindex [ports_matching $twin] 0]
-        if {$outer_port eq ""} {
-            error "$port has no twin $twin"
-        }
-        lappend outer_ports $outer_port
+foreach line $pin_lines {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+        continue
     }
-    place_on_edge $inner_ports $inner_edge $from $to
-    place_on_edge $outer_ports $outer_edge $from $to
-}
-
-foreach group $spread_pins {
-    set ports {}
-    foreach prefix [lrange $group 3 end] {
-        lappend ports {*}[ports_matching $prefix]
+    if {[llength $line] != 9} {
+        error "$pin_file: unreadable line: $line"
     }
-    place_on_edge $ports {*}[lrange $group 0 2]
-}
-
-# Ports wired straight to a macro pin sit on their edge in line with it
-foreach group $aligned_pins {
-    set edge [lindex $group 0]
-    foreach prefix [lrange $group 1 end] {
-        foreach port [ports_matching $prefix] {
-            set net [[$block findBTerm $port] getNet]
-            set iterm [lindex [$net getITerms] 0]
-            set box [$iterm getBBox]
-            if {$edge eq "left" || $edge eq "right"} {
-                set position [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            } else {
-                set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            }
-            place_pin -pin_name $port -layer [pin_layer $edge] \
-                -location [edge_location $edge $position] -force_to_die_boundary
-        }
+    lassign $line name use direction edge layer x y width height
+    # Supply pins come from the power grid stage
+    if {$use ne "signal"} {
+        continue
     }
+    if {![dict exists $ports $name]} {
+        error "$pin_file: $name is no port of the netlist, or is listed twice"
+    }
+    set bterm [dict get $ports $name]
+    dict unset ports $name
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-
-set free_ports {}
-foreach prefix [lrange $free_pins 1 end] {
-    lappend free_ports {*}[ports_matching $prefix]
+if {[dict size $ports] > 0} {
+    error "$pin_file has no place for [join [dict keys $ports] {, }]"
 }
-set_io_pin_constraint -pin_names $free_ports -region [lindex $free_pins 0]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 set_routing_layers -signal $signal_layers
 

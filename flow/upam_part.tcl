@@ -53,36 +53,20 @@ set bank_pin_edge_rows_halo 4.0
 set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4}
 
 # Pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-
-# Inner and outer edges. Each outer pin sits at the height of its inner twin,
-# so the wires to the neighbour run straight across the channel. The partial
-# sums and their relay use strip B, whose rows run the full width; commands
-# and status use the south band.
+# The floorplan places every pin from flow/pins/upam_part.pins, at release
+# 3.0's places. The floorplan check holds them to their edges. Each outer pin
+# sits at the height of its inner twin, so the wires to the neighbour run
+# straight across the channel. The partial sums and their relay use strip B,
+# whose rows run the full width, and commands and status the south band. The
+# scan pairs sit on the inner edge just above the south band, facing the
+# channel whose rows hold the block's scan port buffers.
 set twin_edges {right left}
-set twin_groups [list \
-    [list sum_out_ relay_in_ [expr {$strip_b_y + 2}] [expr {$strip_b_y + 167}]] \
-    [list cmd_in_ cmd_out_ 2.0 30.0] \
-    [list status_out status_in 32.0 [expr {$south_band_top - 2}]]]
-
-# Pins spread evenly over a stretch of an edge: afe_data in channel order
-# from the outer edge, then the strobes; the relayed sums beside strip B.
-set spread_pins [list \
-    [list top 24 [expr {[lindex $die_area 2] - 24}] afe_data afe_valid afe_frame] \
-    [list right [expr {$strip_b_y + 169}] [expr {$bank2_y - 2}] relay_out_]]
-
-# The scan pairs sit on the inner edge just above the south band, facing the
-# channel whose rows hold the block's scan port buffers. On the south edge
-# they had no rows of the block below them.
-set scan_pins {}
-foreach chain {0 1 2 3} {
-    lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+set twin_groups {{sum_out_ relay_in_} {cmd_in_ cmd_out_} {status_out status_in}}
+set edge_pins {
+    {top afe_data afe_valid afe_frame}
+    {right relay_out_ scan_in scan_out}
+    {bottom clk rst_n part_id test_mode scan_en}
 }
-lappend spread_pins [list right [expr {$south_band_top + 1}] [expr {$south_band_top + 11}] {*}$scan_pins]
-
-# Pins that the pin placer puts by their loads
-set free_pins {bottom:* clk rst_n part_id test_mode scan_en}
 set aligned_pins {}
 
 # Power grid

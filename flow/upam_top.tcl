@@ -67,38 +67,19 @@ set bank_pin_edge_rows_halo 4.0
 set bank_blocked_layers {Metal1 Metal2 Metal3 Metal4}
 
 # Pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-
-# Ports wired straight to a partition sit in line with its pin: the sample
-# slices above their partitions
+# The floorplan places every pin from flow/pins/upam_top.pins, at release
+# 3.0's places. The floorplan check holds them to their edges, and the sample
+# slices in line with the partition pins that they reach. Each partition's
+# scan ports lie under the channel that its inner edge faces, where the
+# channel's rows take their buffers a few microns from the partition's scan
+# pins. The top's own chains, the map readout, the register port, clocks,
+# resets and test pins lie under the top region.
 set aligned_pins {
     {top afe_data afe_valid afe_frame}
 }
-
-# Each partition's scan ports under the channel that its inner edge faces,
-# where the channel's rows take their buffers a few microns from the
-# partition's scan pins
-set spread_pins {}
-foreach {first_chain channel_x} {0 869.76 4 1754.88 8 2904.0 12 3789.12} {
-    set ports {}
-    for {set chain $first_chain} {$chain < $first_chain + 4} {incr chain} {
-        lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
-    lappend spread_pins [list bottom [expr {$channel_x + 2}] [expr {$channel_x + $channel_width - 2}] {*}$ports]
+set edge_pins {
+    {bottom scan_in scan_out map_ reg_ clk rst_n test_mode scan_en}
 }
-
-# The top's own chains, 16 to 23, in pairs along the top region's south edge
-for {set chain 16} {$chain < 24} {incr chain} {
-    set centre [expr {[lindex $top_region 0] + 60 + ($chain - 16) * 100}]
-    lappend spread_pins [list bottom [expr {$centre - 4}] [expr {$centre + 4}] "scan_in\[$chain\]" "scan_out\[$chain\]"]
-}
-
-# Map readout, register port, clocks, resets and test pins under the top region
-set free_pins [list bottom:[lindex $top_region 0]-[lindex $top_region 2] \
-    map_ reg_ clk rst_n test_mode scan_en]
-set twin_edges {}
-set twin_groups {}
 
 # Power grid
 # The chip's six taps stand 700 um apart about the die's centre, at x =

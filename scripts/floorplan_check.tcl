@@ -155,17 +155,10 @@ if {[info exists twin_groups]} {
     }
 }
 
-foreach group $spread_pins {
-    set ports {}
-    foreach prefix [lrange $group 3 end] {
-        lappend ports {*}[ports_matching $prefix]
+foreach group $edge_pins {
+    foreach prefix [lrange $group 1 end] {
+        check_edge $prefix* [ports_matching $prefix] [lindex $group 0]
     }
-    check_edge [lrange $group 3 end] $ports [lindex $group 0]
-}
-
-set free_edge [lindex [split [lindex $free_pins 0] :] 0]
-foreach prefix [lrange $free_pins 1 end] {
-    check_edge $prefix* [ports_matching $prefix] $free_edge
 }
 
 # The block pin that a port reaches, through the port's own buffer
