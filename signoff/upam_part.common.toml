@@ -1,5 +1,10 @@
 # Partition sign-off settings that hold for both tap positions
-design = "designs/upam_part.json"
+# The copy of the partition whose activity gives its power: u_part0 by
+# default, an inner copy with -D copy_design=build/designs/upam_part_inner.json
+design = "$copy_design"
+
+[vars]
+copy_design = "designs/upam_part.json"
 
 [files]
 synth = "build/upam_part/synth.v"
