@@ -159,11 +159,13 @@ $(BENCH)/build.inputs: FORCE
 	@STAMP_TEXT="LANES=$(LANES)" scripts/content_stamp $@ $(BENCH_SOURCES) \
 	    $(wildcard $(BENCH_INCLUDES:%=%/*.vh) $(BENCH_INCLUDES:%=%/*.svh))
 
+# $(1) build folder, $(2) more sources
+bench_verilate = verilator --binary --timing -Wno-fatal -j $(THREADS) $(BENCH_INCLUDES:%=-I%) -DFUNCTIONAL -DUPAM_LANES=$(LANES) \
+    --output-split 20000 --output-split-cfuncs 2000 --top-module upam_tb -Mdir $(1)/obj \
+    $(BENCH_MODELS) $(BENCH_SOURCES) $(2) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+
 $(BENCH)/obj/Vupam_tb: $(BENCH)/build.inputs
-	verilator --binary --timing -Wno-fatal -j $(THREADS) $(BENCH_INCLUDES:%=-I%) -DFUNCTIONAL -DUPAM_LANES=$(LANES) \
-	    --output-split 20000 --output-split-cfuncs 2000 --top-module upam_tb -Mdir $(BENCH)/obj \
-	    $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH)/build.log 2>&1 \
-	    || { tail -n 30 $(BENCH)/build.log; exit 1; }
+	$(call bench_verilate,$(BENCH))
 
 bench: $(BENCH)/obj/Vupam_tb
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); period = design["clocks"][0]["period_ns"]; \
@@ -183,6 +185,23 @@ bench: $(BENCH)/obj/Vupam_tb
 	    fi; \
 	done < $(BENCH)/runs.txt; \
 	exit $$failed
+
+# Edges of the core's busy flags in the virus and workload runs, which set
+# the power windows, at the period of the design's first clock
+MAP_WINDOW := build/map_window
+BENCH_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(BENCH_CONFIG)"))["clocks"][0]["period_ns"])')
+
+$(MAP_WINDOW)/obj/Vupam_tb: $(BENCH)/build.inputs scripts/map_window.sv
+	mkdir -p $(MAP_WINDOW)
+	$(call bench_verilate,$(MAP_WINDOW),scripts/map_window.sv)
+
+.PHONY: map-window
+map-window: $(MAP_WINDOW)/obj/Vupam_tb
+	for run in virus workload; do \
+	    $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(MAP_WINDOW)/$$run.log 2>&1; \
+	    grep -q "^BENCH PASS" $(MAP_WINDOW)/$$run.log || { echo "FAIL map window: $$run did not pass"; exit 1; }; \
+	    grep "_WINDOW" $(MAP_WINDOW)/$$run.log | sed "s/^/$$run /"; \
+	done
 
 # Test inputs from the reference model
 cases:
@@ -218,6 +237,92 @@ release: gds views
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_part || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top || status=1; \
 	exit $$status
+
+# Power and drop of both routed levels on four measures: the outer copy
+# u_part0 and the inner copy u_part1, each over the whole virus run and over
+# its map window (signoff/*_map.toml). The block counts every partition with
+# the power of the partition run of the same measure. Run with make -j 4.
+POWER := build/power-measures
+POWER_MEASURES := u0_run u0_map u1_run u1_map
+power_suffix = $(if $(filter %_map,$(1)),_map)
+power_design = $(if $(filter u1_%,$(1)),build/designs/upam_part_inner.json,designs/upam_part.json)
+
+build/designs/upam_part_inner.json: designs/upam_part.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["instance"] = "dut.u_part1"; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(POWER)/%/upam_part/report.json: build/upam_part/final.gds build/designs/upam_part_inner.json
+	mkdir -p $(POWER)/$*
+	signoff run signoff/upam_part$(call power_suffix,$*).toml -j 2 --only power,ir -D copy_design=$(call power_design,$*) \
+	    --out $(@D) > $(POWER)/$*/upam_part.log 2>&1 || { tail -n 8 $(POWER)/$*/upam_part.log; exit 1; }
+	test -s $@
+
+$(POWER)/%/upam_top.toml: $(POWER)/%/upam_part/report.json
+	$(PYTHON) -c 'import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	    print(f"include = [\"signoff/upam_top$(call power_suffix,$*).toml\"]\nname = \"upam_top\"\n\n[power]\nmacro_mw.upam_part = {power}")' \
+	    $< > $@
+
+$(POWER)/%/upam_top/report.json: $(POWER)/%/upam_top.toml build/upam_top/final.gds $(PART_VIEWS)
+	signoff run $< -j 2 --only power,ir --out $(@D) > $(POWER)/$*/upam_top.log 2>&1 || { tail -n 8 $(POWER)/$*/upam_top.log; exit 1; }
+	test -s $@
+
+.SECONDARY: $(foreach measure,$(POWER_MEASURES),$(POWER)/$(measure)/upam_top.toml)
+
+.PHONY: power-measures
+power-measures: $(foreach measure,$(POWER_MEASURES),$(POWER)/$(measure)/upam_part/report.json $(POWER)/$(measure)/upam_top/report.json)
+	$(PYTHON) scripts/power_measures.py $(foreach measure,$(POWER_MEASURES),part_$(measure)=$(POWER)/$(measure)/upam_part/report.json) \
+	    $(foreach measure,$(POWER_MEASURES),top_$(measure)=$(POWER)/$(measure)/upam_top/report.json) --tsv $(POWER)/measures.tsv
+	! $(PYTHON) scripts/power_measures.py cut=tests/cases/power_measures/ir_not_run.json --tsv $(POWER)/fail.tsv
+	for level in $(LEVELS); do \
+	    for net in vdd vss; do \
+	        $(PYTHON) scripts/drop_map.py $(POWER)/u1_map/$$level/ir/$${net^^}.voltage.csv --net $$net --supply 1.2 \
+	            --def $(POWER)/u1_map/$$level/layout/final.def -o doc/images/ir_map_$${level}_$$net.png; \
+	    done; \
+	done
+
+# Power of both levels in the other phases of the virus run, at the windows
+# that make map-window prints, for the register groups' load rates. The
+# set-up phase, where the host writes the registers, is the run's nearest
+# to idle.
+POWER_PHASES := capture readout setup
+POWER_WINDOW_capture := 11065.625 14621.875
+POWER_WINDOW_readout := 118484.375 123309.375
+POWER_WINDOW_setup := 500 8903.125
+
+define power_phase
+$(POWER)/$(1)/$(2).toml:
+	mkdir -p $$(@D)
+	printf 'include = ["signoff/$(2).toml"]\nname = "$(2)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n' $(POWER_WINDOW_$(1)) > $$@
+
+$(POWER)/$(1)/$(2)/report.json: $(POWER)/$(1)/$(2).toml build/$(2)/final.gds build/designs/upam_part_inner.json $(PART_VIEWS)
+	signoff run $$< -j 2 --only power $(if $(filter upam_part,$(2)),-D copy_design=build/designs/upam_part_inner.json) \
+	    --out $$(@D) > $$(@D).log 2>&1 \
+	    || { tail -n 8 $$(@D).log; exit 1; }
+	test -s $$@
+endef
+
+$(foreach phase,$(POWER_PHASES),$(foreach level,$(LEVELS),$(eval $(call power_phase,$(phase),$(level)))))
+
+# Register groups of both levels on the inner copy: map window power, and
+# load rates in every phase. The tables must refuse a power table that
+# misses cells of the netlist.
+POWER_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: power-groups
+power-groups: power-measures $(foreach phase,$(POWER_PHASES),$(LEVELS:%=$(POWER)/$(phase)/%/report.json))
+	for level in $(LEVELS); do \
+	    file=$$([ $$level = upam_part ] && echo part || echo top); \
+	    $(PYTHON) scripts/power_groups.py --instances $(POWER)/u1_map/$$level/power/instances.tsv \
+	        --netlist build/$$level/final.v --liberty $(POWER_LIBERTY) --clock-ns $(BENCH_PERIOD) \
+	        --activity $(foreach phase,capture u1_map readout setup,$(subst u1_,,$(phase))=$(POWER)/$(phase)/$$level/activity/activity.tcl) \
+	        --source "sign-off's power of $$level (u_part1, virus run) over its map window, load rates in each phase" \
+	        --groups runs/15_power_groups_$$file.tsv --units runs/15_power_units_$$file.tsv \
+	        --classes $(POWER)/classes_$$file.tsv; \
+	done
+	head -n 200 $(POWER)/u1_map/upam_part/power/instances.tsv > $(POWER)/cut_instances.tsv
+	! $(PYTHON) scripts/power_groups.py --instances $(POWER)/cut_instances.tsv --netlist build/upam_part/final.v \
+	    --liberty $(POWER_LIBERTY) --clock-ns $(BENCH_PERIOD) --source cut --groups $(POWER)/fail_groups.tsv \
+	    --units $(POWER)/fail_units.tsv --classes $(POWER)/fail_classes.tsv
 
 # Floorplan and scan targets, utilization by region and pictures of each
 # placed level
