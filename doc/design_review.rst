@@ -19,7 +19,13 @@ reasons. Rows 56 to 59 come from a review of the plan's speed grade as
 first written for 166.7 MHz (6.0 ns), which moved the grade to 160 MHz, and
 rows 60 to 65 from a review of its section for 160 MHz (``Speed grade``
 in ``plan.rst``) by a reviewer with only the requirements and that
-section.
+section. Rows 66 to 70 come from a review of the plan of the power
+recovery (release 3.1) as first written, with bounds on the whole virus run
+as sign-off then measured it, and rows 71 to 85 from a review of the
+section ``Power recovery`` of ``plan.rst`` by a reviewer with only the
+requirements and that section. Rows 72, 76, 79 and 85 are answered with a
+reason rather than a change, and the levers' rows stand until release
+3.1's layouts are measured.
 
 Testbench runs are named as in the bench (``workload``, ``virus``, ``bist``,
 ``reset_core``, ``reset_reg``, ``reset_both``, ``collisions``, ``align``,
@@ -758,6 +764,219 @@ measure.
      - Bench runs ``accumulate`` and ``saturation`` at 4 and 2 lanes; the
        copy with the old write stage, run 14.
 
+   * - 66
+     - The partition's power counted ``u_part0``, an outer copy whose relay
+       inputs are tied to 0, and the block counted that figure four times. A
+       gate on the relay's 200 flops would take about 2.2 mW off the
+       partition's figure and 8.8 mW off the block's, while an inner copy,
+       which moves a sum through the relay in every map cycle, would save
+       about 0.45 mW.
+     - high
+     - The partition is measured on ``u_part1`` from release 3.1 on
+       (``copy_design``), and the bounds come from release 2.1 measured the
+       same way. The inner copy draws 71.99 mW on the whole run against 71.42
+       mW for ``u_part0`` in release 3.0.
+     - ``make power-measures`` on release 3.0 and the same runs on release
+       2.1's layouts, run 15.
+   * - 67
+     - Gates and a rebuilt tree move the clock insertion that the chip was
+       re-timed to for release 3.0. A partition's insertion 0.18 ns earlier
+       left a map bank read at -0.056 ns, and the block would capture
+       ``afe_`` data and change ``map_`` outputs 0.18 ns earlier than the
+       chip allows while its own sign-off passes.
+     - high
+     - The pins are held by a pin file and ``make pin-check``, and the clock
+       insertion within 0.05 ns of release 3.0's at slow and fast, for the
+       partition's mean, every port register and every macro clock pin (row
+       75).
+     - ``make pin-check`` on every routed level; the clock-latency script
+       beside 3.0's table; the tree trial, whose insertion fell 0.30 ns, run
+       15.
+   * - 68
+     - The figure averaged the whole virus run, of which the 64-pixel map is
+       102.9 of 127.1 us. A gate that idles only outside the map would lower
+       the figure and the drop while the current during every map stays.
+     - high
+     - The bound is taken over the map window, from the edge where
+       ``map_busy`` rises to the edge where it falls (``make map-window``),
+       beside the whole run, for both releases. IR runs at the window's
+       power.
+     - Sign-off power and IR with the map window on releases 2.1 and 3.0, run
+       15.
+   * - 69
+     - Most groups the first lever list named are already gated in release
+       3.0, the map banks are enabled only for an access, and the RF reads
+       are all used. What idles during a map is far less than the need, and
+       the test-enabled gate drives about seven flops within the slew limit.
+     - high
+     - The plan's register-group table of release 3.0 on the inner copy, with
+       flops, gating, load rate by phase, power in the map window, enable and
+       area, before any RTL change. Levers are taken from it.
+     - ``make power-groups`` (``runs/15_power_groups_*.tsv``), run 15.
+   * - 70
+     - A metal-only ECO carries the same limits and adds power (release 1.1's
+       added 0.06 mW), so a release 3.1 just under its bound leaves such an
+       ECO failing.
+     - medium
+     - Release 3.1 lands 0.1 mW under the partition's bound and 0.3 mW under
+       the block's on top of the partitions' four reserves (row 74). A spare
+       that an ECO opens is charged to the reserve.
+     - The run record of release 3.1 against each bound less its reserve.
+   * - 71
+     - The window figures do not add up to the whole run: the map window's
+       87.09 mW over 102.875 us is 8,959 nJ, the whole run's 71.99 mW over
+       127.097 us is 9,150 nJ, and set-up, capture and readout alone add 508
+       nJ. The RF banks get 3,245 nJ in the map and 2,789 nJ over the whole
+       run.
+     - high
+     - The banks' read energy is conditioned on three enable pins whose duty
+       cycles the analysis multiplies as if they were independent, so on the
+       whole run (each about 81% high, together) it counts about two thirds
+       of the reads. In the map window the enables are always high and the
+       figure equals the reads' energy (31.62 mW from the Liberty, 31.54 mW
+       measured). The plan says so and bounds the map window, measured the
+       same way in both releases.
+     - The Liberty's ``A_CLK`` power conditions and the read count of the
+       map, run 15.
+   * - 72
+     - The shares judged at 1.15 times the map's power put the partition at
+       1.09% (13.1 mV) against 1.0%.
+     - high
+     - None needed. The plan's IR budget sets the shares of 1.0% and 0.7% at
+       the virus run's own power, as 2% / 1.15 split between the levels, and
+       the locked limits hold them there. The section now says so and gives
+       the margin (0.05% in the partition at the map's power).
+     - Sign-off ``ir`` at the map window's power on the inner copy, run 15.
+   * - 73
+     - A gate on the packer's count and the readout's data on a coarse state
+       (capture, readout running) with their multiplexers removed loads in
+       cycles where release 3.0 held: with a strobe every eight cycles the
+       count would advance every cycle, and a readout beat held by
+       ``map_ready`` low would be lost.
+     - high
+     - A group with a load enable keeps it. Either the gate takes that exact
+       enable, or the group keeps its multiplexers behind a coarse gate. The
+       packer and the readout keep their multiplexers. The bench's capture at
+       the AFE's rate and readout under back-pressure (``workload``) cover
+       both.
+     - The locked bench's ``workload`` run (random ``map_ready``) and the
+       proofs of row 80.
+   * - 74
+     - An ECO in the partition lands in all four copies, so a partition ECO
+       using its 0.1 mW adds 0.4 mW at the block, over the block's 0.3 mW
+       reserve. The block's need was also 3.94 mW where the figures give 3.92
+       mW.
+     - medium
+     - The block's target is its bound less 0.3 mW and the partitions' 4 x
+       0.1 mW, 397.07 mW, which leaves its own cells 71.99 mW and a need of
+       4.32 mW.
+     - The run record of release 3.1 against each target.
+   * - 75
+     - The partition's mean insertion can hide a group's move: a 0.3 ns later
+       AFE input register moves the mean by 0.009 ns and the port's capture
+       clock by 0.3 ns. Only the slow corner was held, and the banks' data
+       input registers, launch clocks of the bank write paths, are gated in
+       levers 1 and 5.
+     - medium
+     - Every port register's clock arrival and every macro clock pin are held
+       within 0.05 ns of release 3.0's at slow and at fast, and the bank
+       write paths' setup at slow and hold at fast are reported before levers
+       1 and 5 land.
+     - The clock-latency script per register group and flat timing with the
+       bank table, on every 3.1 candidate.
+   * - 76
+     - Gating the BIST pin registers on BIST running leaves them at the last
+       access's values after BIST ends and at the previous run's values for a
+       cycle when it starts, so the macro can see an access release 3.0 never
+       made while ``A_BIST_EN`` is high.
+     - medium
+     - Only the address and data pin registers are gated, on BIST running or
+       ``A_BIST_EN``, stretched by a cycle at both ends, and the memory
+       enables keep loading every cycle. Their proof compares every macro pin
+       in every cycle in which ``A_BIST_EN`` is high.
+     - The bench's ``bist`` and ``reset_core`` runs and the BIST proof of row
+       80.
+   * - 77
+     - The tree trial's 0.55 to 0.68 mW came from release 3.0's tree with all
+       2,594 ungated flops on it. Levers 1, 3 and 8 take 558 of them off and
+       count their leaf share, so the two overlap, and lever 10 omitted its
+       gates' own power.
+     - medium
+     - Lever 7 is scaled to the flops that stay on the ungated tree (0.43 to
+       0.53 mW) and lever 10 is 0.21 mW. The trial is run again with levers
+       1, 3 and 8 in place, with the clock slew at every pin, skew and the
+       drop map.
+     - A second tree trial with the gates in place, in release 3.1's work.
+   * - 78
+     - Tying the spare flops' clock pins off means a metal-only ECO must load
+       a live leaf net of the tree, which changes the delay and slew of every
+       flop on that leaf, and a metal-only ECO cannot rebalance the tree.
+     - medium
+     - Each spare cluster's flops sit behind one clock gate whose enable is
+       tied low, and an ECO changes the tie in metal. The tree is untouched.
+       No spare flop is on a scan chain.
+     - The spare check and the scan chain lengths on every 3.1 candidate.
+   * - 79
+     - The section did not say what drives the new gates' test enable. With
+       it left low, the AFE input register's gate would close in most shift
+       cycles and break its chain.
+     - medium
+     - Every gate is the project's wrapper, whose test enable is ``scan_en``,
+       as the gates of release 3.0 are. The section now says so, and the
+       proof plan names the scan shift through every chain and hold in
+       ``shift`` at fast.
+     - The scan shift simulation on both final netlists and sign-off timing
+       in ``shift``.
+   * - 80
+     - The proof plan had only an enable that ends a cycle early as its
+       refused input. A late start (``armed`` left out, so the first sample
+       is lost) was not tried, a bounded proof must reach the end of a
+       512-sample capture, and a register without reset behind a gate stays
+       unknown in four-state simulation until its enable rises.
+     - low
+     - Each proof has a copy whose enable starts a cycle late as well as one
+       that ends a cycle early, both refused. The proofs use induction, or a
+       capture counter reduced by a parameter. Registers behind a new gate
+       are reset, or their enable takes a pulse after reset.
+     - The proofs and their refused copies, and the four-state reset check on
+       the final netlists.
+   * - 81
+     - The 4.4 ns enable slack assumed an enable taken from a flop through
+       one gate. The register write decode and the range count's enable are
+       not.
+     - low
+     - Each enable's slack is read from release 3.0's reports at the group's
+       input, less the gate's clock lead of about 0.6 ns.
+     - Sign-off timing on every 3.1 candidate.
+   * - 82
+     - The section said two thirds of a partition's power during a map is
+       clock. It is 26.9 of 87.09 mW (31%), or about half of the 55.6 mW
+       beside the banks.
+     - low
+     - Corrected.
+     - The class table of run 15.
+   * - 83
+     - The top's flop column adds to 982, not 976, and the area the
+       multiplexers give back (294 flops x 18.1 um2 = 5,321 um2) was stated
+       net of the gates without saying so.
+     - low
+     - Corrected, with the net figure named as such.
+     - The table of ``runs/15_power_units_top.tsv``.
+   * - 84
+     - The block counts both outer partitions at the inner copy's power,
+       which overstates what the chip draws by about 1.5 mW.
+     - low
+     - The plan says so. The bound is measured the same way in both releases,
+       so it is a fair comparison and errs on the safe side.
+     - ``make power-measures``, run 15.
+   * - 85
+     - The partitions are at 64.67% against the requirement's 62%.
+     - low
+     - None needed. The 62% sets the outline from the measured cell area at
+       RTL freeze (``Floorplan``), and the floorplan check bounds each region
+       at 70%. New gates are checked against 70%.
+     - The utilization script on every placed layout.
+
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the
 4-cycle rule from a partition to the reducer, the port budgets, the macros'
@@ -765,3 +984,10 @@ input setup, the widths up to the 64-bit energies, and the channel mapping
 of the mirrored partitions. They also called the IR split sound, which row 16
 corrects: the split must be judged at the virus power, with the 1.15
 factor taken out.
+
+The review of the power recovery recomputed and found sound: the block as
+four partitions and its own cells in every measure, the windows' cycle
+counts (16,460 at 6.25 ns, 64 x 256 + 76), the class and group sums, the
+levers' figures and targets, the enable slack for an enable from a flop,
+that every RF read of a map is used, and that no capture overlaps a map,
+so a capture-state enable covers every bank write.

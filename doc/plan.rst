@@ -998,9 +998,18 @@ inner   ``scan_in``, ``scan_out``                       8      y 46.36 to 56.36
 outer   ``relay_in_*``                                  102    y 166.14 to 331.14
 outer   ``cmd_out_*``                                   30     y 2 to 30
 outer   ``status_in``                                   8      y 32 to 43.36
-south   ``clk``, ``rst_n``, ``part_id``, ``test_mode``, 6      by their loads
-        ``scan_en``
+south   ``clk``, ``rst_n``, ``part_id``, ``test_mode``, 6      where release 3.0
+        ``scan_en``                                            placed them
 ======= =============================================== ====== ==================
+
+From release 3.1 on, the floorplan places every signal pin of both levels
+from ``flow/pins/upam_part.pins`` and ``flow/pins/upam_top.pins``, which
+``scripts/pin_file.py`` wrote from release 3.0's routed layouts, and
+``make pin-check`` holds each routed level to its file. The pins that
+release 3.0 placed by their loads (six of the partition's, and the block's
+``map_``, ``reg_``, ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``) keep
+those places. A layout rebuilt from the pin files came out equal to
+release 3.0's in every wire, cell and view.
 
 Counts are at 4 lanes, where a sum bus is 2 + 4 x 25 = 102 bits. Each
 outer-edge pin sits at the height of its inner-edge twin, so the wires
@@ -1803,3 +1812,353 @@ partition, 0.77% at the outer pair's tap, and 0.50% (VSS) at the block,
 inside the shares of 1.0% and 0.7%. At 1.15 times the virus power the two
 levels add to 18.0 mV on VDD and 17.3 mV on VSS, against 24 mV, so no strap
 is added and none takes tracks from the bank buses.
+
+Power recovery (release 3.1)
+----------------------------
+
+Release 3.0 runs at 160 MHz but draws more than the 150 MHz block that the
+chip's supply and package were sized for. Release 3.1 brings it back inside
+release 2.1's power while staying a drop-in replacement of release 3.0: the
+same outline, every pin at its 3.0 place (``flow/pins``), the clock
+insertion of 3.0's table in ``integration.rst``, 6.25 ns at every corner
+with hold no worse than 3.0's, full scan with chains of the same length,
+the spare clusters and the IR shares. This section measures both releases
+the way the chip draws power and plans the recovery. Nothing in it has
+changed the RTL or the layouts yet.
+
+The measure
+~~~~~~~~~~~
+
+Two things in the figures recorded up to release 3.0 understate what the
+chip sees during a map.
+
+* The partition's sign-off took the activity of ``u_part0``, an outer copy
+  whose relay inputs are tied to 0, and the block counts that figure four
+  times. The inner copies pass their outer neighbour's sums through the
+  relay in every map cycle (the relay's 200 data flops load about once in
+  four cycles there and never in ``u_part0``). From release 3.1 on the
+  partition is measured on ``u_part1``.
+* The figure averaged the whole virus run, of which about a fifth is
+  register set-up, capture, readout and the probes' one-pixel maps. The
+  current that the supply must carry is that of the map, so the bound is
+  taken over the map alone. The whole-run figures are kept beside it.
+
+The map window runs from the ``clk`` edge where ``map_busy`` rises to the
+edge where it falls. ``scripts/map_window.sv`` is bound into the unchanged
+testbench and prints both edges (``make map-window``). In the virus run the
+64-pixel map runs from 15,165.625 to 118,040.625 ns at 6.25 ns (102.875 us of
+127.097 us) and from 15,588.441 to 125,304.135 ns at 6.666 ns in release 2.1
+(109.716 us of 134.857 us). ``signoff/upam_part_map.toml`` and
+``signoff/upam_top_map.toml`` give sign-off that window, and
+``-D copy_design=build/designs/upam_part_inner.json`` points the
+partition's bench at ``u_part1``. The block counts every partition with the
+power of the partition run of the same measure (``power.macro_mw``), which
+is what sign-off does with the partition's own run. ``make power-measures``
+runs the four measures of both levels and draws the drop maps of the inner
+copy's map window.
+
+Baseline
+~~~~~~~~
+
+Sign-off's power and IR checks on the routed layouts of release 2.1 (its
+partition is release 2.0's, its block the ECO block) and of release 3.0, at
+the typical corner, ``func``, on the virus run. The block's own cells are
+its power with the partitions taken out.
+
+========================= ========= ========= ========= ========= ========= =========
+measure                   partition           block               block's own cells
+------------------------- ------------------- ------------------- -------------------
+mW                        2.1       3.0       2.1       3.0       2.1       3.0
+========================= ========= ========= ========= ========= ========= =========
+``u_part0``, whole run    66.95     71.42     332.22    353.30    64.42     67.63
+``u_part0``, map window   80.68     86.32     394.98    421.60    72.28     76.31
+``u_part1``, whole run    67.47     71.99     334.31    355.58    64.42     67.63
+``u_part1``, map window   81.37     87.09     397.77    424.67    72.28     76.31
+========================= ========= ========= ========= ========= ========= =========
+
+The first row is the one recorded for both releases, and the runs repeat it
+to the last digit. The inner copy draws 0.5 to 0.8 mW more than the outer
+one, and the map 21% more than the run's average. In the map window, on the
+inner copy, release 3.0's partition is 5.72 mW (7.0%) over release 2.1's and
+the block 26.90 mW (6.8%), about the ratio of the clocks (6.7%), since the
+energy of a cycle did not change.
+
+======================= =========== ========== =========== ========== ==========
+map window, ``u_part1`` clock, mW   flops, mW  logic, mW   banks, mW  all, mW
+======================= =========== ========== =========== ========== ==========
+partition, 2.1          8.40        29.02      14.38       29.58      81.37
+partition, 3.0          9.42        30.96      15.17       31.54      87.09
+block's own, 2.1        13.56       44.40      14.27       0.04       72.28
+block's own, 3.0        12.88       47.55      15.85       0.03       76.31
+======================= =========== ========== =========== ========== ==========
+
+(Sign-off's split: clock network, sequential, combinational and macro. The
+block's macro power without the partitions is its three map banks, which
+are enabled only for an access.)
+
+The proposed bounds of release 3.1 are release 2.1's figures on the inner
+copy over the map window: 81.37 mW for a partition and 397.77 mW for the
+block. On the whole run they are 67.47 and 334.31 mW. The block counts all
+four copies at the inner copy's power, which overstates what the chip draws
+by about 1.5 mW (two copies are outer ones) in both releases alike.
+
+Release 3.1 must land below each bound by the reserve that a later
+metal-only ECO may use, 0.1 mW in a partition and 0.3 mW at the block. An
+ECO in the partition lands in all four copies, so the block's 0.3 mW comes
+on top of the partitions' 4 x 0.1 mW. The targets are 81.27 mW for a
+partition (5.82 mW to recover) and 397.07 mW for the block, which leaves the
+block's own cells 71.99 mW when every partition is at its target (4.32 mW
+to recover).
+
+The static drop at the map window's power, on the inner copy, is 0.95%
+(11.42 mV) on VDD and 0.89% on VSS in the partition and 0.56% (6.72 and
+6.75 mV) at the block. The shares of 1.0% and 0.7% hold at the virus run's
+own power, as the IR budget above derives them (1.7% at that power is
+1.96% at 1.15 times), so both levels are inside their shares at the map's
+power too, with 0.05% to spare in the partition. At 1.15 times that power
+the two levels add to 20.9 mV on VDD and 20.1 mV on VSS, against 24 mV. The
+verdicts of release 3.0 stand. Release 2.1 was at 0.88% and 0.52% in the
+same window. A recovery that lowers the map's power lowers the drop with
+it, and the drop maps are drawn again after every lever.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance power of release 3.0 on the inner copy, summed by
+class with ``scripts/power_groups.py``, for each phase of the virus run.
+The map is the window above. Capture, readout and set-up are the windows
+that ``make map-window`` prints for them (11,065.625 to 14,621.875 ns,
+118,484.375 to 123,309.375 ns, and 500 to 8,903.125 ns, where the host
+writes the registers and nothing else runs, which is the nearest the run
+comes to idle).
+
+====================== ======== ========= ======= ======= ========
+partition, mW          capture  map       readout set-up  whole run
+====================== ======== ========= ======= ======= ========
+clock tree             8.99     9.28      8.59    8.59    9.17
+clock gates            0.12     0.14      0.09    0.09    0.13
+flops                  20.97    30.59     17.51   17.46   27.80
+RF banks               10.35    31.54     0.00    0.00    21.94
+hold buffers           0.86     0.17      0.00    0.00    0.16
+repair buffers         1.56     2.29      0.00    0.00    1.93
+port buffers           0.45     0.31      0.00    0.00    0.27
+spare cells            0.37     0.37      0.37    0.37    0.37
+logic                  0.54     12.39     0.00    0.00    10.21
+all                    44.20    87.09     26.56   26.51   71.99
+====================== ======== ========= ======= ======= ========
+
+====================== ======== ========= ======= ======= ========
+block's own cells, mW  capture  map       readout set-up  whole run
+====================== ======== ========= ======= ======= ========
+clock tree             8.63     12.76     8.63    8.63    12.03
+clock gates            0.10     0.12      0.10    0.10    0.12
+flops                  19.44    47.00     19.64   19.36   41.79
+map banks              0.00     0.03      2.66    0.00    0.06
+hold buffers           0.57     0.01      0.03    0.00    0.03
+repair buffers         0.00     2.22      0.19    0.04    1.84
+port buffers           0.51     0.01      0.03    0.01    0.03
+spare cells            0.55     0.55      0.55    0.55    0.55
+logic                  0.00     13.60     0.06    0.02    11.19
+all                    29.82    76.31     31.90   28.71   67.63
+====================== ======== ========= ======= ======= ========
+
+Beside the RF banks, a partition draws 55.6 mW during a map, and about
+half of it is clock: the tree (9.3 mW) and the flops' own clock pins, which
+cost a flop about 6.9 uW whether its data changes or not (17.5 mW for the
+2,540 ungated flops with nothing running). The rest is the map's work: the
+datapath's logic (12.4 mW), the flops' data (13.1 mW above idle) and the
+repair and hold buffers (2.5 mW). With the clock running and nothing to do,
+a partition still draws 26.5 mW and the block's own cells 28.7 mW. The RF
+banks' 31.5 mW is the reads that the map needs.
+
+The windows' figures do not add up to the whole run's. Over the whole run
+sign-off gives the RF banks 21.94 mW (2,789 nJ), less than the map window
+alone (31.54 mW over 102.875 us, 3,245 nJ). The banks' read energy in the
+kit's Liberty is conditioned on ``A_MEN & A_REN & !A_WEN``, and the analysis
+multiplies the duty cycles of the three pins as if they were independent.
+Over the whole run each enable is high about 81% of the time, together, and
+the product counts about two thirds. In the map the enables are high in
+every cycle, so the window's figure equals the reads' energy (4 banks x
+16,384 reads x 49.63 pJ over 102.875 us is 31.62 mW). Flops whose clock
+power is conditioned on their data have the same bias on a long mixed run.
+This is one more reason to bound the map window, where every phase is the
+same, and to read whole-run figures as low.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+The register groups are the flops of each register (``u_afe_input.samples``
+and so on), folded over the strips, banks and elements that repeat it.
+``runs/15_power_groups_part.tsv`` and ``runs/15_power_groups_top.tsv`` list
+every group with its flops, how many are behind a clock gate, its flops'
+power, its share of the leaf clock buffers that drive them, the logic in
+its input cone, and its load rate in each phase, measured as the toggles
+of its flops' outputs per flop and cycle (a lower bound on how often it
+takes new data). Release 3.0 already gates 1,216 of a partition's 3,810
+flops and 5,357 of the top's 8,295 (the delay and weight shadows, the
+gathers' windows and settings, the packer's sample slots, the integrators,
+the comb chains, the map update's energy registers and the register file's
+words).
+
+The groups that take no data during a map and run on an ungated clock are
+the candidates. Their power is that of the map window, flops and leaf
+clock together. The enable is a state that covers every cycle in which the
+group's value can be used, so the group holds what release 3.0's would
+hold whenever it matters. Taken from a flop through one gate, such an
+enable has about 4.4 ns of slack at 6.25 ns at slow: 6.25 ns less 0.2 ns of
+uncertainty, 0.45 ns of clock-to-output, 0.4 ns of gate and wire, 0.2 ns
+of the gate's setup and 0.6 ns of clock lead below the gate. A gate adds
+30.84 um2 (``sg13g2_slgcp_1``). The leaf buffers below it take the place of
+those that drive the same flops today, and a group that already has a load
+enable gives back its multiplexers (about 18.1 um2 a flop).
+
+Partition (inner copy, one partition):
+
+======================= ===== =================== ======= ===== ============================ ============
+group                   flops load rate, capture  map, mW gates enable                       multiplexers
+                              / map / readout /                                              given back
+                              set-up
+======================= ===== =================== ======= ===== ============================ ============
+RF banks' data inputs   232   0.33 / 0 / 0 / 0    2.13    4     strip's capture state        no
+(``pin_din``,                                                   (armed, capturing, pending)
+``pin_write_halves``)
+AFE input register      112   0.45 / 0 / 0 / 0    1.03    2     capture state of either      no
+(``samples``)                                                   strip
+packer count and word   32    0.14 / 0 / 0 / 0    0.28    2     strip's capture state, over  no
+                                                                the multiplexers it keeps
+banks' BIST registers   60    0 / 0 / 0 / 0       0.55    4     BIST running or              no
+(and 0.25 mW of                                                 ``A_BIST_EN``, a cycle longer
+comparator logic)                                               at both ends; the memory
+                                                                enables stay ungated
+BIST controller         44    0 / 0 / 0 / 0       0.39    1     BIST running                 partly
+status registers        24    0 / 0 / 0 / 0       0.22    3     new value differs (a         no
+                                                                comparator, slack not known)
+spare flops             54    0 / 0 / 0 / 0       0.49    27    one gate a cluster, enable   no
+                                                                tied low, opened by an ECO
+all                     558                       5.09    43
+======================= ===== =================== ======= ===== ============================ ============
+
+Top (block's own cells):
+
+======================== ===== =================== ======= ===== =========================== ============
+group                    flops load rate, capture  map, mW gates enable                      multiplexers
+                               / map / readout /                                             given back
+                               set-up
+======================== ===== =================== ======= ===== =========================== ============
+map banks' read          192   0 / 0.001 / 0.019   1.55    3     read stage of the map       no
+registers (``dout_reg``)       / 0                               update (see below)
+map banks' data inputs   192   0 / 0.002 / 0 / 0   1.36    3     write stage of the map      no
+(``pin_din``)                                                    update
+map banks' BIST          42    0 / 0 / 0 / 0       0.36    3     BIST running                no
+registers
+readout data and counts  84    0 / 0 / 0.091 / 0   0.73    2     readout running, over the   no
+                                                                 multiplexers it keeps
+register port data       72    0 / 0 / 0 / 0.007   0.63    3     access captured             yes
+configuration registers  137   0 / 0 / 0 / 0       1.20    10    register write decode       yes
+range count              16    0 / 0 / 0 / 0       0.14    1     out-of-range delay          yes
+probe data               27    0 / 0 / 0 / 0       0.21    1     probe capture               yes
+BIST sequencer           68    0 / 0 / 0 / 0       0.59    2     BIST running                partly
+partition status         28    0 / 0 / 0 / 0       0.25    1     status strobe               no
+pixel coordinates        42    0 / 0.001 / 0 / 0   0.32    1     pixel start                 yes
+spare flops              82    0 / 0 / 0 / 0       0.72    41    one gate a cluster, enable  no
+                                                                 tied low
+all                      982                       8.06    71
+======================== ===== =================== ======= ===== =========================== ============
+
+The map banks' read registers are the capture flops at the macro's pins,
+on the tightest path of the block (the bank reads at +0.145 ns or more at
+slow). A gate would put its delay and its own insertion on that path's
+capture clock and change the banks' clock lead, so they are left out of
+the first pass.
+
+Levers
+~~~~~~
+
+The levers are taken from the tables above in order of saving per unit of
+risk. Savings are in the map window on the inner copy, from the
+per-instance power of release 3.0 unless a trial in a working copy of the
+tree measured them (``runs/15_power_baseline.rst``). A gate's own power
+(about 4 uW in the map) is taken off.
+
+=== ============================================ =========== ============ ===========================================
+#   lever                                        partition,  block's own, cost and risk
+                                                 mW          mW
+=== ============================================ =========== ============ ===========================================
+1   gates on the capture-only groups (RF banks'  3.40                     8 gates, about 250 um2 less the packer's
+    data inputs, AFE input, packer) on the                                multiplexers. Registered enables with
+    strip's capture state                                                 about 4.4 ns of slack.
+2   gates on the register port, configuration,                2.44        16 gates; the multiplexers they replace
+    range count, probe and pixel coordinates on                           free up to about 4,800 um2 of the top
+    their existing load enables                                           region. The enables are the RTL's own.
+3   gates on the BIST groups on BIST running     0.92         0.93        5 gates in a partition, 5 at the top.
+                                                                          ``A_BIST_EN`` is never behind a new gate,
+                                                                          so its rule is unchanged.
+4   the BIST comparator's inputs held while      0.25                     about 60 AND gates a partition
+    BIST is idle (operand isolation)
+5   gates on the map banks' data inputs on the                1.35        3 gates. The write stage is registered a
+    map update's write stage                                              cycle ahead of the write.
+6   gates on the readout and the partitions'                  0.97        3 gates
+    status at the top
+7   the partition's clock tree built with leaf   0.55 to 0.68             measured in a trial: 598 fewer tree
+    clusters of 100 um instead of 50 um                                   buffers, but the mean insertion fell
+                                                                          by 0.30 ns, which a delay at the root
+                                                                          must give back
+8   the spare flops' clock pins tied off         0.49         0.72        an ECO that uses a spare flop must also
+                                                                          join its clock pin to a leaf of the tree
+                                                                          and is charged that flop's power
+9   power recovery on the routed database        (trial)                  sizing down where sign-off's wires leave
+    (cells sized down where slack allows, hold                            slack, held to 3.0's setup and hold
+    buffers at 3.0's margin)                                              margins
+10  status registers gated on a change           0.22                     a comparator a register; the enable's
+                                                                          slack is not known
+11  operand isolation of the datapath                                     last, only where a trial shows a saving
+=== ============================================ =========== ============ ===========================================
+
+Every new enable must load exactly what release 3.0's register would have
+held whenever that value is used. For a group with a load enable the gate
+takes the same enable, and the netlist stays equivalent to the RTL register
+for register. For a group that loads every cycle (the RF banks' and map
+banks' data inputs, the AFE input, the BIST pin registers) the gated
+register holds an older value in cycles where release 3.0's would have
+loaded one that nothing reads. Each such group gets a bounded proof on its
+unit: whenever the value is used (a bank write, a packer take, a BIST
+access), the gated register equals the ungated one of release 3.0, each
+proof with a copy whose enable ends a cycle early, which must fail. The
+locked testbench must pass at 4 and 2 lanes.
+
+Area. The partitions are at 64.67% against the floorplan check's 70%, so
+their gates fit. The top region has about 3,450 um2 under its 70% bound.
+Levers 2, 3, 5 and 6 add 27 gates (833 um2) and give back the
+multiplexers of lever 2, so the top region's area falls.
+
+Clock insertion. The chip was re-timed to release 3.0's clock insertion
+(``integration.rst``, Release 3.0). Release 3.1 holds the partition's mean
+insertion (2.115 ns at slow) and the block's budget reference (2.829 and
+1.199 ns at slow and fast) within 0.05 ns of release 3.0's, and every tree,
+rebuilt or not, is built to those targets. The trial of lever 7 shows why
+this is needed: larger leaf clusters took 0.30 ns out of the partition's
+insertion.
+
+Reserve. A metal-only ECO after release 3.1 keeps the same limits and
+adds power (release 1.1's added 0.06 mW), so release 3.1 lands at least
+0.1 mW below the partition's bound and 0.3 mW below the block's. A spare
+gate or flop that an ECO opens is charged to that reserve.
+
+Can release 2.1's power be reached
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the block's own cells, yes, with room: levers 2, 3, 5 and 6 give about
+5.7 mW against the 3.94 mW needed, a margin of about 1.7 mW before the
+spare flops and the map banks' read registers.
+
+In a partition it is close. Levers 1, 3, 4, 7 and 8 give about 5.6 mW
+against the 5.82 mW needed (the bound's 5.72 mW and the 0.1 mW reserve),
+so the partition depends on lever 9 or 10 for the last 0.2 mW, and on every
+one of levers 1 to 8 landing as estimated. The RF banks' reads (31.5 mW in
+the map) cannot give anything, since every read is used, and two thirds of
+the rest is the clock of flops that do the map's work. If the gates and the
+tree give less than estimated and recovery cannot close the gap, release 3.1
+misses the partition's bound, which will not be eased, and the next step
+must say so with the measured figures. The block's bound can still be met
+in that case, because its own cells have about 1.7 mW to spare, which
+covers a shortfall of up to 0.4 mW in each partition.
