@@ -2014,56 +2014,178 @@ enable gives back its multiplexers (about 18.1 um2 a flop).
 
 Partition (inner copy, one partition):
 
-======================= ===== =================== ======= ===== ============================ ============
-group                   flops load rate, capture  map, mW gates enable                       multiplexers
-                              / map / readout /                                              given back
-                              set-up
-======================= ===== =================== ======= ===== ============================ ============
-RF banks' data inputs   232   0.33 / 0 / 0 / 0    2.13    4     strip's capture state        no
-(``pin_din``,                                                   (armed, capturing, pending)
-``pin_write_halves``)
-AFE input register      112   0.45 / 0 / 0 / 0    1.03    2     capture state of either      no
-(``samples``)                                                   strip
-packer count and word   32    0.14 / 0 / 0 / 0    0.28    2     strip's capture state, over  no
-                                                                the multiplexers it keeps
-banks' BIST registers   60    0 / 0 / 0 / 0       0.55    4     BIST running or              no
-(and 0.25 mW of                                                 ``A_BIST_EN``, a cycle longer
-comparator logic)                                               at both ends; the memory
-                                                                enables stay ungated
-BIST controller         44    0 / 0 / 0 / 0       0.39    1     BIST running                 partly
-status registers        24    0 / 0 / 0 / 0       0.22    3     new value differs (a         no
-                                                                comparator, slack not known)
-spare flops             54    0 / 0 / 0 / 0       0.49    27    one gate a cluster, enable   no
-                                                                tied low, opened by an ECO
-all                     558                       5.09    43
-======================= ===== =================== ======= ===== ============================ ============
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 14 7 6 30 10
+
+   * - group
+     - flops
+     - load rate, capture / map / readout / set-up
+     - map, mW
+     - gates
+     - enable
+     - multiplexers given back
+   * - RF banks' data inputs (``pin_din``, ``pin_write_halves``)
+     - 232
+     - 0.33 / 0 / 0 / 0
+     - 2.13
+     - 4
+     - strip's capture state (armed, capturing, pending)
+     - no
+   * - AFE input register (``samples``)
+     - 112
+     - 0.45 / 0 / 0 / 0
+     - 1.03
+     - 2
+     - capture state of either strip
+     - no
+   * - packer count and word
+     - 32
+     - 0.14 / 0 / 0 / 0
+     - 0.28
+     - 2
+     - strip's capture state, over the multiplexers it keeps
+     - no
+   * - banks' BIST registers (and 0.25 mW of comparator logic)
+     - 60
+     - 0 / 0 / 0 / 0
+     - 0.55
+     - 4
+     - BIST running or ``A_BIST_EN``, a cycle longer at both ends; the memory enables stay ungated
+     - no
+   * - BIST controller
+     - 44
+     - 0 / 0 / 0 / 0
+     - 0.39
+     - 1
+     - BIST running
+     - partly
+   * - status registers
+     - 24
+     - 0 / 0 / 0 / 0
+     - 0.22
+     - 3
+     - new value differs (a comparator, slack not known)
+     - no
+   * - spare flops
+     - 54
+     - 0 / 0 / 0 / 0
+     - 0.49
+     - 27
+     - one gate a cluster, enable tied low, opened by an ECO
+     - no
+   * - all
+     - 558
+     - 
+     - 5.09
+     - 43
+     - 
+     - 
 
 Top (block's own cells):
 
-======================== ===== =================== ======= ===== =========================== ============
-group                    flops load rate, capture  map, mW gates enable                      multiplexers
-                               / map / readout /                                             given back
-                               set-up
-======================== ===== =================== ======= ===== =========================== ============
-map banks' read          192   0 / 0.001 / 0.019   1.55    3     read stage of the map       no
-registers (``dout_reg``)       / 0                               update (see below)
-map banks' data inputs   192   0 / 0.002 / 0 / 0   1.36    3     write stage of the map      no
-(``pin_din``)                                                    update
-map banks' BIST          42    0 / 0 / 0 / 0       0.36    3     BIST running                no
-registers
-readout data and counts  84    0 / 0 / 0.091 / 0   0.73    2     readout running, over the   no
-                                                                 multiplexers it keeps
-register port data       72    0 / 0 / 0 / 0.007   0.63    3     access captured             yes
-configuration registers  137   0 / 0 / 0 / 0       1.20    10    register write decode       yes
-range count              16    0 / 0 / 0 / 0       0.14    1     out-of-range delay          yes
-probe data               27    0 / 0 / 0 / 0       0.21    1     probe capture               yes
-BIST sequencer           68    0 / 0 / 0 / 0       0.59    2     BIST running                partly
-partition status         28    0 / 0 / 0 / 0       0.25    1     status strobe               no
-pixel coordinates        42    0 / 0.001 / 0 / 0   0.32    1     pixel start                 yes
-spare flops              82    0 / 0 / 0 / 0       0.72    41    one gate a cluster, enable  no
-                                                                 tied low
-all                      982                       8.06    71
-======================== ===== =================== ======= ===== =========================== ============
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 14 7 6 30 10
+
+   * - group
+     - flops
+     - load rate, capture / map / readout / set-up
+     - map, mW
+     - gates
+     - enable
+     - multiplexers given back
+   * - map banks' read registers (``dout_reg``)
+     - 192
+     - 0 / 0.001 / 0.019 / 0
+     - 1.55
+     - 3
+     - read stage of the map update (see below)
+     - no
+   * - map banks' data inputs (``pin_din``)
+     - 192
+     - 0 / 0.002 / 0 / 0
+     - 1.36
+     - 3
+     - write stage of the map update
+     - no
+   * - map banks' BIST registers
+     - 42
+     - 0 / 0 / 0 / 0
+     - 0.36
+     - 3
+     - BIST running
+     - no
+   * - readout data and counts
+     - 84
+     - 0 / 0 / 0.091 / 0
+     - 0.73
+     - 2
+     - readout running, over the multiplexers it keeps
+     - no
+   * - register port data
+     - 72
+     - 0 / 0 / 0 / 0.007
+     - 0.63
+     - 3
+     - access captured
+     - yes
+   * - configuration registers
+     - 137
+     - 0 / 0 / 0 / 0
+     - 1.20
+     - 10
+     - register write decode
+     - yes
+   * - range count
+     - 16
+     - 0 / 0 / 0 / 0
+     - 0.14
+     - 1
+     - out-of-range delay
+     - yes
+   * - probe data
+     - 27
+     - 0 / 0 / 0 / 0
+     - 0.21
+     - 1
+     - probe capture
+     - yes
+   * - BIST sequencer
+     - 68
+     - 0 / 0 / 0 / 0
+     - 0.59
+     - 2
+     - BIST running
+     - partly
+   * - partition status
+     - 28
+     - 0 / 0 / 0 / 0
+     - 0.25
+     - 1
+     - status strobe
+     - no
+   * - pixel coordinates
+     - 42
+     - 0 / 0.001 / 0 / 0
+     - 0.32
+     - 1
+     - pixel start
+     - yes
+   * - spare flops
+     - 82
+     - 0 / 0 / 0 / 0
+     - 0.72
+     - 41
+     - one gate a cluster, enable tied low
+     - no
+   * - all
+     - 982
+     - 
+     - 8.06
+     - 71
+     - 
+     - 
 
 The map banks' read registers are the capture flops at the macro's pins,
 on the tightest path of the block (the bank reads at +0.145 ns or more at
@@ -2075,90 +2197,177 @@ Levers
 ~~~~~~
 
 The levers are taken from the tables above in order of saving per unit of
-risk. Savings are in the map window on the inner copy, from the
-per-instance power of release 3.0 unless a trial in a working copy of the
-tree measured them (``runs/15_power_baseline.rst``). A gate's own power
-(about 4 uW in the map) is taken off.
+risk. Savings are in the map window on the inner copy. A measured figure
+comes from a trial in a working copy of the tree (``runs/15_power_baseline.rst``),
+an estimate from release 3.0's per-instance power less the gates' own
+power (about 4 uW each in the map).
 
-=== ============================================ =========== ============ ===========================================
-#   lever                                        partition,  block's own, cost and risk
-                                                 mW          mW
-=== ============================================ =========== ============ ===========================================
-1   gates on the capture-only groups (RF banks'  3.40                     8 gates, about 250 um2 less the packer's
-    data inputs, AFE input, packer) on the                                multiplexers. Registered enables with
-    strip's capture state                                                 about 4.4 ns of slack.
-2   gates on the register port, configuration,                2.44        16 gates; the multiplexers they replace
-    range count, probe and pixel coordinates on                           free up to about 4,800 um2 of the top
-    their existing load enables                                           region. The enables are the RTL's own.
-3   gates on the BIST groups on BIST running     0.92         0.93        5 gates in a partition, 5 at the top.
-                                                                          ``A_BIST_EN`` is never behind a new gate,
-                                                                          so its rule is unchanged.
-4   the BIST comparator's inputs held while      0.25                     about 60 AND gates a partition
-    BIST is idle (operand isolation)
-5   gates on the map banks' data inputs on the                1.35        3 gates. The write stage is registered a
-    map update's write stage                                              cycle ahead of the write.
-6   gates on the readout and the partitions'                  0.97        3 gates
-    status at the top
-7   the partition's clock tree built with leaf   0.55 to 0.68             measured in a trial: 598 fewer tree
-    clusters of 100 um instead of 50 um                                   buffers, but the mean insertion fell
-                                                                          by 0.30 ns, which a delay at the root
-                                                                          must give back
-8   the spare flops' clock pins tied off         0.49         0.72        an ECO that uses a spare flop must also
-                                                                          join its clock pin to a leaf of the tree
-                                                                          and is charged that flop's power
-9   power recovery on the routed database        (trial)                  sizing down where sign-off's wires leave
-    (cells sized down where slack allows, hold                            slack, held to 3.0's setup and hold
-    buffers at 3.0's margin)                                              margins
-10  status registers gated on a change           0.22                     a comparator a register; the enable's
-                                                                          slack is not known
-11  operand isolation of the datapath                                     last, only where a trial shows a saving
-=== ============================================ =========== ============ ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 14 12 39
+
+   * - #
+     - lever
+     - partition, mW
+     - block's own, mW
+     - cost and risk
+   * - 1
+     - gates on the capture-only groups (RF banks' data inputs, AFE input, packer) on the strip's capture state
+     - 2.66 measured in the flops (3.40 estimated with their leaf buffers)
+     - 
+     - 8 gates. The enable is an OR of the packer's state flops and the arm command, with more than 4 ns of slack.
+   * - 2
+     - gates on the register port, configuration, range count, probe and pixel coordinates on their existing load enables
+     - 
+     - 1.86 measured in the flops (2.44 estimated)
+     - 16 gates; the multiplexers they replace free up to about 4,800 um2 of the top region, net of the gates. The enables are the RTL's own, and their slack is read from release 3.0's reports less 0.6 ns.
+   * - 3
+     - gates on the BIST groups
+     - 0.71 measured in the flops (0.92 estimated)
+     - 0.66 measured in the flops (0.93 estimated)
+     - 5 gates in a partition, 5 at the top, on BIST running or ``A_BIST_EN`` stretched by a cycle at both ends. ``A_BIST_EN`` is never behind a new gate.
+   * - 4
+     - the BIST comparator's inputs held while BIST is idle (operand isolation)
+     - 0.04 measured (0.25 estimated)
+     - 
+     - 361 cells (2,747 um2) for nothing measurable, since the read data's wire power is counted at the read registers. Dropped.
+   * - 5
+     - gates on the map banks' data inputs on the map update's write stage
+     - 
+     - 1.18 measured in the flops (1.35 estimated)
+     - 3 gates. The write stage is registered a cycle ahead of the write. The bank write path's setup and hold are reported before it lands.
+   * - 6
+     - gates on the readout (over its multiplexers) and the partitions' status at the top
+     - 
+     - 0.75 measured in the flops (0.97 estimated)
+     - 5 gates
+   * - 7
+     - the partition's clock tree with leaf clusters of 100 um instead of 50 um
+     - 0.68 on release 3.0 (0.43 to 0.53 with levers 1, 3 and 8)
+     - 
+     - 598 fewer tree buffers, but the mean insertion fell by 0.30 ns, which a delay at the root must give back. 150 um gave 0.56 mW.
+   * - 8
+     - the spare flops behind one gate a cluster, enable tied low
+     - 0.40 estimated
+     - 0.60 estimated
+     - 27 and 41 gates (833 and 1,264 um2); an ECO that uses a spare flop changes the tie and is charged its power
+   * - 9
+     - power recovery in the routed stage (cells sized down where sign-off's wires leave slack)
+     - 0.04 measured
+     - 
+     - took setup from +0.145 to +0.063 ns for 306 smaller cells. Dropped.
+   * - 10
+     - status registers gated on a change
+     - 0.17 measured
+     - 
+     - 3 gates and a comparator each (11 cells); the comparator from ``status_in`` became the partition's worst setup path
+   * - 11
+     - operand isolation of the datapath
+     - 
+     - 
+     - last, only where a trial shows a saving
+
+The trial of levers 1, 3 and 10 together took a partition from 87.09 to
+82.16 mW (-4.93 mW). Its gated flops gave 3.54 mW, their gates and
+buffers cost 0.04 mW, and the rest came from a smaller clock tree, which
+the tree builder made of inverters once the new gates were in: the mean
+insertion fell by 0.395 ns, and the block rebuilt on the new partition's
+views missed setup by 0.552 ns on the map update. A second build of the
+same function, synthesized differently, gave 83.58 mW, with a tree that
+saved 0.58 mW instead of 1.34 mW. So the tree's share of any saving is
+real only once the tree is built to release 3.0's insertion, and each
+figure above carries about 1.4 mW of spread from synthesis and the tree.
 
 Every new enable must load exactly what release 3.0's register would have
-held whenever that value is used. For a group with a load enable the gate
-takes the same enable, and the netlist stays equivalent to the RTL register
-for register. For a group that loads every cycle (the RF banks' and map
-banks' data inputs, the AFE input, the BIST pin registers) the gated
-register holds an older value in cycles where release 3.0's would have
-loaded one that nothing reads. Each such group gets a bounded proof on its
-unit: whenever the value is used (a bank write, a packer take, a BIST
-access), the gated register equals the ungated one of release 3.0, each
-proof with a copy whose enable ends a cycle early, which must fail. The
-locked testbench must pass at 4 and 2 lanes.
+held whenever that value is used. A group with a load enable keeps it:
+either its gate takes that exact enable and the multiplexers go, which
+keeps the netlist equivalent to the RTL register for register, or a coarse
+gate sits over the multiplexers it keeps (the packer, the readout). A group
+that loads every cycle (the RF banks' and map banks' data inputs, the AFE
+input, the BIST pin registers) holds an older value behind its gate in
+cycles where release 3.0's would have loaded one that nothing reads. Each
+such group gets a proof on its unit, by induction or on a capture counter
+shortened by a parameter so that it ends within the proof's depth:
+whenever the value is used (a bank write, a packer take, a cycle with
+``A_BIST_EN`` high at the macro, compared on every pin), the gated register
+equals release 3.0's. Each proof has two refused copies, one whose enable
+ends a cycle early and one whose enable starts a cycle late (``armed``
+left out, so the first sample is lost). Registers behind a new gate are
+reset, or their enable takes a pulse after reset, so that none stays
+unknown in four-state simulation. The locked testbench must pass at 4 and
+2 lanes. The partition trial also compared every output port of the four
+partitions in every cycle of all 12 runs with release 3.0's RTL and found
+them equal.
 
-Area. The partitions are at 64.67% against the floorplan check's 70%, so
-their gates fit. The top region has about 3,450 um2 under its 70% bound.
-Levers 2, 3, 5 and 6 add 27 gates (833 um2) and give back the
-multiplexers of lever 2, so the top region's area falls.
+Every new gate is the project's wrapper, whose test enable is ``scan_en``,
+as in release 3.0, so every chain shifts through it. The scan shift
+through every chain on the final netlists and sign-off's hold in ``shift``
+at fast cover the gated branches. No flop is added, so the chains keep
+their lengths (939 flops in each of a partition's four).
+
+Area. The partitions are at 64.67% against the floorplan check's 70%, and
+the trial of levers 1, 3 and 10 came to 64.43%. The top region has about
+3,450 um2 under its 70% bound. Levers 2, 3, 5 and 6 add 27 gates (833 um2)
+and give back the multiplexers of lever 2, so the top region's area falls.
+Lever 8 adds 41 gates (1,264 um2) at the top, which lever 2's multiplexers
+pay for.
 
 Clock insertion. The chip was re-timed to release 3.0's clock insertion
-(``integration.rst``, Release 3.0). Release 3.1 holds the partition's mean
-insertion (2.115 ns at slow) and the block's budget reference (2.829 and
-1.199 ns at slow and fast) within 0.05 ns of release 3.0's, and every tree,
-rebuilt or not, is built to those targets. The trial of lever 7 shows why
-this is needed: larger leaf clusters took 0.30 ns out of the partition's
-insertion.
+(``integration.rst``, Release 3.0). Release 3.1 holds it within 0.05 ns of
+release 3.0's at slow and at fast: the partition's mean insertion (2.115 ns
+at slow), the clock arrival at every port register (the ``afe_`` input
+register, the partition's edge registers, the block's ``map_`` and ``reg_``
+registers) and at every macro clock pin, and the block's budget reference
+(2.829 and 1.199 ns). Every tree, rebuilt or not, is built to those
+targets. The trials show why: larger leaf clusters took 0.30 ns out of the
+partition's insertion and the new gates 0.395 ns.
 
 Reserve. A metal-only ECO after release 3.1 keeps the same limits and
 adds power (release 1.1's added 0.06 mW), so release 3.1 lands at least
-0.1 mW below the partition's bound and 0.3 mW below the block's. A spare
-gate or flop that an ECO opens is charged to that reserve.
+0.1 mW below the partition's bound and 0.3 mW below the block's on top of
+the four partitions' reserves. A spare gate or flop that an ECO opens is
+charged to that reserve.
 
 Can release 2.1's power be reached
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the block's own cells, yes, with room: levers 2, 3, 5 and 6 give about
-5.7 mW against the 3.94 mW needed, a margin of about 1.7 mW before the
-spare flops and the map banks' read registers.
+At the block's own cells, on power alone, yes, but not yet as a layout.
+The trial of levers 2, 3, 5 and 6 took them from 76.31 to 72.05 mW: the
+gated flops gave 4.45 mW and the tree cost 0.28 mW more, 4.26 mW in all
+against the 4.32 mW needed, and lever 8 adds about 0.6 mW, a margin of about
+0.5 mW. With the new gates the tree builder kept to buffers, where release
+3.0's tree was two thirds inverters, and added 6,000 um2 of clock buffers
+and 3,200 um2 of hold buffers. The top region came to 70.03% against the
+floorplan check's 70%, the mean insertion moved 0.096 ns at slow, and
+sign-off setup failed by 0.273 ns on the map update (``shift_amount`` to
+``rmw_add``), with a slew miss at a map bank's data input. Gating the map
+banks' read registers as well (another 1.18 mW) took the map update to
+-0.741 ns, since their gate made them clock 0.23 ns late. So the top's
+share rests on building the tree with the new gates to release 3.0's cells
+and insertion, which no trial has done yet.
 
-In a partition it is close. Levers 1, 3, 4, 7 and 8 give about 5.6 mW
-against the 5.82 mW needed (the bound's 5.72 mW and the 0.1 mW reserve),
-so the partition depends on lever 9 or 10 for the last 0.2 mW, and on every
-one of levers 1 to 8 landing as estimated. The RF banks' reads (31.5 mW in
-the map) cannot give anything, since every read is used, and two thirds of
-the rest is the clock of flops that do the map's work. If the gates and the
-tree give less than estimated and recovery cannot close the gap, release 3.1
-misses the partition's bound, which will not be eased, and the next step
-must say so with the measured figures. The block's bound can still be met
-in that case, because its own cells have about 1.7 mW to spare, which
-covers a shortfall of up to 0.4 mW in each partition.
+In a partition, not on what is known today. The need is 5.82 mW (the
+bound's 5.72 mW and the 0.1 mW reserve). The trial of levers 1, 3 and 10
+measured 4.93 mW, but 1.34 mW of that came from a tree that no longer met
+release 3.0's insertion, and a second build of the same function gave
+3.51 mW. The gated flops' own 3.54 mW less the new gates' 0.04 mW, about
+0.4 mW from the spare clusters (lever 8) and 0.43 to 0.53 mW from larger
+leaf clusters (lever 7) come to 4.3 to 4.4 mW for a partition built to
+release 3.0's insertion, 1.4 to 1.5 mW short. With the trial's smaller tree
+instead (1.34 mW), if a delay at its root can bring it back to the
+insertion, the levers come to about 5.2 mW, still about 0.6 mW short.
+Recovery by sizing gave 0.04 mW and operand isolation of the BIST
+comparator nothing. The RF banks' 31.5 mW cannot give anything, since
+every read is used, and the rest of a partition's map power is the
+datapath at work and the clock of the flops that do it.
+
+The bound will not be eased. The next step must either find the missing
+0.6 to 1.5 mW a partition (for example a tree that keeps release 3.0's
+insertion with fewer leaf buffers, or gates on datapath groups that idle
+within a pixel, which this table does not cover) or report the bound as
+missed with its measured figures. The block's bound then fails as well:
+its own cells reach about 71.4 mW with levers 2, 3, 5, 6 and 8 against
+their 71.99 mW, which covers only about 0.14 mW of shortfall in each of
+the four partitions. The trees of both levels must also be built with the
+new gates to release 3.0's insertion and, at the top, within the region's
+area, before any of these savings counts.

@@ -12,7 +12,12 @@ banks, register port, readout and BIST sequencer), 19 SRAMs in all.
 Release 3.0 is the 160 MHz speed grade (6.25 ns at the slow corner) of
 release 2.1's function, in the same outline and with its pins on the
 same edges;
-releases 1.0 to 2.1 ran at 150 MHz.
+releases 1.0 to 2.1 ran at 150 MHz. Release 3.1, in progress, is to bring
+release 3.0 back inside release 2.1's power as a drop-in replacement: its
+first step, landed here, measures both releases on the inner partition copy
+over the virus run's map window, holds every pin at its 3.0 place, and
+plans the recovery (`runs/15_power_baseline.rst`, `doc/plan.rst`, Power
+recovery).
 
 ![Routed block](doc/images/upam_top_routed.png)
 
@@ -45,8 +50,10 @@ so its runs compared no lock; `signoff lock` in the working checkout passes
 the same clone, passed (28 and 30 checks, every recorded figure compared), and
 `make handoff` built and read back the 3.0 views (READBACK PASS, 10 steps).
 `.ci/run` with an empty `HOME` passed in clean clones of `2069847` (1,178 s)
-and `039dcf9` (924 s), both records after `02e62fc`. The commits after `02e62fc` change only
-records and documents.
+and `039dcf9` (924 s), both records after `02e62fc`. The commits after
+`02e62fc` change records, documents, the measurement targets and the pin
+placement, which now reads release 3.0's pin files and rebuilds release
+3.0's layouts unchanged (`runs/15_power_baseline.rst`).
 
 ## Targets and results
 
@@ -54,7 +61,12 @@ Release 3.0's figures come from the clean `make signoff` of commit
 `02e62fc` described above, and release 2.1's from the one of commit
 `f079080` (`runs/13_release_2_1.rst`; its block is the ECO block, its
 partition release 2.0's). Flat timing, skew and utilization are the
-project's own checks in the same run (`runs/14_release_3_0.rst`).
+project's own checks in the same run (`runs/14_release_3_0.rst`). The rows
+on the inner copy and the map window come from `make power-measures` on
+release 3.0's layouts rebuilt from this tree, equal to those of `02e62fc`,
+and from the same sign-off runs on the layouts of `f079080` for release 2.1
+(`runs/15_power_baseline.rst`). The power rows name the measure they rest
+on: `u_part0` over the whole run is the measure of every release up to 3.0.
 
 | target | specification | release 2.1 (150 MHz) | release 3.0 (160 MHz) | status |
 |---|---|---|---|---|
@@ -69,7 +81,10 @@ project's own checks in the same run (`runs/14_release_3_0.rst`).
 | clock skew | 0.6 ns in a partition, 0.8 ns over the block | partition 0.373 / 0.154 ns, block 0.426 / 0.239 ns | partition 0.367 / 0.155 ns, block 0.428 / 0.178 ns (slow / fast) | met |
 | static IR drop, virus power | 1.0% partition, 0.7% block | partition 0.75% VDD, 0.70% VSS; block 0.46% | partition 0.81% VDD, 0.75% VSS (9.71, 9.04 mV; 0.77% at the outer pair's tap); block 0.49% VDD, 0.50% VSS (5.91, 5.98 mV) | met |
 | static IR drop at 1.15x virus power | 24 mV per rail, both levels added | 16.7 mV | VDD 18.0 mV, VSS 17.3 mV (partition 9.71 and 9.04 mV, block 5.91 and 5.98 mV, times 1.15) | met |
-| power, virus run | recorded | partition 66.9 mW, block 332.2 mW | partition 71.4 mW, block 353.3 mW (typical, virus run at 6.25 ns) | recorded |
+| power, virus run, `u_part0`, whole run | recorded | partition 66.9 mW, block 332.2 mW | partition 71.4 mW, block 353.3 mW (typical, virus run at 6.25 ns) | recorded |
+| power, virus run, inner copy `u_part1`, map window | release 3.1: release 2.1's figure less 0.1 mW (partition) and 0.3 + 4 x 0.1 mW (block) | partition 81.37 mW, block 397.77 mW (proposed bounds) | partition 87.09 mW, block 424.67 mW; whole run 71.99 and 355.58 mW | release 3.1's to meet; levers planned, the partition's not yet enough (plan, Power recovery) |
+| static IR drop, map window's power | as above | partition 0.88%, block 0.52% | partition 0.95% VDD, 0.89% VSS; block 0.56%; 20.9 mV at 1.15 times | met |
+| pins | every pin at its release 3.0 place from release 3.1 on | - | pin files from 3.0's routed DEFs; rebuilt layouts equal to 3.0's | met (`make pin-check`) |
 | global-route overflow | recorded; the partition's reduced at its cause | partition 1,552 tracks, block 182 | partition 1,744 tracks (2,852 before the fix), block 414; 0 router violations at both levels | recorded; the partition's remains above release 2.1's, cause in the plan |
 | bench | the locked bench passes | 12 of 12 at 4 and 2 lanes | 12 of 12 at 4 lanes (sign-off, CI) and at 2 lanes (`make bench LANES=2` on the release RTL) at 6.25 ns | met |
 | coverage, mutants | 90% of lines and branches; 85% and 70% caught | pass | partition 100% / 100%, 90% and 85% caught; block 100% / 100%, 96.7% and 90% caught | met |
@@ -93,6 +108,10 @@ each step.
 | `make formal` | the bounded proofs of the saturation flags and of `map_done` on the register file, each with the copy where the clear wins, which must fail |
 | `make signoff` | rebuilds both levels, runs the sign-off on the partition (with its IR also fed at the outer pair's tap) and the block, records the figures in `runs/signoff.csv`, and runs the project's own checks (skew, flat timing with the bank table and the classes of end points under +0.416 ns, utilization, TopMetal2, drop maps, spare clusters, scan nets, pictures and congestion maps, scan shift and reset simulations on the final netlists, equivalence, both proofs) |
 | `make handoff` | the views for chip integration under `build/handoff` (see `doc/integration.rst`) |
+| `make pin-check` | every pin of both routed levels against its pin file (`flow/pins`), and the bad cases it must refuse |
+| `make map-window` | the edges of the core's busy flags in the virus and workload runs, which set the power windows |
+| `make -j 4 power-measures` | sign-off power and IR of both levels on `u_part0` and `u_part1`, over the whole virus run and its map window, and the drop maps of the inner copy's map window (`build/power-measures/measures.tsv`) |
+| `make -j 4 power-groups` | the phases' power and the register-group tables of both levels (`runs/15_power_*.tsv`) |
 | `make release` | release runs of the sign-off at both levels, compared with the record |
 
 `build/` is made afresh by every step. Runs repeat exactly at a fixed
@@ -147,7 +166,21 @@ check passing, with the virus IR at the new power inside both shares and
 24 mV, the review of the speed grade recorded in `doc/design_review.rst`
 (rows 56 to 65), and the integration notes for the new grade.
 
+Closed in release 3.1's first step: the power of releases 2.1 and 3.0 on
+the inner copy over the map window and the whole run, with the drop at the
+window's power (`runs/15_power_baseline.rst`), the register-group tables
+(`runs/15_power_*.tsv`), the plan's power recovery with its review (rows 66
+to 85 of `doc/design_review.rst`), trials of its levers in working copies,
+and every pin held at its release 3.0 place.
+
 ## Open
+
+- Release 3.1's recovery itself. The proposed bounds are release 2.1's
+  81.37 mW a partition and 397.77 mW over the block (inner copy, map
+  window), against release 3.0's 87.09 and 424.67 mW. The levers found so
+  far reach the block's own cells' share, but in a partition they come 0.6
+  to 1.5 mW short of the 5.82 mW needed once the clock insertion is held at
+  release 3.0's (`doc/plan.rst`, Power recovery). The bound is not eased.
 
 - Block hold at sign-off is +0.0749 ns, 6 ps under release 2.1's
   +0.0805 ns, on a scan path, `u_reg_file.g_word[3].word[13]` into the scan input of
