@@ -68,11 +68,11 @@ the router's own count of violations, or the sign-off's where it ran.
 14  release 3.0, clean run    02e62fc sign-off +0.136   0.00     +0.0749  1,744 / 414  0      both SIGNOFF PASS at 6.25 ns, every own check
 14  input band 7 rows         working GDS      -0.056   -0.065   +0.095   1,166 / 282  0      not taken: block map bank 2 read
 15  3.0 rebuilt, pin files    d3a449a GDS      +0.102   0.00     +0.097   1,744 / 414  0      equal to 02e62fc but pins FIXED
-15  tree leaf 100 um, part    working sign-off +0.132   0.00     +0.091   not read     0      86.41 mW in the map; insertion -0.30 ns
-15  tree leaf 150 um, part    working GDS      not read not read not read not read     0      86.53 mW in the map
-15  sizing recovery, part     working sign-off +0.063   0.00     +0.090   not read     0      87.05 mW in the map
-15  partition gates           working sign-off +0.148   0.00     +0.095   not read     0      64.43%; 82.16 mW; insertion -0.395 ns
-15  top gates                 working sign-off -0.273   not read +0.108   not read     0      70.03% top region; own cells 72.05 mW
+15  tree leaf 100 um, part    working sign-off +0.132   0.00     +0.091   not read     -      86.41 mW in the map; insertion -0.30 ns
+15  tree leaf 150 um, part    working GDS      not read not read not read not read     -      86.53 mW in the map
+15  sizing recovery, part     working sign-off +0.063   0.00     +0.090   not read     -      87.05 mW in the map
+15  partition gates           working sign-off +0.148   0.00     +0.095   not read     -      64.43%; 82.16 mW; insertion -0.395 ns
+15  top gates                 working sign-off -0.273   not read +0.108   not read     -      70.03% top region; own cells 72.05 mW
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
