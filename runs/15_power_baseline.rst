@@ -108,7 +108,10 @@ IR budget), so both levels pass at the map's power too, the partition with
 against 24 mV. No verdict of release 3.0 changes, and no miss is listed.
 The drop maps are ``doc/images/ir_map_upam_part_vdd.png``,
 ``ir_map_upam_part_vss.png``, ``ir_map_upam_top_vdd.png`` and
-``ir_map_upam_top_vss.png``. The partition's worst drop lies at the inner
+``ir_map_upam_top_vss.png``, and release 2.1's, drawn by
+``scripts/drop_map.py`` from the same runs on its layouts, are
+``doc/images/ir_map_2_1_*.png`` (10.59 and 9.96 mV in the partition, 6.29
+and 6.26 mV at the block). The partition's worst drop lies at the inner
 edge of its south band, as on release 3.0's whole-run map, and the block's
 at the south middle of the top region.
 
