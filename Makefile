@@ -639,3 +639,6 @@ ci: lint bench formal signoff-front flow-check pin-check place layout-checks lay
     netlist-checks netlist-checks-cases equivalence equivalence-fault scan-nets
 
 FORCE:
+
+# Power of both levels from the activity of a gate-level bench run
+include scripts/power/power.mk
