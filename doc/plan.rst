@@ -1984,6 +1984,16 @@ power is conditioned on their data have the same bias on a long mixed run.
 This is one more reason to bound the map window, where every phase is the
 same, and to read whole-run figures as low.
 
+The workload, measured by the project's own script (``make
+workload-power``, ``runs/15_power_baseline.rst``), draws 80.1 mW in a
+partition and 392.1 mW over the block during its 512-pixel map, less than
+the virus because its delays spread and its banks read fewer words. Over a
+burst period at 800 Hz (capture 25.6 us, the map 819.7 us, idle for the
+rest) a partition averages 61.8 mW and the block 304.0 mW. That average is
+what the chip's thermal budget sees. In the idle third of the period the
+block still draws 135.7 mW, nearly all of it clock, so the gates below
+lower the average too.
+
 Register groups
 ~~~~~~~~~~~~~~~
 

@@ -138,6 +138,48 @@ the nearest the run comes to idle. A partition still draws 26.5 mW there,
 17.5 mW of it in the clock pins of its 2,540 ungated flops and 8.6 mW in
 its tree.
 
+The workload
+------------
+
+Sign-off's locked limits fix its power run to the virus, so the workload
+(a 512-pixel map at 4 lanes under back-pressure on the readout, 851.3 us at
+6.25 ns) is measured by the project's own script, ``make workload-power``
+(``scripts/power``). It runs the unchanged bench on both final netlists in
+the simulator, writes an activity file at every window edge, takes each
+window's difference for each instance, and reads it into the timer with the
+kit's typical Liberty and sign-off's typical wires. Windows come from the
+RTL bench: the map from ``map_busy``, the capture from the first to the
+last ``afe_valid`` (512 cycles), the readout from ``readout_busy``, and
+idle from the longest stretch after reset with no busy flag and no sample,
+which is the register set-up (199.875 to 8,903.125 ns). The run has no
+truly idle stretch.
+
+On the virus run the script agrees with sign-off: ``u_part0`` 71.87 against
+71.42 mW (+0.63%) over the whole run, ``u_part1`` 87.55 against 87.09 mW
+(+0.53%) in the map, and the block 357.32 mW with each copy at its own
+activity, or 355.55 against 353.30 mW (+0.64%) counted as sign-off counts
+it. It fails on a missing wire file, a window outside the run and activity
+on fewer than 99% of the pins (strip B's cells left out: 89.81%).
+
+================ ============ ============ ============ ============ ============
+workload, 3.0    whole run    map          capture      idle         readout
+================ ============ ============ ============ ============ ============
+window, us       851.317      819.675      3.200        8.703        12.300
+``u_part1``, mW  77.36        80.12        46.76        26.69        26.37
+block, mW        379.60       392.08       217.09       135.66       138.34
+================ ============ ============ ============ ============ ============
+
+The workload's map draws less than the virus's (80.12 against 87.55 mW by
+the same script), since its delays spread over a wider range and its banks
+read fewer words (26.33 against 31.54 mW). Over a burst period at 800 Hz
+(1,250 us: capture 25.6 us, the map 819.7 us, idle for the rest) a
+partition averages 61.78 mW and the block 304.01 mW. The bench captures
+one sample a cycle where the AFE delivers one in eight cycles, so the
+capture counts as idle for 25.6 us plus the bench's capture energy above
+idle. Counting the bench's capture power for the whole 25.6 us gives 62.14
+and 305.47 mW, and counting the readout (12.3 us, at about idle power)
+changes the average by under 0.03 mW.
+
 Pins held at release 3.0's places
 ---------------------------------
 
@@ -270,8 +312,14 @@ What failed or went unchecked
 -----------------------------
 
 * The workload's power and the burst average come from the project's own
-  script (below), not from sign-off, whose locked limits fix the power run
-  to the virus.
+  script, not from sign-off, whose locked limits fix the power run to the
+  virus. The script reads the kit's Liberty, where sign-off reads the
+  flow's copy of it (with that copy ``u_part0`` comes to 70.95 mW, -0.65%).
+  It leaves out glitch power, as sign-off does, and starts registers
+  without a reset at 0. For 256 flops a partition whose D and Q hold 1 the
+  timer reads the D pin's activity as unknown, and the top's readout comes
+  out 1.76% under sign-off's. The workload was measured on release 3.0
+  only.
 * The outer copy was not measured at the outer pair's tap over the map
   window. On the whole run it dropped 0.77% there, below the inner tap's
   0.81%.
