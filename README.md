@@ -62,9 +62,11 @@ Release 3.0's figures come from the clean `make signoff` of commit
 `f079080` (`runs/13_release_2_1.rst`; its block is the ECO block, its
 partition release 2.0's). Flat timing, skew and utilization are the
 project's own checks in the same run (`runs/14_release_3_0.rst`). The rows
-on the inner copy and the map window come from `make power-measures` on
-release 3.0's layouts rebuilt from this tree, equal to those of `02e62fc`,
-and from the same sign-off runs on the layouts of `f079080` for release 2.1
+on the inner copy and the map window come from `make power-measures` at
+commit `a5c09ba`, on release 3.0's layouts rebuilt from that tree and equal
+to those of `02e62fc`, and from the same sign-off runs on the layouts of
+`f079080` for release 2.1; the workload's figures come from `make
+workload-power` (commit `73fea0b`) on the layouts of `02e62fc`
 (`runs/15_power_baseline.rst`). The power rows name the measure they rest
 on: `u_part0` over the whole run is the measure of every release up to 3.0.
 
