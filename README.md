@@ -85,6 +85,7 @@ on: `u_part0` over the whole run is the measure of every release up to 3.0.
 | static IR drop at 1.15x virus power | 24 mV per rail, both levels added | 16.7 mV | VDD 18.0 mV, VSS 17.3 mV (partition 9.71 and 9.04 mV, block 5.91 and 5.98 mV, times 1.15) | met |
 | power, virus run, `u_part0`, whole run | recorded | partition 66.9 mW, block 332.2 mW | partition 71.4 mW, block 353.3 mW (typical, virus run at 6.25 ns) | recorded |
 | power, virus run, inner copy `u_part1`, map window | release 3.1: release 2.1's figure less 0.1 mW (partition) and 0.3 + 4 x 0.1 mW (block) | partition 81.37 mW, block 397.77 mW (proposed bounds) | partition 87.09 mW, block 424.67 mW; whole run 71.99 and 355.58 mW | release 3.1's to meet; levers planned, the partition's not yet enough (plan, Power recovery) |
+| power, workload, averaged over a burst period at 800 Hz | recorded (the chip's thermal budget) | not measured | partition 61.78 mW, block 304.01 mW; during the map 80.12 and 392.08 mW (project's script) | recorded |
 | static IR drop, map window's power | as above | partition 0.88%, block 0.52% | partition 0.95% VDD, 0.89% VSS; block 0.56%; 20.9 mV at 1.15 times | met |
 | pins | every pin at its release 3.0 place from release 3.1 on | - | pin files from 3.0's routed DEFs; rebuilt layouts equal to 3.0's | met (`make pin-check`) |
 | global-route overflow | recorded; the partition's reduced at its cause | partition 1,552 tracks, block 182 | partition 1,744 tracks (2,852 before the fix), block 414; 0 router violations at both levels | recorded; the partition's remains above release 2.1's, cause in the plan |
