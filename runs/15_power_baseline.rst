@@ -106,6 +106,9 @@ and 10.74 mV (0.895%) on VSS, and the block 6.72 mV (0.560%) and 6.75 mV
 IR budget), so both levels pass at the map's power too, the partition with
 0.05% to spare. At 1.15 times, VDD adds to 20.9 mV and VSS to 20.1 mV,
 against 24 mV. No verdict of release 3.0 changes, and no miss is listed.
+The outer copy fed at the outer pair's tap (``signoff/upam_part_outer_tap.toml``
+with the same window, 86.32 mW) drops 0.898% (10.8 mV) on VDD and 0.850% on
+VSS, below the inner copy at the inner tap.
 The drop maps are ``doc/images/ir_map_upam_part_vdd.png``,
 ``ir_map_upam_part_vss.png``, ``ir_map_upam_top_vdd.png`` and
 ``ir_map_upam_top_vss.png``, and release 2.1's, drawn by
@@ -320,9 +323,6 @@ What failed or went unchecked
   timer reads the D pin's activity as unknown, and the top's readout comes
   out 1.76% under sign-off's. The workload was measured on release 3.0
   only.
-* The outer copy was not measured at the outer pair's tap over the map
-  window. On the whole run it dropped 0.77% there, below the inner tap's
-  0.81%.
 * Release 2.1's phases other than the map were not measured.
 * The trials changed the RTL in working copies only, and none was signed
   off in full. Their enables are argued exact and the bench and the port
