@@ -50,7 +50,8 @@ so its runs compared no lock; `signoff lock` in the working checkout passes
 the same clone, passed (28 and 30 checks, every recorded figure compared), and
 `make handoff` built and read back the 3.0 views (READBACK PASS, 10 steps).
 `.ci/run` with an empty `HOME` passed in clean clones of `2069847` (1,178 s)
-and `039dcf9` (924 s), both records after `02e62fc`. The commits after
+and `039dcf9` (924 s), both records after `02e62fc`, and of `7eeb336`
+(1,074 s), with the pin files and `make pin-check`. The commits after
 `02e62fc` change records, documents, the measurement targets and the pin
 placement, which now reads release 3.0's pin files and rebuilds release
 3.0's layouts unchanged (`runs/15_power_baseline.rst`).
