@@ -54,14 +54,19 @@ load_ff = 20.0
 
 [limits]
 # The drop limit is 2% (24 mV) at 1.15 times the power-virus power, and the
-# analysis runs at the virus run's own power, where the two levels' shares
+# analysis runs at the virus map's own power, where the two levels' shares
 # must add to at most 2% / 1.15 = 1.74% (0.7% here, 1.0% in a partition).
 ir_drop_pct = 0.7              # the top's share, fed at the six taps
 
-# Power and IR take the virus run's activity, in func at the typical corner.
+# Power and IR take the virus run's activity, in func at the typical corner,
+# over its 64-pixel map: from the clk edge where map_busy rises to the edge
+# where it falls, at 6.25 ns. The supply carries the map's current; the rest
+# of the run (set-up, capture, readout) draws less.
 [power]
 workload = "test=virus"
 mode = "func"
+from_ns = 15165.625
+to_ns = 118040.625
 
 [routing]
 top_layer = "TopMetal1"        # TopMetal2 belongs to the chip
@@ -77,3 +82,11 @@ max = 256                      # 1,024 / LANES at the planned 4 lanes
 [[goal]]
 figure = "die_area_um2"
 max = 6260000
+
+# Power during the virus map at most release 2.1's, measured the same way
+# (typical corner, each partition counted at its inner copy's run): the
+# chip's supply and package were sized for the 150 MHz block, and the
+# 160 MHz grade must draw no more.
+[[goal]]
+figure = "power_mw"
+max = 397.77
