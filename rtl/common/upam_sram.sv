@@ -4,11 +4,16 @@
 // presented before clock edge k reaches the macro at edge k+1, and its read
 // data is on dout after edge k+2. Write masks come in 32-bit halves, and the
 // BIST port writes one polarity in every bit with bit 0 optionally inverted,
-// so only those few bits need pin registers.
+// so only those few bits need pin registers. The address, data and BIST
+// pin registers run on their own clocks, which are clk itself or a copy of
+// it gated off in cycles whose value the macro can't use.
 module upam_sram #(
     parameter DATA_BITS = 64
 ) (
     input  wire        clk,
+    input  wire        access_clk,
+    input  wire        data_clk,
+    input  wire        bist_clk,
     input  wire        rst_n,
 
     input  wire        men,
@@ -79,13 +84,19 @@ module upam_sram #(
     end
 
     // Address and data
-    always @(posedge clk) begin
-        pin_addr      <= addr;
+    always @(posedge access_clk) begin
+        pin_addr <= addr;
+    end
+
+    always @(posedge data_clk) begin
         pin_din          <= din;
         pin_write_halves <= write_halves;
-        pin_bist_addr    <= bist_addr;
-        pin_bist_data    <= bist_data;
-        pin_bist_data0   <= bist_data ^ bist_flip;
+    end
+
+    always @(posedge bist_clk) begin
+        pin_bist_addr  <= bist_addr;
+        pin_bist_data  <= bist_data;
+        pin_bist_data0 <= bist_data ^ bist_flip;
     end
 
     // Pin values

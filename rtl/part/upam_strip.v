@@ -136,6 +136,9 @@ module upam_strip #(
                 .DATA_BITS(56)
             ) u_bank (
                 .clk         (clk),
+                .access_clk  (clk),
+                .data_clk    (clk),
+                .bist_clk    (clk),
                 .rst_n       (rst_n),
                 .men         (mem_men),
                 .wen         (mem_wen),

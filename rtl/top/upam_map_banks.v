@@ -196,6 +196,9 @@ module upam_map_banks (
 
             upam_sram u_sram (
                 .clk      (clk),
+                .access_clk(clk),
+                .data_clk  (clk),
+                .bist_clk  (clk),
                 .rst_n    (rst_n),
                 .men      (men),
                 .wen      (wen),
