@@ -238,21 +238,22 @@ release: gds views
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --release --out build/release-run/upam_top || status=1; \
 	exit $$status
 
-# Power and drop of both routed levels on four measures: the outer copy
-# u_part0 and the inner copy u_part1, each over the whole virus run and over
-# its map window (signoff/*_map.toml). The block counts every partition with
-# the power of the partition run of the same measure. Run with make -j 4.
+# Power and drop of both routed levels on four measures: the inner copy
+# u_part1 (the sign-off of record) and the outer copy u_part0, each over the
+# virus run's map window (the locked window) and over the whole run
+# (signoff/*_run.toml). The block counts every partition with the power of
+# the partition run of the same measure. Run with make -j 4.
 POWER := build/power-measures
 POWER_MEASURES := u0_run u0_map u1_run u1_map
-power_suffix = $(if $(filter %_map,$(1)),_map)
-power_design = $(if $(filter u1_%,$(1)),build/designs/upam_part_inner.json,designs/upam_part.json)
+power_suffix = $(if $(filter %_run,$(1)),_run)
+power_design = $(if $(filter u0_%,$(1)),build/designs/upam_part_outer.json,designs/upam_part.json)
 
-build/designs/upam_part_inner.json: designs/upam_part.json
+build/designs/upam_part_outer.json: designs/upam_part.json
 	mkdir -p $(@D)
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["instance"] = "dut.u_part1"; \
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["instance"] = "dut.u_part0"; \
 	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
-$(POWER)/%/upam_part/report.json: build/upam_part/final.gds build/designs/upam_part_inner.json
+$(POWER)/%/upam_part/report.json: build/upam_part/final.gds build/designs/upam_part_outer.json
 	mkdir -p $(POWER)/$*
 	signoff run signoff/upam_part$(call power_suffix,$*).toml -j 2 --only power,ir -D copy_design=$(call power_design,$*) \
 	    --out $(@D) > $(POWER)/$*/upam_part.log 2>&1 || { tail -n 8 $(POWER)/$*/upam_part.log; exit 1; }
@@ -293,10 +294,10 @@ POWER_WINDOW_setup := 500 8903.125
 define power_phase
 $(POWER)/$(1)/$(2).toml:
 	mkdir -p $$(@D)
-	printf 'include = ["signoff/$(2).toml"]\nname = "$(2)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n' $(POWER_WINDOW_$(1)) > $$@
+	printf 'include = ["signoff/$(2)_run.toml"]\nname = "$(2)"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n' $(POWER_WINDOW_$(1)) > $$@
 
-$(POWER)/$(1)/$(2)/report.json: $(POWER)/$(1)/$(2).toml build/$(2)/final.gds build/designs/upam_part_inner.json $(PART_VIEWS)
-	signoff run $$< -j 2 --only power $(if $(filter upam_part,$(2)),-D copy_design=build/designs/upam_part_inner.json) \
+$(POWER)/$(1)/$(2)/report.json: $(POWER)/$(1)/$(2).toml build/$(2)/final.gds $(PART_VIEWS)
+	signoff run $$< -j 2 --only power \
 	    --out $$(@D) > $$(@D).log 2>&1 \
 	    || { tail -n 8 $$(@D).log; exit 1; }
 	test -s $$@

@@ -80,7 +80,7 @@
       "+test=accumulate +seed=4"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_part0"
+    "instance": "dut.u_part1"
   },
   "spec": "doc/plan.rst",
   "model": "model/upam_model.py",

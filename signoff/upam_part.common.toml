@@ -1,6 +1,7 @@
 # Partition sign-off settings that hold for both tap positions
-# The copy of the partition whose activity gives its power: u_part0 by
-# default, an inner copy with -D copy_design=build/designs/upam_part_inner.json
+# The copy of the partition whose activity gives its power: the inner copy
+# u_part1 by default, whose relay carries its outer neighbour's sums, and the
+# outer copy u_part0 with -D copy_design=build/designs/upam_part_outer.json
 design = "$copy_design"
 
 [vars]
