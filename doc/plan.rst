@@ -1848,10 +1848,12 @@ edge where it falls. ``scripts/map_window.sv`` is bound into the unchanged
 testbench and prints both edges (``make map-window``). In the virus run the
 64-pixel map runs from 15,165.625 to 118,040.625 ns at 6.25 ns (102.875 us of
 127.097 us) and from 15,588.441 to 125,304.135 ns at 6.666 ns in release 2.1
-(109.716 us of 134.857 us). ``signoff/upam_part_map.toml`` and
-``signoff/upam_top_map.toml`` give sign-off that window, and
-``-D copy_design=build/designs/upam_part_inner.json`` points the
-partition's bench at ``u_part1``. The block counts every partition with the
+(109.716 us of 134.857 us). That window and the bounds below are now in
+the locked limits, so the sign-off of record measures the map, and its
+partition run takes the activity of ``u_part1`` (``designs/upam_part.json``).
+``signoff/upam_part_run.toml`` and ``signoff/upam_top_run.toml`` measure the
+whole run, and ``-D copy_design=build/designs/upam_part_outer.json`` points
+the partition's power at ``u_part0``. The block counts every partition with the
 power of the partition run of the same measure (``power.macro_mw``), which
 is what sign-off does with the partition's own run. ``make power-measures``
 runs the four measures of both levels and draws the drop maps of the inner
