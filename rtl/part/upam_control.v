@@ -13,6 +13,7 @@ module upam_control #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [1:0]  part_id,
 
     input  wire        cmd_valid,
@@ -39,6 +40,7 @@ module upam_control #(
     output wire        sum_first,
 
     output wire        bist_busy,
+    output wire        bist_enable,
     output reg  [3:0]  bist_inject,
     output wire        bist_clear,
     output wire        bist_en,
@@ -51,6 +53,7 @@ module upam_control #(
 
     input  wire        capture_busy,
     input  wire        capture_last,
+    input  wire        capture_enable,
     input  wire [3:0]  bist_fail,
     output reg  [7:0]  status_out
 );
@@ -80,17 +83,31 @@ module upam_control #(
     reg [2:0]  delayed_chan;
     reg [20:0] delayed_data;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            delayed_valid <= 1'b0;
-            delayed_op    <= 3'd0;
-        end else begin
-            delayed_valid <= relay_valid;
-            delayed_op    <= relay_op;
-        end
-    end
+    // Command fields load only with their valid
+    wire delayed_clk;
+
+    upam_clock_gate u_delayed_gate (
+        .clk        (clk),
+        .enable     (relay_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (delayed_clk)
+    );
 
     always @(posedge clk) begin
+        if (!rst_n)
+            delayed_valid <= 1'b0;
+        else
+            delayed_valid <= relay_valid;
+    end
+
+    always @(posedge delayed_clk) begin
+        if (!rst_n)
+            delayed_op <= 3'd0;
+        else
+            delayed_op <= relay_op;
+    end
+
+    always @(posedge delayed_clk) begin
         delayed_part <= relay_part;
         delayed_chan <= relay_chan;
         delayed_data <= relay_data;
@@ -103,7 +120,8 @@ module upam_control #(
     wire [20:0] act_data  = inner ? delayed_data  : cmd_data;
 
     // Decode. Channels 0 to 3 belong to strip A, 4 to 7 to strip B.
-    wire act_set = act_valid && (act_op == OP_SET) && (act_part == part_id);
+    wire act_set      = act_valid && (act_op == OP_SET) && (act_part == part_id);
+    wire bist_request = act_valid && (act_op == OP_BIST);
 
     reg pixel;
     reg bist_start;
@@ -119,20 +137,44 @@ module upam_control #(
             set_valid[1] <= act_set && act_chan[2];
             pixel        <= act_valid && (act_op == OP_PIXEL);
             arm          <= act_valid && (act_op == OP_ARM);
-            bist_start   <= act_valid && (act_op == OP_BIST);
+            bist_start   <= bist_request;
         end
     end
 
-    always @(posedge clk) begin
+    // Settings are used only with set_valid, so they load on any command
+    wire set_clk;
+
+    upam_clock_gate u_set_gate (
+        .clk        (clk),
+        .enable     (act_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (set_clk)
+    );
+
+    always @(posedge set_clk) begin
         set_chan <= act_chan[1:0];
         set_data <= act_data;
     end
 
+    // BIST clock, from the command to a cycle after busy falls. status_out[2]
+    // is busy a cycle late. The banks' BIST pin registers and pattern units
+    // take the same enable, without the command.
+    wire bist_clk;
+
+    assign bist_enable = bist_start || bist_busy || status_out[2] || !rst_n;
+
+    upam_clock_gate u_bist_gate (
+        .clk        (clk),
+        .enable     (bist_request || bist_enable),
+        .test_enable(scan_en),
+        .gated_clk  (bist_clk)
+    );
+
     // BIST target, held for the whole run
-    always @(posedge clk) begin
+    always @(posedge bist_clk) begin
         if (!rst_n)
             bist_inject <= 4'd0;
-        else if (act_valid && (act_op == OP_BIST)) begin
+        else if (bist_request) begin
             bist_inject[0] <= (act_data[4:0] == {1'b0, part_id, 2'd0});
             bist_inject[1] <= (act_data[4:0] == {1'b0, part_id, 2'd1});
             bist_inject[2] <= (act_data[4:0] == {1'b0, part_id, 2'd2});
@@ -211,7 +253,7 @@ module upam_control #(
         .ADDR_WIDTH  (8),
         .READ_LATENCY(3)
     ) u_bist_ctrl (
-        .clk        (clk),
+        .clk        (bist_clk),
         .rst_n      (rst_n),
         .start      (bist_start),
         .busy       (bist_busy),
@@ -239,8 +281,18 @@ module upam_control #(
             capture_done <= 1'b1;
     end
 
-    // Status
-    always @(posedge clk) begin
+    // Status. Every bit changes only during a capture or a BIST run or a
+    // cycle after them, which status_out[0] and status_out[2] mark.
+    wire status_clk;
+
+    upam_clock_gate u_status_gate (
+        .clk        (clk),
+        .enable     (capture_enable || bist_enable || status_out[0]),
+        .test_enable(scan_en),
+        .gated_clk  (status_clk)
+    );
+
+    always @(posedge status_clk) begin
         if (!rst_n)
             status_out <= 8'd0;
         else

@@ -19,6 +19,7 @@ module upam_packer (
     input  wire            arm,
     output wire            capture_busy,
     output wire            capture_last,
+    output wire            capture_enable,
 
     output wire            write_valid,
     output wire [7:0]      write_addr,
@@ -38,23 +39,45 @@ module upam_packer (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            armed        <= 1'b0;
-            capturing    <= 1'b0;
-            count        <= 9'd0;
-            pending      <= 1'b0;
-            pending_word <= 7'd0;
+            armed     <= 1'b0;
+            capturing <= 1'b0;
+            pending   <= 1'b0;
         end else begin
             if (arm) begin
                 armed     <= 1'b1;
                 capturing <= 1'b0;
-                count     <= 9'd0;
             end else if (take) begin
                 armed     <= 1'b0;
                 capturing <= (count != 9'd511);
-                count     <= count + 1'b1;
             end
 
             pending <= word_complete;
+        end
+    end
+
+    // The count and word change only from an arm to the last write. The same
+    // enable gates the strip's samples and the banks' data pin registers.
+    assign capture_enable = arm || armed || capturing || pending || !rst_n;
+
+    wire count_clk;
+
+    upam_clock_gate u_count_gate (
+        .clk        (clk),
+        .enable     (capture_enable),
+        .test_enable(scan_en),
+        .gated_clk  (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        if (!rst_n) begin
+            count        <= 9'd0;
+            pending_word <= 7'd0;
+        end else begin
+            if (arm)
+                count <= 9'd0;
+            else if (take)
+                count <= count + 1'b1;
+
             if (word_complete)
                 pending_word <= count[8:2];
         end

@@ -83,6 +83,7 @@ module upam_part #(
     ) u_relay (
         .clk             (clk),
         .rst_n           (reset_n),
+        .scan_en         (scan_en),
         .cmd_in_valid    (cmd_in_valid),
         .cmd_in_op       (cmd_in_op),
         .cmd_in_part     (cmd_in_part),
@@ -120,6 +121,7 @@ module upam_part #(
     wire        sum_load;
     wire        sum_first;
     wire        bist_busy;
+    wire        bist_enable;
     wire [3:0]  bist_inject;
     wire        bist_clear;
     wire        bist_en;
@@ -131,48 +133,52 @@ module upam_part #(
     wire        bist_expect;
     wire        capture_busy;
     wire        capture_last;
+    wire [1:0]  capture_enable;
     wire [3:0]  bist_fail;
 
     upam_control #(
         .LANES(LANES)
     ) u_control (
-        .clk         (clk),
-        .rst_n       (reset_n),
-        .part_id     (part_id),
-        .cmd_valid   (cmd_valid),
-        .cmd_op      (cmd_op),
-        .cmd_part    (cmd_part),
-        .cmd_chan    (cmd_chan),
-        .cmd_data    (cmd_data),
-        .relay_valid (cmd_out_valid),
-        .relay_op    (cmd_out_op),
-        .relay_part  (cmd_out_part),
-        .relay_chan  (cmd_out_chan),
-        .relay_data  (cmd_out_data),
-        .set_valid   (set_valid),
-        .set_chan    (set_chan),
-        .set_data    (set_data),
-        .arm         (arm),
-        .seq_load    (seq_load),
-        .seq_prime   (seq_prime),
-        .seq_emit    (seq_emit),
-        .seq_element (seq_element),
-        .sum_load    (sum_load),
-        .sum_first   (sum_first),
-        .bist_busy   (bist_busy),
-        .bist_inject (bist_inject),
-        .bist_clear  (bist_clear),
-        .bist_en     (bist_en),
-        .bist_access (bist_access),
-        .bist_write  (bist_write),
-        .bist_addr   (bist_addr),
-        .bist_data   (bist_data),
-        .bist_check  (bist_check),
-        .bist_expect (bist_expect),
-        .capture_busy(capture_busy),
-        .capture_last(capture_last),
-        .bist_fail   (bist_fail),
-        .status_out  (status_out)
+        .clk           (clk),
+        .rst_n         (reset_n),
+        .scan_en       (scan_en),
+        .part_id       (part_id),
+        .cmd_valid     (cmd_valid),
+        .cmd_op        (cmd_op),
+        .cmd_part      (cmd_part),
+        .cmd_chan      (cmd_chan),
+        .cmd_data      (cmd_data),
+        .relay_valid   (cmd_out_valid),
+        .relay_op      (cmd_out_op),
+        .relay_part    (cmd_out_part),
+        .relay_chan    (cmd_out_chan),
+        .relay_data    (cmd_out_data),
+        .set_valid     (set_valid),
+        .set_chan      (set_chan),
+        .set_data      (set_data),
+        .arm           (arm),
+        .seq_load      (seq_load),
+        .seq_prime     (seq_prime),
+        .seq_emit      (seq_emit),
+        .seq_element   (seq_element),
+        .sum_load      (sum_load),
+        .sum_first     (sum_first),
+        .bist_busy     (bist_busy),
+        .bist_enable   (bist_enable),
+        .bist_inject   (bist_inject),
+        .bist_clear    (bist_clear),
+        .bist_en       (bist_en),
+        .bist_access   (bist_access),
+        .bist_write    (bist_write),
+        .bist_addr     (bist_addr),
+        .bist_data     (bist_data),
+        .bist_check    (bist_check),
+        .bist_expect   (bist_expect),
+        .capture_busy  (capture_busy),
+        .capture_last  (capture_last),
+        .capture_enable(capture_enable[1]),
+        .bist_fail     (bist_fail),
+        .status_out    (status_out)
     );
 
     // AFE input register
@@ -181,14 +187,16 @@ module upam_part #(
     wire         sample_frame;
 
     upam_afe_input u_afe_input (
-        .clk         (clk),
-        .rst_n       (reset_n),
-        .afe_data    (afe_data),
-        .afe_valid   (afe_valid),
-        .afe_frame   (afe_frame),
-        .samples     (samples),
-        .sample_valid(sample_valid),
-        .sample_frame(sample_frame)
+        .clk           (clk),
+        .rst_n         (reset_n),
+        .scan_en       (scan_en),
+        .capture_enable(capture_enable),
+        .afe_data      (afe_data),
+        .afe_valid     (afe_valid),
+        .afe_frame     (afe_frame),
+        .samples       (samples),
+        .sample_valid  (sample_valid),
+        .sample_frame  (sample_frame)
     );
 
     // Strip A, banks 0 and 1
@@ -199,34 +207,36 @@ module upam_part #(
     upam_strip #(
         .LANES(LANES)
     ) u_strip_a (
-        .clk         (clk),
-        .rst_n       (reset_n),
-        .scan_en     (scan_en),
-        .samples     (samples[55:0]),
-        .sample_valid(sample_valid),
-        .sample_frame(sample_frame),
-        .arm         (arm),
-        .capture_busy(unused_capture_busy),
-        .capture_last(unused_capture_last),
-        .set_valid   (set_valid[0]),
-        .set_chan    (set_chan),
-        .set_data    (set_data),
-        .seq_load    (seq_load),
-        .seq_prime   (seq_prime),
-        .seq_emit    (seq_emit),
-        .seq_element (seq_element),
-        .bist_busy   (bist_busy),
-        .bist_inject (bist_inject[1:0]),
-        .bist_clear  (bist_clear),
-        .bist_en     (bist_en),
-        .bist_access (bist_access),
-        .bist_write  (bist_write),
-        .bist_addr   (bist_addr),
-        .bist_data   (bist_data),
-        .bist_check  (bist_check),
-        .bist_expect (bist_expect),
-        .bist_fail   (bist_fail[1:0]),
-        .strip_sums  (strip_a_sums)
+        .clk           (clk),
+        .rst_n         (reset_n),
+        .scan_en       (scan_en),
+        .samples       (samples[55:0]),
+        .sample_valid  (sample_valid),
+        .sample_frame  (sample_frame),
+        .arm           (arm),
+        .capture_busy  (unused_capture_busy),
+        .capture_last  (unused_capture_last),
+        .capture_enable(capture_enable[0]),
+        .set_valid     (set_valid[0]),
+        .set_chan      (set_chan),
+        .set_data      (set_data),
+        .seq_load      (seq_load),
+        .seq_prime     (seq_prime),
+        .seq_emit      (seq_emit),
+        .seq_element   (seq_element),
+        .bist_busy     (bist_busy),
+        .bist_enable   (bist_enable),
+        .bist_inject   (bist_inject[1:0]),
+        .bist_clear    (bist_clear),
+        .bist_en       (bist_en),
+        .bist_access   (bist_access),
+        .bist_write    (bist_write),
+        .bist_addr     (bist_addr),
+        .bist_data     (bist_data),
+        .bist_check    (bist_check),
+        .bist_expect   (bist_expect),
+        .bist_fail     (bist_fail[1:0]),
+        .strip_sums    (strip_a_sums)
     );
 
     // Strip B, banks 2 and 3
@@ -235,34 +245,36 @@ module upam_part #(
     upam_strip #(
         .LANES(LANES)
     ) u_strip_b (
-        .clk         (clk),
-        .rst_n       (reset_n),
-        .scan_en     (scan_en),
-        .samples     (samples[111:56]),
-        .sample_valid(sample_valid),
-        .sample_frame(sample_frame),
-        .arm         (arm),
-        .capture_busy(capture_busy),
-        .capture_last(capture_last),
-        .set_valid   (set_valid[1]),
-        .set_chan    (set_chan),
-        .set_data    (set_data),
-        .seq_load    (seq_load),
-        .seq_prime   (seq_prime),
-        .seq_emit    (seq_emit),
-        .seq_element (seq_element),
-        .bist_busy   (bist_busy),
-        .bist_inject (bist_inject[3:2]),
-        .bist_clear  (bist_clear),
-        .bist_en     (bist_en),
-        .bist_access (bist_access),
-        .bist_write  (bist_write),
-        .bist_addr   (bist_addr),
-        .bist_data   (bist_data),
-        .bist_check  (bist_check),
-        .bist_expect (bist_expect),
-        .bist_fail   (bist_fail[3:2]),
-        .strip_sums  (strip_b_sums)
+        .clk           (clk),
+        .rst_n         (reset_n),
+        .scan_en       (scan_en),
+        .samples       (samples[111:56]),
+        .sample_valid  (sample_valid),
+        .sample_frame  (sample_frame),
+        .arm           (arm),
+        .capture_busy  (capture_busy),
+        .capture_last  (capture_last),
+        .capture_enable(capture_enable[1]),
+        .set_valid     (set_valid[1]),
+        .set_chan      (set_chan),
+        .set_data      (set_data),
+        .seq_load      (seq_load),
+        .seq_prime     (seq_prime),
+        .seq_emit      (seq_emit),
+        .seq_element   (seq_element),
+        .bist_busy     (bist_busy),
+        .bist_enable   (bist_enable),
+        .bist_inject   (bist_inject[3:2]),
+        .bist_clear    (bist_clear),
+        .bist_en       (bist_en),
+        .bist_access   (bist_access),
+        .bist_write    (bist_write),
+        .bist_addr     (bist_addr),
+        .bist_data     (bist_data),
+        .bist_check    (bist_check),
+        .bist_expect   (bist_expect),
+        .bist_fail     (bist_fail[3:2]),
+        .strip_sums    (strip_b_sums)
     );
 
     // Partial-sum tree root
@@ -271,6 +283,7 @@ module upam_part #(
     ) u_partial_sum_tree (
         .clk          (clk),
         .rst_n        (reset_n),
+        .scan_en      (scan_en),
         .load         (sum_load),
         .first        (sum_first),
         .strip_a_sums (strip_a_sums),

@@ -5,6 +5,7 @@ module upam_partial_sum_tree #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
 
     input  wire                load,
     input  wire                first,
@@ -39,9 +40,19 @@ module upam_partial_sum_tree #(
         end
     end
 
-    always @(posedge clk) begin
-        if (load)
-            sum_out_data <= totals;
+    // Output data, clocked only on load, so it holds between valids as the
+    // relay of the next partition expects
+    wire data_clk;
+
+    upam_clock_gate u_data_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        sum_out_data <= totals;
     end
 
 endmodule

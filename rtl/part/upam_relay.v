@@ -4,6 +4,7 @@ module upam_relay #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  scan_en,
 
     input  wire                  cmd_in_valid,
     input  wire [2:0]            cmd_in_op,
@@ -39,18 +40,41 @@ module upam_relay #(
     reg [25*LANES-1:0]  relay_data;
     reg [7:0]           relay_status;
 
+    // Command stages. Each stage's fields load only with the valid that
+    // they travel with, so between commands they hold the last one.
+    wire cmd_clk;
+    wire cmd_out_clk;
+
+    upam_clock_gate u_cmd_gate (
+        .clk        (clk),
+        .enable     (cmd_in_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (cmd_clk)
+    );
+
+    upam_clock_gate u_cmd_out_gate (
+        .clk        (clk),
+        .enable     (cmd_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (cmd_out_clk)
+    );
+
     // Command input register, also the decode point of the outer partitions
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             cmd_valid <= 1'b0;
-            cmd_op    <= 3'd0;
-        end else begin
+        else
             cmd_valid <= cmd_in_valid;
-            cmd_op    <= cmd_in_op;
-        end
     end
 
-    always @(posedge clk) begin
+    always @(posedge cmd_clk) begin
+        if (!rst_n)
+            cmd_op <= 3'd0;
+        else
+            cmd_op <= cmd_in_op;
+    end
+
+    always @(posedge cmd_clk) begin
         cmd_part <= cmd_in_part;
         cmd_chan <= cmd_in_chan;
         cmd_data <= cmd_in_data;
@@ -58,16 +82,20 @@ module upam_relay #(
 
     // Command output register
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             cmd_out_valid <= 1'b0;
-            cmd_out_op    <= 3'd0;
-        end else begin
+        else
             cmd_out_valid <= cmd_valid;
-            cmd_out_op    <= cmd_op;
-        end
     end
 
-    always @(posedge clk) begin
+    always @(posedge cmd_out_clk) begin
+        if (!rst_n)
+            cmd_out_op <= 3'd0;
+        else
+            cmd_out_op <= cmd_op;
+    end
+
+    always @(posedge cmd_out_clk) begin
         cmd_out_part <= cmd_part;
         cmd_out_chan <= cmd_chan;
         cmd_out_data <= cmd_data;
@@ -92,8 +120,31 @@ module upam_relay #(
         end
     end
 
-    always @(posedge clk) begin
-        relay_data     <= relay_in_data;
+    // Partial-sum data. The neighbor's sum_out_data changes only with its
+    // valid or in reset, and a core reset outlasts these two stages, so
+    // loading on the valid and in reset keeps the value of every cycle.
+    wire relay_clk;
+    wire relay_out_clk;
+
+    upam_clock_gate u_relay_gate (
+        .clk        (clk),
+        .enable     (relay_in_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (relay_clk)
+    );
+
+    upam_clock_gate u_relay_out_gate (
+        .clk        (clk),
+        .enable     (relay_valid || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (relay_out_clk)
+    );
+
+    always @(posedge relay_clk) begin
+        relay_data <= relay_in_data;
+    end
+
+    always @(posedge relay_out_clk) begin
         relay_out_data <= relay_data;
     end
 

@@ -20,6 +20,7 @@ module upam_strip #(
     input  wire                arm,
     output wire                capture_busy,
     output wire                capture_last,
+    output wire                capture_enable,
 
     input  wire                set_valid,
     input  wire [1:0]          set_chan,
@@ -30,6 +31,7 @@ module upam_strip #(
     input  wire                seq_element,
 
     input  wire                bist_busy,
+    input  wire                bist_enable,
     input  wire [1:0]          bist_inject,
     input  wire                bist_clear,
     input  wire                bist_en,
@@ -50,18 +52,19 @@ module upam_strip #(
     wire [2*56-1:0] write_data;
 
     upam_packer u_packer (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .samples     (samples),
-        .sample_valid(sample_valid),
-        .sample_frame(sample_frame),
-        .arm         (arm),
-        .capture_busy(capture_busy),
-        .capture_last(capture_last),
-        .write_valid (write_valid),
-        .write_addr  (write_addr),
-        .write_data  (write_data)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .samples       (samples),
+        .sample_valid  (sample_valid),
+        .sample_frame  (sample_frame),
+        .arm           (arm),
+        .capture_busy  (capture_busy),
+        .capture_last  (capture_last),
+        .capture_enable(capture_enable),
+        .write_valid   (write_valid),
+        .write_addr    (write_addr),
+        .write_data    (write_data)
     );
 
     // Per-bank data path
@@ -122,6 +125,26 @@ module upam_strip #(
 
             assign tag_elements[bank] = tag_element;
 
+            // Data pin registers hold outside a capture, and the BIST pin
+            // registers and pattern unit outside a BIST run. A_BIST_EN and the
+            // memory enables stay on clk.
+            wire data_clk;
+            wire bist_clk;
+
+            upam_clock_gate u_data_gate (
+                .clk        (clk),
+                .enable     (capture_enable),
+                .test_enable(scan_en),
+                .gated_clk  (data_clk)
+            );
+
+            upam_clock_gate u_bist_gate (
+                .clk        (clk),
+                .enable     (bist_enable),
+                .test_enable(scan_en),
+                .gated_clk  (bist_clk)
+            );
+
             // RF bank
             wire [63:0] mem_dout;
             wire        mem_bist_en;
@@ -137,8 +160,8 @@ module upam_strip #(
             ) u_bank (
                 .clk         (clk),
                 .access_clk  (clk),
-                .data_clk    (clk),
-                .bist_clk    (clk),
+                .data_clk    (data_clk),
+                .bist_clk    (bist_clk),
                 .rst_n       (rst_n),
                 .men         (mem_men),
                 .wen         (mem_wen),
@@ -161,7 +184,7 @@ module upam_strip #(
                 .ADDR_WIDTH(8),
                 .DATA_WIDTH(64)
             ) u_bist (
-                .clk          (clk),
+                .clk          (bist_clk),
                 .rst_n        (rst_n),
                 .inject       (bist_inject[bank]),
                 .fail         (bist_fail[bank]),
