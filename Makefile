@@ -644,3 +644,4 @@ FORCE:
 # Power of both levels from the activity of a gate-level bench run
 include scripts/power/power.mk
 include formal/part_gates/part_gates.mk
+include scripts/clock_targets.mk

@@ -1,4 +1,4 @@
-# Clock tree, the banks' clock lead, and timing repair at the slow and fast corners
+# Clock tree at release 3.0's arrivals, the banks' clock lead, and timing repair at the slow and fast corners
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 open_stage {slow fast}
@@ -40,6 +40,227 @@ proc balance_block_clocks {cell insertion tolerance max_buffers} {
     close $report
 }
 
+# Masters of the buffers and inverters that carry a clock from its port,
+# through clock gates too
+proc tree_masters {port} {
+    set masters {}
+    set nets [list [[$::block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match *buf* $master] && ![string match *inv* $master] && ![string match *lgcp* $master]} {
+                continue
+            }
+            if {![string match *lgcp* $master]} {
+                lappend masters $master
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $masters
+}
+
+# A tree that is early as a whole by more than the tolerance gets a chain
+# of buffers between its port and its root, each sized in turn to bring
+# the flops' mean nearest the target
+proc delay_clock_root {port target tolerance cells max_cells report} {
+    set flops [dict get [flop_clock_pins] $port]
+    set before [mean_arrival $flops]
+    set mean $before
+    set bterm [$::block findBTerm $port]
+    set added 0
+    set step [expr {2 * $tolerance}]
+    while {$target - $mean > $step / 2 && $added < $max_cells} {
+        set net [$bterm getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lappend loads [$iterm getName]
+        }
+        set box [[lindex [$net getITerms] 0] getBBox]
+        set dbu [$::block getDbUnitsPerMicron]
+        set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads -location $location \
+            -buffer_name ${port}_root_delay -net_name ${port}_root_delay]
+        incr added
+        estimate_parasitics -placement
+        set best [list [expr {abs([mean_arrival $flops] - $target)}] [lindex $cells 0]]
+        foreach master [lrange $cells 1 end] {
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            set error [expr {abs([mean_arrival $flops] - $target)}]
+            if {$error < [lindex $best 0]} {
+                set best [list $error $master]
+            }
+        }
+        replace_cell $cell [lindex $best 1]
+        estimate_parasitics -placement
+        set step [expr {[mean_arrival $flops] - $mean}]
+        set mean [expr {$mean + $step}]
+    }
+    puts $report [format "%-8s root: flops' mean %.3f ns, target %.3f ns, %.3f ns after %d buffers" \
+        $port $before $target $mean $added]
+}
+
+# A pin whose clock arrives within the band of release 3.0's tree at this
+# stage still has 3.0's clock path and is held there. Any other pin is aimed
+# at its routed arrival in release 3.0 plus its clock's offset. The
+# estimate's error at one pin follows the wires of its own tree: release
+# 3.0's and the gated trial's errors at the same registers correlate at
+# 0.17 only, and they span 0.15 ns.
+proc pin_targets {routed tree offsets arrivals band report} {
+    set targets {}
+    set held 0
+    dict for {key entry} $tree {
+        lassign $key kind name
+        if {$kind ni {register macro}} {
+            continue
+        }
+        lassign $entry clock time
+        if {abs([dict get $arrivals $key] - $time) <= $band} {
+            incr held
+        } else {
+            set time [expr {[lindex [dict get $routed $key] 1] + [dict get $offsets $clock]}]
+        }
+        dict set targets $key [list $clock $time]
+    }
+    puts $report [format "pins: %d held at release 3.0's tree, %d aimed at its routed arrival" \
+        $held [expr {[dict size $targets] - $held}]]
+    return $targets
+}
+
+# Clock error of a target pin, and the cost of all errors beyond the
+# tolerance
+proc target_error {pins targets key} {
+    return [expr {[pin_arrival [[dict get $pins $key] getName]] - [lindex [dict get $targets $key] 1]}]
+}
+
+proc target_cost {pins targets tolerance} {
+    set cost 0.0
+    foreach key [dict keys $pins] {
+        set excess [expr {abs([target_error $pins $targets $key]) - $tolerance}]
+        if {$excess > 0} {
+            set cost [expr {$cost + $excess * $excess}]
+        }
+    }
+    return $cost
+}
+
+# Sizes an instance of the tree to the cell of the list with the least
+# cost over every target pin, since a size also moves the pins of its
+# neighbours, keeping its own cell where none does better. Wire estimates
+# do not depend on the size.
+proc size_for_targets {inst cells pins targets tolerance} {
+    set best [list [target_cost $pins $targets $tolerance] [[$inst getMaster] getName]]
+    foreach cell $cells {
+        replace_cell [$inst getName] $cell
+        set cost [target_cost $pins $targets $tolerance]
+        if {$cost < [lindex $best 0]} {
+            set best [list $cost $cell]
+        }
+    }
+    replace_cell [$inst getName] [lindex $best 1]
+    return $best
+}
+
+# Target pins more than the tolerance from their target, by net
+proc pins_by_net {pins targets tolerance {side both}} {
+    set groups {}
+    dict for {key pin} $pins {
+        set error [target_error $pins $targets $key]
+        if {abs($error) > $tolerance && ($side eq "both" || $error < 0)} {
+            dict lappend groups [$pin getNet] $key
+        }
+    }
+    return $groups
+}
+
+# Port registers and macro clock pins more than the tolerance from their
+# target are brought back in two steps. First the drivers of their leaf
+# nets, and those one level up, are sized among their own kind of cell,
+# three rounds over. Pins still early then get a delay buffer, one for the
+# pins of each net, sized as well and taken out again where no size lowers
+# the cost.
+proc align_clock_pins {pins targets tolerance leaf_cells delay_cells report} {
+    set start [target_cost $pins $targets $tolerance]
+    set sized {}
+    for {set round 0} {$round < 3} {incr round} {
+        foreach level {1 2} {
+            set drivers {}
+            foreach net [dict keys [pins_by_net $pins $targets $tolerance]] {
+                for {set up 0} {$up < $level && $net ne "NULL"} {incr up} {
+                    set driver [driver_of $net]
+                    set net NULL
+                    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+                        set net [[[$driver getInst] findITerm A] getNet]
+                    }
+                }
+                if {$driver ne "NULL"} {
+                    dict set drivers [$driver getInst] 1
+                }
+            }
+            foreach inst [dict keys $drivers] {
+                set master [[$inst getMaster] getName]
+                set cells [lsearch -all -inline -regexp $leaf_cells "^[regsub {_[0-9]+$} $master {}]_\[0-9\]+\$"]
+                if {[llength $cells] && [lindex [size_for_targets $inst $cells $pins $targets $tolerance] 1] ne $master} {
+                    dict set sized [$inst getName] 1
+                }
+            }
+        }
+    }
+    set sized [dict size $sized]
+
+    set buffers 0
+    dict for {net keys} [pins_by_net $pins $targets $tolerance early] {
+        set names [lmap key $keys {[dict get $pins $key] getName}]
+        set x 0.0
+        set y 0.0
+        foreach key $keys {
+            lassign [pin_location [dict get $pins $key]] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $keys]}]
+            set y [expr {$y + $pin_y / [llength $keys]}]
+        }
+        set before [target_cost $pins $targets $tolerance]
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $names -location [list $x $y] \
+            -buffer_name clock_target_delay -net_name clock_target_delay]
+        estimate_parasitics -placement
+        if {[lindex [size_for_targets $buffer $delay_cells $pins $targets $tolerance] 0] < $before} {
+            incr buffers
+        } else {
+            remove_buffers $buffer
+            estimate_parasitics -placement
+        }
+    }
+    puts $report [format "pins: %d leaf drivers sized, %d delay buffers, cost %.5f before, %.5f after" \
+        $sized $buffers $start [target_cost $pins $targets $tolerance]]
+    return [expr {$sized + $buffers}]
+}
+
+proc clock_pin_arrivals {pins} {
+    set arrivals {}
+    dict for {key pin} $pins {
+        dict set arrivals $key [pin_arrival [$pin getName]]
+    }
+    return $arrivals
+}
+
+proc report_clock_pins {pins targets before report} {
+    puts $report [format "%-10s %-60s %9s %9s %9s" kind name target_ns before_ns after_ns]
+    dict for {key pin} $pins {
+        lassign $key kind name
+        puts $report [format "%-10s %-60s %9.3f %9.3f %9.3f" $kind $name [lindex [dict get $targets $key] 1] \
+            [dict get $before $key] [pin_arrival [$pin getName]]]
+    }
+}
+
 # Spare cells are fixed only while detailed placement works around them.
 # Left fixed, they made the tree builder split its leaves: 1,833 leaf
 # buffers at the block with unclocked spares against 1,574 without any.
@@ -51,13 +272,41 @@ foreach inst [$block getInsts] {
 
 # Tree
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter {*}$::tool_cts_args
+set tree_options [list -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}$::tool_cts_args]
+clock_tree_synthesis {*}$tree_options
+
+# The builder picks its own cells, and the gated netlists changed its pick:
+# inverters in the partition, buffers alone at the block, where release
+# 3.0's trees were the other way round. Such a tree scales otherwise from
+# slow to fast. The gated partition's came 0.34 ns early at slow and 0.08 ns
+# at fast, which no delay at the root gives back at both corners, so it is
+# built again from release 3.0's kind of cells.
+set inverters [llength [lsearch -all [tree_masters clk] *inv*]]
+if {($inverters > 0) != $cts_inverters} {
+    puts "tree: $inverters inverters, built again from $cts_buffers"
+    clock_tree_synthesis {*}$tree_options -buf_list $cts_buffers
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > [stage_report skew_tree]
+
+# Release 3.0's clock arrivals, routed and at this stage on the placement's
+# wire estimate
+set routed [read_clock_targets [file join $flow_dir clock_targets ${level}_slow.tsv]]
+set tree [read_clock_targets [file join $flow_dir clock_targets ${level}_tree.tsv]]
+set target_pins [clock_target_pins $tree]
+set clock_report [open [stage_report clock_targets] w]
+
+# A tree that is early as a whole is brought to release 3.0's flops' mean
+dict for {key entry} $tree {
+    lassign $key kind port
+    if {$kind eq "mean"} {
+        delay_clock_root $port [lindex $entry 1] $clock_tolerance $root_delay_cells 12 $clock_report
+    }
+}
 
 # Hardened blocks' clock pins, at the block, then the banks' clock lead
 if {[info exists block_clock_buffer]} {
@@ -74,6 +323,36 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Port registers and macro clock pins at release 3.0's arrival, after the
+# repair, which moves and sizes cells of the tree as well. Each clock's
+# offset is release 3.0's flops' mean at this stage less its routed mean.
+# Release 3.0's own tree matches its table here to 1 ps, the table's
+# rounding, so a band of 5 ps tells a pin that kept 3.0's clock path. The
+# repair runs again where the pins' clocks moved.
+estimate_parasitics -placement
+set before [clock_pin_arrivals $target_pins]
+set offsets {}
+dict for {key entry} $routed {
+    lassign $key kind port
+    if {$kind eq "mean"} {
+        dict set offsets $port [expr {[lindex [dict get $tree $key] 1] - [lindex $entry 1]}]
+    }
+}
+set targets [pin_targets $routed $tree $offsets $before 0.005 $clock_report]
+if {[align_clock_pins $target_pins $targets $clock_tolerance $cts_buffers $clock_delay_cells $clock_report]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+}
+estimate_parasitics -placement
+dict for {port names} [flop_clock_pins] {
+    puts $clock_report [format "%-8s flops' mean %.3f ns" $port [mean_arrival $names]]
+}
+report_clock_pins $target_pins $targets $before $clock_report
+close $clock_report
 check_placement -verbose
 
 estimate_parasitics -placement

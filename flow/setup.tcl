@@ -345,3 +345,120 @@ proc report_stage_timing {} {
     report_design_area >> $report
     puts [exec head -n 2 $report]
 }
+
+# Rows of a tab-separated table, without its comment lines
+proc read_table {path columns} {
+    set channel [open $path]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    set rows {}
+    foreach line $lines {
+        if {[string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != $columns} {
+            error "$path: line not read: $line"
+        }
+        lappend rows $fields
+    }
+    return $rows
+}
+
+# Release 3.0's clock arrivals at this level (flow/clock_targets), keyed by
+# kind and name. A release that renames a port register lists release
+# 3.0's name and the new one, a pair a line, in the file that CLOCK_RENAMES
+# names.
+proc read_clock_targets {path} {
+    set renames {}
+    if {[info exists ::env(CLOCK_RENAMES)] && $::env(CLOCK_RENAMES) ne ""} {
+        foreach pair [read_table $::env(CLOCK_RENAMES) 2] {
+            dict set renames {*}$pair
+        }
+    }
+    set targets {}
+    foreach row [lrange [read_table $path 4] 1 end] {
+        lassign $row kind name clock time
+        if {![string is double -strict $time]} {
+            error "$path: line not read: [join $row \t]"
+        }
+        if {$kind eq "register" && [dict exists $renames $name]} {
+            set name [dict get $renames $name]
+        }
+        dict set targets [list $kind $name] [list $clock $time]
+    }
+    return $targets
+}
+
+# Register name as the RTL gives it, as scripts/clock_targets.tcl writes it
+proc register_name {instance_name} {
+    regsub {\$_[A-Z0-9_]+$} [string map {\\ {}} $instance_name] {} name
+    return $name
+}
+
+# The clock pin of each register and macro row. A row whose register or
+# macro is not in the layout is an error.
+proc clock_target_pins {targets} {
+    set by_name {}
+    foreach inst [$::block getInsts] {
+        dict set by_name [register_name [$inst getName]] $inst
+    }
+    set pins {}
+    set missing {}
+    dict for {key entry} $targets {
+        lassign $key kind name
+        if {$kind eq "register"} {
+            set inst_name $name
+            set pin_name CLK
+        } elseif {$kind eq "macro"} {
+            set inst_name [file dirname $name]
+            set pin_name [file tail $name]
+        } else {
+            continue
+        }
+        set pin NULL
+        if {[dict exists $by_name $inst_name]} {
+            set pin [[dict get $by_name $inst_name] findITerm $pin_name]
+        }
+        if {$pin eq "NULL"} {
+            lappend missing $name
+            continue
+        }
+        dict set pins $key $pin
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] registers or macros of the clock targets are not in the layout: [lrange $missing 0 9]"
+    }
+    return $pins
+}
+
+# Flops' clock pins by the port at the root of their clock
+proc flop_clock_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        dict lappend pins [clock_root [$pin getNet]] [$pin getName]
+    }
+    return $pins
+}
+
+proc mean_arrival {names} {
+    set total 0.0
+    foreach name $names {
+        set total [expr {$total + [pin_arrival $name]}]
+    }
+    return [expr {$total / [llength $names]}]
+}
+
+proc pin_location {pin} {
+    set box [$pin getBBox]
+    set dbu [$::block getDbUnitsPerMicron]
+    return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}

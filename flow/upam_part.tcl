@@ -168,6 +168,16 @@ set utilization_regions {}
 # most eight sinks.
 set cts_cluster_size 8
 set cts_cluster_diameter 50
+# Release 3.0's tree in the partition is of buffers alone (cts.tcl builds
+# the tree again from these where the builder takes inverters).
+set cts_inverters 0
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Port registers and macro clock pins are brought this near release 3.0's
+# tree on the placement's estimate, with these cells ahead of early pins
+# and at the root of an early tree
+set clock_tolerance 0.015
+set clock_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set root_delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
 # The banks' clock pins lead their registers, inside the 0.6 ns skew target
 # of a partition. The lead is chosen on the placement's wire estimate, which
 # reads it far smaller than extraction does: 0.45 ns here gave 0.74 ns
