@@ -64,7 +64,8 @@ $(2)-$(1): build/$(1)/$(3)_$(2).odb
 
 build/$(1)/$(3)_$(2).inputs: $(4) $(VIEWS_$(1)) FORCE
 	@STAMP_TEXT="$$(call pnr_run,flow/$(2).tcl,log) LEVEL=$(1) FREE_TEST_INPUTS=$(call free_test_inputs,$(2))" \
-	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) flow/$(1).tcl $(PNR_SETTINGS) constraints/$(1).sdc $(VIEWS_$(1)) $(4)
+	    scripts/content_stamp $$@ flow/$(2).tcl $(FLOW_SHARED) flow/$(1).tcl $(PNR_SETTINGS) constraints/$(1).sdc $(VIEWS_$(1)) $(4) \
+	    $(if $(filter cts,$(2)),$(wildcard flow/clock_targets/$(1)_*.tsv))
 
 build/$(1)/$(3)_$(2).odb: build/$(1)/$(3)_$(2).inputs
 	LEVEL=$(1) IN_DB=$(5) OUT_DB=$$@ NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc \

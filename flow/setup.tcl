@@ -367,12 +367,13 @@ proc read_table {path columns} {
 
 # Release 3.0's clock arrivals at this level (flow/clock_targets), keyed by
 # kind and name. A release that renames a port register lists release
-# 3.0's name and the new one, a pair a line, in the file that CLOCK_RENAMES
-# names.
-proc read_clock_targets {path} {
+# 3.0's name and the new one, a pair a line, in the level's renames file
+# there.
+proc read_clock_targets {path {rename 1}} {
     set renames {}
-    if {[info exists ::env(CLOCK_RENAMES)] && $::env(CLOCK_RENAMES) ne ""} {
-        foreach pair [read_table $::env(CLOCK_RENAMES) 2] {
+    set rename_file [file join [file dirname $path] ${::level}_renames.tsv]
+    if {$rename && [file exists $rename_file]} {
+        foreach pair [read_table $rename_file 2] {
             dict set renames {*}$pair
         }
     }

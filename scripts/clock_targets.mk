@@ -7,11 +7,11 @@ CLOCK_CORNERS := slow fast
 CLOCK_TOLERANCE := 0.05
 REFERENCE_LABEL := release 3.0 (commit 02e62fc)
 
-# A release that renames a port register names, for its level, a file of
-# release 3.0's name and the new one, a pair a line. The tree stage reads
-# the same file from CLOCK_RENAMES.
-CLOCK_RENAMES_upam_part ?=
-CLOCK_RENAMES_upam_top ?=
+# A release that renames a port register lists, for its level, release
+# 3.0's name and the new one, a pair a line, in LEVEL_renames.tsv beside
+# the tables. The tree stage reads the same file.
+CLOCK_RENAMES_upam_part := $(wildcard $(CLOCK_TARGETS)/upam_part_renames.tsv)
+CLOCK_RENAMES_upam_top := $(wildcard $(CLOCK_TARGETS)/upam_top_renames.tsv)
 
 # $(1) level, $(2) corner, $(3) build folder, $(4) table
 clock_table = LEVEL=$(1) CORNER=$(2) NETLIST=$(3)/$(1)/final.v SPEF=$(3)/$(1)/final.spef \

@@ -54,7 +54,7 @@ if {[info commands ::ord::get_db] ne ""} {
         set_propagated_clock [all_clocks]
         set block [ord::get_db_block]
         estimate_parasitics -placement
-        set targets [read_clock_targets $::env(ROUTED)]
+        set targets [read_clock_targets $::env(ROUTED) 0]
         set pins [clock_target_pins $targets]
         set flops [flop_clock_pins]
     } message]} {
