@@ -203,6 +203,10 @@ foreach clock [all_clocks] {
                 continue
             }
             set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+            # Spare flops wait behind their cluster's closed gate
+            if {$path eq "NULL" && [string match spare_* [get_full_name [$pin instance]]]} {
+                continue
+            }
             if {$path eq "NULL"} {
                 fail "no clock arrival at [get_full_name $pin]"
             }
@@ -251,7 +255,9 @@ foreach clock [all_clocks] {
 
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match *lgcp* [get_property [$pin instance] ref_name]] && ![dict exists $sinks [get_full_name $pin]]} {
+    set instance [$pin instance]
+    if {![string match *lgcp* [get_property $instance ref_name]] && ![string match spare_* [get_full_name $instance]]
+            && ![dict exists $sinks [get_full_name $pin]]} {
         incr unclocked
     }
 }
