@@ -347,7 +347,8 @@ layout-checks: place
 	$(MAKE) spares-fail
 
 # The floorplan check must refuse the placed partition with one spare cluster
-# taken out
+# taken out, with a cluster's flops clocked ahead of its gate, and with both
+# flops of a cluster used while its gate stays closed
 .PHONY: spares-fail
 spares-fail: place_detail-upam_part
 	mkdir -p $(LAY)/fail
@@ -355,6 +356,14 @@ spares-fail: place_detail-upam_part
 	! LEVEL=upam_part BUILD=$(LAY)/fail DEF=$(LAY)/fail/one_cluster_less.def \
 	    openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > $(LAY)/fail/spares.log 2>&1
 	grep "^FAIL  spare_clusters" $(LAY)/fail/spares.log
+	$(PYTHON) tests/cases/spares/ungate_cluster.py build/upam_part/7_place_detail.def $(LAY)/fail/ungated_cluster.def
+	! LEVEL=upam_part BUILD=$(LAY)/fail DEF=$(LAY)/fail/ungated_cluster.def \
+	    openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > $(LAY)/fail/spares_ungated.log 2>&1
+	grep "^FAIL  spare_clusters.*is not behind the" $(LAY)/fail/spares_ungated.log
+	$(PYTHON) tests/cases/spares/closed_gate.py build/upam_part/7_place_detail.def $(LAY)/fail/closed_gate.def $(LAY)/fail/closed_gate_patch.tcl
+	! SPARE_PATCH=$(LAY)/fail/closed_gate_patch.tcl LEVEL=upam_part BUILD=$(LAY)/fail DEF=$(LAY)/fail/closed_gate.def \
+	    openroad -exit -no_init -no_splash scripts/floorplan_check.tcl > $(LAY)/fail/spares_closed_gate.log 2>&1
+	grep "^FAIL  spare_clusters.*closed" $(LAY)/fail/spares_closed_gate.log
 
 layout-checks-top: place
 	export LEVEL=upam_top BUILD=build/upam_top DEF=build/upam_top/7_place_detail.def; \

@@ -35,8 +35,7 @@ set scan_enable_pin SCE
 
 # Spare cells, one cluster's mix. Every input is tied low through the
 # cluster's own tie cells, at most eight loads each, but the flops' resets,
-# which are tied high, their scan enables, which join scan_en, and their
-# clocks, which join a clock of the level.
+# which are tied high, the scan enables, which join scan_en, and the clock pins.
 set spare_mix {
     sg13g2_inv_2 2
     sg13g2_buf_4 1
@@ -58,11 +57,16 @@ set spare_clock_pins {CLK}
 set spare_scan_enable_pins {SCE}
 set spare_prefix spare_
 
-# A cluster's cells by master, its tie cells included
+# The flops clock through a gate of the cluster, whose CLK joins a clock of
+# the level and whose enable is tied low, so that they draw no clock power
+# until a metal-only change moves the enable to the tie-high
+set spare_clock_gate sg13g2_slgcp_1
+
+# A cluster's cells by master, its clock gate and tie cells included
 proc spare_cluster_mix {} {
     set low_pins 0
     set high_pins 0
-    foreach {master_name count} $::spare_mix {
+    foreach {master_name count} [concat $::spare_mix [list $::spare_clock_gate 1]] {
         set master [[ord::get_db] findMaster $master_name]
         if {$master eq "NULL"} {
             error "no cell $master_name"
@@ -80,6 +84,7 @@ proc spare_cluster_mix {} {
     }
     set loads $::spare_tie_loads
     return [concat $::spare_mix [list \
+        $::spare_clock_gate 1 \
         $::spare_tie_low [expr {($low_pins + $loads - 1) / $loads}] \
         $::spare_tie_high [expr {($high_pins + $loads - 1) / $loads}]]]
 }

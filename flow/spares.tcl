@@ -160,6 +160,7 @@ foreach point $points clock $point_clocks {
     set ties_low {}
     set ties_high {}
     set cluster_insts {}
+    set flop_clocks {}
     for {set row 0} {$row < $spare_cluster_rows} {incr row} {
         set row_y [expr {$level + $row * $row_height}]
         set orient [lindex [lindex $rows_at($row_y) 0] 2]
@@ -181,13 +182,18 @@ foreach point $points clock $point_clocks {
                 lappend ties_high $inst
                 continue
             }
+            if {$master_name eq $spare_clock_gate} {
+                set clock_gate $inst
+            }
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                     continue
                 }
-                if {[$mterm getName] in $spare_clock_pins} {
+                if {[$mterm getName] in $spare_clock_pins && $master_name eq $spare_clock_gate} {
                     $iterm connect $clock_net
+                } elseif {[$mterm getName] in $spare_clock_pins} {
+                    lappend flop_clocks $iterm
                 } elseif {[$mterm getName] in $spare_scan_enable_pins} {
                     $iterm connect $scan_enable_net
                 } elseif {[$mterm getName] in $spare_high_pins} {
@@ -199,6 +205,17 @@ foreach point $points clock $point_clocks {
             lappend cluster_insts $inst
         }
     }
+    # Flops behind the gate
+    set gated_net [odb::dbNet_create $block ${name}_clock]
+    foreach iterm [$clock_gate getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $gated_net
+        }
+    }
+    foreach iterm $flop_clocks {
+        $iterm connect $gated_net
+    }
+
     foreach {ties loads kind} [list $ties_low $low_loads low $ties_high $high_loads high] {
         set index 0
         set nets {}
@@ -220,9 +237,10 @@ foreach point $points clock $point_clocks {
     }
 
     # Gates and ties stay as they are. The tree builder stops at a flop that
-    # may not be touched, so the flops are left free.
+    # may not be touched, so the flops are left free. The clock gate counts
+    # as sequential in the library but is kept like the other gates.
     foreach inst [concat $cluster_insts $ties_low $ties_high] {
-        if {![[$inst getMaster] isSequential]} {
+        if {![[$inst getMaster] isSequential] || $inst eq $clock_gate} {
             $inst setDoNotTouch 1
         }
     }

@@ -38,6 +38,28 @@ proc source_port {net} {
     }
     return ""
 }
+
+# The cell that drives a net through buffers and inverters
+proc source_cell {net} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {![passes_through [$driver getInst]]} {
+            return [$driver getInst]
+        }
+        set next NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    return NULL
+}
+
 # Spares that a change has put to use: the spare cells named in the pin
 # moves of a metal-only change (SPARE_PATCH). A cluster with any of them is
 # partly used: its other cells stay spares and are checked as before, it
@@ -62,8 +84,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A complete cluster has the whole mix, its inputs on its own tie cells or
-# on the level's clock, and its outputs open
+# A complete cluster has the whole mix, its inputs on its own tie cells, its
+# gate's clock on a clock of the level, its flops' clocks behind its gate,
+# and its other outputs open
 array set kinds {}
 array set flops_on {}
 set centres {}
@@ -121,6 +144,8 @@ foreach index [lsort [array names clusters]] {
                     } elseif {[llength [$net getITerms]] - 1 > $spare_tie_loads} {
                         set fault "$pin drives [expr {[llength [$net getITerms]] - 1}] loads"
                     }
+                } elseif {$master eq $spare_clock_gate} {
+                    # its loads are checked at the flops
                 } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                     set fault "$pin is connected"
                 }
@@ -132,8 +157,14 @@ foreach index [lsort [array names clusters]] {
             }
             if {[$mterm getName] in $spare_clock_pins} {
                 set clock [clock_root $net]
+                set gate [source_cell $net]
                 if {$clock ni $spare_clocks} {
                     set fault "$pin is not on a clock of the level"
+                } elseif {$master eq $spare_clock_gate} {
+                    continue
+                } elseif {$gate eq "NULL" || [[$gate getMaster] getName] ne $spare_clock_gate
+                        || ![string match "${spare_prefix}${index}_*" [$gate getName]]} {
+                    set fault "$pin is not behind the $spare_clock_gate of its cluster"
                 } else {
                     incr flops_on($clock)
                 }
@@ -152,6 +183,20 @@ foreach index [lsort [array names clusters]] {
                 set fault "$pin is not on a $wanted of its cluster"
             }
         }
+    }
+    # A flop put to use clocks only once its gate is opened too
+    set gate_opened 0
+    set flops_used {}
+    foreach inst $used_here {
+        set cell [[$inst getMaster] getName]
+        if {$cell eq $spare_clock_gate} {
+            set gate_opened 1
+        } elseif {[$inst findITerm [lindex $spare_clock_pins 0]] ne "NULL"} {
+            lappend flops_used [plain [$inst getName]]
+        }
+    }
+    if {[llength $flops_used] && !$gate_opened} {
+        set fault "[lindex $flops_used 0] is used behind its closed $spare_clock_gate"
     }
     foreach master [array names expected] {
         if {![info exists count($master)] || $count($master) != $expected($master)} {
@@ -228,6 +273,9 @@ foreach clock $spare_clocks {
 if {[info exists spare_clock_clusters]} {
     set flops_per_cluster 0
     foreach {master cells} [spare_cluster_mix] {
+        if {$master eq $spare_clock_gate} {
+            continue
+        }
         foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
             if {[$mterm getName] in $spare_clock_pins} {
                 incr flops_per_cluster $cells
