@@ -572,6 +572,10 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	! LEVEL=upam_part CORNER=slow PART_TARGET=0.05 OUT=$(LAY)/fail/skew.txt $(LAYOUT_FILES) \
 	    $(STA) scripts/clock_skew.tcl > $(LAY)/fail/skew.log 2>&1
 	tail -n 1 $(LAY)/fail/skew.log
+	$(PYTHON) tests/cases/layout_checks/unclock_flop.py build/upam_part/final.v $(LAY)/fail/unclocked.v 'u_control.count[0]$$'
+	! LEVEL=upam_part CORNER=slow OUT=$(LAY)/fail/skew_unclocked.txt PART_NETLIST=$(LAY)/fail/unclocked.v \
+	    PART_SPEF=build/upam_part/final.spef $(STA) scripts/clock_skew.tcl > $(LAY)/fail/skew_unclocked.log 2>&1
+	grep -q "without a clock" $(LAY)/fail/skew_unclocked.log
 	! MODE=func CORNER=slow SDC=tests/cases/layout_checks/flat_without_reg_clk.sdc OUT=$(LAY)/fail/flat.rpt \
 	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat.log 2>&1
 	tail -n 1 $(LAY)/fail/flat.log

@@ -46,6 +46,13 @@ set_propagated_clock [all_clocks]
 
 # The reference arrival of the port budgets, as the constraints compute it
 set budget_reference {}
+
+# Spare flops wait behind their cluster's closed gate, so no clock reaches
+# them until an ECO opens it
+proc spare_flop {pin} {
+    return [string match spare_* [lindex [split [get_full_name [$pin instance]] /] end]]
+}
+
 foreach clock [all_clocks] {
     dict set budget_reference [get_name $clock] [mean_clock_arrival $clock]
 }
@@ -140,6 +147,9 @@ foreach clock [all_clocks] {
                 continue
             }
             set time [latency $pin $edge $period]
+            if {$time eq "" && [spare_flop $pin]} {
+                continue
+            }
             if {$time eq ""} {
                 incr unreached
                 continue
@@ -191,7 +201,8 @@ close $report
 
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match *lgcp* [get_property [$pin instance] ref_name]] && ![llength [get_property $pin clocks]]} {
+    if {![string match *lgcp* [get_property [$pin instance] ref_name]] && ![spare_flop $pin]
+            && ![llength [get_property $pin clocks]]} {
         incr unclocked
     }
 }

@@ -96,6 +96,13 @@ proc summary {times} {
 }
 
 set clocked {}
+
+# Spare flops wait behind their cluster's closed gate, so no clock reaches
+# them until an ECO opens it
+proc spare_flop {pin} {
+    return [string match spare_* [lindex [split [get_full_name [$pin instance]] /] end]]
+}
+
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [get_property $clock period]
@@ -122,9 +129,14 @@ foreach clock [all_clocks] {
 
     set groups {}
     set unreached 0
+    set closed_spares 0
     dict for {pin_name entry} $sinks {
         lassign $entry kind edge
         set times [arrivals [get_pins $pin_name] $edge]
+        if {![llength $times] && [spare_flop [get_pins $pin_name]]} {
+            incr closed_spares
+            continue
+        }
         if {![llength $times]} {
             incr unreached
             continue
@@ -147,6 +159,9 @@ foreach clock [all_clocks] {
             dict lappend groups [list $level $kind] $times
             dict lappend groups [list $level all] $times
         }
+    }
+    if {$closed_spares} {
+        puts "$name: $closed_spares spare flops behind closed gates left out"
     }
     if {$unreached} {
         lappend failures "$name: $unreached sinks that the clock does not reach"
@@ -191,7 +206,8 @@ close $report
 
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match *lgcp* [get_property [$pin instance] ref_name]] && ![dict exists $clocked [get_full_name $pin]]} {
+    if {![string match *lgcp* [get_property [$pin instance] ref_name]] && ![spare_flop $pin]
+            && ![dict exists $clocked [get_full_name $pin]]} {
         incr unclocked
     }
 }
