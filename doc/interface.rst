@@ -608,7 +608,9 @@ drives it through a command stream and reads partial sums and status back.
      - out
      - as ``cmd_in_*``
      - outer
-     - the command stream re-registered twice, to the outer neighbor
+     - the command stream re-registered twice, to the outer neighbor;
+       from release 3.1 the fields hold the last command while
+       ``cmd_out_valid`` is 0
    * - ``sum_out_valid``, ``sum_out_first``, ``sum_out_data``
      - out
      - 1, 1, 25 x ``LANES``

@@ -681,7 +681,13 @@ sample slots, the gathers' windows and pixel settings, the shadow and active
 settings in bank control, the comb history and its high-lane output
 registers, the integrators, the map logic's energy registers (which load
 the shifted energies and then the sums), and the element-position and
-apodization words.
+apodization words. Release 3.1 adds gates on registers that take no data
+during a map or load only with a valid (Power recovery, As built): the
+capture-only and BIST registers, the sum path and the command stages of
+each partition, and at the top the register port, configuration, probe,
+readout, status, BIST, map-bank pins, reducer, command stream and delay
+generator registers, and one gate a spare cluster, closed until an ECO
+uses its flops.
 
 Scan
 ~~~~

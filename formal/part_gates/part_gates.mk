@@ -85,6 +85,11 @@ part_gates_short_status := upam_packer.v:s/9'd511/9'd7/;s/7'd127/7'd1/
 part_gates_early_status := upam_control.v:s/$(part_gates_status_enable)/.enable     (capture_enable || bist_enable),/
 part_gates_late_status := upam_control.v:s/$(part_gates_status_enable)/.enable     (bist_enable || status_out[0]),/
 
+# A mutant that the locked bench leaves alive: bist_inject loading in every
+# cycle of the BIST clock but the request's. The proof lets any command
+# arrive during a BIST run, and must refuse it.
+part_gates_mutant_bist := upam_control.v:s/else if (bist_request) begin/else if (!bist_request) begin/
+
 part_gates_early_sum_path := upam_relay.v:s/(relay_valid || !rst_n)/(relay_in_valid || !rst_n)/
 part_gates_late_sum_path := upam_relay.v:s/(relay_in_valid || !rst_n)/(relay_valid || !rst_n)/
 
@@ -120,9 +125,10 @@ $(foreach proof,$(PART_GATES_PROOFS), \
     $(eval $(call part_gates_copy,$(proof),full,,,PASS)) \
     $(if $(part_gates_short_$(proof)),$(eval $(call part_gates_copy,$(proof),short,$(part_gates_short_$(proof)),,PASS))) \
     $(eval $(call part_gates_copy,$(proof),early,$(part_gates_short_$(proof)),$(part_gates_early_$(proof)),FAIL)) \
-    $(eval $(call part_gates_copy,$(proof),late,$(part_gates_short_$(proof)),$(part_gates_late_$(proof)),FAIL)))
+    $(eval $(call part_gates_copy,$(proof),late,$(part_gates_short_$(proof)),$(part_gates_late_$(proof)),FAIL)) \
+    $(if $(part_gates_mutant_$(proof)),$(eval $(call part_gates_copy,$(proof),mutant,$(part_gates_short_$(proof)),$(part_gates_mutant_$(proof)),FAIL))))
 
-part_gates_copies = full $(if $(part_gates_short_$(1)),short) early late
+part_gates_copies = full $(if $(part_gates_short_$(1)),short) early late $(if $(part_gates_mutant_$(1)),mutant)
 
 .PHONY: part-gates-formal $(PART_GATES_PROOFS:%=part-gates-formal-%)
 $(foreach proof,$(PART_GATES_PROOFS),$(eval part-gates-formal-$(proof): \
