@@ -214,16 +214,17 @@ cases:
 # and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 
-signoff: gds views
+signoff: gds views build/designs/upam_part_outer.json
 	mkdir -p build/signoff-run
 	status=0; \
 	signoff run signoff/upam_part.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_part || status=1; \
-	signoff run signoff/upam_part_outer_tap.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff-run/upam_part_outer_tap \
+	signoff run signoff/upam_part_outer_tap.toml -j $(SIGNOFF_JOBS) --only power,ir -D copy_design=build/designs/upam_part_outer.json \
+	    --out build/signoff-run/upam_part_outer_tap \
 	    2>&1 | tee build/signoff-run/upam_part_outer_tap.log || status=1; \
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
-	for check in flow-check pin-check gds-check clock-skew flat-timing utilization-final layout-checks-fail drop-maps drop-maps-fail \
-	        spares-final scan-nets pictures; do \
+	for check in flow-check pin-check gds-check clock-skew clock-check flat-timing utilization-final layout-checks-fail drop-maps \
+	        drop-maps-fail spares-final scan-nets pictures part-gates; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \

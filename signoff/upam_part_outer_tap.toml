@@ -1,4 +1,5 @@
-# Partition IR drop fed at the outer pair's tap, 584.72 um from the outer edge
+# Partition IR drop fed at the outer pair's tap, 584.72 um from the outer edge.
+# make signoff runs it on the outer copy u_part0, which sits at that tap.
 include = ["signoff/upam_part.limits.toml", "signoff/upam_part.coverage.toml", "signoff/upam_part.common.toml"]
 name = "upam_part"
 
