@@ -9,6 +9,7 @@ module upam_cmd_stream #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        arm_start,
     input  wire        map_start,
@@ -65,15 +66,13 @@ module upam_cmd_stream #(
             priming     <= 1'b0;
             running     <= 1'b0;
             pixel_now   <= 1'b0;
-            pixels_left <= 10'd0;
             pixel_timer <= 10'd0;
         end else begin
             pixel_now <= 1'b0;
 
             if (map_start) begin
-                map_busy    <= 1'b1;
-                priming     <= 1'b1;
-                pixels_left <= map_pixels;
+                map_busy <= 1'b1;
+                priming  <= 1'b1;
             end
 
             if (priming && set_valid && (set_element == 5'd31)) begin
@@ -83,7 +82,6 @@ module upam_cmd_stream #(
 
             if (pixel_now) begin
                 pixel_timer <= PIXEL_CYCLES[9:0] - 10'd1;
-                pixels_left <= pixels_left - 10'd1;
                 running     <= ~last_pixel;
             end else if (running) begin
                 pixel_timer <= pixel_timer - 10'd1;
@@ -96,20 +94,48 @@ module upam_cmd_stream #(
         end
     end
 
+    // Pixels left, counted at the map start and at every pixel
+    wire pixels_clk;
+
+    upam_clock_gate u_pixels_gate (
+        .clk        (clk),
+        .enable     (map_start | pixel_now | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (pixels_clk)
+    );
+
+    always @(posedge pixels_clk) begin
+        if (!rst_n)
+            pixels_left <= 10'd0;
+        else if (pixel_now)
+            pixels_left <= pixels_left - 10'd1;
+        else
+            pixels_left <= map_pixels;
+    end
+
     assign generate_start = map_start | (pixel_now & ~last_pixel);
     assign generate_first = map_start;
 
     // Arm in flight
     reg [4:0] arm_timer;
 
-    always @(posedge clk) begin
+    wire arm_clk;
+
+    upam_clock_gate u_arm_gate (
+        .clk        (clk),
+        .enable     (arm_start | arm_pending | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (arm_clk)
+    );
+
+    always @(posedge arm_clk) begin
         if (!rst_n) begin
             arm_pending <= 1'b0;
             arm_timer   <= 5'd0;
         end else if (arm_start) begin
             arm_pending <= 1'b1;
             arm_timer   <= ARM_SETTLE;
-        end else if (arm_pending) begin
+        end else begin
             arm_timer <= arm_timer - 5'd1;
             if (arm_timer == 5'd1)
                 arm_pending <= 1'b0;
@@ -155,26 +181,57 @@ module upam_cmd_stream #(
     always @(posedge clk) begin
         if (!rst_n) begin
             west_valid <= 1'b0;
-            west_op    <= OP_NONE;
-            west_part  <= 2'd0;
-            west_chan  <= 3'd0;
-            west_data  <= 21'd0;
             east_valid <= 1'b0;
-            east_op    <= OP_NONE;
-            east_part  <= 2'd0;
-            east_chan  <= 3'd0;
-            east_data  <= 21'd0;
         end else begin
             west_valid <= next_west_valid;
-            west_op    <= next_west_valid ? next_op : OP_NONE;
-            west_part  <= set_element[4:3];
-            west_chan  <= set_chan;
-            west_data  <= next_west_valid ? next_data : 21'd0;
             east_valid <= next_east_valid;
-            east_op    <= next_east_valid ? next_op : OP_NONE;
-            east_part  <= set_element[4:3];
-            east_chan  <= set_chan;
-            east_data  <= next_east_valid ? next_data : 21'd0;
+        end
+    end
+
+    // An entry's fields are clocked only with its valid and hold between
+    // entries, where the partitions don't read them
+    wire west_clk;
+    wire east_clk;
+
+    upam_clock_gate u_west_gate (
+        .clk        (clk),
+        .enable     (next_west_valid | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (west_clk)
+    );
+
+    upam_clock_gate u_east_gate (
+        .clk        (clk),
+        .enable     (next_east_valid | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (east_clk)
+    );
+
+    always @(posedge west_clk) begin
+        if (!rst_n) begin
+            west_op   <= OP_NONE;
+            west_part <= 2'd0;
+            west_chan <= 3'd0;
+            west_data <= 21'd0;
+        end else begin
+            west_op   <= next_op;
+            west_part <= set_element[4:3];
+            west_chan <= set_chan;
+            west_data <= next_data;
+        end
+    end
+
+    always @(posedge east_clk) begin
+        if (!rst_n) begin
+            east_op   <= OP_NONE;
+            east_part <= 2'd0;
+            east_chan <= 3'd0;
+            east_data <= 21'd0;
+        end else begin
+            east_op   <= next_op;
+            east_part <= set_element[4:3];
+            east_chan <= set_chan;
+            east_data <= next_data;
         end
     end
 

@@ -4,10 +4,12 @@
 // coordinate distances, the sum of their squares and a 17-step restoring
 // square root of two steps a stage, then the reference offset and the range
 // check. The pixel position advances by column and row at every start, and a
-// start with first begins again at the grid origin.
+// start with first begins again at the grid origin. Each stage's registers
+// are clocked only with the valid of the element that enters them.
 module upam_delay_gen (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          scan_en,
 
     input  wire          start,
     input  wire          first,
@@ -44,27 +46,46 @@ module upam_delay_gen (
     wire [15:0] step_x   = grid_step[15:0];
     wire [15:0] step_z   = grid_step[31:16];
 
-    wire row_end = (pixel_column == grid_columns - 10'd1);
+    wire row_end   = (pixel_column == grid_columns - 10'd1);
+    wire row_start = start & (first | row_end);
 
-    always @(posedge clk) begin
+    wire column_clk;
+    wire row_clk;
+
+    upam_clock_gate u_column_gate (
+        .clk        (clk),
+        .enable     (start | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (column_clk)
+    );
+
+    upam_clock_gate u_row_gate (
+        .clk        (clk),
+        .enable     (row_start | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (row_clk)
+    );
+
+    always @(posedge column_clk) begin
         if (!rst_n) begin
             pixel_column <= 10'd0;
             pixel_x      <= 16'd0;
-            pixel_z      <= 16'd0;
-        end else if (start) begin
-            if (first) begin
-                pixel_column <= 10'd0;
-                pixel_x      <= origin_x;
-                pixel_z      <= origin_z;
-            end else if (row_end) begin
-                pixel_column <= 10'd0;
-                pixel_x      <= origin_x;
-                pixel_z      <= pixel_z + step_z;
-            end else begin
-                pixel_column <= pixel_column + 10'd1;
-                pixel_x      <= pixel_x + step_x;
-            end
+        end else if (first || row_end) begin
+            pixel_column <= 10'd0;
+            pixel_x      <= origin_x;
+        end else begin
+            pixel_column <= pixel_column + 10'd1;
+            pixel_x      <= pixel_x + step_x;
         end
+    end
+
+    always @(posedge row_clk) begin
+        if (!rst_n)
+            pixel_z <= 16'd0;
+        else if (first)
+            pixel_z <= origin_z;
+        else
+            pixel_z <= pixel_z + step_z;
     end
 
     // Element sequence, paused in a cycle in which a register read takes
@@ -76,14 +97,23 @@ module upam_delay_gen (
 
     assign element_index = element;
 
-    always @(posedge clk) begin
+    wire sequence_clk;
+
+    upam_clock_gate u_sequence_gate (
+        .clk        (clk),
+        .enable     (start | fetch | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (sequence_clk)
+    );
+
+    always @(posedge sequence_clk) begin
         if (!rst_n) begin
             running <= 1'b0;
             element <= 5'd0;
         end else if (start) begin
             running <= 1'b1;
             element <= 5'd0;
-        end else if (fetch) begin
+        end else begin
             element <= element + 5'd1;
             if (element == 5'd31)
                 running <= 1'b0;
@@ -100,11 +130,46 @@ module upam_delay_gen (
             stage_valid <= {stage_valid[DEPTH-2:0], fetch};
     end
 
+    // Stage clocks. The registers also load in reset, so that the
+    // pipeline holds no unknown value once a reset of minimum length ends.
+    wire position_clk;
+    wire magnitude_clk;
+    wire radicand_clk;
+    wire entry_clk;
+
+    upam_clock_gate u_position_gate (
+        .clk        (clk),
+        .enable     (fetch | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (position_clk)
+    );
+
+    upam_clock_gate u_magnitude_gate (
+        .clk        (clk),
+        .enable     (stage_valid[0] | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (magnitude_clk)
+    );
+
+    upam_clock_gate u_radicand_gate (
+        .clk        (clk),
+        .enable     (stage_valid[1] | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (radicand_clk)
+    );
+
+    upam_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (stage_valid[DEPTH-1] | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+    );
+
     // Stage 1: element position
     reg signed [15:0] element_x;
     reg signed [15:0] element_z;
 
-    always @(posedge clk) begin
+    always @(posedge position_clk) begin
         element_x <= element_word[15:0];
         element_z <= element_word[31:16];
     end
@@ -118,7 +183,7 @@ module upam_delay_gen (
     wire [15:0] backward_x = element_x[15:0] - pixel_x;
     wire [15:0] backward_z = element_z[15:0] - pixel_z;
 
-    always @(posedge clk) begin
+    always @(posedge magnitude_clk) begin
         magnitude_x <= forward_x[16] ? backward_x : forward_x[15:0];
         magnitude_z <= forward_z[16] ? backward_z : forward_z[15:0];
     end
@@ -126,7 +191,7 @@ module upam_delay_gen (
     // Stage 3: sum of the squares, below 2^33
     reg [32:0] radicand;
 
-    always @(posedge clk) begin
+    always @(posedge radicand_clk) begin
         radicand <= magnitude_x * magnitude_x + magnitude_z * magnitude_z;
     end
 
@@ -145,11 +210,20 @@ module upam_delay_gen (
             localparam FIRST = PER_STAGE * i;
             localparam LAST  = (FIRST + PER_STAGE < ROOT_BITS) ? FIRST + PER_STAGE : ROOT_BITS;
 
+            wire step_clk;
+
+            upam_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (stage_valid[i+2] | ~rst_n),
+                .test_enable(scan_en),
+                .gated_clk  (step_clk)
+            );
+
             upam_root_step #(
                 .FIRST(FIRST),
                 .LAST (LAST)
             ) u_step (
-                .clk          (clk),
+                .clk          (step_clk),
                 .remainder_in (stage_remainder[i]),
                 .root_in      (stage_root[i]),
                 .radicand_in  (stage_radicand[i]),
@@ -167,10 +241,10 @@ module upam_delay_gen (
     // counter names the one at the last root stage
     reg [4:0] last_element;
 
-    always @(posedge clk) begin
+    always @(posedge entry_clk) begin
         if (!rst_n)
             last_element <= 5'd0;
-        else if (stage_valid[DEPTH-1])
+        else
             last_element <= last_element + 5'd1;
     end
 
@@ -188,10 +262,15 @@ module upam_delay_gen (
         end
     end
 
+    // The element number runs on clk, since the command stream takes it into
+    // every entry, not only the delays
     always @(posedge clk) begin
         set_element <= last_element;
-        set_delay   <= in_range ? offset_distance[12:0] : 13'd0;
-        set_weight  <= in_range ? apodization[8*last_element +: 8] : 8'd0;
+    end
+
+    always @(posedge entry_clk) begin
+        set_delay  <= in_range ? offset_distance[12:0] : 13'd0;
+        set_weight <= in_range ? apodization[8*last_element +: 8] : 8'd0;
     end
 
 endmodule

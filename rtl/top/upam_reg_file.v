@@ -1,8 +1,9 @@
 // Register file of the block in the core clock domain.
 // One access a cycle comes from the register port. Command bits are taken in
 // bit order, each seeing the busy state that the ones before it left, and a
-// refused command or write only sets its sticky STATUS bit. Element positions
-// and apodization sit behind one clock gate per word.
+// refused command or write only sets its sticky STATUS bit. Every
+// configuration register, element position and apodization word sits behind a
+// clock gate of its own, opened by its write and by the reset.
 module upam_reg_file #(
     parameter LANES = 4
 ) (
@@ -181,58 +182,173 @@ module upam_reg_file #(
     // Range count, saturating
     reg [15:0] range_count;
 
-    wire range_clear = status_write & access_wdata[16];
+    wire range_clear    = status_write & access_wdata[16];
+    wire range_counting = range_increment & (range_count != 16'hFFFF);
+    wire range_clk;
 
-    always @(posedge clk) begin
+    upam_clock_gate u_range_gate (
+        .clk        (clk),
+        .enable     (range_clear | range_counting | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (range_clk)
+    );
+
+    always @(posedge range_clk) begin
         if (!rst_n)
             range_count <= 16'd0;
         else if (range_clear)
             range_count <= {15'd0, range_increment};
-        else if (range_increment && (range_count != 16'hFFFF))
+        else
             range_count <= range_count + 16'd1;
     end
 
     // Configuration
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            comb_period      <= 7'd16;
-            output_shift     <= 6'd0;
+    wire write_output_shift     = config_write & (access_addr == ADDR_OUTPUT_SHIFT);
+    wire write_reference_offset = config_write & (access_addr == ADDR_REFERENCE_OFFSET);
+    wire write_grid_origin      = config_write & (access_addr == ADDR_GRID_ORIGIN);
+    wire write_grid_step        = config_write & (access_addr == ADDR_GRID_STEP);
+
+    wire comb_period_clk;
+    wire output_shift_clk;
+    wire reference_offset_clk;
+    wire grid_origin_clk;
+    wire grid_step_clk;
+    wire grid_columns_clk;
+    wire map_pixels_clk;
+
+    upam_clock_gate u_comb_period_gate (
+        .clk        (clk),
+        .enable     ((write_comb_period & comb_period_ok) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (comb_period_clk)
+    );
+
+    always @(posedge comb_period_clk) begin
+        if (!rst_n)
+            comb_period <= 7'd16;
+        else
+            comb_period <= access_wdata[6:0];
+    end
+
+    upam_clock_gate u_output_shift_gate (
+        .clk        (clk),
+        .enable     (write_output_shift | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (output_shift_clk)
+    );
+
+    always @(posedge output_shift_clk) begin
+        if (!rst_n)
+            output_shift <= 6'd0;
+        else
+            output_shift <= access_wdata[5:0];
+    end
+
+    upam_clock_gate u_reference_offset_gate (
+        .clk        (clk),
+        .enable     (write_reference_offset | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (reference_offset_clk)
+    );
+
+    always @(posedge reference_offset_clk) begin
+        if (!rst_n)
             reference_offset <= 17'd0;
-            grid_origin      <= 32'd0;
-            grid_step        <= 32'd0;
-            grid_columns     <= 10'd32;
-            map_pixels       <= 10'd512;
-        end else begin
-            if (write_comb_period && comb_period_ok)
-                comb_period <= access_wdata[6:0];
-            if (config_write && (access_addr == ADDR_OUTPUT_SHIFT))
-                output_shift <= access_wdata[5:0];
-            if (config_write && (access_addr == ADDR_REFERENCE_OFFSET))
-                reference_offset <= access_wdata[16:0];
-            if (config_write && (access_addr == ADDR_GRID_ORIGIN))
-                grid_origin <= access_wdata;
-            if (config_write && (access_addr == ADDR_GRID_STEP))
-                grid_step <= access_wdata;
-            if (write_grid_columns && grid_columns_ok)
-                grid_columns <= access_wdata[9:0];
-            if (write_map_pixels && map_pixels_ok)
-                map_pixels <= access_wdata[9:0];
-        end
+        else
+            reference_offset <= access_wdata[16:0];
+    end
+
+    upam_clock_gate u_grid_origin_gate (
+        .clk        (clk),
+        .enable     (write_grid_origin | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (grid_origin_clk)
+    );
+
+    always @(posedge grid_origin_clk) begin
+        if (!rst_n)
+            grid_origin <= 32'd0;
+        else
+            grid_origin <= access_wdata;
+    end
+
+    upam_clock_gate u_grid_step_gate (
+        .clk        (clk),
+        .enable     (write_grid_step | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (grid_step_clk)
+    );
+
+    always @(posedge grid_step_clk) begin
+        if (!rst_n)
+            grid_step <= 32'd0;
+        else
+            grid_step <= access_wdata;
+    end
+
+    upam_clock_gate u_grid_columns_gate (
+        .clk        (clk),
+        .enable     ((write_grid_columns & grid_columns_ok) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (grid_columns_clk)
+    );
+
+    always @(posedge grid_columns_clk) begin
+        if (!rst_n)
+            grid_columns <= 10'd32;
+        else
+            grid_columns <= access_wdata[9:0];
+    end
+
+    upam_clock_gate u_map_pixels_gate (
+        .clk        (clk),
+        .enable     ((write_map_pixels & map_pixels_ok) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (map_pixels_clk)
+    );
+
+    always @(posedge map_pixels_clk) begin
+        if (!rst_n)
+            map_pixels <= 10'd512;
+        else
+            map_pixels <= access_wdata[9:0];
     end
 
     // BIST inject and probe select, writable during a map
-    always @(posedge clk) begin
+    wire write_bist_inject  = write & (access_addr == ADDR_BIST_INJECT);
+    wire write_probe_select = write & (access_addr == ADDR_PROBE_SELECT);
+
+    wire bist_inject_clk;
+    wire probe_select_clk;
+
+    upam_clock_gate u_bist_inject_gate (
+        .clk        (clk),
+        .enable     (write_bist_inject | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (bist_inject_clk)
+    );
+
+    always @(posedge bist_inject_clk) begin
+        if (!rst_n)
+            bist_inject <= 5'd31;
+        else
+            bist_inject <= access_wdata[4:0];
+    end
+
+    upam_clock_gate u_probe_select_gate (
+        .clk        (clk),
+        .enable     (write_probe_select | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (probe_select_clk)
+    );
+
+    always @(posedge probe_select_clk) begin
         if (!rst_n) begin
-            bist_inject  <= 5'd31;
             probe_sample <= 9'd0;
             probe_pixel  <= 9'd0;
         end else begin
-            if (write && (access_addr == ADDR_BIST_INJECT))
-                bist_inject <= access_wdata[4:0];
-            if (write && (access_addr == ADDR_PROBE_SELECT)) begin
-                probe_sample <= access_wdata[8:0];
-                probe_pixel  <= access_wdata[24:16];
-            end
+            probe_sample <= access_wdata[8:0];
+            probe_pixel  <= access_wdata[24:16];
         end
     end
 

@@ -169,6 +169,7 @@ module upam_top #(
     upam_delay_gen u_delay_gen (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .start           (generate_start),
         .first           (generate_first),
         .grid_origin     (grid_origin),
@@ -202,6 +203,7 @@ module upam_top #(
     ) u_cmd_stream (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .arm_start     (arm_start),
         .map_start     (map_start),
         .bist_start    (bist_start),
@@ -478,6 +480,7 @@ module upam_top #(
     ) u_reducer (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .west_outer_valid(relay1_valid),
         .west_outer_first(relay1_first),
         .west_outer_data (relay1_data),
