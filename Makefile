@@ -224,7 +224,7 @@ signoff: gds views build/designs/upam_part_outer.json
 	grep -q "^PASS  ir" build/signoff-run/upam_part_outer_tap.log || status=1; \
 	signoff run signoff/upam_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-run/upam_top || status=1; \
 	for check in flow-check pin-check gds-check clock-skew clock-check flat-timing utilization-final layout-checks-fail drop-maps \
-	        drop-maps-fail spares-final scan-nets pictures part-gates; do \
+	        drop-maps-fail spares-final scan-nets pictures part-gates top-gates; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
@@ -660,3 +660,4 @@ FORCE:
 include scripts/power/power.mk
 include formal/part_gates/part_gates.mk
 include scripts/clock_targets.mk
+include formal/top_gates/top_gates.mk
