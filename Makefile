@@ -651,8 +651,8 @@ $(foreach proof,$(FORMAL_PROOFS),$(eval $(call formal_proof,$(proof))))
 formal: $(FORMAL_PROOFS:%=formal-%)
 
 # Continuous integration: both levels to GDS
-ci: lint bench formal signoff-front flow-check pin-check place layout-checks layout-checks-top signoff-early \
-    netlist-checks netlist-checks-cases equivalence equivalence-fault scan-nets
+ci: lint bench formal part-gates-ports-cases clock-check-cases signoff-front flow-check pin-check place layout-checks \
+    layout-checks-top signoff-early netlist-checks netlist-checks-cases equivalence equivalence-fault scan-nets
 
 FORCE:
 
