@@ -103,11 +103,43 @@ proc delay_clock_root {port target tolerance cells max_cells report} {
         }
         replace_cell $cell [lindex $best 1]
         estimate_parasitics -placement
+        if {[info exists ::root_delay_overshoot] && [mean_arrival $flops] > $target + $::root_delay_overshoot} {
+            remove_buffers $cell
+            estimate_parasitics -placement
+            break
+        }
         set step [expr {[mean_arrival $flops] - $mean}]
         set mean [expr {$mean + $step}]
     }
     puts $report [format "%-8s root: flops' mean %.3f ns, target %.3f ns, %.3f ns after %d buffers" \
         $port $before $target $mean $added]
+}
+
+# The tree builder moves clock gates to places of its own. It put one of
+# the AFE input gates 580 um from its flops at the far end of the input
+# band, where the extracted branch came 0.08 ns later than the estimate.
+# Gates that clock port registers are placed at the middle of their flops
+# and fixed there while the tree is built. Returns the gates.
+proc hold_clock_gates {pins} {
+    set gates {}
+    dict for {key pin} $pins {
+        set driver [driver_of [$pin getNet]]
+        if {$driver ne "NULL" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+            dict set gates [$driver getInst] 1
+        }
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    foreach gate [dict keys $gates] {
+        set loads [lsearch -all -inline -not [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+        lassign [group_location $loads] x y
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+    detailed_placement
+    foreach gate [dict keys $gates] {
+        $gate setPlacementStatus FIRM
+    }
+    return [dict keys $gates]
 }
 
 # A pin whose clock arrives within the band of release 3.0's tree at this
@@ -271,6 +303,12 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
+set held_gates {}
+if {[info exists hold_port_register_gates] && $hold_port_register_gates} {
+    set tree_targets [read_clock_targets [file join $flow_dir clock_targets ${level}_tree.tsv]]
+    set held_gates [hold_clock_gates [clock_target_pins $tree_targets]]
+    puts "clock gates held: [llength $held_gates]"
+}
 estimate_parasitics -placement
 set tree_options [list -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter {*}$::tool_cts_args]
@@ -286,6 +324,9 @@ set inverters [llength [lsearch -all [tree_masters clk] *inv*]]
 if {($inverters > 0) != $cts_inverters} {
     puts "tree: $inverters inverters, built again from $cts_buffers"
     clock_tree_synthesis {*}$tree_options -buf_list $cts_buffers
+}
+foreach gate $held_gates {
+    $gate setPlacementStatus PLACED
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -340,7 +381,14 @@ dict for {key entry} $routed {
     }
 }
 set targets [pin_targets $routed $tree $offsets $before 0.005 $clock_report]
-if {[align_clock_pins $target_pins $targets $clock_tolerance $cts_buffers $clock_delay_cells $clock_report]} {
+set aligned [align_clock_pins $target_pins $targets $clock_tolerance $cts_buffers $clock_delay_cells $clock_report]
+if {[info exists clock_split_levels]} {
+    set counts [align_clock_targets $target_pins [dict create slow [dict map {key entry} $targets {lindex $entry 1}]] \
+        slow $cts_buffers $clock_delay_cells $clock_tolerance $clock_split_levels]
+    puts $clock_report [format "pins: %d buffers sized, %d split off, %d delay buffers" {*}[dict values $counts]]
+    incr aligned [tcl::mathop::+ {*}[dict values $counts]]
+}
+if {$aligned} {
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

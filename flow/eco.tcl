@@ -9,6 +9,118 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source_tool_settings eco
 
+# Mean clock arrival at the flops in one corner, spare flops left out
+proc corner_flop_mean {names corner} {
+    set total 0.0
+    set count 0
+    foreach name $names {
+        if {[string match $::spare_prefix* $name]} {
+            continue
+        }
+        set time [corner_arrival $name $corner]
+        if {$time ne ""} {
+            set total [expr {$total + $time}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Release 3.0's routed clock arrivals, met at both corners on the extracted
+# wires of the routed stage. The flop mean is set first by the size of the
+# delay at the clock root. The placement estimate reads each port register
+# and macro clock pin early or late against extraction by an amount of its
+# own, up to 0.08 ns in the crowded bands, so each pin's target is moved by
+# that amount and the pins are aligned on the estimate, where cells can be
+# added. Last, drivers of clock nets over the slew limit are sized up on
+# the extracted wires: first on nets that lead to no target pin, then on
+# any net over the higher limit.
+proc align_routed_clocks {spef cells delay_cells tolerance levels scale} {
+    set report [open [stage_report clock_targets] w]
+    set corners {slow fast}
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    set targets {}
+    set means {}
+    foreach corner $corners {
+        dict for {key entry} [read_clock_targets [file join $::flow_dir clock_targets ${::level}_$corner.tsv]] {
+            set time [expr {[lindex $entry 1] * [dict get $scale $corner]}]
+            if {[lindex $key 0] eq "mean"} {
+                dict set means $corner [lindex $key 1] $time
+            } elseif {[lindex $key 0] in {register macro}} {
+                dict set targets $corner $key $time
+            }
+        }
+    }
+    set pins [clock_target_pins [dict get $targets slow]]
+    set keys [dict keys $pins]
+
+    # Flop mean
+    set flops [flop_clock_pins]
+    dict for {port mean} [dict get $means slow] {
+        set root NULL
+        foreach inst [$::block getInsts] {
+            if {[string match ${port}_root_delay* [$inst getName]]} {
+                set root $inst
+            }
+        }
+        set best {}
+        foreach cell [expr {$root eq "NULL" ? [list {}] : $::root_delay_cells}] {
+            if {$cell ne ""} {
+                replace_cell [$root getName] $cell
+            }
+            set errors [lmap corner $corners {
+                expr {[corner_flop_mean [dict get $flops $port] $corner] - [dict get $means $corner $port]}}]
+            set worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+            if {$best eq "" || $worst < [lindex $best 0]} {
+                set best [list $worst $cell $errors]
+            }
+        }
+        if {$root ne "NULL"} {
+            replace_cell [$root getName] [lindex $best 1]
+        }
+        puts $report [format "%-8s flops' mean %+.3f ns slow, %+.3f ns fast, root delay %s" \
+            $port {*}[lindex $best 2] [lindex $best 1]]
+    }
+
+    # Port registers and macros, on the estimate
+    set extracted [clock_errors $pins $targets $keys $corners]
+    estimate_parasitics -placement
+    set estimated [clock_errors $pins $targets $keys $corners]
+    foreach key $keys {
+        foreach corner $corners extracted_error [dict get $extracted $key] estimated_error [dict get $estimated $key] {
+            dict set targets $corner $key [expr {[dict get $targets $corner $key] + $estimated_error - $extracted_error}]
+        }
+    }
+    set start [clock_cost $pins $targets $keys $corners $tolerance]
+    set counts [align_clock_targets $pins $targets $corners $cells $delay_cells $tolerance $levels $::clock_slew_limit]
+    puts $report [format "pins: %d buffers sized, %d split off, %d delay buffers, cost %.5f before, %.5f after" \
+        {*}[dict values $counts] $start [clock_cost $pins $targets $keys $corners $tolerance]]
+    puts $report [format "%-10s %-60s %9s %9s" kind name slow_ns fast_ns]
+    dict for {key pair} [clock_errors $pins $targets $keys $corners] {
+        puts $report [format "%-10s %-60s %+9.3f %+9.3f" {*}$key {*}$pair]
+    }
+
+    # Slews, the target pins' paths up to the root kept at first
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    set kept {}
+    dict for {key pin} $pins {
+        dict set kept [$pin getNet] 1
+        foreach inst [clock_path_cells $pin 1000] {
+            dict set kept [[clock_input $inst] getNet] 1
+        }
+    }
+    foreach port [dict keys [dict get $means slow]] {
+        set sized [repair_clock_slews $port $cells $::clock_slew_limit $kept]
+        incr sized [repair_clock_slews $port $cells $::clock_slew_worst]
+        puts $report "$port: $sized clock buffers sized for slew"
+    }
+    close $report
+}
+
 # Extracted wires of the routed stage, as sign-off reads them. On the
 # nominal wires a map update path of the block read +0.11 ns and repair
 # left it, where sign-off found -0.17 ns.
@@ -23,6 +135,19 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock arrivals at release 3.0's, then the extracted wires again for the
+# repair. The constraints are read again too, so that the port budgets
+# count from the register now nearest the flops' mean. Sized cells keep
+# their wires, as the repair's do.
+if {[info exists eco_clock_scale]} {
+    align_routed_clocks [file rootname $::env(IN_DB)].spef $cts_buffers $clock_delay_cells \
+        $eco_clock_tolerance $eco_clock_levels $eco_clock_scale
+    read_signoff_wires [file rootname $::env(IN_DB)].spef
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max
+}
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -468,3 +468,352 @@ proc pin_location {pin} {
     set dbu [$::block getDbUnitsPerMicron]
     return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
+
+# Latest arrival of a rising clock edge at a pin in one corner, in ns, or
+# an empty string where no clock reaches it
+proc corner_arrival {name corner} {
+    sta::with_output_to_variable report {report_arrival -scene $corner -digits 5 $name}
+    if {![regexp {\(clk \^\) r [0-9.-]+:([0-9.-]+)} $report -> time]} {
+        return ""
+    }
+    return $time
+}
+
+# Errors of clock target pins in each corner, and the cost of what lies
+# beyond the tolerance
+proc clock_errors {pins targets keys corners} {
+    set errors {}
+    foreach key $keys {
+        set name [[dict get $pins $key] getName]
+        foreach corner $corners {
+            set time [corner_arrival $name $corner]
+            if {$time eq ""} {
+                error "no clock arrival at $name in the $corner corner"
+            }
+            dict lappend errors $key [expr {$time - [dict get $targets $corner $key]}]
+        }
+    }
+    return $errors
+}
+
+proc clock_cost {pins targets keys corners tolerance} {
+    set cost 0.0
+    foreach errors [dict values [clock_errors $pins $targets $keys $corners]] {
+        foreach error $errors {
+            set excess [expr {abs($error) - $tolerance}]
+            if {$excess > 0} {
+                set cost [expr {$cost + $excess * $excess}]
+            }
+        }
+    }
+    return $cost
+}
+
+# Clock input of a buffer or clock gate
+proc clock_input {inst} {
+    set input [$inst findITerm A]
+    return [expr {$input eq "NULL" ? [$inst findITerm CLK] : $input}]
+}
+
+# Buffers and clock gates on a pin's clock path, from its leaf up
+proc clock_path_cells {pin count} {
+    set cells {}
+    set net [$pin getNet]
+    while {[llength $cells] < $count && $net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [clock_input [$driver getInst]] eq "NULL"} {
+            break
+        }
+        lappend cells [$driver getInst]
+        set net [[clock_input [$driver getInst]] getNet]
+    }
+    return $cells
+}
+
+# Register and macro clock pins below a buffer or clock gate
+proc clock_sinks {inst} {
+    set count 0
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {buf|lgcp} [[$load getMaster] getName]] && [clock_input $load] eq $iterm} {
+            incr count [clock_sinks $load]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Worst slew at the loads of a clock net, in ns at the slow corner
+proc clock_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# Whether the nets at a cell's pins keep within a slew limit, where one is
+# given
+proc clock_slews_kept {inst limit} {
+    if {$limit eq ""} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [clock_net_slew $net] > $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Cells of a buffer's kind, from the list
+proc cell_family {cells master} {
+    return [lsearch -all -inline -regexp $cells "^[regsub {_[0-9]+$} $master {}]_\[0-9\]+\$"]
+}
+
+# Drivers of clock nets over the slew limit are sized up within their kind
+# to the smallest size that keeps it, bottom up and twice over, so that a
+# parent sees its children's new loads. Nets in the kept set stay as they
+# are. Returns the count of cells sized.
+proc repair_clock_slews {port cells limit {kept {}}} {
+    set sized {}
+    for {set round 0} {$round < 2} {incr round} {
+        set nets [list [[$::block findBTerm $port] getNet]]
+        set order {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            lappend order $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || $iterm ne [clock_input $inst] ||
+                        ![regexp {buf|lgcp} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+        foreach net [lreverse $order] {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [dict exists $kept $net] ||
+                    [clock_net_slew $net] <= $limit} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            set family [cell_family $cells $master]
+            foreach cell [lrange $family [expr {[lsearch $family $master] + 1}] end] {
+                replace_cell [$inst getName] $cell
+                dict set sized [$inst getName] 1
+                if {[clock_net_slew $net] <= $limit} {
+                    break
+                }
+            }
+        }
+    }
+    return [dict size $sized]
+}
+
+# Sizes a cell to the one of its kind with the least clock cost over the
+# given pins, keeping its own where none does better, and passing over
+# sizes that break the slew limit
+proc size_for_clock_cost {inst cells pins targets keys corners tolerance slew_limit} {
+    set master [[$inst getMaster] getName]
+    set best [list [clock_cost $pins $targets $keys $corners $tolerance] $master]
+    if {![clock_slews_kept $inst $slew_limit]} {
+        set best [list Inf $master]
+    }
+    foreach cell [cell_family $cells $master] {
+        replace_cell [$inst getName] $cell
+        if {![clock_slews_kept $inst $slew_limit]} {
+            continue
+        }
+        set cost [clock_cost $pins $targets $keys $corners $tolerance]
+        if {$cost < [lindex $best 0] - 1e-9} {
+            set best [list $cost $cell]
+        }
+    }
+    replace_cell [$inst getName] [lindex $best 1]
+    return [expr {[lindex $best 1] ne $master}]
+}
+
+proc group_location {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $iterms]}]
+        set y [expr {$y + $pin_y / [llength $iterms]}]
+    }
+    return [list $x $y]
+}
+
+# Port registers and macro clock pins are brought to their targets in the
+# given corners on the current wire estimate, in five steps. The last
+# buffers of their paths are sized among their own kind. Then a late pin,
+# or the clock gate or buffer above it whose sinks are all target pins and
+# all late, the highest first, takes its clock one or two levels further
+# up through a buffer of its own. The gated groups need this, since the
+# tree builder balances each gate's branch against the mean of the tree,
+# where release 3.0 had these registers up to 0.09 ns earlier. Early pins
+# then get a delay buffer for their net, and the sizing runs twice more.
+# A change stays only where it lowers the cost over the pins below the
+# cells it touches. Returns the count of each kind of change.
+proc align_clock_targets {pins targets corners cells delay_cells tolerance levels {slew_limit ""}} {
+    set keys [dict keys $pins]
+    set below {}
+    set paths {}
+    dict for {key pin} $pins {
+        dict set paths $key [clock_path_cells $pin [expr {$levels + 2}]]
+        foreach inst [dict get $paths $key] {
+            dict lappend below [$inst getName] $key
+        }
+    }
+    set counts {sized 0 split 0 delayed 0}
+
+    foreach step {size split delay size size} {
+        set errors [clock_errors $pins $targets $keys $corners]
+        set late {}
+        set early {}
+        dict for {key pair} $errors {
+            set beyond [lmap error $pair {expr {$error > $tolerance ? 1 : $error < -$tolerance ? -1 : 0}}]
+            if {1 in $beyond && -1 ni $beyond} {
+                lappend late $key
+            } elseif {-1 in $beyond && 1 ni $beyond} {
+                lappend early $key
+            }
+        }
+
+        # Sizing
+        if {$step eq "size"} {
+            set candidates {}
+            dict for {key pair} $errors {
+                if {[lsearch -not -exact [lmap error $pair {expr {abs($error) > $tolerance}}] 0] >= 0} {
+                    foreach inst [lrange [dict get $paths $key] 0 [expr {$levels - 1}]] {
+                        if {[$inst findITerm A] ne "NULL"} {
+                            dict set candidates $inst 1
+                        }
+                    }
+                }
+            }
+            foreach inst [dict keys $candidates] {
+                set affected [dict get $below [$inst getName]]
+                set driver [driver_of [[$inst findITerm A] getNet]]
+                if {$driver ne "NULL" && [dict exists $below [[$driver getInst] getName]]} {
+                    lappend affected {*}[dict get $below [[$driver getInst] getName]]
+                }
+                dict incr counts sized [size_for_clock_cost $inst $cells $pins $targets [lsort -unique $affected] \
+                    $corners $tolerance $slew_limit]
+            }
+            continue
+        }
+
+        # Late pins and branches split off one or two levels up
+        if {$step eq "split"} {
+            set candidates {}
+            foreach key $late {
+                foreach inst [dict get $paths $key] {
+                    if {[clock_sinks $inst] == [llength [dict get $below [$inst getName]]]} {
+                        dict set candidates [clock_input $inst] [llength [dict get $below [$inst getName]]]
+                    }
+                }
+                dict set candidates [dict get $pins $key] 1
+            }
+            foreach {member count} [lsort -stride 2 -index 1 -integer -decreasing $candidates] {
+                set inst [$member getInst]
+                if {[dict exists $below [$inst getName]]} {
+                    set affected [dict get $below [$inst getName]]
+                } else {
+                    set affected [list [lindex [dict filter $pins value $member] 0]]
+                }
+                if {![llength [lsearch -all -inline -exact [lmap key $affected {expr {$key in $late}}] 1]]} {
+                    continue
+                }
+
+                # Nets above, through buffers only, with room for one more
+                # load within the cells' fanout limit
+                set old [$member getNet]
+                set net $old
+                set trials {}
+                for {set up 0} {$up < 2} {incr up} {
+                    set source [driver_of $net]
+                    if {$source eq "NULL" || [[$source getInst] findITerm A] eq "NULL"} {
+                        break
+                    }
+                    set net [[[$source getInst] findITerm A] getNet]
+                    if {[llength [$net getITerms]] <= $::cts_cluster_size} {
+                        lappend trials $net
+                    }
+                }
+                foreach above $trials {
+                    set top [driver_of $above]
+                    set touched $affected
+                    if {$top ne "NULL" && [dict exists $below [[$top getInst] getName]]} {
+                        lappend touched {*}[dict get $below [[$top getInst] getName]]
+                    }
+                    set touched [lsort -unique $touched]
+                    set before [clock_cost $pins $targets $touched $corners $tolerance]
+                    $member disconnect
+                    $member connect $above
+                    set buffer [insert_buffer -buffer_cell [lindex $cells end] -load_pins [list [$member getName]] \
+                        -location [pin_location $member] -buffer_name clock_split -net_name clock_split]
+                    estimate_parasitics -placement
+                    size_for_clock_cost $buffer $cells $pins $targets $touched $corners $tolerance $slew_limit
+                    if {[clock_cost $pins $targets $touched $corners $tolerance] < $before - 1e-9} {
+                        dict incr counts split
+                        dict set below [$buffer getName] $affected
+                        break
+                    }
+                    remove_buffers $buffer
+                    $member disconnect
+                    $member connect $old
+                    estimate_parasitics -placement
+                }
+            }
+            continue
+        }
+
+        # Delay buffers for early pins
+        set groups {}
+        foreach key $early {
+            dict lappend groups [[dict get $pins $key] getNet] $key
+        }
+        dict for {net group} $groups {
+            set members [lmap key $group {dict get $pins $key}]
+            set affected $group
+            set driver [driver_of $net]
+            if {$driver ne "NULL" && [dict exists $below [[$driver getInst] getName]]} {
+                lappend affected {*}[dict get $below [[$driver getInst] getName]]
+            }
+            set affected [lsort -unique $affected]
+            set before [clock_cost $pins $targets $affected $corners $tolerance]
+            set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] \
+                -load_pins [lmap member $members {$member getName}] -location [group_location $members] \
+                -buffer_name clock_target_delay -net_name clock_target_delay]
+            estimate_parasitics -placement
+            size_for_clock_cost $buffer $delay_cells $pins $targets $affected $corners $tolerance $slew_limit
+            if {[clock_cost $pins $targets $affected $corners $tolerance] < $before - 1e-9} {
+                dict incr counts delayed
+                dict set below [$buffer getName] $group
+                continue
+            }
+            remove_buffers $buffer
+            estimate_parasitics -placement
+        }
+    }
+    return $counts
+}

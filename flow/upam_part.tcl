@@ -178,6 +178,17 @@ set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_
 set clock_tolerance 0.015
 set clock_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set root_delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+# A root delay is taken out again where it leaves the flops' mean later
+# than the target by more than this. The smallest adds about 0.09 ns, far
+# more than the gated tree lacks, and left every register that much late.
+set root_delay_overshoot 0.015
+# The clock gates of port registers stay at the middle of their flops while
+# the tree is built
+set hold_port_register_gates 1
+# After the sizing above, port registers and macro pins are aligned again
+# with the last buffers of their paths this many levels up, and late
+# branches split off higher up
+set clock_split_levels 4
 # The banks' clock pins lead their registers, inside the 0.6 ns skew target
 # of a partition. The lead is chosen on the placement's wire estimate, which
 # reads it far smaller than extraction does: 0.45 ns here gave 0.74 ns
@@ -196,9 +207,26 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Repair on extracted wires, scaled as sign-off reads them
-set eco_setup_margin 0.1
+# Repair on extracted wires, scaled as sign-off reads them. The port budgets
+# count from the register nearest the flops' mean, which the finish stage
+# picks before its wires are read, and the ECO stage's choice gave up to
+# 0.09 ns more slack on the AFE inputs than the finish found, so the setup
+# margin takes that in.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
+# Port registers and macro clock pins are brought within this tolerance of
+# release 3.0's routed arrivals where they can be, at both corners. The
+# flow's libraries (the platform's copy) read a clock arrival 1.0% (slow)
+# and 1.3% (fast) earlier than the kit's newer ones that the clock check
+# reads, so the targets are scaled by these factors.
+set eco_clock_tolerance 0.03
+set eco_clock_levels 4
+set eco_clock_scale {slow 0.990 fast 0.987}
+# Clock slews at slow, on the extracted wires, are held under the first
+# limit on the nets that lead to no port register or macro, and under the
+# second everywhere. Release 3.0's worst was 0.174 ns.
+set clock_slew_limit 0.145
+set clock_slew_worst 0.165
 # The partition's loads and slews stayed inside their limits at sign-off
 set eco_cap_margin 0
 set eco_slew_margin 0
