@@ -90,6 +90,10 @@ part_gates_late_status := upam_control.v:s/$(part_gates_status_enable)/.enable  
 # arrive during a BIST run, and must refuse it.
 part_gates_mutant_bist := upam_control.v:s/else if (bist_request) begin/else if (!bist_request) begin/
 
+# The same for the packer's state registers never reset (the condition of
+# their reset stuck at false)
+part_gates_mutant_capture := upam_packer.v:0,/if (!rst_n) begin/s//if (1'b0) begin/
+
 part_gates_early_sum_path := upam_relay.v:s/(relay_valid || !rst_n)/(relay_in_valid || !rst_n)/
 part_gates_late_sum_path := upam_relay.v:s/(relay_in_valid || !rst_n)/(relay_valid || !rst_n)/
 
