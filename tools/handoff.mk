@@ -14,7 +14,7 @@ HANDOFF_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 HANDOFF_TOP_BUILD ?= build/upam_top
 HANDOFF_TOP_DB ?= $(HANDOFF_TOP_BUILD)/11_finish.odb
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/upam_top
-HANDOFF_TOP_CONFIG ?= signoff/upam_top.toml
+HANDOFF_TOP_CONFIG ?= signoff/upam_top.common.toml
 
 # TopMetal2 and its via belong to the chip
 HANDOFF_CHIP_LAYERS := TopVia2 TopMetal2
