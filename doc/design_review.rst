@@ -976,6 +976,83 @@ measure.
        RTL freeze (``Floorplan``), and the floorplan check bounds each region
        at 70%. New gates are checked against 70%.
      - The utilization script on every placed layout.
+   * - 86
+     - The first candidate list held only groups that take no data during
+       a map, and on those a partition stays 0.6 to 1.5 mW short of its
+       bound. The register-group table shows the sum path (the partial-sum
+       output and the relay's two stages, 300 flops and 3.3 mW in a
+       partition, and the reducer's 716 flops and 7.3 mW at the top)
+       loading every second cycle, and the command stages and delay
+       generator loading in under 7% of the map's cycles, all on the free
+       clock.
+     - high
+     - Gates on the valids these registers already carry. The sum path's
+       sources hold their value between valids, so its gated registers hold
+       what release 3.0's hold in every cycle, and that property of the
+       partial-sum output is proven.
+     - The partition's and the block's gate proofs with their early and
+       late copies (``make part-gates``, ``make top-gates``), the port
+       comparisons with release 3.0's RTL, sign-off power over the map
+       window, run 16.
+   * - 87
+     - The tree stage does not hold release 3.0's clock arrivals on the
+       gated netlists. On an integration build the partition's mean was
+       0.060 ns late at slow, 260 of its 510 rows were more than 0.05 ns
+       off (the AFE input register behind its new gate up to 0.165 ns
+       late), and the block's tree was 0.073 ns late with its register-port
+       registers up to 0.160 ns late. The alignment adds delay to early
+       pins but has nothing for a late one, and a root buffer stays even
+       where it leaves the mean later than without it.
+     - high
+     - Not closed in release 3.1, which lists the miss (run 16). A working
+       copy of the tree stage that fixes the gates of port registers at
+       their flops, lets a late pin take its clock a level higher and
+       realigns on extracted wires in the ECO stage brought the partition
+       to 17 rows off, by at most 0.017 ns beyond the tolerance, for
+       0.17 mW more power.
+     - ``make clock-check`` on the layouts of record, run 16.
+   * - 88
+     - The skew and latency scripts fail on the spare flops behind their
+       closed gates (54 sinks in a partition, 296 over the block), which no
+       clock reaches by design.
+     - high
+     - Both scripts leave the spare flops out and count them. Any other
+       register without a clock still fails.
+     - ``make clock-skew``, and the case with one register's clock pin
+       tied low in ``layout-checks-fail``.
+   * - 89
+     - Two block gates take their enables late: the readout's beat gate
+       from ``map_ready`` through ``take`` (-0.077 ns on an integration
+       build) and the map banks' address gate through the core reset's
+       tree (-0.444 ns), where release 3.0's registers had +0.41 and
+       +0.96 ns.
+     - medium
+     - The readout's and the map banks' gates are left out of release 3.1,
+       with the register port, probe, status and BIST sequencer gates
+       (run 16). The block's bound is met without them.
+     - Sign-off slack of the block, run 16.
+   * - 90
+     - With all 57 block gates and the spare gates, the top region reached
+       70.26% against the floorplan check's 70%, from 98 more gates, 373
+       more tree buffers and 80 more hold buffers against 4,834 um2 of
+       multiplexers given back.
+     - medium
+     - Release 3.1 keeps 37 block gates (the reducer, command stream, delay
+       generator and configuration registers), which give back the
+       configuration multiplexers.
+     - ``make utilization-final``, run 16.
+
+Row 86 is the project's own finding from the register-group tables of
+run 15. Rows 87 to 90 come from one reviewer who had no part in release
+3.1's RTL and tree changes and read them against the requirements and the
+plan before the layouts of record were built. That review also worked
+through and found sound: each partition gate's enable against the cycles
+in which its register is used, the outer partitions' relay holding 0, the
+block's gated registers against release 3.0's, every new gate being the
+wrapper with ``scan_en`` as its test enable, the scan chains at 939 flops
+(and the block's at their lengths) on the trial netlists, the four-state
+reset check on them, and what a metal-only ECO must change to use a
+spare flop.
 
 The reviews also recomputed and found sound: the 3.5:1 outline and its
 arithmetic, the tap positions, pin pitches, map times at 4 and 2 lanes, the

@@ -2389,3 +2389,45 @@ their 71.99 mW, which covers only about 0.14 mW of shortfall in each of
 the four partitions. The trees of both levels must also be built with the
 new gates to release 3.0's insertion and, at the top, within the region's
 area, before any of these savings counts.
+
+As built
+~~~~~~~~
+
+Release 3.1 took the sum path and the command path as well (design review
+row 86). Each gated group loads with the valid or state that already marks
+its used cycles, and the groups whose source holds its value between valids
+(the partial-sum output, the relay's stages, the reducer's stages) hold
+exactly what release 3.0's registers hold in every cycle.
+
+=============================== ======= ======= =====================================================
+level, group                    gates   flops   enable
+=============================== ======= ======= =====================================================
+partition, capture only         8       376     strip's capture state or reset
+partition, BIST                 5       92      BIST start, busy, a cycle after, or reset
+partition, sum path             3       300     ``load``, ``relay_in_valid``, ``relay_valid``
+partition, command stages       4       110     the valid each stage carries
+partition, status               1       8       capture or BIST state, a cycle after
+block, reducer                  7       716     each stream's valid, ``inner_valid``, ``beam_next``
+block, command stream           4       74      next valid of each side, map start, arm window
+block, delay generator          16      468     ``start``, ``fetch``, stage valids, pixel and row start
+block, configuration, range     10      153     write decode, clear or count
+spare clusters                  27, 41  54, 82  tied low until an ECO opens one
+=============================== ======= ======= =====================================================
+
+The block's register port, readout, probe, partition status, BIST
+sequencer and map-bank pin gates (levers 2, 3, 5 and 6 beyond the
+configuration registers) were built, proven and then left out. With them
+the register-port and readout registers, which are the block's port
+registers, clocked up to 0.16 ns late behind their gates, two enables came
+too late (review rows 89 and 90), and the top region reached 70.26%. The
+block's bound is met without them.
+
+On the locked measure release 3.1 draws 81.09 mW in a partition and
+393.59 mW over the block (``runs/16_release_3_1.rst``), under both targets
+(81.27 and 397.07 mW). Each tree is built from release 3.0's kind of cells
+with a delay at its root, and the mean insertion lands near release 3.0's,
+but the port registers behind new gates still clock up to 0.17 ns late, so
+the clock arrivals are not yet release 3.0's (design review row 87). A
+tree stage that places the gates of port registers at their flops and
+realigns on extracted wires came within 0.017 ns of the tolerance in a
+working copy, at 81.25 mW.

@@ -73,6 +73,13 @@ the router's own count of violations, or the sign-off's where it ran.
 15  sizing recovery, part     working sign-off +0.063   0.00     +0.090   not read     -      87.05 mW in the map
 15  partition gates           working sign-off +0.148   0.00     +0.095   not read     -      64.43%; 82.16 mW; insertion -0.395 ns
 15  top gates                 working sign-off -0.273   not read +0.108   not read     -      70.03% top region; own cells 72.05 mW
+16  all 57 block gates        working GDS      -2.239   -61.28   +0.111   962 / 679    0      flow's finish; 70.26% top region
+16  37 block gates, part      working GDS      +0.134   0.00     +0.101   962 tracks   0      81.09 mW in the map; 260 clock rows off
+16  37 block gates, block     working GDS      +0.040   0.00     +0.104   98 tracks    0      393.59 mW in the map
+16  release 3.1, part         b0a095b sign-off +0.156   0.00     +0.0827  962 tracks   0      65.04%; 81.085 mW; SIGNOFF PASS
+16  release 3.1, block        b0a095b sign-off +0.099   0.00     +0.0891  98 tracks    0      69.94% top region; 393.59 mW; PASS
+16  tree aligned, part        b694f0b GDS      +0.150   0.00     +0.104   913 tracks   0      81.254 mW; 14 / 3 clock rows off
+16  tree aligned, block       b694f0b GDS      +0.102   0.00     +0.094   143 tracks   0      flow's finish; 75 / 10 clock rows off
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -85,8 +92,8 @@ Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``06_block_to_gds.rst``, ``07_signoff_both_levels.rst``,
 ``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst``,
 ``11_eco_saturation_flags.rst``, ``12_release_2_0.rst``,
-``13_release_2_1.rst``, ``14_release_3_0.rst`` and
-``15_power_baseline.rst``. Rows marked
+``13_release_2_1.rst``, ``14_release_3_0.rst``,
+``15_power_baseline.rst`` and ``16_release_3_1.rst``. Rows marked
 ``working`` ran on uncommitted versions of the scripts, which the record of
 their run describes. Sign-off figures of the last recorded run are in
 ``signoff.csv`` (those of ECO 1's block stay in it at commit ``a2b7647``),
