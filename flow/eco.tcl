@@ -35,7 +35,7 @@ proc corner_flop_mean {names corner} {
 # added. Last, drivers of clock nets over the slew limit are sized up on
 # the extracted wires: first on nets that lead to no target pin, then on
 # any net over the higher limit.
-proc align_routed_clocks {spef cells delay_cells tolerance levels scale} {
+proc align_routed_clocks {spef cells delay_cells tolerance levels} {
     set report [open [stage_report clock_targets] w]
     set corners {slow fast}
     foreach corner $corners {
@@ -45,7 +45,7 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels scale} {
     set means {}
     foreach corner $corners {
         dict for {key entry} [read_clock_targets [file join $::flow_dir clock_targets ${::level}_$corner.tsv]] {
-            set time [expr {[lindex $entry 1] * [dict get $scale $corner]}]
+            set time [lindex $entry 1]
             if {[lindex $key 0] eq "mean"} {
                 dict set means $corner [lindex $key 1] $time
             } elseif {[lindex $key 0] in {register macro}} {
@@ -140,9 +140,9 @@ global_route -start_incremental
 # repair. The constraints are read again too, so that the port budgets
 # count from the register now nearest the flops' mean. Sized cells keep
 # their wires, as the repair's do.
-if {[info exists eco_clock_scale]} {
+if {[info exists eco_clock_align] && $eco_clock_align} {
     align_routed_clocks [file rootname $::env(IN_DB)].spef $cts_buffers $clock_delay_cells \
-        $eco_clock_tolerance $eco_clock_levels $eco_clock_scale
+        $eco_clock_tolerance $eco_clock_levels
     read_signoff_wires [file rootname $::env(IN_DB)].spef
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]

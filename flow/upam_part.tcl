@@ -215,13 +215,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 # Port registers and macro clock pins are brought within this tolerance of
-# release 3.0's routed arrivals where they can be, at both corners. The
-# flow's libraries (the platform's copy) read a clock arrival 1.0% (slow)
-# and 1.3% (fast) earlier than the kit's newer ones that the clock check
-# reads, so the targets are scaled by these factors.
+# release 3.0's routed arrivals where they can be, at both corners
+set eco_clock_align 1
 set eco_clock_tolerance 0.03
 set eco_clock_levels 4
-set eco_clock_scale {slow 0.990 fast 0.987}
 # Clock slews at slow, on the extracted wires, are held under the first
 # limit on the nets that lead to no port register or macro, and under the
 # second everywhere. Release 3.0's worst was 0.174 ns.

@@ -93,9 +93,11 @@ foreach file $files {
 }
 
 # Libraries, netlist and wires
+# The standard cells are the flow platform's copy, which sign-off's timing
+# reads. The kit's newer copy reads a clock arrival about 1% earlier.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 lassign [dict get $corners $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_cell}_$sram_corner.lib
 if {$level eq "upam_top"} {
     read_liberty $part_lib

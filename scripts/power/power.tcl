@@ -9,9 +9,10 @@ set period $::env(PERIOD_NS)
 set minimum_annotated $::env(MIN_ANNOTATED)
 set out $::env(OUT)
 
-# Libraries, with the partition's own view at the block
+# Libraries, with the partition's own view at the block. The standard
+# cells are the flow platform's copy, as in sign-off's power.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
 if {$level eq "upam_top"} {
     lappend libraries $::env(PART_LIB)
