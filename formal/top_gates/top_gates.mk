@@ -56,10 +56,12 @@ port-compare:
 # unit against a renamed copy of release 3.0's unit. Each proof has two
 # refused copies, one whose enable ends a cycle early and one whose enable
 # starts a cycle late, and both must fail. Where a one-cycle enable has no
-# earlier signal to end on, the early copy never opens the gate. The larger
-# units run on ABC's bit-level BMC (bmc3), since the SMT solvers did not
-# finish them, and the small ones on smtbmc with z3. No proof covers a
-# 64-bit sum.
+# earlier signal to end on, the early copy never opens the gate. Every proof
+# is a k-induction on smtbmc with z3, over the outputs and the state that
+# both copies bring out on a probe port. A bound would not do, because the
+# range count saturates after 65,535 increments and a map runs 131,072
+# cycles. The refused copies run as bounded checks, on ABC's bmc3 where the
+# unit is large. No proof covers a 64-bit sum.
 TG_FORMAL := build/formal/top_gates
 TG_PROOFS := reg_file delay_gen cmd_stream reducer
 TG_MODELS := tb/sim_models/sg13g2_slgcp_1.v rtl/common/upam_clock_gate.v
@@ -67,6 +69,8 @@ TG_MODELS := tb/sim_models/sg13g2_slgcp_1.v rtl/common/upam_clock_gate.v
 TG_UNITS_reg_file := rtl/top/upam_reg_file.v
 TG_RELEASED_reg_file := rtl/top/upam_reg_file.v
 TG_RENAME_reg_file := s/\<upam_reg_file\>/upam_reg_file_r30/
+TG_PREPARE_reg_file := s/^    output wire \[255:0\]  apodization/    output wire [255:0]  apodization,\n    output wire [1050:0] probe/; \
+    s/^endmodule/`include "reg_file_probe.vh"\n\nendmodule/
 TG_MUTATED_reg_file := upam_reg_file.v
 TG_EARLY_reg_file := s/(write_grid_origin | ~rst_n)/(~rst_n)/
 TG_LATE_reg_file := s/^    upam_clock_gate u_range_gate (/    reg range_late;\n\n    always @(posedge clk) begin\n        range_late <= range_clear | range_counting;\n    end\n\n&/; \
@@ -88,12 +92,11 @@ TG_MUTATED_delay_gen := upam_delay_gen.v
 TG_EARLY_delay_gen := s/(stage_valid\[0\] | ~rst_n)/(stage_valid[0] \& fetch | ~rst_n)/
 TG_LATE_delay_gen := s/(stage_valid\[0\] | ~rst_n)/(stage_valid[0] \& stage_valid[1] | ~rst_n)/
 
-# A pixel takes 4 cycles in both copies of the command stream, so that
-# several pixels fall within the proof's depth
 TG_UNITS_cmd_stream := rtl/top/upam_cmd_stream.v
 TG_RELEASED_cmd_stream := rtl/top/upam_cmd_stream.v
 TG_RENAME_cmd_stream := s/\<upam_cmd_stream\>/upam_cmd_stream_r30/
-TG_PREPARE_cmd_stream := s/PIXEL_CYCLES = 1024 \/ LANES;/PIXEL_CYCLES = 4;/
+TG_PREPARE_cmd_stream := s/^    output reg  \[20:0\] east_data/    output reg  [20:0] east_data,\n    output wire [27:0] probe/; \
+    s/^endmodule/`include "cmd_stream_probe.vh"\n\nendmodule/
 TG_MUTATED_cmd_stream := upam_cmd_stream.v
 TG_EARLY_cmd_stream := s/(arm_start | arm_pending | ~rst_n)/(arm_start | arm_pending \& (|arm_timer[4:1]) | ~rst_n)/
 TG_LATE_cmd_stream := s/(next_west_valid | ~rst_n)/(next_west_valid \& west_valid | ~rst_n)/
@@ -101,6 +104,8 @@ TG_LATE_cmd_stream := s/(next_west_valid | ~rst_n)/(next_west_valid \& west_vali
 TG_UNITS_reducer := rtl/top/upam_reducer.v
 TG_RELEASED_reducer := rtl/top/upam_reducer.v
 TG_RENAME_reducer := s/\<upam_reducer\>/upam_reducer_r30/
+TG_PREPARE_reducer := s/^    output reg  \[27\*LANES-1:0\] beam_data/    output reg  [27*LANES-1:0] beam_data,\n    output wire [619:0]        probe/; \
+    s/^endmodule/`include "reducer_probe.vh"\n\nendmodule/
 TG_MUTATED_reducer := upam_reducer.v
 TG_EARLY_reducer := s/(beam_next | ~rst_n)/(west_outer_valid \& east_outer_valid \& inner_valid_delay[0] | ~rst_n)/
 TG_LATE_reducer := s/(beam_next | ~rst_n)/(beam_valid | ~rst_n)/

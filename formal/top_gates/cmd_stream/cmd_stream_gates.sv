@@ -1,6 +1,7 @@
-// Command stream behind its gates against release 3.0's stream, after the
-// first reset: the map and arm state, the starts and both valids in every
-// cycle, and each stream's fields whenever its valid is set
+// Command stream behind its gates against release 3.0's stream, by
+// induction after the first reset: the map and arm state, the pixel schedule
+// and arm timer on the probe port, the starts and both valids in every cycle,
+// and each stream's fields whenever its valid is set
 module cmd_stream_gates (
     input wire        rst_n_next,
     input wire        arm_start_next,
@@ -55,6 +56,8 @@ module cmd_stream_gates (
     wire [5:0]  released_state;
     wire [28:0] released_west;
     wire [28:0] released_east;
+    wire [27:0] gated_probe;
+    wire [27:0] released_probe;
 
     upam_cmd_stream dut (
         .clk           (clk),
@@ -83,7 +86,8 @@ module cmd_stream_gates (
         .east_op       (gated_east[28:26]),
         .east_part     (gated_east[25:24]),
         .east_chan     (gated_east[23:21]),
-        .east_data     (gated_east[20:0])
+        .east_data     (gated_east[20:0]),
+        .probe         (gated_probe)
     );
 
     upam_cmd_stream_r30 released (
@@ -112,7 +116,8 @@ module cmd_stream_gates (
         .east_op       (released_east[28:26]),
         .east_part     (released_east[25:24]),
         .east_chan     (released_east[23:21]),
-        .east_data     (released_east[20:0])
+        .east_data     (released_east[20:0]),
+        .probe         (released_probe)
     );
 
     reg reset_seen = 1'b0;
@@ -125,6 +130,7 @@ module cmd_stream_gates (
     always @(*) begin
         if (reset_seen) begin
             assert (gated_state == released_state);
+            assert (gated_probe == released_probe);
             if (released_state[4])
                 assert (gated_west == released_west);
             if (released_state[5])

@@ -1,6 +1,6 @@
 // Register file behind its configuration and range count gates against
-// release 3.0's register file: every output in every cycle after the first
-// reset
+// release 3.0's register file, by induction: every output and the state that
+// both copies bring out on a probe port, in every cycle after the first reset
 module reg_file_gates (
     input wire        rst_n_next,
     input wire        access_valid_next,
@@ -51,6 +51,8 @@ module reg_file_gates (
     // Commands, configuration, element word and read data of each copy
     wire [462:0] gated;
     wire [462:0] released;
+    wire [1050:0] gated_probe;
+    wire [1050:0] released_probe;
 
     upam_reg_file dut (
         .clk             (clk),
@@ -91,7 +93,8 @@ module reg_file_gates (
         .element_index   (element_index),
         .element_word    (gated[205:174]),
         .element_busy    (gated[206]),
-        .apodization     (gated[462:207])
+        .apodization     (gated[462:207]),
+        .probe           (gated_probe)
     );
 
     upam_reg_file_r30 released_file (
@@ -133,7 +136,8 @@ module reg_file_gates (
         .element_index   (element_index),
         .element_word    (released[205:174]),
         .element_busy    (released[206]),
-        .apodization     (released[462:207])
+        .apodization     (released[462:207]),
+        .probe           (released_probe)
     );
 
     reg reset_seen = 1'b0;
@@ -144,8 +148,10 @@ module reg_file_gates (
     end
 
     always @(*) begin
-        if (reset_seen)
+        if (reset_seen) begin
             assert (gated == released);
+            assert (gated_probe == released_probe);
+        end
     end
 
 endmodule
