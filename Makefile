@@ -523,6 +523,7 @@ flat-timing: finish-upam_part finish-upam_top
 	        MODE=$$mode CORNER=$$corner OUT=$(LAY)/flat_$${mode}_$$corner.rpt $(FLAT_FILES) \
 	            ENDPOINTS_JSON=$(LAY)/ends_$${mode}_$$corner.json ENDPOINTS_BELOW=$(ENDPOINTS_BELOW) \
 	            $(STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        grep -h "^Clock gates opened" $$log || true; \
 	        tail -n 1 $$log; \
 	        tail -n 1 $$log | grep -q "^PASS" || failed=1; \
 	    done; \
@@ -559,7 +560,8 @@ utilization-final: finish-upam_part finish-upam_top build/upam_part/upam_part.le
 # cut-off copy of it, a skew target that the partition cannot meet,
 # constraints that leave the register port clock out, constraints whose
 # port budgets count from a register inside a partition, constraints
-# that make scan inputs late, and constraints that hold scan_en in shift
+# that make scan inputs late, constraints that hold scan_en in shift, and
+# constraints that keep one spare gate closed in shift
 layout-checks-fail: finish-upam_part finish-upam_top
 	mkdir -p $(LAY)/fail
 	! $(PYTHON) scripts/congestion_map.py tests/cases/layout_checks/congestion_cut.rpt --def build/upam_part/final.def \
@@ -593,6 +595,10 @@ layout-checks-fail: finish-upam_part finish-upam_top
 	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat_scan_en.log 2>&1
 	tail -n 1 $(LAY)/fail/flat_scan_en.log
 	grep -q "no hold path from scan_en is timed" $(LAY)/fail/flat_scan_en.log
+	! MODE=shift CORNER=slow SDC=tests/cases/flat_timing/shift_spare_gate_closed.sdc OUT=$(LAY)/fail/flat_unreached.rpt \
+	    $(FLAT_FILES) $(STA) scripts/flat_timing.tcl > $(LAY)/fail/flat_unreached.log 2>&1
+	tail -n 1 $(LAY)/fail/flat_unreached.log
+	grep -q "registers that no clock reaches and no entry names" $(LAY)/fail/flat_unreached.log
 
 # Pictures of the static IR drop of each level from its last sign-off run
 drop-maps:

@@ -132,6 +132,43 @@ trace add execution source leave replace_port_reference
 read_sdc $sdc
 trace remove execution source leave replace_port_reference
 
+# Clock gates opened by scan
+# The timer holds a gate's output at 0 while its enable (GATE) is 0 and
+# never reads its test enable (SCE). Where the mode leaves SCE free, scan_en
+# opens such a gate on every shift edge, so its constant enable is taken as
+# 1 and the shift clock reaches its flops. In shift these are the outer
+# copies' relay gates (relay_in_valid tied low, reset held) and the spare
+# gates. No path runs into a constant enable, so none is lost.
+set opened_gates {}
+foreach gate [get_cells -hierarchical * -filter "is_clock_gate"] {
+    set name [get_full_name $gate]
+    set test_enable [get_pins -quiet $name/SCE]
+    if {![llength $test_enable]} {
+        continue
+    }
+    set output [sta::pin_sim_logic_value [get_pins $name/GCLK]]
+    set enable [sta::pin_sim_logic_value [get_pins $name/GATE]]
+    set clock [sta::pin_sim_logic_value [get_pins $name/CLK]]
+    if {$output eq "0" && $enable eq "0" && $clock eq "X" && [sta::pin_sim_logic_value $test_enable] ne "0"} {
+        lappend opened_gates $name
+    }
+}
+# The timer warns once for each that the held 1 differs from the
+# propagated 0 (STA-1521), so the warning is silenced only until the
+# constants are found again.
+suppress_msg 1521
+foreach name $opened_gates {
+    set_case_analysis 1 [get_pins $name/GATE]
+}
+if {[llength $opened_gates]} {
+    sta::pin_sim_logic_value [get_pins [lindex $opened_gates 0]/GCLK]
+}
+unsuppress_msg 1521
+set opened_relays [llength [lsearch -all -glob $opened_gates u_part?/u_relay.*]]
+set opened_spares [llength [lsearch -all -regexp $opened_gates {(^|/)spare_\d+_}]]
+set opened_line [format "Clock gates opened by scan_en: %d (%d relay, %d spare, %d other)" [llength $opened_gates] \
+    $opened_relays $opened_spares [expr {[llength $opened_gates] - $opened_relays - $opened_spares}]]
+
 # No port budget counts from a register inside a partition
 set effective_sdc [file rootname $out].sdc
 write_sdc -no_timestamp $effective_sdc
@@ -189,6 +226,61 @@ if {$hold_wns < 0} {
 sta::with_output_to_variable pulse_issues {report_check_types -min_pulse_width -min_period -violators}
 if {[string trim $pulse_issues] ne ""} {
     lappend failures "pulse width or period missed"
+}
+
+# Registers that no clock reaches. Each must match an entry for the mode
+# (modes, instance pattern, reason), matched on the name inside its level.
+set unreached_entries {
+    {{func bist} spare_*_sdfrbpq_*
+        "spare flop, behind its cluster's gate whose enable is tied low while scan_en is held at 0, until a metal ECO opens it"}
+}
+# A clock pin that no clock reaches can still hold an unclocked arrival
+# from a port, so the clocks at the pin are asked first.
+proc clock_reaches {pin} {
+    if {![llength [get_property $pin clocks]]} {
+        return 0
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+        if {[sta::vertex_worst_arrival_path_rf $vertex $edge max] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set unreached_counts [lmap entry $unreached_entries {expr 0}]
+set unnamed {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_clock_gate] || [clock_reaches $pin]} {
+        continue
+    }
+    set leaf [lindex [split [get_full_name $cell] /] end]
+    set index 0
+    set named 0
+    foreach entry $unreached_entries {
+        lassign $entry modes pattern reason
+        if {$mode in $modes && [string match $pattern $leaf]} {
+            lset unreached_counts $index [expr {[lindex $unreached_counts $index] + 1}]
+            set named 1
+            break
+        }
+        incr index
+    }
+    if {!$named} {
+        lappend unnamed [get_full_name $pin]
+    }
+}
+set unreached_table [format "%8s  %s" registers reason]
+foreach entry $unreached_entries count $unreached_counts {
+    if {$count} {
+        append unreached_table \n [format "%8d  %s" $count [lindex $entry 2]]
+    }
+}
+append unreached_table \n [format "%8d  %s" [llength $unnamed] "named by no entry"]
+if {[llength $unnamed]} {
+    lappend failures "[llength $unnamed] registers that no clock reaches and no entry names: [join [lrange $unnamed 0 4] {, }]"
 }
 
 # Worst slack by class of path, each endpoint counted by its worst path.
@@ -381,6 +473,11 @@ puts $report "Ten worst setup end points\n$worst_table\n"
 puts $report $annotation
 puts $report "Unloaded drivers, not counted: [llength $unloaded]"
 puts $report $setup_issues
+puts $report "$opened_line\n"
+puts $report "Registers that no clock reaches\n$unreached_table\n"
+foreach name $unnamed {
+    puts $report "  $name"
+}
 puts $report $pulse_issues
 if {$named_table ne ""} {
     puts $report "Named end points\n$named_table\n"
@@ -414,6 +511,8 @@ if {[info exists ::env(ENDPOINTS_JSON)]} {
 
 puts $class_table
 puts $bank_table
+puts $opened_line
+puts "Registers that no clock reaches\n$unreached_table"
 puts $worst_table
 if {$named_table ne ""} {
     puts $named_table
