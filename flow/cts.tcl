@@ -30,9 +30,23 @@ proc balance_block_clocks {cell insertion tolerance max_buffers} {
         set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
         set added 0
         while {[pin_arrival $name] < $target - $tolerance && $added < $max_buffers} {
-            insert_buffer -buffer_cell $cell -load_pins [list $name] -location $location \
-                -buffer_name ${inst_name}_clock_delay -net_name ${inst_name}_clock_delay
+            set last [insert_buffer -buffer_cell $cell -load_pins [list $name] -location $location \
+                -buffer_name ${inst_name}_clock_delay -net_name ${inst_name}_clock_delay]
             incr added
+            estimate_parasitics -placement
+        }
+        # The last buffer takes the size that lands nearest the target
+        if {$added && [info exists ::block_clock_sizes]} {
+            set best {}
+            foreach size $::block_clock_sizes {
+                replace_cell $last $size
+                estimate_parasitics -placement
+                set error [expr {abs([pin_arrival $name] - $target)}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $size]
+                }
+            }
+            replace_cell $last [lindex $best 1]
             estimate_parasitics -placement
         }
         puts $report [format "%-12s %9.3f %9.3f %8d" $inst_name $before [pin_arrival $name] $added]
@@ -235,7 +249,8 @@ proc align_clock_pins {pins targets tolerance leaf_cells delay_cells report} {
                         set net [[[$driver getInst] findITerm A] getNet]
                     }
                 }
-                if {$driver ne "NULL"} {
+                # The branch to the hardened blocks keeps its sizes
+                if {$driver ne "NULL" && ![string match block_clock* [[$driver getInst] getName]]} {
                     dict set drivers [$driver getInst] 1
                 }
             }
@@ -309,6 +324,24 @@ if {[info exists hold_port_register_gates] && $hold_port_register_gates} {
     set held_gates [hold_clock_gates [clock_target_pins $tree_targets]]
     puts "clock gates held: [llength $held_gates]"
 }
+
+# The tree builder balances a hardened block's clock pin as a sink that
+# lies the block's own insertion delay ahead of its flops, so the whole of
+# the top's tree follows the latest of those pins. Where its trunk took
+# them round the region's north edge, the top's flops came 0.75 ns late.
+# The pins are therefore taken off the clock while the top's tree is
+# built, and get a branch of their own from the port after its root delay.
+set block_clock_pins {}
+if {[info exists block_clock_branch]} {
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] && [[$inst getMaster] getName] ne $sram_cell} {
+            set pin [$inst findITerm clk]
+            lappend block_clock_pins $pin
+            $pin disconnect
+        }
+    }
+}
+
 estimate_parasitics -placement
 set tree_options [list -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter {*}$::tool_cts_args]
@@ -338,6 +371,17 @@ report_clock_skew > [stage_report skew_tree]
 # wire estimate
 set routed [read_clock_targets [file join $flow_dir clock_targets ${level}_slow.tsv]]
 set tree [read_clock_targets [file join $flow_dir clock_targets ${level}_tree.tsv]]
+if {[info exists clock_tree_at_routed] && $clock_tree_at_routed} {
+    set shift {}
+    dict for {key entry} $routed {
+        if {[lindex $key 0] eq "mean"} {
+            dict set shift [lindex $entry 0] [expr {[lindex $entry 1] - [lindex [dict get $tree $key] 1]}]
+        }
+    }
+    set tree [dict map {key entry} $tree {
+        list [lindex $entry 0] [expr {[lindex $entry 1] + [dict get $shift [lindex $entry 0]]}]
+    }]
+}
 set target_pins [clock_target_pins $tree]
 set clock_report [open [stage_report clock_targets] w]
 
@@ -345,8 +389,43 @@ set clock_report [open [stage_report clock_targets] w]
 dict for {key entry} $tree {
     lassign $key kind port
     if {$kind eq "mean"} {
-        delay_clock_root $port [lindex $entry 1] $clock_tolerance $root_delay_cells 12 $clock_report
+        delay_clock_root $port [lindex $entry 1] $clock_tolerance $root_delay_cells \
+            [expr {[info exists root_delay_max] ? $root_delay_max : 12}] $clock_report
     }
+}
+
+# Branch to the hardened blocks' clock pins: a buffer at the port, then on
+# each side of it a chain with a buffer at each pin in turn, which drives
+# that pin and the rest of the chain
+if {[llength $block_clock_pins]} {
+    set port_net [[$block findBTerm clk] getNet]
+    foreach pin $block_clock_pins {
+        $pin connect $port_net
+    }
+    set port_box [[$block findBTerm clk] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set port_x [expr {[$port_box xCenter] / double($dbu)}]
+    insert_buffer -buffer_cell $block_clock_branch -load_pins [lmap pin $block_clock_pins {$pin getName}] \
+        -location [list $port_x [expr {[$port_box yMax] / double($dbu) + 10}]] \
+        -buffer_name block_clock -net_name block_clock
+    foreach side {-1 1} {
+        set chain {}
+        foreach pin $block_clock_pins {
+            set distance [expr {$side * ([lindex [pin_location $pin] 0] - $port_x)}]
+            if {$distance > 0} {
+                lappend chain [list $distance $pin]
+            }
+        }
+        set chain [lmap entry [lsort -real -index 0 $chain] {lindex $entry 1}]
+        for {set index 0} {$index < [llength $chain]} {incr index} {
+            insert_buffer -buffer_cell $block_clock_branch \
+                -load_pins [lmap pin [lrange $chain $index end] {$pin getName}] \
+                -location [pin_location [lindex $chain $index]] -buffer_name block_clock -net_name block_clock
+        }
+    }
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 }
 
 # Hardened blocks' clock pins, at the block, then the banks' clock lead
@@ -380,7 +459,9 @@ dict for {key entry} $routed {
         dict set offsets $port [expr {[lindex [dict get $tree $key] 1] - [lindex $entry 1]}]
     }
 }
-set targets [pin_targets $routed $tree $offsets $before 0.005 $clock_report]
+# A tree aimed at the routed arrivals holds no pin at release 3.0's tree
+set band [expr {[info exists clock_tree_at_routed] && $clock_tree_at_routed ? -1 : 0.005}]
+set targets [pin_targets $routed $tree $offsets $before $band $clock_report]
 set aligned [align_clock_pins $target_pins $targets $clock_tolerance $cts_buffers $clock_delay_cells $clock_report]
 if {[info exists clock_split_levels]} {
     set counts [align_clock_targets $target_pins [dict create slow [dict map {key entry} $targets {lindex $entry 1}]] \

@@ -35,8 +35,8 @@ proc corner_flop_mean {names corner} {
 # added. Last, drivers of clock nets over the slew limit are sized up on
 # the extracted wires: first on nets that lead to no target pin, then on
 # any net over the higher limit.
-proc align_routed_clocks {spef cells delay_cells tolerance levels} {
-    set report [open [stage_report clock_targets] w]
+proc align_routed_clocks {spef cells delay_cells tolerance levels {report_name clock_targets}} {
+    set report [open [stage_report $report_name] w]
     set corners {slow fast}
     foreach corner $corners {
         read_spef -corner $corner $spef
@@ -86,6 +86,20 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels} {
 
     # Port registers and macros, on the estimate
     set extracted [clock_errors $pins $targets $keys $corners]
+    set beyond [lmap corner $corners {expr 0}]
+    set worst [lmap corner $corners {expr 0.0}]
+    foreach pair [dict values $extracted] {
+        foreach error $pair index {0 1} {
+            if {abs($error) > 0.05} {
+                lset beyond $index [expr {[lindex $beyond $index] + 1}]
+            }
+            if {abs($error) > abs([lindex $worst $index])} {
+                lset worst $index $error
+            }
+        }
+    }
+    puts $report [format "extracted: %d and %d pins beyond 0.05 ns, worst %+.3f and %+.3f ns (slow, fast)" \
+        {*}$beyond {*}$worst]
     estimate_parasitics -placement
     set estimated [clock_errors $pins $targets $keys $corners]
     foreach key $keys {
@@ -94,9 +108,14 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels} {
         }
     }
     set start [clock_cost $pins $targets $keys $corners $tolerance]
-    set counts [align_clock_targets $pins $targets $corners $cells $delay_cells $tolerance $levels $::clock_slew_limit]
+    set moves [expr {[info exists ::eco_clock_moves] && $::eco_clock_moves}]
+    set counts [align_clock_targets $pins $targets $corners $cells $delay_cells $tolerance $levels $::clock_slew_limit \
+        $moves]
     puts $report [format "pins: %d buffers sized, %d split off, %d delay buffers, cost %.5f before, %.5f after" \
-        {*}[dict values $counts] $start [clock_cost $pins $targets $keys $corners $tolerance]]
+        {*}[lrange [dict values $counts] 0 2] $start [clock_cost $pins $targets $keys $corners $tolerance]]
+    if {[dict exists $counts moved]} {
+        puts $report "pins: [dict get $counts moved] moved to another net of their branch"
+    }
     puts $report [format "%-10s %-60s %9s %9s" kind name slow_ns fast_ns]
     dict for {key pair} [clock_errors $pins $targets $keys $corners] {
         puts $report [format "%-10s %-60s %+9.3f %+9.3f" {*}$key {*}$pair]
@@ -121,55 +140,118 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels} {
     close $report
 }
 
+# Repair, then nets at new or moved cells lose their wires. Returns the
+# number of net connections cleared.
+proc repair_moved {placed} {
+    repair_design -cap_margin $::eco_cap_margin -slew_margin $::eco_slew_margin
+    repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $::eco_hold_margin
+    detailed_placement
+
+    set touched 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
+            }
+        }
+    }
+    return $touched
+}
+
 # Extracted wires of the routed stage, as sign-off reads them. On the
 # nominal wires a map update path of the block read +0.11 ns and repair
 # left it, where sign-off found -0.17 ns.
-read_signoff_wires [file rootname $::env(IN_DB)].spef
-report_worst_slack -max
-report_worst_slack -min
-
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [$inst getLocation]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Clock arrivals at release 3.0's, then the extracted wires again for the
-# repair. The constraints are read again too, so that the port budgets
-# count from the register now nearest the flops' mean. Sized cells keep
-# their wires, as the repair's do.
-if {[info exists eco_clock_align] && $eco_clock_align} {
-    align_routed_clocks [file rootname $::env(IN_DB)].spef $cts_buffers $clock_delay_cells \
-        $eco_clock_tolerance $eco_clock_levels
-    read_signoff_wires [file rootname $::env(IN_DB)].spef
-    read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
+# The clock alignment runs again on the wires of its own reroute, once for
+# each entry of eco_clock_tolerance, since the estimate's error moves
+# wherever it changed a branch: one pass left AFE input registers 0.05 ns
+# nearer release 3.0's than extraction found.
+set spef [file rootname $::env(IN_DB)].spef
+set passes [expr {[info exists eco_clock_align] && $eco_clock_align ? [llength $eco_clock_tolerance] : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    read_signoff_wires $spef
     report_worst_slack -max
-}
-repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
+    report_worst_slack -min
 
-# Nets at new or moved cells lose their wires
-set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
-        continue
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [$inst getLocation]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
+
+    remove_fillers
+    global_route -start_incremental
+
+    # Clock arrivals at release 3.0's, then the extracted wires again for the
+    # repair. The constraints are read again too, so that the port budgets
+    # count from the register now nearest the flops' mean. Sized cells keep
+    # their wires, as the repair's do.
+    if {[info exists eco_clock_align] && $eco_clock_align} {
+        align_routed_clocks $spef $cts_buffers $clock_delay_cells \
+            [lindex $eco_clock_tolerance [expr {$pass - 1}]] $eco_clock_levels \
+            [expr {$pass == 1 ? "clock_targets" : "clock_targets_$pass"}]
+        read_signoff_wires $spef
+        read_sdc $::env(SDC)
+        set_propagated_clock [all_clocks]
+        report_worst_slack -max
+    }
+    set touched [repair_moved $placed]
+    puts "eco pass $pass: wires removed from $touched net connections"
+    global_route -end_incremental
+    check_placement -verbose
+
+    fill_and_route
+    set spef [file rootname $::env(OUT_DB)].spef
+}
+
+# More rounds of repair on the wires of each reroute, while setup on
+# sign-off's wires misses the goal. A net that a reroute takes round a bank
+# comes back late, and only a later round sees it. The files of the round
+# with the best setup, and hold met, are kept.
+if {[info exists eco_rounds]} {
+    set stage [file rootname $env(OUT_DB)]
+    set round_files [list $env(OUT_DB) $stage.def $stage.spef $stage.rpt [stage_report drc] [stage_report antennas]]
+
+    proc rerouted_slack {} {
+        read_signoff_wires [file rootname $::env(OUT_DB)].spef
+        return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    }
+
+    lassign [rerouted_slack] setup hold
+    puts [format "eco: round 1, setup %.3f ns, hold %.3f ns" $setup $hold]
+    set best [list $setup 1]
+    foreach path $round_files {
+        file copy -force $path $path.round1
+    }
+    for {set round 2} {$round <= $eco_rounds && ($setup < $eco_setup_goal || $hold < 0)} {incr round} {
+        set placed {}
+        foreach inst [$block getInsts] {
+            dict set placed [$inst getName] [$inst getLocation]
+        }
+        remove_fillers
+        global_route -start_incremental
+        repair_moved $placed
+        global_route -end_incremental
+        check_placement -verbose
+        fill_and_route
+
+        lassign [rerouted_slack] setup hold
+        puts [format "eco: round %d, setup %.3f ns, hold %.3f ns" $round $setup $hold]
+        foreach path $round_files {
+            file copy -force $path $path.round$round
+        }
+        if {$setup > [lindex $best 0] && $hold >= 0} {
+            set best [list $setup $round]
         }
     }
+    foreach path $round_files {
+        file copy -force $path.round[lindex $best 1] $path
+        file delete {*}[glob -nocomplain $path.round*]
+    }
+    puts "eco: round [lindex $best 1] kept"
 }
-puts "eco: wires removed from $touched net connections"
-global_route -end_incremental
-check_placement -verbose
-
-fill_and_route

@@ -473,7 +473,7 @@ proc pin_location {pin} {
 # an empty string where no clock reaches it
 proc corner_arrival {name corner} {
     sta::with_output_to_variable report {report_arrival -scene $corner -digits 5 $name}
-    if {![regexp {\(clk \^\) r [0-9.-]+:([0-9.-]+)} $report -> time]} {
+    if {![regexp {\([^ ()]+ \^\) r [0-9.-]+:([0-9.-]+)} $report -> time]} {
         return ""
     }
     return $time
@@ -536,6 +536,9 @@ proc clock_sinks {inst} {
     set output [$inst findITerm X]
     if {$output eq "NULL"} {
         set output [$inst findITerm GCLK]
+    }
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
     }
     foreach iterm [[$output getNet] getITerms] {
         if {![$iterm isInputSignal]} {
@@ -662,18 +665,170 @@ proc group_location {iterms} {
     return [list $x $y]
 }
 
+# A late pin that is the only load of a buffer takes the buffer's input
+# net instead, where that lowers the cost. A split cannot offer this,
+# since the buffer already fills that net's fanout. Returns 1 where the
+# buffer is taken out.
+proc bypass_clock_buffer {member pins targets below corners tolerance slew_limit} {
+    set output [$member getNet]
+    set driver [driver_of $output]
+    if {$driver eq "NULL" || [llength [$output getITerms]] != 2} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || ![string match *buf* [[$buffer getMaster] getName]]} {
+        return 0
+    }
+    # remove_buffers takes a pattern, and one that matches nothing strips
+    # every buffer
+    if {[regexp {[*?\[\]\\]} [$buffer getName]]} {
+        return 0
+    }
+    set above [$input getNet]
+    set top [driver_of $above]
+    set keys [list [lindex [dict filter $pins value $member] 0]]
+    if {$top ne "NULL" && [dict exists $below [[$top getInst] getName]]} {
+        lappend keys {*}[dict get $below [[$top getInst] getName]]
+    }
+    set keys [lsort -unique $keys]
+    set before [clock_cost $pins $targets $keys $corners $tolerance]
+    $member disconnect
+    $member connect $above
+    estimate_parasitics -placement
+    set better [expr {[clock_cost $pins $targets $keys $corners $tolerance] < $before - 1e-9}]
+    if {$better && $top ne "NULL"} {
+        set better [clock_slews_kept [$top getInst] $slew_limit]
+    }
+    $member disconnect
+    $member connect $output
+    if {$better} {
+        remove_buffers [$buffer getName]
+    }
+    estimate_parasitics -placement
+    return $better
+}
+
+# Clock nets of the tree below a port, by the clock gate that heads their
+# branch (or the port where no gate lies between), spare cells left out
+proc clock_domain_nets {port} {
+    set domains {}
+    set queue [list [list [[$::block findBTerm $port] getNet] $port]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net head
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || $iterm ne [clock_input $inst] ||
+                    [string first $::spare_prefix [$inst getName]] == 0} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                set output [$inst findITerm GCLK]
+                set next [$inst getName]
+            } elseif {[string match *buf* $master]} {
+                set output [$inst findITerm X]
+                set next $head
+            } else {
+                continue
+            }
+            if {[$output getNet] ne "NULL"} {
+                dict lappend domains $next [$output getNet]
+                lappend queue [list [$output getNet] $next]
+            }
+        }
+    }
+    return $domains
+}
+
+# A pin still beyond the tolerance may take its clock from another net of
+# its own branch, within a leaf cluster's diameter and with room for one
+# more load, whose driver's arrival differs from its own driver's by about
+# the pin's error at slow. The three nearest in arrival are tried, and a
+# move stays where it lowers the cost. Returns the count of moves.
+proc move_clock_pins {pins targets corners tolerance slew_limit paths_name below_name levels} {
+    upvar $paths_name paths $below_name below
+    set domains {}
+    set head_of {}
+    foreach port [lsort -unique [lmap pin [dict values $pins] {clock_root [$pin getNet]}]] {
+        dict for {head nets} [clock_domain_nets $port] {
+            dict lappend domains $head {*}$nets
+            foreach net $nets {
+                dict set head_of $net $head
+            }
+        }
+    }
+    set moved 0
+    dict for {key pair} [clock_errors $pins $targets [dict keys $pins] $corners] {
+        if {![llength [lsearch -all -inline -exact [lmap error $pair {expr {abs($error) > $tolerance}}] 1]]} {
+            continue
+        }
+        set pin [dict get $pins $key]
+        set old [$pin getNet]
+        if {![dict exists $head_of $old] || [llength [$old getITerms]] <= 2} {
+            continue
+        }
+        set old_driver [driver_of $old]
+        set wanted [expr {[pin_arrival [$old_driver getName]] - [lindex $pair 0]}]
+        lassign [pin_location $pin] x y
+        set trials {}
+        foreach net [dict get $domains [dict get $head_of $old]] {
+            if {$net eq $old || [llength [$net getITerms]] > $::cts_cluster_size} {
+                continue
+            }
+            set driver [driver_of $net]
+            lassign [pin_location $driver] driver_x driver_y
+            set gap [expr {abs([pin_arrival [$driver getName]] - $wanted)}]
+            if {abs($driver_x - $x) + abs($driver_y - $y) <= $::cts_cluster_diameter && $gap < 0.05} {
+                lappend trials [list $gap $net]
+            }
+        }
+        foreach trial [lrange [lsort -real -index 0 $trials] 0 2] {
+            set net [lindex $trial 1]
+            set driver [driver_of $net]
+            set touched [list $key]
+            foreach inst [list [$old_driver getInst] [$driver getInst]] {
+                if {[dict exists $below [$inst getName]]} {
+                    lappend touched {*}[dict get $below [$inst getName]]
+                }
+            }
+            set touched [lsort -unique $touched]
+            set before [clock_cost $pins $targets $touched $corners $tolerance]
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+            if {[clock_cost $pins $targets $touched $corners $tolerance] < $before - 1e-9 &&
+                    [clock_slews_kept [$driver getInst] $slew_limit]} {
+                dict set paths $key [clock_path_cells $pin [expr {$levels + 2}]]
+                foreach inst [dict get $paths $key] {
+                    dict lappend below [$inst getName] $key
+                }
+                incr moved
+                break
+            }
+            $pin disconnect
+            $pin connect $old
+            estimate_parasitics -placement
+        }
+    }
+    return $moved
+}
+
 # Port registers and macro clock pins are brought to their targets in the
-# given corners on the current wire estimate, in five steps. The last
+# given corners on the current wire estimate, in a few steps. The last
 # buffers of their paths are sized among their own kind. Then a late pin,
 # or the clock gate or buffer above it whose sinks are all target pins and
 # all late, the highest first, takes its clock one or two levels further
 # up through a buffer of its own. The gated groups need this, since the
 # tree builder balances each gate's branch against the mean of the tree,
 # where release 3.0 had these registers up to 0.09 ns earlier. Early pins
-# then get a delay buffer for their net, and the sizing runs twice more.
+# then get a delay buffer for their net, pins still beyond the tolerance
+# may move to another net of their branch (where moves are asked for),
+# and the sizing runs twice more.
 # A change stays only where it lowers the cost over the pins below the
 # cells it touches. Returns the count of each kind of change.
-proc align_clock_targets {pins targets corners cells delay_cells tolerance levels {slew_limit ""}} {
+proc align_clock_targets {pins targets corners cells delay_cells tolerance levels {slew_limit ""} {moves 0}} {
     set keys [dict keys $pins]
     set below {}
     set paths {}
@@ -684,8 +839,13 @@ proc align_clock_targets {pins targets corners cells delay_cells tolerance level
         }
     }
     set counts {sized 0 split 0 delayed 0}
+    set steps {size split delay size size}
+    if {$moves} {
+        set steps {size split delay move size size}
+        dict set counts moved 0
+    }
 
-    foreach step {size split delay size size} {
+    foreach step $steps {
         set errors [clock_errors $pins $targets $keys $corners]
         set late {}
         set early {}
@@ -703,8 +863,11 @@ proc align_clock_targets {pins targets corners cells delay_cells tolerance level
             set candidates {}
             dict for {key pair} $errors {
                 if {[lsearch -not -exact [lmap error $pair {expr {abs($error) > $tolerance}}] 0] >= 0} {
+                    # The branch to the hardened blocks keeps its sizes: the
+                    # estimate reads its long wires 0.1 to 0.2 ns slower than
+                    # extraction, and more so behind a smaller driver
                     foreach inst [lrange [dict get $paths $key] 0 [expr {$levels - 1}]] {
-                        if {[$inst findITerm A] ne "NULL"} {
+                        if {[$inst findITerm A] ne "NULL" && ![string match block_clock* [$inst getName]]} {
                             dict set candidates $inst 1
                         }
                     }
@@ -722,10 +885,28 @@ proc align_clock_targets {pins targets corners cells delay_cells tolerance level
             continue
         }
 
+        if {$step eq "move"} {
+            dict incr counts moved [move_clock_pins $pins $targets $corners $tolerance $slew_limit paths below $levels]
+            continue
+        }
+
         # Late pins and branches split off one or two levels up
         if {$step eq "split"} {
+            if {[info exists ::clock_split_bypass] && $::clock_split_bypass} {
+                foreach key $late {
+                    if {[bypass_clock_buffer [dict get $pins $key] $pins $targets $below $corners $tolerance $slew_limit]} {
+                        dict set paths $key [lrange [dict get $paths $key] 1 end]
+                        dict incr counts split
+                    }
+                }
+            }
             set candidates {}
             foreach key $late {
+                # A hardened block's clock pin keeps its own branch
+                if {[info exists ::partition_cell]
+                        && [[[[dict get $pins $key] getInst] getMaster] getName] eq $::partition_cell} {
+                    continue
+                }
                 foreach inst [dict get $paths $key] {
                     if {[clock_sinks $inst] == [llength [dict get $below [$inst getName]]]} {
                         dict set candidates [clock_input $inst] [llength [dict get $below [$inst getName]]]
@@ -751,7 +932,8 @@ proc align_clock_targets {pins targets corners cells delay_cells tolerance level
                 set trials {}
                 for {set up 0} {$up < 2} {incr up} {
                     set source [driver_of $net]
-                    if {$source eq "NULL" || [[$source getInst] findITerm A] eq "NULL"} {
+                    if {$source eq "NULL" || [[$source getInst] findITerm A] eq "NULL"
+                            || ![string match *buf* [[[$source getInst] getMaster] getName]]} {
                         break
                     }
                     set net [[[$source getInst] findITerm A] getNet]
@@ -769,7 +951,8 @@ proc align_clock_targets {pins targets corners cells delay_cells tolerance level
                     set before [clock_cost $pins $targets $touched $corners $tolerance]
                     $member disconnect
                     $member connect $above
-                    set buffer [insert_buffer -buffer_cell [lindex $cells end] -load_pins [list [$member getName]] \
+                    set buffer [insert_buffer -buffer_cell [lindex [lsearch -all -inline $cells *buf*] end] \
+                        -load_pins [list [$member getName]] \
                         -location [pin_location $member] -buffer_name clock_split -net_name clock_split]
                     estimate_parasitics -placement
                     size_for_clock_cost $buffer $cells $pins $targets $touched $corners $tolerance $slew_limit

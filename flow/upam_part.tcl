@@ -215,10 +215,19 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 # Port registers and macro clock pins are brought within this tolerance of
-# release 3.0's routed arrivals where they can be, at both corners
+# release 3.0's routed arrivals where they can be, at both corners, in
+# four passes, each on the wires of the last one's reroute. Each change
+# moves the pins below it by its own estimate's error, up to 0.04 ns, so
+# the last two passes leave alone every pin that is already within 0.045 ns.
 set eco_clock_align 1
-set eco_clock_tolerance 0.03
+set eco_clock_tolerance {0.03 0.03 0.045 0.045}
 set eco_clock_levels 4
+# A late pin alone behind a buffer may drop the buffer, and in this stage
+# a pin that no size, split or delay brings in may move to a nearby net of
+# its branch. Moves at the tree stage, on the placement's estimate alone,
+# left 154 pins beyond 0.05 ns at the first routing against 90 without.
+set clock_split_bypass 1
+set eco_clock_moves 1
 # Clock slews at slow, on the extracted wires, are held under the first
 # limit on the nets that lead to no port register or macro, and under the
 # second everywhere. Release 3.0's worst was 0.174 ns.

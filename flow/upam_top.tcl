@@ -199,14 +199,32 @@ set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_
 set clock_tolerance 0.015
 set clock_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set root_delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+# Release 3.0's tree came 0.08 ns earlier routed than on the placement's
+# estimate, in the long nets of its trunk, and its tables at this stage
+# carry that. This tree's trunk is the root delay, which routes as
+# estimated, so the stage aims at release 3.0's routed arrivals.
+set clock_tree_at_routed 1
+# Without the partitions' pins the top's own tree reaches its flops in 1.3
+# to 1.5 ns, where release 3.0's are at 3.0 ns, and each root buffer adds
+# about 0.13 ns
+set root_delay_max 20
+# After the sizing above, port registers and macro pins are aligned again
+# with the last buffers of their paths this many levels up, and late
+# branches split off higher up
+set clock_split_levels 4
 # The banks' clock pins lead their registers, inside the 0.6 ns skew target
 # of a partition. The lead is chosen on the placement's wire estimate, which
 # reads it far smaller than extraction does: 0.45 ns here gave 0.74 ns
 # extracted (1.09 ns of spread with the registers), 0.05 ns gives about
 # 0.4 ns (0.52 ns of spread).
 set bank_clock_lead 0.05
+# The partitions' clock pins hang on a branch of their own from a buffer
+# at the port, ahead of the root delay
+set block_clock_branch sg13g2_buf_16
 # The partitions' clock pins are brought within this of the latest one
 set block_clock_buffer sg13g2_buf_8
+# Sizes for the last of those buffers
+set block_clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block_clock_tolerance 0.02
 # Buffers that split a net into groups of partition pins
 set block_load_buffer sg13g2_buf_4
@@ -225,6 +243,20 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Repair on extracted wires, scaled as sign-off reads them
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+# Port registers and macro clock pins are brought within this tolerance of
+# release 3.0's routed arrivals where they can be, at both corners
+set eco_clock_align 1
+set eco_clock_tolerance 0.03
+set eco_clock_levels 4
+# Rounds of repair and reroute at most, while setup on sign-off's wires
+# misses the goal
+set eco_rounds 4
+set eco_setup_goal 0.12
+# Clock slews at slow, on the extracted wires, are held under the first
+# limit on the nets that lead to no port register or macro, and under the
+# second everywhere
+set clock_slew_limit 0.145
+set clock_slew_worst 0.165
 # Sign-off's slow extraction has 12% more capacitance than these wires, and
 # took one repair buffer's load to 309 fF against the 300 fF limit
 set eco_cap_margin 12
