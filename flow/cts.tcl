@@ -117,8 +117,11 @@ proc delay_clock_root {port target tolerance cells max_cells report} {
         }
         replace_cell $cell [lindex $best 1]
         estimate_parasitics -placement
-        if {[info exists ::root_delay_overshoot] && [mean_arrival $flops] > $target + $::root_delay_overshoot} {
+        set after [mean_arrival $flops]
+        if {[info exists ::root_delay_overshoot] && $after > $target + $::root_delay_overshoot
+                && abs($after - $target) > abs($mean - $target)} {
             remove_buffers $cell
+            incr added -1
             estimate_parasitics -placement
             break
         }

@@ -211,8 +211,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
 # More rounds of repair on the wires of each reroute, while setup on
 # sign-off's wires misses the goal. A net that a reroute takes round a bank
-# comes back late, and only a later round sees it. The files of the round
-# with the best setup, and hold met, are kept.
+# comes back late, and only a later round sees it. Rounds stop once one
+# changes neither slack. The files of the round with the best setup among
+# those that meet hold are kept, and the stage fails if none does.
 if {[info exists eco_rounds]} {
     set stage [file rootname $env(OUT_DB)]
     set round_files [list $env(OUT_DB) $stage.def $stage.spef $stage.rpt [stage_report drc] [stage_report antennas]]
@@ -224,11 +225,17 @@ if {[info exists eco_rounds]} {
 
     lassign [rerouted_slack] setup hold
     puts [format "eco: round 1, setup %.3f ns, hold %.3f ns" $setup $hold]
-    set best [list $setup 1]
+    set best {}
+    if {$hold >= 0} {
+        set best [list $setup 1]
+    }
     foreach path $round_files {
         file copy -force $path $path.round1
     }
-    for {set round 2} {$round <= $eco_rounds && ($setup < $eco_setup_goal || $hold < 0)} {incr round} {
+    set last {}
+    for {set round 2} {$round <= $eco_rounds && ($setup < $eco_setup_goal || $hold < 0)
+            && [list $setup $hold] ne $last} {incr round} {
+        set last [list $setup $hold]
         set placed {}
         foreach inst [$block getInsts] {
             dict set placed [$inst getName] [$inst getLocation]
@@ -245,9 +252,12 @@ if {[info exists eco_rounds]} {
         foreach path $round_files {
             file copy -force $path $path.round$round
         }
-        if {$setup > [lindex $best 0] && $hold >= 0} {
+        if {$hold >= 0 && ($best eq "" || $setup > [lindex $best 0])} {
             set best [list $setup $round]
         }
+    }
+    if {$best eq ""} {
+        error "eco: no round met hold"
     }
     foreach path $round_files {
         file copy -force $path.round[lindex $best 1] $path

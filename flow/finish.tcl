@@ -27,5 +27,9 @@ if {![info exists partition_cell]} {
     close $channel
 }
 
+# The port budgets count from the register nearest the flops' mean, so the
+# constraints are read again on the wires that sign-off times
 read_signoff_wires $final.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_stage_timing

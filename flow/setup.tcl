@@ -175,10 +175,35 @@ proc read_signoff_wires {spef} {
     }
 }
 
+# Extraction as sign-off's: the kit's rules, with the technology LEF's cut
+# resistances in place of the tenth of them that the platform's setRC.tcl
+# leaves in the database, restored afterwards for the estimates. On the
+# platform's rules and cuts, release 3.0's partition clocked its port
+# registers 0.07 to 0.20 ns earlier at slow than on sign-off's wires, by an
+# amount of each register's own, so pins aligned on those wires came up to
+# 0.11 ns off on sign-off's.
+set signoff_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set signoff_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc extract_signoff_wires {spef} {
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {layer ohms} $::signoff_cut_ohms {
+        set cut [$tech findLayer $layer]
+        dict set kept $layer [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::signoff_extraction_rules
+    write_spef $spef
+    dict for {layer ohms} $kept {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
 proc save_extracted_wires {} {
     set spef [file rootname $::env(OUT_DB)].spef
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
+    extract_signoff_wires $spef
     read_spef $spef
 }
 

@@ -179,8 +179,9 @@ set clock_tolerance 0.015
 set clock_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set root_delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
 # A root delay is taken out again where it leaves the flops' mean later
-# than the target by more than this. The smallest adds about 0.09 ns, far
-# more than the gated tree lacks, and left every register that much late.
+# than the target by more than this and farther from it than without. The
+# smallest adds about 0.09 ns, far more than the gated tree lacks, and left
+# every register that much late.
 set root_delay_overshoot 0.015
 # The clock gates of port registers stay at the middle of their flops while
 # the tree is built
@@ -207,20 +208,21 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Repair on extracted wires, scaled as sign-off reads them. The port budgets
-# count from the register nearest the flops' mean, which the finish stage
-# picks before its wires are read, and the ECO stage's choice gave up to
-# 0.09 ns more slack on the AFE inputs than the finish found, so the setup
-# margin takes that in.
+# Repair on extracted wires, scaled as sign-off reads them. The setup
+# margin is kept from release 3.1, where the finish stage's port budgets
+# counted from another register than sign-off's and read up to 0.09 ns
+# less on the AFE inputs. The finish now reads the constraints on the same
+# wires as sign-off, so the margin is larger than that cause needs.
 set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 # Port registers and macro clock pins are brought within this tolerance of
 # release 3.0's routed arrivals where they can be, at both corners, in
 # four passes, each on the wires of the last one's reroute. Each change
 # moves the pins below it by its own estimate's error, up to 0.04 ns, so
-# the last two passes leave alone every pin that is already within 0.045 ns.
+# the last two passes leave alone every pin already within 0.035 ns: their
+# own reroute moved pins up to 0.015 ns later than they predicted.
 set eco_clock_align 1
-set eco_clock_tolerance {0.03 0.03 0.045 0.045}
+set eco_clock_tolerance {0.03 0.03 0.035 0.035}
 set eco_clock_levels 4
 # A late pin alone behind a buffer may drop the buffer, and in this stage
 # a pin that no size, split or delay brings in may move to a nearby net of

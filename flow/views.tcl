@@ -34,19 +34,9 @@ if {$view eq "lef"} {
     exit
 }
 
-# Wires as sign-off extracts them: the kit's rules, the technology LEF's cut
-# resistances and the capacitance scaled to the corner. The database holds
-# a tenth of the via resistance from the platform's setRC.tcl, and the
-# flow's SPEF made from it gave a timing model whose hold checks at the
-# partition's inputs were up to 0.06 ns short of flat timing.
-set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-dict for {layer ohms} $cut_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Wires as sign-off extracts them, with the capacitance scaled to the corner
 set nominal_spef $build/views_$view.nominal.spef
-write_spef $nominal_spef
+extract_signoff_wires $nominal_spef
 
 # The kit's rules are nominal only. Slow takes 1.12 times the capacitance,
 # fast 0.88, as sign-off does.

@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set out $::env(OUT)
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/upam_top/final.v"}]
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/upam_top/final.spef"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/upam_top/11_finish_$corner.spef"}]
 set part_lib [expr {[info exists ::env(PART_LIB)] ? $::env(PART_LIB) : "build/upam_part/upam_part_$corner.lib"}]
 set sram_cell RM_IHPSG13_1P_256x64_c2_bm_bist
 set part_cell upam_part

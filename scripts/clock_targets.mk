@@ -13,10 +13,14 @@ REFERENCE_LABEL := release 3.0 (commit 02e62fc)
 CLOCK_RENAMES_upam_part := $(wildcard $(CLOCK_TARGETS)/upam_part_renames.tsv)
 CLOCK_RENAMES_upam_top := $(wildcard $(CLOCK_TARGETS)/upam_top_renames.tsv)
 
-# $(1) level, $(2) corner, $(3) build folder, $(4) table
-clock_table = LEVEL=$(1) CORNER=$(2) NETLIST=$(3)/$(1)/final.v SPEF=$(3)/$(1)/final.spef \
+# Arrivals are read on the wires that sign-off times: its own extraction of
+# release 3.0's levels, and the finish stage's copy of the same extraction,
+# scaled to the corner, of this build's.
+# $(1) level, $(2) corner, $(3) build folder, $(4) table, $(5) wires
+clock_table = LEVEL=$(1) CORNER=$(2) NETLIST=$(3)/$(1)/final.v SPEF=$(5) \
     PART_LIB=$(3)/upam_part/upam_part_CORNER.lib OUT=$(4) \
     $(STA) scripts/clock_targets.tcl
+signoff_wires = $(REFERENCE_BUILD)/signoff-run/$(1)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef
 
 .PHONY: clock-targets clock-check clock-check-cases
 
@@ -32,7 +36,7 @@ clock-targets:
 	    for corner in $(CLOCK_CORNERS); do \
 	        log=$(CLOCK_CHECK)/reference/$${level}_$$corner.log; \
 	        SOURCE="$(REFERENCE_LABEL), routed $$level" \
-	            $(call clock_table,$$level,$$corner,$(REFERENCE_BUILD),$(CLOCK_TARGETS)/$${level}_$$corner.tsv) > $$log 2>&1 \
+	            $(call clock_table,$$level,$$corner,$(REFERENCE_BUILD),$(CLOCK_TARGETS)/$${level}_$$corner.tsv,$$(if [ $$corner = slow ]; then echo $(call signoff_wires,$$level,slow); else echo $(call signoff_wires,$$level,fast); fi)) > $$log 2>&1 \
 	            || { tail -n 5 $$log; exit 1; }; \
 	        tail -n 1 $$log; \
 	    done; \
@@ -52,7 +56,7 @@ clock-check: clock-check-cases finish-upam_part finish-upam_top build/upam_part/
 	for level in $(LEVELS); do \
 	    for corner in $(CLOCK_CORNERS); do \
 	        table=$(CLOCK_CHECK)/$${level}_$$corner.tsv; \
-	        SOURCE="build/$$level" $(call clock_table,$$level,$$corner,build,$$table) > $(CLOCK_CHECK)/$${level}_$$corner.log 2>&1 \
+	        SOURCE="build/$$level" $(call clock_table,$$level,$$corner,build,$$table,build/$$level/11_finish_$$corner.spef) > $(CLOCK_CHECK)/$${level}_$$corner.log 2>&1 \
 	            || { tail -n 1 $(CLOCK_CHECK)/$${level}_$$corner.log; status=1; continue; }; \
 	        renames=$$([ $$level = upam_part ] && echo "$(CLOCK_RENAMES_upam_part)" || echo "$(CLOCK_RENAMES_upam_top)"); \
 	        $(PYTHON) scripts/clock_check.py $(CLOCK_TARGETS)/$${level}_$$corner.tsv $$table --tolerance $(CLOCK_TOLERANCE) \
