@@ -38,9 +38,7 @@ proc corner_flop_mean {names corner} {
 proc align_routed_clocks {spef cells delay_cells tolerance levels {report_name clock_targets}} {
     set report [open [stage_report $report_name] w]
     set corners {slow fast}
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
+    read_signoff_wires $spef
     set targets {}
     set means {}
     foreach corner $corners {
@@ -122,9 +120,7 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels {report_name c
     }
 
     # Slews, the target pins' paths up to the root kept at first
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
+    read_signoff_wires $spef
     set kept {}
     dict for {key pin} $pins {
         dict set kept [$pin getNet] 1
