@@ -188,7 +188,11 @@ set utilization_regions [list [concat top_region $top_region]]
 # The cells' fanout limit of 8 binds the tree too, so leaf clusters hold at
 # most eight sinks.
 set cts_cluster_size 8
-set cts_cluster_diameter 50
+# Without the partitions' pins the tree is balanced to its skew bound, and
+# clusters of 50 um left most leaves with four or five sinks (2,076 leaf
+# buffers against 1,862 with the pins, and the top region at 70.23%). At
+# 70 um the leaves fill up again.
+set cts_cluster_diameter 70
 # Release 3.0's tree at the block is two thirds inverters (cts.tcl builds
 # the tree again from these cells where the builder takes no inverter).
 set cts_inverters 1
@@ -242,7 +246,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Repair on extracted wires, scaled as sign-off reads them
 set eco_setup_margin 0.1
-set eco_hold_margin 0.05
+# Sign-off's hold came 0.02 ns under the repair's margin of 0.05 ns, in
+# shift at the fast corner (the reducer's inner_delay into an edge register)
+set eco_hold_margin 0.08
 # Port registers and macro clock pins are brought within this tolerance of
 # release 3.0's routed arrivals where they can be, at both corners
 set eco_clock_align 1
