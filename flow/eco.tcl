@@ -80,6 +80,37 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels {report_name c
         }
         puts $report [format "%-8s flops' mean %+.3f ns slow, %+.3f ns fast, root delay %s" \
             $port {*}[lindex $best 2] [lindex $best 1]]
+
+        # The tree stage sets the root's chain on the placement's estimate.
+        # Where the extracted tree is late at both corners, buffers leave
+        # the chain from its port end, as many as bring the worse corner
+        # nearest, each taking out the delay it measures at each corner, the
+        # whole chain if need be.
+        set chain [root_delay_chain $port]
+        set removed 0
+        set errors [lindex $best 2]
+        set worst [lindex $best 0]
+        set delays [lmap inst $chain {
+            lmap corner $corners {
+                expr {[corner_arrival [$inst getName]/X $corner] - [corner_arrival [$inst getName]/A $corner]}
+            }
+        }]
+        set trial $errors
+        for {set count 1} {$count <= [llength $chain]} {incr count} {
+            set trial [lmap error $trial delay [lindex $delays [expr {$count - 1}]] {expr {$error - $delay}}]
+            set trial_worst [tcl::mathfunc::max {*}[lmap error $trial {expr {abs($error)}}]]
+            if {$trial_worst >= $worst} {
+                break
+            }
+            set worst $trial_worst
+            set removed $count
+            set errors $trial
+        }
+        if {$removed} {
+            remove_buffers {*}[lmap inst [lrange $chain 0 [expr {$removed - 1}]] {$inst getName}]
+            puts $report [format "%-8s %d root delay buffers removed, flops' mean %+.3f ns slow, %+.3f ns fast expected" \
+                $port $removed {*}$errors]
+        }
     }
 
     # Port registers and macros, on the estimate
@@ -134,6 +165,25 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels {report_name c
         puts $report "$port: $sized clock buffers sized for slew"
     }
     close $report
+}
+
+# Buffers of a clock's root delay, from its port down
+proc root_delay_chain {port} {
+    set chain {}
+    set net [[$::block findBTerm $port] getNet]
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match ${port}_root_delay* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "NULL"} {
+            return $chain
+        }
+        lappend chain $next
+        set net [[$next findITerm X] getNet]
+    }
 }
 
 # Repair, then nets at new or moved cells lose their wires. Returns the

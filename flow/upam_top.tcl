@@ -252,7 +252,9 @@ set eco_hold_margin 0.08
 # Port registers and macro clock pins are brought within this tolerance of
 # release 3.0's routed arrivals where they can be, at both corners
 set eco_clock_align 1
-set eco_clock_tolerance 0.03
+# Two passes, the second on the wires of the first one's reroute, after
+# the root's chain has been cut to the extracted tree
+set eco_clock_tolerance {0.03 0.03}
 set eco_clock_levels 4
 # Rounds of repair and reroute at most, while setup on sign-off's wires
 # misses the goal
