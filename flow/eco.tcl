@@ -137,13 +137,17 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels {report_name c
         }
     }
     set start [clock_cost $pins $targets $keys $corners $tolerance]
-    set moves [expr {[info exists ::eco_clock_moves] && $::eco_clock_moves}]
-    set counts [align_clock_targets $pins $targets $corners $cells $delay_cells $tolerance $levels $::clock_slew_limit \
-        $moves]
-    puts $report [format "pins: %d buffers sized, %d split off, %d delay buffers, cost %.5f before, %.5f after" \
-        {*}[lrange [dict values $counts] 0 2] $start [clock_cost $pins $targets $keys $corners $tolerance]]
-    if {[dict exists $counts moved]} {
-        puts $report "pins: [dict get $counts moved] moved to another net of their branch"
+    if {[info exists ::eco_clock_pins] && !$::eco_clock_pins} {
+        puts $report [format "pins: left as the tree stage aligned them, cost %.5f" $start]
+    } else {
+        set moves [expr {[info exists ::eco_clock_moves] && $::eco_clock_moves}]
+        set counts [align_clock_targets $pins $targets $corners $cells $delay_cells $tolerance $levels \
+            $::clock_slew_limit $moves]
+        puts $report [format "pins: %d buffers sized, %d split off, %d delay buffers, cost %.5f before, %.5f after" \
+            {*}[lrange [dict values $counts] 0 2] $start [clock_cost $pins $targets $keys $corners $tolerance]]
+        if {[dict exists $counts moved]} {
+            puts $report "pins: [dict get $counts moved] moved to another net of their branch"
+        }
     }
     puts $report [format "%-10s %-60s %9s %9s" kind name slow_ns fast_ns]
     dict for {key pair} [clock_errors $pins $targets $keys $corners] {

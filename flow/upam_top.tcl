@@ -191,8 +191,9 @@ set cts_cluster_size 8
 # Without the partitions' pins the tree is balanced to its skew bound, and
 # clusters of 50 um left most leaves with four or five sinks (2,076 leaf
 # buffers against 1,862 with the pins, and the top region at 70.23%). At
-# 70 um the leaves fill up again.
-set cts_cluster_diameter 70
+# 70 um the leaves fill up again, but the aligned and repaired block still
+# came to 70.02%. At 100 um it came to 69.80%.
+set cts_cluster_diameter 100
 # Release 3.0's tree at the block is two thirds inverters (cts.tcl builds
 # the tree again from these cells where the builder takes no inverter).
 set cts_inverters 1
