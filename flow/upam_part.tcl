@@ -215,14 +215,15 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # wires as sign-off, so the margin is larger than that cause needs.
 set eco_setup_margin 0.15
 set eco_hold_margin 0.05
-# Port registers and macro clock pins are brought within this tolerance of
-# release 3.0's routed arrivals where they can be, at both corners, in
-# four passes, each on the wires of the last one's reroute. Each change
-# moves the pins below it by its own estimate's error, up to 0.04 ns, so
-# the last two passes leave alone every pin already within 0.035 ns: their
-# own reroute moved pins up to 0.015 ns later than they predicted.
+# The flops' mean and root delay are brought to release 3.0's routed
+# arrivals on extracted wires at both corners. The port registers and macro
+# pins keep the tree stage's alignment: on sign-off's wires, aligning them
+# here in one to four passes (each on the wires of the last one's reroute,
+# the last two to 0.035 ns) took the partition to 81.39 to 81.78 mW against
+# the target of 81.27 mW, for 10 to 67 rows still beyond 0.05 ns at slow.
 set eco_clock_align 1
-set eco_clock_tolerance {0.03 0.03 0.035 0.035}
+set eco_clock_pins 0
+set eco_clock_tolerance {0.03}
 set eco_clock_levels 4
 # A late pin alone behind a buffer may drop the buffer, and in this stage
 # a pin that no size, split or delay brings in may move to a nearby net of
