@@ -177,7 +177,7 @@ set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_
 # and at the root of an early tree
 set clock_tolerance 0.015
 set clock_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set root_delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
+set root_delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # A root delay is taken out again where it leaves the flops' mean later
 # than the target by more than this and farther from it than without. The
 # smallest adds about 0.09 ns, far more than the gated tree lacks, and left
