@@ -1,31 +1,31 @@
 name,figure,value
 upam_part,bench_pixel_cycles,256
-upam_part,cell_area_um2,490006
+upam_part,cell_area_um2,490429
 upam_part,core_area_um2,1.12612e+06
 upam_part,die_area_um2,1.13448e+06
 upam_part,excepted_endpoints,0
 upam_part,exceptions,3
-upam_part,hold_slack_ns,0.082734
+upam_part,hold_slack_ns,0.101727
 upam_part,period_ns,6.25
-upam_part,power_mw,81.0852
-upam_part,setup_slack_ns,0.156345
+upam_part,power_mw,81.1618
+upam_part,setup_slack_ns,0.074333
 upam_part,synth_cells,23227
 upam_part,timed_endpoints,29757
-upam_part,wire_length_um,1.76582e+06
+upam_part,wire_length_um,1.76399e+06
 upam_top,bench_pixel_cycles,256
-upam_top,cell_area_um2,887808
+upam_top,cell_area_um2,892175
 upam_top,core_area_um2,6.22574e+06
 upam_top,die_area_um2,6.25494e+06
 upam_top,excepted_endpoints,596
 upam_top,exceptions,11
-upam_top,hold_slack_ns,0.08905
+upam_top,hold_slack_ns,0.12352
 upam_top,max_delays_ns,6.25
 upam_top,period_ns,6.25
-upam_top,power_mw,393.592
-upam_top,setup_slack_ns,0.099002
+upam_top,power_mw,394.917
+upam_top,setup_slack_ns,0.163188
 upam_top,synth_cells,37224
 upam_top,timed_endpoints,62642
-upam_top,wire_length_um,2.83846e+06
+upam_top,wire_length_um,2.89348e+06
 upam_top_eco2,bench_pixel_cycles,256
 upam_top_eco2,cell_area_um2,887810
 upam_top_eco2,core_area_um2,6.22574e+06
