@@ -1068,3 +1068,98 @@ counts (16,460 at 6.25 ns, 64 x 256 + 76), the class and group sums, the
 levers' figures and targets, the enable slack for an enable from a flop,
 that every RF read of a map is used, and that no capture overlaps a map,
 so a capture-state enable covers every bank write.
+
+Drop-in completion (release 3.2)
+--------------------------------
+
+Row 91 is the project's own finding from stating each bounded block gate
+proof's depth against its bound. Rows 92 to 96 come from one reviewer who
+had no part in the tree, ECO and constraint changes of release 3.2 and
+read them against the requirements and the plan before the layouts of
+record were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 25 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 91
+     - The configuration registers' gate proof was bounded at 40 solver
+       steps, 19 clock edges after the reset, while the range count's
+       gate changes only when the count saturates, 65,536 edges after a
+       reset or clear. A copy whose range gate ignores the saturation
+       passed it. The command stream's bound covered 7 pixels at 4 cycles
+       a pixel, not a map at 256.
+     - high
+     - Every block gate proof is a k-induction over the outputs and the
+       state that both units bring out, the command stream at 256 cycles a
+       pixel. The saturation-blind copy does not prove.
+     - ``make top-gates``, run 17.
+   * - 92
+     - The clock check, release 3.0's tables and the ECO's alignment read
+       the flow's extraction (the platform's rules, a tenth of the cut
+       resistance, nominal capacitance), not the wires that sign-off
+       times. Release 3.0's partition registers clock 0.07 to 0.20 ns later
+       at slow on sign-off's wires, each by its own amount, and a trial
+       partition that passed the check but for 6 rows was 72 rows off at
+       slow and 190 at fast measured on sign-off's extraction of both.
+     - high
+     - The flow extracts as sign-off does in every stage, release 3.0's
+       tables come from its sign-off extraction, and the check, the
+       latency script and the ECO's alignment read the finish stage's
+       wires scaled to the corner.
+     - ``make clock-check`` on the layouts of record, run 17.
+   * - 93
+     - The partition's last two alignment passes left alone every pin
+       within 0.045 ns, and their own reroute then moved pins up to
+       0.015 ns later than they predicted: two registers went from +0.041
+       and +0.047 ns to +0.051 and +0.052 ns.
+     - medium
+     - The last two passes work to 0.035 ns.
+     - ``make clock-check``, run 17.
+   * - 94
+     - The tree stage removed a root delay whenever it left the flops'
+       mean more than 0.015 ns late, even where the mean had been farther
+       early without it (0.06 ns early becomes 0.03 ns late, and removal
+       leaves it 0.06 ns early), and the ECO stage has no root delay to
+       size once it is gone.
+     - low
+     - The delay is removed only where it leaves the mean farther from its
+       target than before.
+     - The tree stage's report of the root delay, run 17.
+   * - 95
+     - The block's repair rounds kept round 1 even where it missed hold,
+       when no later round had better setup.
+     - low
+     - Only a round that meets hold is kept, the stage fails if none
+       does, and the rounds stop once one changes neither slack.
+     - The ECO stage's log of the block, run 17.
+   * - 96
+     - The finish stage read the constraints before the scaled wires, so
+       its port budgets counted from another register than sign-off's
+       (0.056 ns later at slow), and the ECO's setup margin of 0.15 ns
+       had been widened for that difference.
+     - low
+     - The finish stage reads the constraints again on the scaled wires.
+       The margin is kept at 0.15 ns, fitted on release 3.1's runs and
+       larger than that cause now needs.
+     - Port budgets at the finish against sign-off's, run 17.
+
+That review also found sound: the ECO stage's correction of each pin's
+estimate by its own extracted error (the last pass predicted the finish
+within -0.004 to +0.015 ns), pin moves kept inside their own gated branch
+and within the cells' fanout limit of 8, the guard that keeps a pattern
+out of a buffer removal, the block's clock branch tied to the port ahead
+of the root delay, hold in the trials above release 3.0's at both levels,
+flat timing opening only gates with a test enable (every gate of both
+netlists has one), nothing opened in ``func`` or ``bist`` where
+``scan_en`` is held at 0, and the one Liberty set in the latency, table and
+power scripts. It did not read the placement scripts or build a layout.
+The changes made after that review and before the layouts of record (the
+ECO stage cutting the root's delay chain, the block's leaf clusters of
+100 um and its two alignment passes, and the partition's ECO stage holding
+only the flops' mean) were not reviewed.

@@ -2431,3 +2431,104 @@ the clock arrivals are not yet release 3.0's (design review row 87). A
 tree stage that places the gates of port registers at their flops and
 realigns on extracted wires came within 0.017 ns of the tolerance in a
 working copy, at 81.25 mW.
+
+Drop-in completion (release 3.2)
+--------------------------------
+
+Release 3.2 is release 3.1's RTL, limits, pins and outline with its clock
+arrivals brought back to release 3.0's, so that a chip built for 3.0 can
+take it without re-timing its AFE and interconnect registers. It changes
+no function, and the power stays inside release 3.1's targets (81.27 mW a
+partition, 397.07 mW over the block).
+
+One timing view of the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A figure in the integration notes must mean what sign-off timed, so every
+script that times or measures a layout reads what sign-off's timing reads:
+the flow platform's standard-cell Liberty (the kit's newer copy reads clock
+arrivals about 1% earlier), the kit's SRAM views, and wires extracted with
+the kit's rules and the technology LEF's cut resistances, with the
+capacitance scaled by 1.12 at slow and 0.88 at fast. Until release 3.1 the
+flow extracted with the platform's rules and a tenth of the cut
+resistance. On those wires release 3.0's partition clocked its port
+registers 0.07 to 0.20 ns earlier at slow than on sign-off's, each by an
+amount of its own, so two trees that agreed there disagreed by up to
+0.11 ns on sign-off's wires (design review row 92). The flow now extracts
+as sign-off does in every stage, release 3.0's tables come from its own
+sign-off extraction, and the ECO stage's factors (0.990 and 0.987), which
+had been fitted to the difference in the Liberty files, are gone.
+
+On these files release 3.0's budget reference is 2.968 ns at slow and
+1.226 ns at fast. The chip was re-timed to 2.829 and 1.199 ns, which came
+from the flow's wires and the kit's Liberty, so the integration notes give
+both.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built to release 3.0's arrivals at its port registers,
+its macro clock pins and its flops' mean, within 0.05 ns at slow and fast.
+The tree stage aims each pin on the placement's estimate and the ECO stage
+corrects each pin on the extracted wires.
+
+In a partition the clock gates of port registers are held at the middle of
+their flops while the tree is built, the root delay is kept only where it
+brings the mean nearer its target, and late pins take their clock a level
+higher. The ECO stage then sets the root delay on the extracted wires at
+both corners, and cuts it from the port end where the tree is late at
+both. It can also align every port register and macro pin again, in
+passes on each reroute's wires, but on sign-off's wires that cost 0.23 to
+0.61 mW (81.39 to 81.78 mW on ``u_part1`` in six trials) against a
+reserve that leaves 0.1 mW, so the partition holds its flops' mean there
+and keeps the tree stage's alignment of the pins. The pins that this
+leaves beyond 0.05 ns are a listed miss (run 17).
+
+At the block the tree builder had balanced every top flop against the
+partitions' clock pins, which carry the partitions' own insertion, and the
+whole tree came 0.75 ns late on the estimate. The partitions' pins are
+now taken off while the top's tree is built and hang afterwards on a
+branch of their own from the port, each with its delay buffers, while the
+top's tree gets a chain of buffers at its root to reach release 3.0's
+mean, which the ECO stage cuts to the extracted tree. Leaf clusters of
+100 um keep the top region under 70%. The ECO stage aligns the pins in two
+passes and repeats its repair on each reroute's wires while the block's
+setup is under 0.12 ns.
+
+Flat timing in every mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timer holds a clock gate's output at 0 while its enable is a constant
+0 and does not read the gate's test enable. In ``shift`` the outer
+partitions' relay gates (``relay_in_valid`` tied low at the block's edge,
+the reset held) and the spare gates are such gates, while ``scan_en``
+opens them on every shift edge, so their flops shift on their chains. The
+flat-timing script therefore takes the constant enable of a gate whose
+test enable the mode leaves free as 1. Every register clock pin that no
+clock reaches must then match an entry that names its modes and reason
+(the spare flops in ``func`` and ``bist``, whose gates stay closed with
+``scan_en`` at 0), and any other fails the script.
+
+Gate proofs
+~~~~~~~~~~~
+
+Every block gate proof is now a k-induction over the outputs and the
+state that both units bring out, since a bounded proof covers a group
+only as deep as its bound, counted in clock edges after the reset:
+
+======================= ================================================ ============ ===========
+group                   depth from enable to use                         proof        run time
+======================= ================================================ ============ ===========
+configuration registers a write is seen at the next edge; the range      induction, 4 69 s
+                        count's saturation acts after 65,536 edges
+command stream          ``arm_start`` to the end of the arm window 16    induction, 6 under 1 s
+                        edges; a map's last pixel 2 + 256 (N - 1) edges
+reducer                 a stream's valid to ``beam_data`` 4 edges        induction, 6 9 s
+delay generator         ``fetch`` to ``set_delay`` 13 edges              induction, 6 21 s
+======================= ================================================ ============ ===========
+
+The configuration registers' earlier bound of 40 solver steps (19 clock
+edges) passed a copy whose range gate ignores the count's saturation
+(design review row 91). The command stream's proof now runs at the real
+256 cycles a pixel. The reducer's and the configuration registers' proofs
+are at 4 lanes.

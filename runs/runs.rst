@@ -80,6 +80,12 @@ the router's own count of violations, or the sign-off's where it ran.
 16  release 3.1, block        b0a095b sign-off +0.099   0.00     +0.0891  98 tracks    0      69.94% top region; 393.59 mW; PASS
 16  tree aligned, part        b694f0b GDS      +0.150   0.00     +0.104   913 tracks   0      81.254 mW; 14 / 3 clock rows off
 16  tree aligned, block       b694f0b GDS      +0.102   0.00     +0.094   143 tracks   0      flow's finish; 75 / 10 clock rows off
+17  pins aligned x4, part     working GDS      +0.150   0.00     +0.103   not read     0      81.514 mW; 10 / 55 clock rows off
+17  mean only, part           working GDS      +0.070   0.00     +0.102   not read     0      81.162 mW; 129 / 94 clock rows off
+17  root chain cut, block     working GDS      +0.105   0.00     +0.129   91 tracks    0      70.02% top region; 40 / 12 rows off
+17  100 um leaves, block      f7f9776 GDS      +0.104   0.00     +0.114   125 tracks   0      69.80% top region; 57 / 19 rows off
+17  release 3.2, part         4dc3b2c sign-off +0.074   0.00     +0.102   911 tracks   0      65.10%; 81.162 mW; SIGNOFF PASS
+17  release 3.2, block        4dc3b2c sign-off +0.163   0.00     +0.124   220 tracks   0      70.17% top region; 394.92 mW; PASS
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -93,7 +99,7 @@ Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst``,
 ``11_eco_saturation_flags.rst``, ``12_release_2_0.rst``,
 ``13_release_2_1.rst``, ``14_release_3_0.rst``,
-``15_power_baseline.rst`` and ``16_release_3_1.rst``. Rows marked
+``15_power_baseline.rst``, ``16_release_3_1.rst`` and ``17_release_3_2.rst``. Rows marked
 ``working`` ran on uncommitted versions of the scripts, which the record of
 their run describes. Sign-off figures of the last recorded run are in
 ``signoff.csv`` (those of ECO 1's block stay in it at commit ``a2b7647``),
