@@ -69,10 +69,17 @@ modes = ["func", "bist"]
 reason = "read data is held in clk from before the acknowledge rises until the request falls, and reg_rdata loads it only once the synchronized acknowledge is seen"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["u_reset_ctrl.u_reg_clk_sync.stage1"]
+modes = ["func", "bist"]
+reason = "in clk the register port reset is synchronized on both edges by a two-flop synchronizer with no clear, and used synchronously"
+
+[[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func", "bist"]
-reason = "register port reset, asserted asynchronously and released through a synchronizer in each domain"
+reason = "in reg_clk the register port reset clears the handshake asynchronously and is released through a synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -53,11 +53,14 @@ module upam_reset_ctrl (
         .reset_n     (core_rst_n)
     );
 
-    // Register port reset, asynchronous assert in both domains
+    // Register port reset, synchronized on both edges in clk as rst_n is
+    // The pending access that it clears feeds the enables and clock gates of
+    // registers that it keeps, so an asynchronous clear could cut an access
+    // inside their setup window. In reg_clk it clears the handshake at once.
     upam_sync2 u_reg_clk_sync (
         .clk    (clk),
-        .clear_n(reg_rst_n),
-        .d      (1'b1),
+        .clear_n(1'b1),
+        .d      (reg_rst_n),
         .q      (reg_sync_clk)
     );
 
