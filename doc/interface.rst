@@ -27,14 +27,17 @@ Clocks and resets
    * - ``reg_rst_n``
      - register port reset, active low
 
-Both clocks must run while their reset is asserted. The core reset is
+Both clocks must run while their reset is asserted, and ``reg_clk`` may
+stop while ``reg_req`` and ``reg_ack`` are both 0. The core reset is
 synchronized on both edges: ``rst_n`` passes a two-flop synchronizer with no
 asynchronous clear, and every core flop is reset synchronously from it. We
 do this so that a reset that falls in the middle of a map bank write never
-changes the bank's pins inside their setup and hold window. The register port
-reset is asserted asynchronously and released through a two-flop
-synchronizer in each clock domain that it reaches. In ``test_mode`` both
-internal resets follow their ports directly.
+changes the bank's pins inside their setup and hold window. The register
+port reset passes the same kind of synchronizer into ``clk``, because the
+access that it cuts there feeds the write enables and clock gates of
+registers that it keeps. In ``reg_clk`` it clears the handshake
+asynchronously and is released through a two-flop synchronizer. In
+``test_mode`` both internal resets follow their ports directly.
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +65,31 @@ internal resets follow their ports directly.
      - both sets
      -
 
-No port accepts a transfer while the logic behind it is in reset. While the
-core is in reset, ``map_valid`` is 0, ``afe_*`` is ignored and no register
-access is taken. The core enters reset two ``clk`` edges after ``rst_n``
-falls. An access that the core takes at the first or second edge that
-samples ``rst_n`` low is performed as usual. Its acknowledge comes (up to
-three ``reg_clk`` cycles into the reset), a read returns the value from
-before the reset, and the reset then clears whatever a write or command
-changed. A register request that the core has not taken by then, or that
-arrives during the core reset, waits and completes after the reset ends,
-with the register file in its reset state. An access whose acknowledge has
-already been given keeps ``reg_ack`` and ``reg_rdata`` until the host drops
-``reg_req``, so the host sees either a whole access or none.
-After ``reg_rst_n`` alone, a request that the core had already acknowledged
-shows ``reg_ack`` again once the reset ends, and it is not repeated.
+No port accepts a transfer while the logic behind it is in reset. Counting
+the ``clk`` edges that sample ``rst_n`` low, the top's registers take their
+reset values at the third and the partitions' at the seventh. Up to those
+edges the core runs as usual, so a readout beat can still be taken at the
+third (the cut readout's last), and a capture in progress writes its
+samples into the RF banks up to the seventh. From the third edge to the end
+of the reset ``map_valid`` is 0 and no register access is taken, and from
+the seventh ``afe_*`` is ignored. An access that the core takes at the
+first or second edge that samples ``rst_n`` low is performed as usual. Its
+acknowledge comes (up to three ``reg_clk`` cycles into the reset), a read
+returns the value from before the reset, and the reset then clears whatever
+a write or command changed. A register request that the core has not
+taken by then, or that arrives during the core reset, waits and completes
+after the reset ends, with the register file in its reset state. An access
+whose acknowledge has already been given keeps ``reg_ack`` and ``reg_rdata``
+until the host drops ``reg_req``, so the host sees either a whole access or
+none.
+
+``reg_rst_n`` clears ``reg_ack`` and ``reg_rdata`` at once, and in ``clk``
+it acts at the second edge that samples it low. An access that the core
+performs at that edge or earlier is complete, and once the reset ends its
+request, if the host still holds it, shows ``reg_ack`` again and is not
+repeated. An access that the core has not performed by then is dropped
+whole, and since the host holds ``reg_req`` until it sees ``reg_ack``, it is
+taken and performed once after the reset.
 
 Top ports
 ---------
@@ -206,7 +220,8 @@ Range rules apply to the field's value: the bits outside a register's fields
 are ignored on writes and read 0.
 Writes to configuration registers (``COMB_PERIOD`` to ``MAP_PIXELS``,
 ``ELEMENT_POSITION`` and ``APODIZATION``) while a map is running are refused:
-the register keeps its value and ``STATUS.config_refused`` is set.
+the register keeps its value and ``STATUS.config_refused`` is set. A write
+during a map whose value is also out of range sets ``config_refused`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -277,12 +292,15 @@ the register keeps its value and ``STATUS.config_refused`` is set.
      - ``BIST_RESULT``
      - R
      - 0
-     - 18:0 fail flag per bank, 31 done
+     - 18:0 fail flag per bank, kept from the last run until the next run
+       ends, 31 done
    * - 0x0D
      - ``BIST_INJECT``
      - RW
      - 31
-     - 4:0 bank that the next BIST run corrupts, 31 for none
+     - 4:0 bank that the next BIST run corrupts, numbered as the bits of
+       ``BIST_RESULT`` (4s+b, and 16 to 18 for the map banks). 19 to 31 name
+       none. The register keeps its value after a run
    * - 0x0E
      - ``PROBE_SELECT``
      - RW
@@ -292,7 +310,8 @@ the register keeps its value and ``STATUS.config_refused`` is set.
      - ``PROBE_DATA``
      - R
      - 0
-     - beam sample x(t) of pixel p of the last map, sign-extended
+     - beam sample x(t) of pixel p, sign-extended, as the last map that
+       passed the selection took it (see Map)
    * - 0x20 + e
      - ``ELEMENT_POSITION[e]``
      - RW
@@ -304,8 +323,9 @@ the register keeps its value and ``STATUS.config_refused`` is set.
      - 0
      - byte j (bits 8j+7 : 8j) is the signed weight of element 4i+j
 
-``STATUS`` bits. Bits 8 and up are sticky and are cleared by writing 1 to
-them. Writing 1 to bit 16 clears ``RANGE_COUNT``.
+``STATUS`` bits. Bits 8 to 15 and 17 to 19 are sticky and are cleared by
+writing 1 to them. Bit 16 reads 0, and writing 1 to it clears
+``RANGE_COUNT``.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +391,7 @@ them. Writing 1 to bit 16 clears ``RANGE_COUNT``.
      - ``broadband_saturated``
      - the same for the broadband map (release 1.1)
 
-Bits 7 and 20 to 31 read 0. In release 1.0 bits 17 to 19 also read 0, and
+Bits 7, 16 and 20 to 31 read 0. In release 1.0 bits 17 to 19 also read 0, and
 before release 2.1 bit 15 reads 0.
 
 ``map_done`` (bit 15, release 2.1) is sticky like bits 8 to 14 and 17 to 19
@@ -508,9 +528,11 @@ Saturation flags (release 1.1). An update clips when ``E >> OUTPUT_SHIFT``
 is 2^32 or more, or when ``word_half + add`` is 2^32 or more. Either sets
 the band's flag in ``STATUS`` (bit 17 harmonic, 18 ultraharmonic, 19
 broadband). A sum of exactly 2^32 - 1 does not set it, and neither does a
-half-word already at 2^32 - 1 that gains an ``add`` of 0. A firmware that
-finds a flag set after a map knows that some half-word of that band is
-clipped, so it can raise ``OUTPUT_SHIFT`` and map again. The flag is set
+half-word already at 2^32 - 1 that gains an ``add`` of 0. A set flag shows
+that an update of its band has clipped since the flag was last cleared. A
+clear command keeps the flags, so firmware clears them when it clears the
+maps, and a flag found set after a map then tells it to raise
+``OUTPUT_SHIFT`` and map again. The flag is set
 two ``clk`` cycles after the clipped half-word is written, which is no
 later than the cycle in which ``map_busy`` falls after the map's last
 pixel, so a ``STATUS`` read that sees ``map_busy`` at 0 sees every flag of
@@ -523,8 +545,11 @@ run writes the banks outside the map path and never sets them). A map
 that is stopped by the core reset sets no flag after the reset.
 
 The map takes 1,024/``LANES`` cycles a pixel (256 at 4 lanes), plus fill
-and drain of under 100 cycles. ``PROBE_DATA`` returns ``x(t)`` of the
-selected pixel and sample from the last map that passed it.
+and drain of under 100 cycles. ``PROBE_DATA`` takes ``x(t)`` while a map
+passes the pixel p and sample t that ``PROBE_SELECT`` holds at that time.
+After ``PROBE_SELECT`` changes, it keeps the old selection's sample until a
+map passes the new one, and a map of p pixels or fewer leaves an older
+map's sample in it.
 
 Clear and readout
 -----------------
@@ -532,8 +557,9 @@ Clear and readout
 A clear writes 0 to all 768 map words (256 cycles). A readout sends the 768
 words as beats: beat i carries word ``i mod 256`` of map ``i div 256`` (0
 harmonic, 1 ultraharmonic, 2 broadband), and ``map_last`` marks beat 767.
-``map_data`` and ``map_last`` hold while ``map_valid`` is 1 and
-``map_ready`` is 0. While ``map_ready`` stays 1 the beats come one a cycle.
+Once ``map_valid`` is 1 it stays 1 until its beat is taken, unless
+``rst_n`` cuts the readout, and ``map_data`` and ``map_last`` hold while
+``map_valid`` is 1 and ``map_ready`` is 0. While ``map_ready`` stays 1 the beats come one a cycle.
 A beat that is not taken makes the readout drop the word in flight behind
 it and fetch it again, so a stall of one to four cycles costs the stream
 four cycles in all, and a longer stall the next multiple of four.

@@ -632,18 +632,27 @@ length and checks both.
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` is asserted asynchronously in both clock domains. It clears
-``reg_ack``, ``reg_rdata`` and the acknowledge synchronizer in the
-``reg_clk`` domain, and the pending access in the ``clk`` domain. Its
-release passes a two-flop synchronizer in each domain. The acknowledge
-register in the ``clk`` domain has no reset: it falls only with the request,
-so an access that the core already performed shows ``reg_ack`` again after
-the reset and is not repeated.
+In the ``reg_clk`` domain ``reg_rst_n`` clears ``reg_ack``, ``reg_rdata``
+and the acknowledge synchronizer asynchronously, and its release passes a
+two-flop synchronizer. Those are the domain's only registers, its two
+spare flops aside. In the ``clk`` domain the reset passes a
+two-flop synchronizer with no asynchronous clear, as ``rst_n`` does, whose
+output clears the pending access. The pending access drives the write
+enables and clock gates of every configuration register, the command
+starts, the sticky status bits and the acknowledge, none of which this
+reset clears. An asynchronous clear of it could fall just before a ``clk``
+edge, where some of those loads would still take the access and others not,
+and a gate latch could close on a changing enable. Synchronized, it changes
+only just after a ``clk`` edge and settles within the cycle, so every load
+sees the same value at the next edge. The
+acknowledge register has no reset: it falls only with the request, so an
+access that the core already performed shows ``reg_ack`` again after the
+reset and is not repeated, and an access that it had not performed is
+taken again from the held request.
 
-Everything that this reset clears is cleared asynchronously, so its length
-needs to cover only the reset pins' minimum pulse width (well under 1 ns)
-and let both synchronizers see a clean release. The minimum of 4
-``reg_clk`` cycles (80 ns, 12.8 core cycles) covers both with a wide margin.
+The reset must be sampled low by two ``clk`` edges and released cleanly
+through both synchronizers. The minimum of 4 ``reg_clk`` cycles (80 ns,
+12.8 core cycles) covers both with a wide margin.
 
 Test and clocking
 -----------------
@@ -660,9 +669,10 @@ clock       period   reaches
 =========== ======== =========================================================
 
 The two clocks are asynchronous. The only crossings are the register port's
-request, acknowledge, access fields and read data, and the release of the
-register port reset. The request and acknowledge pass two-flop
-synchronizers (``upam_sync2``). The access fields and the read data are held
+request, acknowledge, access fields and read data, and the register port
+reset (its release in ``reg_clk``, the whole reset in ``clk``). The request,
+the acknowledge and the reset into ``clk`` pass two-flop synchronizers
+(``upam_sync2``). The access fields and the read data are held
 stable by the four-phase protocol and are timed with a maximum delay of one
 core period (6.25 ns), without clock latencies and with no hold check.
 Both resets are bounded the same way.
