@@ -41,7 +41,9 @@ module upam_reg_port (
     wire capture = request & ~acknowledge & ~pending;
 
     // Access, held until the core is out of reset
-    always @(posedge clk or negedge reg_rst_clk_n) begin
+    // The register port reset clears it synchronously, because it enables
+    // registers that this reset keeps and every path from it must be timed.
+    always @(posedge clk) begin
         if (!reg_rst_clk_n)
             pending <= 1'b0;
         else if (access_valid)
