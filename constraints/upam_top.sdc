@@ -155,8 +155,9 @@ if {$sdc_free_test} {
 # address, data and direction are captured in clk once the synchronized
 # request is seen. The host holds them stable from before the request until
 # the acknowledge, so bounding all four to one core period keeps their skew
-# well inside the synchronizer's two cycles. Both resets are asserted
-# asynchronously and released through synchronizers (directly in test mode).
+# well inside the synchronizer's two cycles. Both resets enter clk through
+# two-flop synchronizers, and reg_rst_n also clears the reg_clk side of the
+# handshake asynchronously (both follow their ports in test mode).
 # Each input counts from its own clock's edge, with no time outside.
 set reg_async_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n}]
 set_input_delay {*}$reg_outside 0.0 $reg_async_inputs
