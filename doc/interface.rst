@@ -27,8 +27,9 @@ Clocks and resets
    * - ``reg_rst_n``
      - register port reset, active low
 
-Both clocks must run while their reset is asserted, and ``reg_clk`` may
-stop while ``reg_req`` and ``reg_ack`` are both 0. The core reset is
+``clk`` must run while either reset is asserted, and ``reg_clk`` while
+``reg_rst_n`` is. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are
+both 0. The core reset is
 synchronized on both edges: ``rst_n`` passes a two-flop synchronizer with no
 asynchronous clear, and every core flop is reset synchronously from it. We
 do this so that a reset that falls in the middle of a map bank write never
@@ -56,7 +57,7 @@ asynchronously and is released through a two-flop synchronizer. In
      - RF bank and map bank contents, the register port handshake
        (``reg_ack`` and ``reg_rdata``)
    * - ``reg_rst_n`` alone
-     - 4 ``reg_clk`` cycles
+     - 4 ``reg_clk`` cycles and 3 ``clk`` cycles
      - the register port handshake in both clock domains: ``reg_ack`` and
        ``reg_rdata`` go to 0
      - all core state and configuration
@@ -84,7 +85,7 @@ until the host drops ``reg_req``, so the host sees either a whole access or
 none.
 
 ``reg_rst_n`` clears ``reg_ack`` and ``reg_rdata`` at once, and in ``clk``
-it acts at the second edge that samples it low. An access that the core
+it acts at the third edge that samples it low. An access that the core
 performs at that edge or earlier is complete, and once the reset ends its
 request, if the host still holds it, shows ``reg_ack`` again and is not
 repeated. An access that the core has not performed by then is dropped

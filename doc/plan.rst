@@ -637,22 +637,28 @@ and the acknowledge synchronizer asynchronously, and its release passes a
 two-flop synchronizer. Those are the domain's only registers, its two
 spare flops aside. In the ``clk`` domain the reset passes a
 two-flop synchronizer with no asynchronous clear, as ``rst_n`` does, whose
-output clears the pending access. The pending access drives the write
-enables and clock gates of every configuration register, the command
-starts, the sticky status bits and the acknowledge, none of which this
-reset clears. An asynchronous clear of it could fall just before a ``clk``
-edge, where some of those loads would still take the access and others not,
-and a gate latch could close on a changing enable. Synchronized, it changes
-only just after a ``clk`` edge and settles within the cycle, so every load
-sees the same value at the next edge. The
+output clears the pending access synchronously, so the reset acts at the
+third edge that samples it low. The pending access drives the write enables
+and clock gates of every configuration register, the command starts, the
+sticky status bits, the read data, the delay generator's element reads and
+the acknowledge, none of which this reset clears. An asynchronous clear of
+it could fall just before a ``clk`` edge, where some of those loads would
+still take the access and others not, and a gate latch could close on a
+changing enable. An asynchronous clear from the synchronizer's output would
+fall just after an edge, but static timing leaves the clear-to-output arc
+unchecked, so nothing would prove that the loads settle before the next
+edge. Cleared synchronously, the pending access changes only at a ``clk``
+edge, and every path from it is an ordinary timed path. The
 acknowledge register has no reset: it falls only with the request, so an
 access that the core already performed shows ``reg_ack`` again after the
 reset and is not repeated, and an access that it had not performed is
 taken again from the held request.
 
-The reset must be sampled low by two ``clk`` edges and released cleanly
-through both synchronizers. The minimum of 4 ``reg_clk`` cycles (80 ns,
-12.8 core cycles) covers both with a wide margin.
+The reset must be sampled low by three ``clk`` edges and released cleanly
+through both synchronizers, and ``clk`` must run while it is asserted, since
+nothing else clears the pending access. The minimum of 4 ``reg_clk`` cycles
+(80 ns, 12.8 core cycles) covers both with a wide margin at 160 MHz, and the
+minimum of 3 ``clk`` cycles holds it at a slower ``clk``.
 
 Test and clocking
 -----------------
@@ -694,8 +700,7 @@ the shifted energies and then the sums), and the element-position and
 apodization words. Release 3.1 adds gates on registers that take no data
 during a map or load only with a valid (Power recovery, As built): the
 capture-only and BIST registers, the sum path and the command stages of
-each partition, and at the top the register port, configuration, probe,
-readout, status, BIST, map-bank pins, reducer, command stream and delay
+each partition, and at the top the configuration, probe, readout, status, BIST, map-bank pins, reducer, command stream and delay
 generator registers, and one gate a spare cluster, closed until an ECO
 uses its flops.
 
