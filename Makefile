@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/reset_timing.mk
 include tools/handoff.mk
 
 SHELL := /bin/bash
@@ -228,6 +229,7 @@ signoff: gds views build/designs/upam_part_outer.json
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) netlist-checks netlist-checks-cases SIM_STAGE=final || status=1; \
+	$(MAKE) reset-timing reset-timing-case || status=1; \
 	$(MAKE) equivalence equivalence-fault formal || status=1; \
 	exit $$status
 
