@@ -141,7 +141,7 @@ lint:
 	verilator --lint-only -Wall -Irtl/common -DUPAM_LANES=$(LANES) --top-module upam_part \
 	    tools/lint_cells.v $(filter %.v %.sv,$(RTL_upam_part))
 	verilator --lint-only -Wall -Irtl/common -DUPAM_LANES=$(LANES) --top-module upam_top \
-	    tools/lint_cells.v $(RTL_SOURCES)
+	    rtl/lint_waivers.vlt tools/lint_cells.v $(RTL_SOURCES)
 	$(call synth_lint,upam_part,$(filter %.v %.sv,$(RTL_upam_part)))
 	$(call synth_lint,upam_top,$(RTL_SOURCES))
 
