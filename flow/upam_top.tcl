@@ -261,13 +261,18 @@ set eco_clock_levels 4
 # misses the goal
 set eco_rounds 4
 set eco_setup_goal 0.12
-# Clock slews at slow, on the extracted wires, are held under 0.20 ns
-# everywhere. Sign-off holds clock pins to 150 ps at typical, and slews on
-# this tree come out 1.55 times as long at slow, so 0.20 ns keeps about 14%
-# in hand. The partition's tighter limits sized 27 of the block's buffers,
-# and the ECO's reroute over map bank 2 then no longer closed.
-set clock_slew_limit 0.20
-set clock_slew_worst 0.20
+# Clock slews at slow, on the extracted wires, are held under the first
+# limit on the nets that lead to no port register or macro, and under the
+# second everywhere
+set clock_slew_limit 0.145
+set clock_slew_worst 0.165
+# Below the four levels of inverters at the top of the tree, which the two
+# limits above do not reach, clock nets are held under 0.20 ns at slow.
+# Sign-off holds clock pins to 150 ps at typical, and slews on this tree
+# come out 1.55 times as long at slow, so 0.20 ns keeps about 14% in hand.
+# The two limits above on those nets sized 27 buffers, and the ECO's route
+# over map bank 2 then no longer closed.
+set clock_slew_tree_limit 0.20
 # Sign-off's slow extraction has 12% more capacitance than these wires, and
 # took one repair buffer's load to 309 fF against the 300 fF limit
 set eco_cap_margin 12
