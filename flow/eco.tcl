@@ -166,9 +166,6 @@ proc align_routed_clocks {spef cells delay_cells tolerance levels {report_name c
     foreach port [dict keys [dict get $means slow]] {
         set sized [repair_clock_slews $port $cells $::clock_slew_limit $kept]
         incr sized [repair_clock_slews $port $cells $::clock_slew_worst]
-        if {[info exists ::clock_slew_tree_limit]} {
-            incr sized [repair_clock_slews $port $cells $::clock_slew_tree_limit {} {buf|inv|lgcp}]
-        }
         puts $report "$port: $sized clock buffers sized for slew"
     }
     close $report

@@ -266,13 +266,6 @@ set eco_setup_goal 0.12
 # second everywhere
 set clock_slew_limit 0.145
 set clock_slew_worst 0.165
-# Below the four levels of inverters at the top of the tree, which the two
-# limits above do not reach, clock nets are held under 0.20 ns at slow.
-# Sign-off holds clock pins to 150 ps at typical, and slews on this tree
-# come out 1.55 times as long at slow, so 0.20 ns keeps about 14% in hand.
-# The two limits above on those nets sized 27 buffers, and the ECO's route
-# over map bank 2 then no longer closed.
-set clock_slew_tree_limit 0.20
 # Sign-off's slow extraction has 12% more capacitance than these wires, and
 # took one repair buffer's load to 309 fF against the 300 fF limit
 set eco_cap_margin 12
