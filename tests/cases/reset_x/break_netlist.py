@@ -22,14 +22,17 @@ def main():
         if match:
             net = match.group(1)
 
-    # Back through output buffers
-    buffer = re.compile(r"^\s*sg13g2_buf_\d+\s.*\.X\(" + re.escape(net) + r"\)", re.S)
+    # Back through output buffers and the repair's inverter pairs
+    def driver_pattern(net):
+        return re.compile(r"^\s*sg13g2_(buf_\d+\s.*\.X|inv_\d+\s.*\.Y)\(" + re.escape(net) + r"\)", re.S)
+
+    buffer = driver_pattern(net)
     while True:
         driver = next((statement for statement in statements if buffer.match(statement)), None)
         if driver is None:
             break
         net = re.search(PIN.format("A"), driver).group(1)
-        buffer = re.compile(r"^\s*sg13g2_buf_\d+\s.*\.X\(" + re.escape(net) + r"\)", re.S)
+        buffer = driver_pattern(net)
 
     # Its flop holds its own value, as a flop whose reset is lost would
     found = 0
