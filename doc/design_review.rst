@@ -1163,3 +1163,87 @@ The changes made after that review and before the layouts of record (the
 ECO stage cutting the root's delay chain, the block's leaf clusters of
 100 um and its two alignment passes, and the partition's ECO stage holding
 only the flops' mean) were not reviewed.
+
+Register port reset (release 3.3)
+---------------------------------
+
+Row 97 was found after release 3.2 by working a register write through a
+register port reset that falls in the cycle in which the core performs it.
+Rows 98 to 101 come from one reviewer who had no part in the change and
+read it, the plan's resets, the interface and the register port's RTL
+against the requirements, and timed release 3.2's routed top with the
+timer's clear-to-output arcs turned on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 25 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 97
+     - ``reg_rst_n`` falls a few hundred picoseconds before the ``clk``
+       edge that ends the cycle in which a write of ``GRID_STEP`` is
+       performed. The clk synchronizer had the pin as its asynchronous
+       clear, so the pending access fell at once and its enable reached
+       each load after that load's own delay: some registers took the
+       write and others not, the gate latch of ``GRID_STEP`` could close
+       on a changing enable, and the acknowledge could miss a performed
+       access (repeated after the reset, so a ``COMMAND`` clear was then
+       refused) or take a dropped one.
+     - high
+     - The clk synchronizer takes ``reg_rst_n`` as data with no clear, as
+       ``rst_n``'s does.
+     - The register port reset's timing simulation on the final netlist
+       with the layout's delays, stepping the fall through the cycle of a
+       ``GRID_STEP`` write and a clear, on release 3.2 (fails) and 3.3
+       (passes), run 18.
+   * - 98
+     - With the synchronizer mended, the pending access was still cleared
+       asynchronously from its output. Static timing leaves the
+       clear-to-output arc off, so the cycle after that clear was never
+       timed. With the arc on, release 3.2's routed top gives six read
+       data bits at -0.22 ns at slow, and the delay generator's element
+       registers, the words' gate enables and the acknowledge at +0.55 to
+       +1.60 ns with nothing to hold those margins.
+     - medium
+     - The pending access is cleared synchronously, so every path from it
+       is an ordinary ``clk`` path, and the reset acts at the third edge
+       that samples it low.
+     - Sign-off's setup and hold on the rebuilt block, run 18.
+   * - 99
+     - At power-up with ``clk`` stopped, ``reg_rst_n`` held 80 ns and
+       released, then ``clk`` started: nothing clears the pending access
+       any more, so an access could be performed from its power-up value.
+     - medium
+     - The interface requires ``clk`` to run while either reset is
+       asserted, and gives ``reg_rst_n`` a minimum of 3 ``clk`` cycles
+       beside its 4 ``reg_clk`` cycles.
+     - The reset check on the final netlists holds both clocks running
+       through both resets, run 18.
+   * - 100
+     - The plan's list of the pending access's loads left out the read
+       data and the delay generator's element reads, the two worst end
+       points of row 98, and the top's constraints called both resets
+       asserted asynchronously.
+     - low
+     - Both texts corrected.
+     - None needed.
+   * - 101
+     - The plan listed the register port among release 3.1's gated
+       registers, but it has no clock gate.
+     - low
+     - The sentence corrected.
+     - None needed.
+
+That review also found sound: in ``clk`` the pending access is the only
+register that this reset clears, and in ``reg_clk`` the reset clears the
+37 registers of the handshake together, which feed only each other and the
+ports. An access cut at each edge of the reset is either dropped and taken
+again from the held request, or performed whole and acknowledged again
+after the reset. The asynchronous-input bound covers the synchronizer's
+data input, and the new crossing entry comes ahead of the reset entry. It
+did not read the integration notes, the partitions or most of the
+testbench, and ran no timing at the fast corner.

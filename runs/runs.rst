@@ -86,6 +86,12 @@ the router's own count of violations, or the sign-off's where it ran.
 17  100 um leaves, block      f7f9776 GDS      +0.104   0.00     +0.114   125 tracks   0      69.80% top region; 57 / 19 rows off
 17  release 3.2, part         4dc3b2c sign-off +0.074   0.00     +0.102   911 tracks   0      65.10%; 81.162 mW; SIGNOFF PASS
 17  release 3.2, block        4dc3b2c sign-off +0.163   0.00     +0.124   220 tracks   0      70.17% top region; 394.92 mW; PASS
+18  reset mend, block         2894364 GDS      +0.103   0.00     +0.127   not read     0      clock slew 155.9 ps at typical; stopped
+18  slew walk, all limits     a388544 ECO      not run  not run  not run  not read     52     extraction refused, 27 buffers sized
+18  slew walk, 0.20 ns        4a7db10 ECO      not run  not run  not run  not read     40     extraction refused, 7 buffers sized
+18  slew walk of its own      4e9151c ECO      not run  not run  not run  not read     33     extraction refused, 7 buffers sized
+18  release 3.3, part         1b995d2 sign-off +0.074   0.00     +0.102   911 tracks   0      65.10%; 81.162 mW; SIGNOFF PASS
+18  release 3.3, block        1b995d2 sign-off +0.133   0.00     +0.128   1,180 tracks 0      70.32% top region; 394.47 mW; FAIL (clocks)
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -99,7 +105,8 @@ Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst``,
 ``11_eco_saturation_flags.rst``, ``12_release_2_0.rst``,
 ``13_release_2_1.rst``, ``14_release_3_0.rst``,
-``15_power_baseline.rst``, ``16_release_3_1.rst`` and ``17_release_3_2.rst``. Rows marked
+``15_power_baseline.rst``, ``16_release_3_1.rst``, ``17_release_3_2.rst``
+and ``18_register_port_reset.rst``. Rows marked
 ``working`` ran on uncommitted versions of the scripts, which the record of
 their run describes. Sign-off figures of the last recorded run are in
 ``signoff.csv`` (those of ECO 1's block stay in it at commit ``a2b7647``),
