@@ -57,10 +57,10 @@ timing in every mode at slow and fast (func slow +0.074 ns, fast hold
 The register port reset's timing simulation (`make reset-timing`) passes
 at every one of 938 offsets at slow and fast on these layouts, fails at 63
 and 25 on release 3.2's, and fails on its faulty copy. `make release` and
-`make handoff` were not run for release 3.3. `.ci/run` was run on
-`5182da1`, whose flow then walked every slew limit through the inverters,
-and failed at the block's ECO stage. The flow of `1b995d2` is that of
-`2894364`, whose ECO routed clean in a clean clone.
+`make handoff` were not run for release 3.3. `.ci/run` with an empty
+`HOME` passed in a clean clone of `289faa3` (the flow and tests of
+release 3.3, 2,981 s beside the sign-off run); the later commits change
+only records and documents.
 
 Release 3.2 (`4dc3b2c`) is the last release with SIGNOFF PASS at both
 levels, and it carries the register port reset's fault (design review row
