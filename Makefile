@@ -16,7 +16,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 LANES ?= 4
 THREADS ?= 4
 LEVELS := upam_part upam_top
-STAGES := floorplan scan_swap pdn place_global scan_stitch spares place_detail cts route eco finish
+STAGES := floorplan scan_swap pdn place_global scan_stitch spares place_detail cts route eco eco_slew finish
 TIME := /usr/bin/time -f "%e s elapsed, %U s user, %M KB peak"
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -58,7 +58,7 @@ build/%/synth.v: build/%/synth.inputs
 # analysis, so that the static test inputs are not buffered for the core
 # period across the partition. The clock-tree stage and those after it leave
 # them free, so that shift paths get their hold repair there.
-free_test_inputs = $(if $(filter cts route eco finish,$(1)),1,0)
+free_test_inputs = $(if $(filter cts route eco eco_slew finish,$(1)),1,0)
 
 define stage_rules
 $(2)-$(1): build/$(1)/$(3)_$(2).odb
@@ -91,7 +91,8 @@ $(foreach level,$(LEVELS), \
     $(call chain,$(level),cts,8,7_place_detail) \
     $(call chain,$(level),route,9,8_cts) \
     $(call chain,$(level),eco,10,9_route) \
-    $(call chain,$(level),finish,11,10_eco))
+    $(call chain,$(level),eco_slew,10_1,10_eco) \
+    $(call chain,$(level),finish,11,10_1_eco_slew))
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 
@@ -473,7 +474,7 @@ ROUTED_LEVELS := upam_part upam_top
 flow-check: $(ROUTED_LEVELS:%=build/%/final.gds)
 	status=0; \
 	for level in $(ROUTED_LEVELS); do \
-	    $(PYTHON) scripts/flow_check.py $$level build/$$level/11_finish.rpt build/$$level/10_eco_drc.rpt \
+	    $(PYTHON) scripts/flow_check.py $$level build/$$level/11_finish.rpt build/$$level/10_1_eco_slew_drc.rpt \
 	        signoff/pending || status=1; \
 	done; \
 	! $(PYTHON) scripts/flow_check.py upam_part tests/cases/flow_check/negative_setup.rpt \

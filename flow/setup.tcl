@@ -613,8 +613,9 @@ proc cell_family {cells master} {
 # Drivers of clock nets over the slew limit are sized up within their kind
 # to the smallest size that keeps it, bottom up and twice over, so that a
 # parent sees its children's new loads. Nets in the kept set stay as they
-# are. Returns the count of cells sized.
-proc repair_clock_slews {port cells limit {kept {}}} {
+# are. The walk from the port passes the cells that match the pattern.
+# Returns the count of cells sized.
+proc repair_clock_slews {port cells limit {kept {}} {passes {buf|lgcp}}} {
     set sized {}
     for {set round 0} {$round < 2} {incr round} {
         set nets [list [[$::block findBTerm $port] getNet]]
@@ -625,7 +626,7 @@ proc repair_clock_slews {port cells limit {kept {}}} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {![$iterm isInputSignal] || $iterm ne [clock_input $inst] ||
-                        ![regexp {buf|lgcp} [[$inst getMaster] getName]]} {
+                        ![regexp $passes [[$inst getMaster] getName]]} {
                     continue
                 }
                 foreach output [$inst getITerms] {

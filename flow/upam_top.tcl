@@ -266,6 +266,13 @@ set eco_setup_goal 0.12
 # second everywhere
 set clock_slew_limit 0.145
 set clock_slew_worst 0.165
+# The two limits above reach only the root's chain, above the four levels
+# of inverters at the top of the tree. Below them the stage after the ECO
+# holds clock nets under 0.20 ns on sign-off's wires, about 129 ps at
+# typical against sign-off's 150 ps, since this tree's slews are 1.55 times
+# as long at slow. Walking the limits above through the inverters sized 27
+# buffers, and the ECO's route over map bank 2 then no longer closed.
+set clock_slew_tree_limit 0.20
 # Sign-off's slow extraction has 12% more capacitance than these wires, and
 # took one repair buffer's load to 309 fF against the 300 fF limit
 set eco_cap_margin 12
