@@ -656,8 +656,35 @@ endef
 
 $(foreach proof,$(FORMAL_PROOFS),$(eval $(call formal_proof,$(proof))))
 
+# The register port reset's two synchronizers, proved on reset_ctrl alone,
+# and two copies that must fail: the reg_clk synchronizer's first stage
+# held at 1 through the clear, which the bench cannot tell from the ports,
+# and the clk synchronizer cleared by the pin, as release 3.2 wired it
+RESET_RELEASE := $(FORMAL)/reset_release
+RESET_RELEASE_SOURCES := formal/reset_release/* tb/sim_models/sg13g2_mux2_1.v rtl/common/upam_sync2.v \
+    rtl/common/upam_reset_mux.v rtl/top/upam_reset_ctrl.v
+reset_release_stage1 := s/stage1 <= 1'b0;/stage1 <= 1'b1;/
+reset_release_clear := /u_reg_clk_sync/,/);/ s/\.clear_n(1'b1)/.clear_n(reg_rst_n)/
+
+.PHONY: formal-reset_release
+formal-reset_release:
+	rm -rf $(RESET_RELEASE)
+	for copy in rules stage1 clear; do mkdir -p $(RESET_RELEASE)/$$copy; cp $(RESET_RELEASE_SOURCES) $(RESET_RELEASE)/$$copy/; done
+	sed -i "$(reset_release_stage1)" $(RESET_RELEASE)/stage1/upam_sync2.v
+	sed -i "$(reset_release_clear)" $(RESET_RELEASE)/clear/upam_reset_ctrl.v
+	! cmp -s $(RESET_RELEASE)/rules/upam_sync2.v $(RESET_RELEASE)/stage1/upam_sync2.v
+	! cmp -s $(RESET_RELEASE)/rules/upam_reset_ctrl.v $(RESET_RELEASE)/clear/upam_reset_ctrl.v
+	cd $(RESET_RELEASE)/rules && sby -f reset_release_rules.sby > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
+	tail -n 1 $(RESET_RELEASE)/rules/sby.log
+	grep -q "DONE (PASS, rc=0)" $(RESET_RELEASE)/rules/sby.log
+	for copy in stage1 clear; do \
+	    (cd $(RESET_RELEASE)/$$copy && ! sby -f reset_release_rules.sby > sby.log 2>&1); \
+	    tail -n 1 $(RESET_RELEASE)/$$copy/sby.log; \
+	    grep -q "DONE (FAIL, rc=2)" $(RESET_RELEASE)/$$copy/sby.log; \
+	done
+
 .PHONY: formal
-formal: $(FORMAL_PROOFS:%=formal-%)
+formal: $(FORMAL_PROOFS:%=formal-%) formal-reset_release
 
 # Continuous integration: both levels to GDS
 ci: lint bench formal part-gates-ports-cases clock-check-cases signoff-front flow-check pin-check place layout-checks \
