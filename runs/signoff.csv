@@ -13,19 +13,19 @@ upam_part,synth_cells,23227
 upam_part,timed_endpoints,29757
 upam_part,wire_length_um,1.76399e+06
 upam_top,bench_pixel_cycles,256
-upam_top,cell_area_um2,891975
+upam_top,cell_area_um2,892008
 upam_top,core_area_um2,6.22574e+06
 upam_top,die_area_um2,6.25494e+06
 upam_top,excepted_endpoints,588
 upam_top,exceptions,11
-upam_top,hold_slack_ns,0.127599
+upam_top,hold_slack_ns,0.111998
 upam_top,max_delays_ns,6.25
 upam_top,period_ns,6.25
-upam_top,power_mw,394.468
-upam_top,setup_slack_ns,0.132525
+upam_top,power_mw,394.475
+upam_top,setup_slack_ns,0.132423
 upam_top,synth_cells,36979
 upam_top,timed_endpoints,62638
-upam_top,wire_length_um,3.0276e+06
+upam_top,wire_length_um,3.02884e+06
 upam_top_eco2,bench_pixel_cycles,256
 upam_top_eco2,cell_area_um2,887810
 upam_top_eco2,core_area_um2,6.22574e+06
