@@ -2506,9 +2506,20 @@ now taken off while the top's tree is built and hang afterwards on a
 branch of their own from the port, each with its delay buffers, while the
 top's tree gets a chain of buffers at its root to reach release 3.0's
 mean, which the ECO stage cuts to the extracted tree. Leaf clusters of
-100 um keep the top region under 70%. The ECO stage aligns the pins in two
+100 um keep the top region near 70%. The ECO stage aligns the pins in two
 passes and repeats its repair on each reroute's wires while the block's
 setup is under 0.12 ns.
+
+The block's tree starts with four levels of inverters, and the ECO stage's
+slew repair walks only through buffers and clock gates, so it never reaches
+the block's leaves. The tree stage's alignment sizes leaf drivers for
+arrival alone and can leave one at ``sg13g2_buf_1`` on eight flops. A last
+stage on the routed database therefore reads sign-off's wires, walks the
+tree through its inverters, sizes up in place each driver whose clock net
+is over 0.20 ns at slow (about 129 ps at typical, against sign-off's
+150 ps at the clock pins), and routes only the nets of the cells that it
+changed. A partition sets no such limit, so the stage passes its database
+on unchanged.
 
 Flat timing in every mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~

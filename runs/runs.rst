@@ -92,6 +92,10 @@ the router's own count of violations, or the sign-off's where it ran.
 18  slew walk of its own      4e9151c ECO      not run  not run  not run  not read     33     extraction refused, 7 buffers sized
 18  release 3.3, part         1b995d2 sign-off +0.074   0.00     +0.102   911 tracks   0      65.10%; 81.162 mW; SIGNOFF PASS
 18  release 3.3, block        1b995d2 sign-off +0.133   0.00     +0.128   1,180 tracks 0      70.32% top region; 394.47 mW; FAIL (clocks)
+19  slew-kept tree, block     working ECO      not run  not run  not run  1,146 tracks 68     extraction refused, 639 connections rewired
+19  stage after ECO, block    working GDS      +0.090   0.00     +0.113   1,180 tracks 0      3 buffers sized; spread 0.535 ns slow
+19  release 3.4, part         d036c67 sign-off +0.074   0.00     +0.102   911 tracks   0      65.10%; 81.162 mW; SIGNOFF PASS
+19  release 3.4, block        6723429 sign-off +0.132   0.00     +0.112   1,180 tracks 0      70.32% top region; 394.48 mW; PASS
 === ========================= ======= ======== ======== ======== ======== ============ ====== =========================================
 
 Overflow of routed rows is the global route's last count; detailed routing
@@ -105,8 +109,8 @@ Records: ``01_first_placement.rst``, ``02_bench_build.rst``,
 ``08_outline_62.rst``, ``09_power_virus_ir.rst``, ``10_release.rst``,
 ``11_eco_saturation_flags.rst``, ``12_release_2_0.rst``,
 ``13_release_2_1.rst``, ``14_release_3_0.rst``,
-``15_power_baseline.rst``, ``16_release_3_1.rst``, ``17_release_3_2.rst``
-and ``18_register_port_reset.rst``. Rows marked
+``15_power_baseline.rst``, ``16_release_3_1.rst``, ``17_release_3_2.rst``,
+``18_register_port_reset.rst`` and ``19_clock_slew_stage.rst``. Rows marked
 ``working`` ran on uncommitted versions of the scripts, which the record of
 their run describes. Sign-off figures of the last recorded run are in
 ``signoff.csv`` (those of ECO 1's block stay in it at commit ``a2b7647``),
