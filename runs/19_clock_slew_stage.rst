@@ -172,8 +172,10 @@ shift, the reset check, the gate proofs and the formal proofs pass.
 ``make release`` in the same clone passed at both levels (30 and 31
 checks, every recorded figure compared), and ``make handoff`` built and read back the views (READBACK PASS, 10 steps).
 
-Not run for release 3.4: ``make power-measures`` and ``make
-workload-power``, so the block's whole-run and workload power stay release
+``make power-measures`` on the same layouts gives the block 324.57 mW
+over the whole virus run (release 3.2: 325.13 mW) and the partition
+release 3.2's 66.02 and 64.41 mW on its inner and outer copies. Not run for
+release 3.4: ``make workload-power``, so the workload power stays release
 3.2's. The tree stage still sizes leaves for arrival alone, and the last
 stage repairs their slews after the ECO. The block's global route still
 overflows by 1,180 tracks in the channel under map bank 1, and the ECO's
