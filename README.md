@@ -63,9 +63,9 @@ comparisons, and the register-file and reset proofs pass. `make release`'s
 two runs in the same clone passed at both levels (30 and 31 checks, every
 recorded figure compared), and `make handoff` built and read back the
 views (READBACK PASS, 10 steps). `.ci/run` with an empty `HOME` passed in
-a clean clone of `f837605`, the flow and tests of release 3.4 (3,245 s,
-beside the sign-off run); the later commits change only `signoff/pending`,
-records and documents.
+clean clones of `f837605`, the flow and tests of release 3.4 (3,245 s,
+beside the sign-off run), and of `b341e42`, with its records and documents
+(3,129 s); the later commits change only records and documents.
 
 Release 3.3 (`1b995d2`) was not signed off: its block failed sign-off's
 `clocks` check on one leaf (155.86 ps at typical against 150 ps), and its
