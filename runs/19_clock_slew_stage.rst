@@ -174,9 +174,10 @@ checks, every recorded figure compared), and ``make handoff`` built and read bac
 
 ``make power-measures`` on the same layouts gives the block 324.57 mW
 over the whole virus run (release 3.2: 325.13 mW) and the partition
-release 3.2's 66.02 and 64.41 mW on its inner and outer copies. Not run for
-release 3.4: ``make workload-power``, so the workload power stays release
-3.2's. The tree stage still sizes leaves for arrival alone, and the last
+release 3.2's 66.02 and 64.41 mW on its inner and outer copies. ``make
+workload-power`` gives 54.36 mW a partition and 263.32 mW over the block,
+averaged over a burst period at 800 Hz (release 3.2: 54.36 and 264.20 mW),
+353.40 mW over the block during the map and 90.95 mW idle. The tree stage still sizes leaves for arrival alone, and the last
 stage repairs their slews after the ECO. The block's global route still
 overflows by 1,180 tracks in the channel under map bank 1, and the ECO's
 route over map bank 2 closes only while the ECO touches few nets there.

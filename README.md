@@ -99,8 +99,8 @@ release 3.0 (`02e62fc`) was signed off in full (`runs/14_release_3_0.rst`).
 
 Release 3.4's figures come from the sign-off and project checks of the
 layouts rebuilt at `d036c67` described above, and from `make
-power-measures` on them (`runs/19_clock_slew_stage.rst`). The workload
-figures are release 3.2's, marked so below.
+power-measures` and `make workload-power` on them
+(`runs/19_clock_slew_stage.rst`).
 Release 3.2's figures come from the clean `make signoff` of commit
 `4dc3b2c` described above, with the project's own checks of the same run
 (flat timing, skew, utilization, the clock check), from `make
@@ -116,7 +116,7 @@ Release 3.1's are in `runs/16_release_3_1.rst`.
 | clock | `clk` at slow, 1.08 V, 125 C in `func` and `bist`, every corner | 6.25 ns; partition setup +0.145 ns, hold +0.090 ns; block +0.136 ns, +0.0749 ns | 6.25 ns; partition +0.074 ns, +0.102 ns; block +0.132 ns, +0.112 ns | met; the partition's setup is under the +0.10 ns that the release keeps, on strip B's bank 1 read (Open) |
 | power during the virus map, inner copy, typical | partition at most 81.37 mW, block at most 397.77 mW (release 2.1's); project targets 81.27 and 397.07 mW | partition 87.09 mW, block 424.67 mW | partition 81.16 mW, block 394.48 mW; outer copy 79.20 mW | met, with the reserve |
 | power, whole virus run | recorded | partition 71.99 mW (inner), 71.42 (outer); block 355.58 mW | partition 66.02 mW (inner), 64.41 (outer); block 324.57 mW (`make power-measures`) | recorded |
-| power, workload, averaged over a burst period at 800 Hz | recorded (the chip's thermal budget) | partition 61.78 mW, block 304.01 mW | release 3.2's: partition 54.36 mW, block 264.20 mW; during the map 73.07 and 354.17 mW, idle 18.54 and 92.06 mW (project's script) | recorded at release 3.2 |
+| power, workload, averaged over a burst period at 800 Hz | recorded (the chip's thermal budget) | partition 61.78 mW, block 304.01 mW | partition 54.36 mW, block 263.32 mW; during the map 73.07 and 353.40 mW, idle 18.54 and 90.95 mW (`make workload-power`) | recorded |
 | static IR drop, map window's power | 1.0% partition, 0.7% block; 24 mV at 1.15x with both levels | partition 0.95% VDD, 0.89% VSS; block 0.56%; 20.9 mV | partition 0.88% VDD, 0.83% VSS (10.5 mV; 0.82% and 0.78% at the outer pair's tap); block 0.52% VDD and 0.54% VSS (6.3 and 6.4 mV); 19.3 mV VDD, 18.9 mV VSS at 1.15x | met |
 | clock insertion | within 0.05 ns of release 3.0's at slow and fast on sign-off's timing files: partition mean, every port register and macro pin, the block's budget reference | partition mean 2.243 / 0.949 ns; budget reference 2.968 / 1.226 ns | partition mean +0.012 / +0.015 ns; budget reference within 0.050 ns at slow (`reg_clk` the farthest) and 0.043 ns at fast; 129 and 94 of the partition's 510 rows and 35 and 3 of the block's 176 beyond 0.05 ns (`make clock-check`) | missed (Open) |
 | pins | every pin at its release 3.0 place | - | `make pin-check` passes at both levels | met |
@@ -263,8 +263,6 @@ catches the mutant that the bench cannot see.
 
 ## Open
 
-- Release 3.4 has had no `make workload-power`, so the workload power of
-  both levels is release 3.2's.
 - The register port reset's timing simulation steps only the enables of a
   `GRID_STEP` write and a clear, at one phase of `reg_clk` against `clk`,
   and the simulator does not model metastability. Sign-off's mutants leave
